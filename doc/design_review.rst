@@ -1,0 +1,158 @@
+.. ==========================================================================
+.. design_review.rst: design review findings and their cover
+.. ==========================================================================
+
+=================================================
+rseq Egress Cell Resequencer: Design Review
+=================================================
+
+1 Design
+========
+
+The specification of ``rseq`` was reviewed before design work, with only the
+requirements and the specification as input. Concrete cases were worked
+through the design step by step, and the budgets for area, pins, timing,
+clocks and power were recomputed. Only faults that could be shown with a
+failing case were kept. The context engine was changed as a result, and the
+changed engine was reviewed again in the same way. Findings of the first
+review are numbered R1 to R8, and those of the second S1 to S4.
+
+2 Findings
+==========
+
+The findings are listed below with their failing case, severity, fix and the
+runs that cover them. Bench runs are named by their plusargs. Model cases are
+in ``tests/cases/`` and run by pytest on the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One in-order cell into an idle block. Its pairs are written in c3, c5,
+       c7 and c9, but it is released in c2, heads an empty queue in c3 and is
+       read in c4 with at most one pair written. Its credit also returns while
+       the plane still writes it.
+     - High
+     - A 256-bit written map, set by the fourth pair and cleared at
+       reservation. Only a written head is eligible, and a duplicate is freed
+       only once written.
+     - ``test=single`` compares all eight beats. Assertion that no cell is read
+       or freed unwritten. Model case ``single_cell``.
+   * - R2
+     - The sweep read a context outside the bypass and lane rule. Its later
+       write-back erased the mark of a header that had issued meanwhile, so a
+       cell was lost with its credit, or a run was released twice. A sweep
+       read could also meet a write on one macro.
+     - High
+     - The sweep uses the header issue slot, the lane rule and the bypass. It
+       issues only when no header of its lane is in a receiver or waiting, and
+       a visit is cancelled when a header of its lane was on the pins. Its
+       write-back has the fixed slot two cycles after issue (see S4).
+     - ``test=sweep_race`` with a header one cycle ahead of and one cycle
+       behind a sweep visit. Assertion of the lane rule. Model case
+       ``sweep_race``.
+   * - R3
+     - Four headers of one context in one lane in one cycle issued in c1, c2,
+       c5 and c6 and decided in c8, and a sweep write-back pushed the last to
+       c10, after the plane's next header in c9.
+     - High
+     - Same-context bypass without a bank read, so one context on four planes
+       decides in c3 to c6. The sweep never delays a header. Four different
+       contexts of one lane decide by c8.
+     - ``test=lane_burst``. Assertions of the decision within 6 cycles
+       uncontended and before the plane's next header always, and of the
+       one-cycle bypass. Model case ``lane_burst``.
+   * - R4
+     - One lost cell at full load filled the window. Every later arrival was
+       beyond it and dropped, and after the timeout the context stayed frozen
+       until the 12-bit number wrapped.
+     - High
+     - An arrival beyond the window slides it, releases the held cells passed
+       over, and counts each absent number as a drop.
+     - ``test=loss``. Message model (``model/rseq_messages.m``) with loss and
+       slide. Model cases ``lost_cell``, ``window_8`` and
+       ``sequence_edges``.
+   * - R5
+     - A core reset alone. A sender that kept its credits could send 288
+       cells into 256, and stale bitmaps released pointers to cells given out
+       again, delivering wrong data and freeing cells twice.
+     - High
+     - Every context and slot word is written after a core reset before the
+       first credit, contexts start unsynced, the sender's credit counter is
+       reset with ``core_rst_n``, and a header without credit is discarded and
+       counted.
+     - ``test=core_reset`` in mid-traffic with an access in the first cycle
+       after the reset. Assertion that no plane holds more than 64 cells.
+       Model cases ``core_reset`` and ``no_credit``.
+   * - R6
+     - An APB reset alone with one shared toggled qualifier. After two writes
+       the reset made no edge and the core kept the written values while APB
+       reads showed the reset values.
+     - Medium
+     - The register file sends the whole configuration after the release of
+       either reset, with a four-phase handshake.
+     - ``test=apb_reset`` after one and after two writes, with an access in the
+       first cycle after. Model case ``apb_reset``.
+   * - R7
+     - A catch-up burst filled the release queue of four runs, and a context
+       whose run was refused waited for the round-robin sweep, about 920
+       cycles at full load, while holding buffer and credits.
+     - Medium
+     - Replaced by the release FIFO of S1, which never refuses a run. A
+       released cell reaches its queue within 512 cycles.
+     - ``test=catchup`` measures the wait against 512 cycles. Assertion that
+       the release FIFO never overflows. Model case ``catchup``.
+   * - R8
+     - Cells of sources 5 and 9 shared one class queue, but the stored
+       attributes held no source, so ``eg_ctx`` could not be driven.
+     - High
+     - The source joins the attribute store (22 bits), the descriptor word
+       (27 of 32 bits) and the head registers.
+     - Scoreboard check of ``eg_ctx`` on every cell in every run.
+   * - S1
+     - A window slide with a full release queue overwrote a held pointer.
+     - High
+     - A 256-pointer release FIFO that takes a whole release list in one
+       cycle. Every pointer in it is a buffered cell, so it cannot overflow.
+     - ``test=catchup`` with a slide while many releases wait. Model case
+       ``catchup``.
+   * - S2
+     - After a slide, the run at the new expected number was not released
+       and waited for the sweep.
+     - High
+     - The slide releases the run from the new expected number in the same
+       decision.
+     - ``test=loss``. Model cases ``slide_release_run`` and ``lost_cell``.
+   * - S3
+     - Egress backpressure held cells long enough for the timeout to give up
+       numbers that were only waiting for credits.
+     - High
+     - The age is frozen while ``eg_valid`` is high and ``eg_ready`` low, and
+       ``TIMEOUT`` is at least 40 ticks (640 cycles), above the 512 cycles
+       that drain a full buffer.
+     - ``test=backpressure`` with ``eg_ready`` low until the buffer is full.
+       ``test=registers`` for the floor. Model cases ``backpressure`` and
+       ``minimum_timeout``.
+   * - S4
+     - A sweep write-back delayed by a header's read overwrote a newer entry
+       of the same context.
+     - None
+     - No fix needed. Every write-back has the fixed slot two cycles after
+       issue, and a sweep visit takes effect only when no header of its lane
+       can issue in the next two cycles.
+     - ``test=sweep_race``. Model case ``sweep_race``.
+
+3 Budgets
+=========
+
+Payload write and read bandwidth, descriptor RAM accesses by cycle parity, the
+context loop at SS with offsets and derates, the paths into the SRAMs, hold at
+FF into the SRAMs, port budgets, edge pin counts and macro area against the
+outline were recomputed without a fault. The derivations are in the
+specification (section 12).

@@ -1,0 +1,612 @@
+.. ==========================================================================
+.. plan.rst: specification of the egress cell resequencer
+.. ==========================================================================
+
+=============================================
+rseq Egress Cell Resequencer: Specification
+=============================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+The resequencer ``rseq`` sits at one 400GbE egress port of a line-card fabric
+interface chip, which carries twelve of them. It receives 128-byte cells out of
+order over four fabric planes, drops duplicates (multicast copies may arrive on
+several planes), restores sequence within each of 512 source contexts, and hands
+whole cells to the packet editor on a 512-bit valid/ready stream. Unicast and
+multicast cells are merged without head-of-line blocking.
+
+The block is built in ASAP7 at 1.125 GHz (889 ps) and hardened flat as one level
+with the top module ``rseq``. It holds about 50,000 instances and 21 SRAM macros.
+A parameter ``WINDOW`` (8 to 16, default 16) sets the reorder window of a
+context. It sets how much skew between the planes a context absorbs, not the
+throughput.
+
+What is seen at the ports and registers, including the sequence rules, the
+credit protocol and the outcome of colliding requests, is specified in the
+interface specification (``doc/interface.rst``). This document describes how the
+block meets it.
+
+1.2 Data flow
+-------------
+
+A cell enters as nine consecutive beats on one plane, a header beat and eight
+payload beats. The plane receiver decodes the header to a context, attaches the
+free cell that it holds in reserve, and presents the header to the context
+engine. The engine decides within three cycles, uncontended, whether the cell is
+kept. The payload is written to the buffer as it arrives, whatever the decision.
+
+A kept cell waits in its context's window until every earlier sequence number
+has arrived, has been given up by a window slide, or has timed out. Its cell
+pointer then enters the release FIFO in sequence order. The queue manager takes
+one pointer every second cycle into one of eight linked-list queues. The
+scheduler picks a queue, the eight payload banks return the whole cell in one
+read, and the egress unit sends it east as two 512-bit beats.
+
+A dropped cell is written all the same and returns to the free list once its
+last beat is in. Credits follow the buffer, so a plane can never overrun it.
+
+2 Units and memories
+====================
+
+The design is split into the units below, one module per file. SRAMs, clock
+gates, clock muxes and synchronizers are instantiated through wrappers.
+
+=====================  =====================  ============================================================  ===============================
+Unit                   Module                 Function                                                      Memories
+=====================  =====================  ============================================================  ===============================
+Plane receiver (x4)    ``rseq_plane_rx``      Input register, header decode, two-beat staging, credit pin   none
+Cell allocator         ``rseq_cell_alloc``    Free map, written map, reservations, credit accounting        none
+Payload buffer         ``rseq_payload_buf``   Time-division bank access, cycle phase and write turn          8 x fakeram_256x128
+Context engine         ``rseq_ctx_engine``    Arbiter, lanes, compare, bypass, sweep, initialization        4 x fakeram7_128x64 (context),
+                                                                                                            8 x fakeram7_128x64 (slot)
+Compare                ``rseq_ctx_compare``   Classification, mark, run and release list                    none
+Release FIFO           ``rseq_release_fifo``  256 cell pointers, up to ``WINDOW`` writes per decision       none (flip-flops)
+Queue manager          ``rseq_queue_mgr``     Attribute store, descriptors, queue heads, scheduler          1 x fakeram7_256x32
+Egress                 ``rseq_egress``        Cell register, un-rotation, 1024-to-512 gearbox, output FIFO  none
+Register file          ``rseq_regfile``       APB slave, configuration, pclk side of the crossings          none
+Core registers         ``rseq_core_csr``      Counters, configuration copy, core side of the crossings      none
+=====================  =====================  ============================================================  ===============================
+
+That is 21 macros. The kit ships no behavioral model of fakeram7_128x64, so the
+project provides one in ``macros/``.
+
+3 Contexts and lanes
+====================
+
+A context is ``{class[2:0], source[5:0]}``, where class is ``{mc, prio[1:0]}``.
+Unicast contexts carry four priorities and multicast contexts four classes, so
+64 sources give 512 contexts. The class is also the index of the egress queue.
+
+Contexts are spread over four lanes by ``source[1:0]``, which is ``ctx[1:0]``.
+Lane L owns context bank L and slot banks 2L and 2L+1, all addressed by
+``ctx[8:2]``. Four sources of one class therefore fall in four different lanes,
+and one lane can be read while another is written.
+
+The context entry is one 64-bit word of the context bank, laid out as follows.
+
+==================  ======  ==========================================================
+Field               Bits    Meaning
+==================  ======  ==========================================================
+expected            11:0    Expected sequence number E
+bitmap              27:12   Bit i set when number E+i is present (bits at and above
+                            ``WINDOW`` stay zero)
+age stamp           37:28   Tick count when E last changed or the bitmap last filled
+synced              38      A first cell has set E since the last core reset
+(unused)            63:39   Written as zero
+==================  ======  ==========================================================
+
+The bitmap field spans bits 27:12 at ``WINDOW`` = 16 and ``[11+WINDOW:12]`` in
+general. Bit 0 of the bitmap is clear after every decision, because a run that
+starts at E is always released in the decision that completes it.
+
+A slot word holds eight 8-bit cell pointers. The slot of a sequence number is
+its value mod 16. Slot bank 2L holds slots 0 to 7 of every context in lane L,
+and slot bank 2L+1 holds slots 8 to 15. A pointer is valid only while its
+bitmap bit is set, so released slots are never cleared.
+
+4 Context engine
+================
+
+4.1 Pipeline
+------------
+
+The engine issues at most one operation per cycle. An operation is a header
+from one of the four receivers or a visit of the timeout sweep. Waiting headers
+are served in round-robin order among the planes, starting after the plane
+served last. The cycles of one header are listed below, counted from c0, the
+cycle in which the header beat is in the receiver's input register.
+
+=====  ==================================================================
+Cycle  Action
+=====  ==================================================================
+c−1    Header beat on ``fabP_data`` with ``fabP_valid`` and ``fabP_head``
+c0     Header in the input register, decoded by the receiver
+c1     ``hdr_valid`` with the reserved cell. The arbiter issues the header
+       and the lane's context bank and both slot banks are read at
+       ``ctx[8:2]``.
+c2     Compare and mark on the read data or the bypassed state. Decision,
+       new entry, new slot words and release list are registered at the end.
+c3     Decision (``dec_valid``, plane, keep) reaches the receivers. The
+       lane's three banks are written if anything changed, and the release
+       list enters the release FIFO.
+=====  ==================================================================
+
+A header that is not issued in c1 waits in its receiver, with ``hdr_valid``
+high, until it is. A duplicate changes nothing and writes nothing back.
+
+4.2 Compare and mark
+--------------------
+
+The compare applies the sequence rules of the interface specification
+(section 4) to the entry. With d = (s − E) mod 4096 for arrival number s, it
+does the following to the entry and the slot words.
+
+* For an unsynced entry, E is loaded with s, the synced bit is set, and the
+  cell is handled as d = 0.
+* To mark (d < ``WINDOW``, bit d clear), bit d is set and the cell pointer is
+  written to slot s mod 16. The run of set bits from bit 0 is counted, its
+  pointers are taken from the slot words in sequence order, the bitmap is
+  shifted down by the run length and E advances by it.
+* For a duplicate (bit d set, or d ≥ 2048), the decision is drop and nothing
+  is written.
+* For a slide (``WINDOW`` ≤ d < 2048), the shift is d − ``WINDOW`` + 1. The cell is
+  marked at bit ``WINDOW`` − 1 of the shifted bitmap. The present cells among
+  the numbers passed over are released in order, E advances by the shift, and
+  the run from the new E is then released as for a mark. The number of absent
+  numbers passed over is reported as given up (``slide_drop_count``).
+
+One decision releases at most ``WINDOW`` pointers, because bit 0 is clear
+before it and the arriving cell is the only new one. The age stamp is loaded
+with the current tick count whenever E changes and whenever the bitmap goes
+from empty to non-empty.
+
+4.3 Same-context bypass and lane rule
+-------------------------------------
+
+A bank port is single. No bank of a lane is read in a cycle in which that lane
+is written, and the arbiter passes over a header whose lane is written in the
+current cycle.
+
+An operation on context X that issues while X is in compare (issued in the
+previous cycle) or in write-back (issued two cycles before) reads no bank. It
+takes the newest registered state of X from the pipeline instead, and it is not
+held by the lane rule. Back-to-back operations on one context therefore compare
+in consecutive cycles, and four copies or four consecutive numbers of one
+context arriving on four planes in one cycle decide in cycles c3 to c6.
+
+4.4 Age and timeout sweep
+-------------------------
+
+A 10-bit tick counter counts as the interface specification (section 4.3)
+states, frozen during an egress stall. The age of a context is
+(tick − stamp) mod 1024.
+
+The sweep runs while at least one context holds a present number. It visits
+the contexts in index order with the four lanes interleaved, so consecutive
+visits fall in different lanes. It issues in cycle t only if all of the
+following hold:
+
+* no header issues at t,
+* no header of the sweep's lane is waiting or is in a receiver's input
+  register,
+* the sweep's lane is not written at t.
+
+A header of that lane that is on a fabric input at t could issue at t+2, the
+slot of the sweep's write-back. The visit is then cancelled in its compare
+cycle, writes and releases nothing, and is made again later. This keeps the
+fabric inputs off the bank address path. A header of the lane can therefore
+issue at t+3 at the earliest after a visit that takes effect, so the sweep
+never delays a header. The sweep shares the bypass, and its write-back has the
+same fixed slot two cycles after issue as a header's, so no write-back is ever
+moved.
+
+A visited context whose bitmap is not empty and whose age has reached
+``TIMEOUT`` gives up the numbers from E to its first present number. E is set
+there, the run from it is released, the stamp is reloaded, and the given-up
+count is reported (``timeout_count_inc``). Any other visit writes nothing.
+
+4.5 Initialization
+------------------
+
+After a core reset the engine writes zero to every index of every lane's three
+banks, all lanes in parallel, which takes 128 cycles. Every context then starts
+unsynced. The first cell of a context sets its expected number, because the
+sources' sequence numbers do not restart with this block. ``init_done`` rises
+at the end, and the core becomes ready once it also holds a configuration
+(section 8).
+
+4.6 Release FIFO
+----------------
+
+The release FIFO holds 256 8-bit cell pointers in flip-flops. It accepts a
+decision's whole release list, up to ``WINDOW`` pointers, in one cycle and
+pops one pointer in every odd cycle to the queue manager. Every pointer in it
+is a buffered cell, and the buffer holds 256 cells, so it can never overflow.
+No release is ever refused or deferred to the sweep.
+
+5 Payload buffer and allocator
+==============================
+
+5.1 Bank schedule
+-----------------
+
+A core-wide phase bit toggles every cycle from reset. Even cycles (phase 0)
+read and odd cycles (phase 1) write. A 2-bit write-turn count k advances every
+write cycle.
+
+In a write cycle, plane p owns bank pair (p + k) mod 4, where bank pair q is
+banks 2q (even beat) and 2q+1 (odd beat). A receiver writes one staged beat
+pair in each write cycle while it holds one. The first pair of a cell lands in
+pair r, and pair j of the cell in pair (r + j) mod 4. The rotation r is kept
+with the cell's attributes. Each bank is addressed by the cell pointer.
+
+In a read cycle all eight banks read one cell address, and the 1,024 bits
+appear in the next cycle with bank b at ``[128b +: 128]``. The egress unit
+undoes the rotation.
+
+5.2 Cell life
+-------------
+
+The allocator keeps a 256-bit free map and a 256-bit written map. Each plane
+draws its cells from its own quarter of the buffer (pointer bits 7:6 equal the
+plane), so the four receivers are refilled side by side. Each receiver holds
+one reserved free cell, and the header takes it, so a cell address exists
+before the first pair is written.
+
+A cell's written bit is cleared when the cell is reserved. The receiver latches
+its cell's decision, which always arrives before the fourth pair is written
+(section 12.3). At the fourth pair a kept cell sets its written bit and a
+dropped cell is freed at once. Only a cell whose written bit is set can be read
+or freed after its decision, and the scheduler considers a queue only if its
+head cell is written. A delivered cell is freed after its read.
+
+5.3 Credits
+-----------
+
+Each plane owns 64 of the 256 cells. The allocator counts the credits
+outstanding per plane (returned minus headers taken) and returns one credit,
+as a one-cycle pulse on ``fabP_credit``, for every freed cell that arrived on
+plane P. After the core becomes ready it returns 64 credits to each plane. At
+most one pulse leaves per plane per cycle, and credits due beyond that are
+returned in later cycles. A header that arrives with no credit outstanding is
+discarded with its eight payload beats and counted once in ``DROP_COUNT``.
+
+A plane's 64 credits match its quarter of the buffer, so a free cell exists
+in that quarter whenever the plane holds a credit. A credit leaves only while
+the plane's receiver holds a reserved cell, because the header that the credit
+allows can arrive sooner than a refill after the free that produced it.
+
+6 Queue manager
+===============
+
+Eight queues, one per class, are linked lists in the descriptor RAM. A cell's
+attributes are written to a 256-entry attribute store of flip-flops at the
+cell's first pair, when its rotation is known. The attributes, most significant
+first, are listed below.
+
+=========  =====  ==================================
+Attribute  Bits   Source
+=========  =====  ==================================
+source     6      ``ctx[5:0]`` of the header
+class      3      ``ctx[8:6]`` of the header
+length     7      Header length field
+sop        1      Header start-of-packet bit
+eop        1      Header end-of-packet bit
+rotation   2      Bank pair of the first write
+plane      2      Arrival plane
+=========  =====  ==================================
+
+The queue manager pops a pointer from the release FIFO in an odd cycle, reads
+the cell's attributes in the even cycle after and enqueues the cell in the odd
+cycle after that. Enqueuing cell X behind tail T writes descriptor[T] =
+{next = X, attributes of X except class}, 27 of the 32 bits. An empty queue
+takes X as its head directly, with its attributes in the head register. A
+cell's first pair, and with it its attributes, is written in c3 or c4, before
+the earliest attribute read in c5.
+
+Dequeue reads descriptor[head] in an even cycle together with the eight payload
+banks, and the next head loads one cycle later. A queue is therefore chased at
+most every second cycle, which is the read rate. An enqueue onto a queue whose
+only cell is being dequeued in the cycle before makes the new cell the head,
+so no descriptor of a departed cell is written.
+
+In each odd cycle the scheduler picks the highest-priority eligible queue,
+with weighted round robin between the unicast and the multicast queue of a
+level as the interface specification (section 5.3) states. The read follows in
+the even cycle after. A queue is eligible when its head cell is written, and a
+pick is made only while the output FIFO has room for every cell in flight.
+
+7 Egress
+========
+
+The read data of a cell enter the cell register one cycle after the read,
+together with the head attributes. The egress unit rotates the four bank pairs
+back into beat order and places the cell in a small output FIFO of whole cells.
+The gearbox sends each cell as two 512-bit beats, payload beats 0 to 3 and then
+4 to 7. All stream outputs are driven from flops.
+
+8 Control, crossings and resets
+===============================
+
+8.1 Configuration crossing
+--------------------------
+
+The register file runs on pclk and holds the configuration (``TIMEOUT`` and
+``WEIGHTS``). It sends the whole configuration to the core as one held bus with
+a four-phase request and acknowledge, each through a two-flop synchronizer
+(Clock Domain Crossing Verification in Transistor-level Design, section II.B).
+The bus is held stable from before the request until the acknowledge returns,
+so only the single-bit qualifier is synchronized (Asynchronous Clock Domain
+Crossings Aware Physical Implementation of ASICs, section on data bus crossings
+with a synchronized qualifier). The configuration is sent after every write,
+after presetn is released, and whenever the core reports that it holds no
+configuration, which it does after a core reset. Sending the whole
+configuration after either reset makes the core's copy independent of the
+qualifier's state before the reset.
+
+8.2 Counter reads
+-----------------
+
+The drop, duplicate and timeout counters are 32 bits in core_clk. A counter
+read sends a request to the core by the same four-phase scheme. The core copies
+the counter into a held register and acknowledges, and the register file
+samples the held register once the acknowledge is synchronized.
+
+8.3 Physical rules of the crossings
+-----------------------------------
+
+Every held bus and every other crossing path is constrained with a maximum
+delay of 700 ps, which keeps the route short and direct. The two flops of each
+synchronizer are placed next to each other, to leave the first flop the whole
+period to resolve (Asynchronous Clock Domain Crossings Aware Physical
+Implementation of ASICs, section on the placement of multi-flop synchronizers).
+The synchronizers are ``rseq_sync`` instances and stay out of the scan chains.
+
+8.4 Resets
+----------
+
+Each reset is asserted asynchronously and released synchronously by an
+``rseq_reset_sync`` in its own domain, which is bypassed in scan mode. Every
+other flop has a synchronous active-low reset, because no ASAP7 scan flop has
+an asynchronous one. The reset of each domain alone is specified in the
+interface specification (section 8).
+
+9 Clocks and modes
+==================
+
+The block has three clocks, listed below.
+
+============  ==========  ===========================================
+Clock         Period      Source
+============  ==========  ===========================================
+core_clk      889 ps      Fabric PLL outside the block
+pclk          10 ns       APB clock, asynchronous to core_clk
+scan_clk      10 ns       Own pin, scan shift only
+============  ==========  ===========================================
+
+In mode ``func``, scan_mode and scan_en are 0. In mode ``shift``, both are 1.
+An ``rseq_clock_mux`` ahead of each domain's tree then selects scan_clk, every
+unit's ``rseq_clock_gate`` is forced on through its test enable, and each reset
+synchronizer passes its raw pin. Each mode has its own constraints, arranged by
+clock and interface. Uncertainty is 27 ps for setup and 10 ps for hold on every
+clock. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+on-chip variation.
+
+10 Test
+=======
+
+The design has full scan with 16 chains of about equal length, stitched by
+location after placement, with ``scan_in[15:0]`` and ``scan_out[15:0]`` at the
+north edge. Only the synchronizers and the reset synchronizers are unscanned. A
+scan shift simulation flushes every chain. With an estimated 16,000 scan flops
+a chain is about 1,000 flops long.
+
+11 Floorplan and power grid
+===========================
+
+Data flows from west to east. The plane receivers form a strip along the west
+edge next to their pins. The four lanes (12 banks of 16.7 x 21.6 um) stand in
+two columns facing a shared channel, west of centre and close to the receivers.
+Each lane stacks its slot bank 2L, context bank L and slot bank 2L+1. The
+payload banks (16.7 x 84 um) form two rows of four in the east half, flush with
+the east edge and with the north and south edges. Within a row, bank 2q is
+mirrored so that its pins face those of bank 2q+1 across a shared channel.
+
+The band between the two payload rows holds the descriptor RAM at its west end,
+next to the queue manager and its attribute store, and the egress unit at its
+east end, next to the egress pins. Releases arrive from the lanes on the west
+side of the band, and the read address fans out from it to both rows. The
+register file sits at the south next to the APB pins.
+
+The interfaces are placed on the edges listed below.
+
+=====  ===============================================  ====
+Edge   Ports                                            Pins
+=====  ===============================================  ====
+West   ``fabP_*`` (P = 0 to 3)                          524
+East   ``eg_*``                                         532
+South  ``apb_*``, clocks, resets, ``scan_mode``,        88
+       ``scan_en``
+North  ``scan_in``, ``scan_out``                        32
+=====  ===============================================  ====
+
+Edge pins use M4 on the west and east edges and M5 on the north and south
+edges. The egress pins stay within the band between the payload rows, and the
+south and north pins stay west of the payload banks. At 524 pins on a 235 um
+edge the pitch is about 0.45 um, nine times the M4 pitch. All SRAM pins are on
+M4. Macros sit flush with the core edge or leave a channel wide enough for
+taps.
+
+Signals route on M1 to M7. M8 and M9 carry power from the top and hold the
+block's supply pins. The grid has M1 and M2 rails, M5 to M7 straps and an M8
+and M9 mesh, with M5 straps over each SRAM's M4 supply rails.
+
+12 Sizes and margins
+====================
+
+12.1 Clock from the line rate
+-----------------------------
+
+400 Gb/s times the fabric speedup of 1.28 is 512 Gb/s. Four 128-bit planes
+that spend one beat in nine on the header carry 4 x 128 x 8/9 x f, which is
+512 Gb/s at f = 1.125 GHz (889 ps). The egress side reads one 1,024-bit cell
+every second cycle, 576 Gb/s, which is 12.5% above the arrival rate.
+
+12.2 Bank bandwidth
+-------------------
+
+The payload banks alternate between reads and writes by cycle parity. The
+budget per two cycles is given below.
+
+=========  ===============================  =============================
+Access     Capacity                         Demand
+=========  ===============================  =============================
+Write      8 beats (4 planes x 1 pair)      4 x 8/9 x 2 = 7.1 beats
+Read       1 cell                           4/9 x 2 = 0.89 cell
+=========  ===============================  =============================
+
+A receiver completes a beat pair every second cycle and writes it in the next
+write cycle, so its staging holds at most two pairs. The descriptor RAM takes
+one enqueue write in each odd cycle and one dequeue read in each even cycle.
+
+12.3 Decision latency
+---------------------
+
+Uncontended, the decision is registered at the end of c2 and visible in c3,
+three cycles after c0, against six allowed. The worst case is four headers of
+four different contexts in one lane in one cycle. They issue in c1 and c2, then
+wait while the lane is written in c3 and c4 (the first two write-backs), and
+issue in c5 and c6. The last decision is visible in c8. The plane's next header
+is in its input register in c9 at the earliest, so every decision reaches its
+receiver before that plane's next header, and before the cell's fourth pair is
+written (c9 or later). Four headers of one context decide in c3 to c6 through
+the bypass, and the sweep never delays a header (section 4.4).
+
+12.4 Storage
+------------
+
+The storage of the design is summarized below.
+
+===================  =============  ========================================
+Store                Size           Note
+===================  =============  ========================================
+Context entry        128 x 64 x 4   39 bits used at ``WINDOW`` = 16
+Slot words           128 x 64 x 8   8 pointers of 8 bits per word
+Payload              256 x 128 x 8  One 128-byte cell per address
+Attribute store      256 x 22       Flip-flops, 5,632 bits
+Descriptor           256 x 32       27 bits used (next 8, attributes 19)
+Release FIFO         256 x 8        Flip-flops, 2,048 bits
+Free and written     2 x 256        Flip-flops
+===================  =============  ========================================
+
+12.5 Minimum timeout
+--------------------
+
+The timeout must never give up a cell that is only waiting for buffer space.
+With the egress stalled the buffer fills, the credits run out and the senders
+stop, so a missing number may sit in a sender behind a full buffer. Once the
+stall ends, the buffer drains 256 cells at one cell per two cycles in 512
+cycles, and every credit is back. The age is frozen during the stall, and the
+smallest timeout is 40 ticks of 16 cycles, 640 counted cycles, which is above
+the 512 cycles of the drain. A write below 40 stores 40.
+
+12.6 Outline
+------------
+
+The outline is a rectangle 1.3 times as tall as wide at 56% utilization,
+counting cells and macros. The macros take 15,921 um2 (12 x 361.2 um2,
+8 x 1,404.5 um2 and 351.1 um2). The standard cells are estimated at about
+8,000 um2 before synthesis (about 16,000 flops, almost half of them in the
+attribute store and the release FIFO). The core area is then about
+(8,000 + 15,900) / 0.56 = 42,700 um2, which gives a core about 181 um wide and
+235 um tall. This outline is an estimate and is replaced by the figure from
+the synthesized cell area.
+
+The payload rows carry the west-to-east data on M6, the only horizontal layer
+free over the macros. At each column boundary of a row the write buses of the
+banks further east and the read buses of the banks further west cross, 4 x 128
+wires in all, on the 1,312 M6 tracks of an 84 um row (39%). Addresses, enables
+and the other units' signals bring the use to at most about 60%.
+
+12.7 Clock tree and skew schedule
+---------------------------------
+
+The core tree has one root at the south edge, an insertion delay of at most
+350 ps at SS, and at most 80 ps of skew among unscheduled flops. Port registers
+are unscheduled. Offsets are scheduled only where a timing report shows the
+need, each within 150 ps and held within 20 ps of intent at SS. The first
+intents are listed below.
+
+===========================  ===========  ==============================================
+Group                        Intent (ps)  Reason
+===========================  ===========  ==============================================
+Context and slot banks (12)  −100         Read, compare, mark and bypass in one cycle
+Descriptor RAM               −80          Next head and its written bit in one cycle
+Payload banks (8)            −60          Read data across the die to the cell register
+===========================  ===========  ==============================================
+
+The SRAM access time is 218 ps in the typical-only macro models, so the figures
+here are estimates. At SS with 27 ps uncertainty and a 10% SRAM derate, about
+620 ps remain after the context read data for compare, mark and bypass. An
+early SRAM clock moves its read data earlier and gives its inputs hold margin
+against the 50 ps SRAM hold, while the paths into the SRAM lose the same amount
+of setup time. Every offset costs hold margin at FF on the paths beside it.
+
+12.8 IR drop
+------------
+
+Static IR drop is at most 2% per rail, 14 mV at the 0.7 V typical supply,
+measured from the block's supply pins on M9. The SRAM powers for the
+analysis are listed below.
+
+==================  =====  ========  ========
+Macro               Count  Each      Total
+==================  =====  ========  ========
+fakeram_256x128     8      1.5 mW    12.0 mW
+fakeram7_128x64     12     0.6 mW    7.2 mW
+fakeram7_256x32     1      0.5 mW    0.5 mW
+==================  =====  ========  ========
+
+The macros draw 19.7 mW, about 28 mA per rail at 0.7 V. The logic power comes
+from the workload run on the final netlist.
+
+13 Verification
+===============
+
+The reference model (``model/rseq_ref.py``) predicts, for a sequence of
+arrivals, which cells are delivered in which order per context, the counters
+and the credits per plane. Its directed cases are in ``tests/cases/`` and run
+with pytest. The resequencing protocol is also model-checked at the message
+level (``model/rseq_messages.m``).
+
+The RTL carries assertions that every bench run checks, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Assertion
+     - Unit
+   * - Decision within 6 cycles of c0 when no other header contends, and
+       before the plane's next header in every case
+     - Context engine
+   * - An operation on the context issued in the cycle before compares in
+       the next cycle (bypass)
+     - Context engine
+   * - No cell read or freed while unwritten
+     - Allocator, queue manager
+   * - No bank read in a lane that is written in the same cycle
+     - Context engine
+   * - No payload write in an even cycle and no read in an odd one
+     - Payload buffer
+   * - Release FIFO never overflows
+     - Release FIFO
+   * - No plane holds more than 64 cells
+     - Allocator
+
+The findings of the design review and the runs that cover them are listed in
+``doc/design_review.rst``.
