@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------------------
+# checks.mk  project sign-off scripts beside the sign-off command
+# ------------------------------------------------------------------------------
+
+CHECK_DIR      ?= build/checks
+CHECK_DEF      ?= $(FLOW_BUILD)/final/$(DESIGN).def
+CHECK_NETLIST  ?= $(FLOW_BUILD)/final/$(DESIGN).v
+CHECK_SPEF     ?=
+CHECK_CHAINS   ?= $(FLOW_BUILD)/place/scan_chains.txt
+CHECK_SCHEDULE ?= flow/skew_schedule.tsv
+CHECK_SDC      ?= constraints/func.sdc
+CHECK_CELL_LEF  = $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_RUN       = python3
+
+.PHONY: checks check-vt check-hold check-clock check-offsets check-sync check-fourstate \
+        check-fourstate-gate check-scan
+
+# Run with -k to see every figure in one pass.
+checks: check-vt check-hold check-clock check-offsets check-sync check-fourstate check-fourstate-gate check-scan
+
+# ==============================================================================
+# Cells
+# ==============================================================================
+
+check-vt:
+	$(CHECK_RUN) scripts/check_vt_share.py $(CHECK_DEF)
+
+check-hold:
+	$(CHECK_RUN) scripts/check_hold_buffers.py $(CHECK_DEF) $(CHECK_CELL_LEF)
+
+check-sync:
+	$(CHECK_RUN) scripts/check_sync_adjacent.py $(CHECK_DEF) $(CHECK_CELL_LEF)
+
+# ==============================================================================
+# Clock tree and schedule
+# ==============================================================================
+
+$(CHECK_DIR)/clock/arrivals.tsv: $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SDC) scripts/clock_report.tcl
+	$(CHECK_RUN) scripts/check_clock_tree.py --report-only --layout $(CHECK_DEF) --sdc $(CHECK_SDC) \
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECK_DIR)/clock
+
+check-clock: $(CHECK_DIR)/clock/arrivals.tsv
+	$(CHECK_RUN) scripts/check_clock_tree.py --arrivals $< \
+	    --port-registers $(CHECK_DIR)/clock/port_registers.tsv --schedule $(CHECK_SCHEDULE)
+
+check-offsets: $(CHECK_DIR)/clock/arrivals.tsv
+	$(CHECK_RUN) scripts/check_offsets.py --arrivals $< --schedule $(CHECK_SCHEDULE)
+
+# ==============================================================================
+# Simulation
+# ==============================================================================
+
+check-fourstate:
+	$(CHECK_RUN) tools/sim/fourstate.py --build $(CHECK_DIR)/fourstate
+
+check-fourstate-gate:
+	$(CHECK_RUN) tools/sim/fourstate.py --netlist $(CHECK_NETLIST) --build $(CHECK_DIR)/fourstate
+
+check-scan:
+	$(CHECK_RUN) scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	    --build $(CHECK_DIR)/scan
