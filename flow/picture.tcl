@@ -1,0 +1,21 @@
+# ------------------------------------------------------------------------------
+# picture.tcl  small layout picture from a DEF
+# ------------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VT_LIST) {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro $::env(MACRO_NAMES) {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros, M5 straps and the M8 and M9 mesh, without rails or wires
+set options {}
+foreach layer {M1 M2 M3 M4 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list "Layers/$layer" false]
+}
+lappend options -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}
+save_image {*}$options -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -1,0 +1,160 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl  scan chains by location after global placement
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+# ==============================================================================
+# Scan flops and their domains
+# ==============================================================================
+
+set apb_flops {}
+foreach cell [all_registers -clock pclk -cells] {
+    dict set apb_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list [$inst getName] $x $y [dict exists $apb_flops [$inst getName]]]
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} { error "scan: only $flop_count scan flops" }
+
+# ==============================================================================
+# Regions of equal count
+# ==============================================================================
+
+# Four columns by x, each cut into four regions by y, give 16 compact groups of
+# nearly equal size; each group is walked row by row in alternate directions.
+set columns 4
+set rows_per_column [expr {$chain_count / $columns}]
+set by_x [lsort -integer -index 1 $flops]
+set groups {}
+for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $flop_count / $columns}]
+    set last  [expr {($column + 1) * $flop_count / $columns - 1}]
+    set by_y [lsort -integer -index 2 [lrange $by_x $first $last]]
+    set size [llength $by_y]
+    for {set row 0} {$row < $rows_per_column} {incr row} {
+        set part [lrange $by_y [expr {$row * $size / $rows_per_column}] \
+                              [expr {($row + 1) * $size / $rows_per_column - 1}]]
+        lappend groups $part
+    }
+}
+
+set band [ord::microns_to_dbu 5.0]
+set chains {}
+foreach group $groups {
+    set ordered {}
+    foreach flop [lsort -integer -index 2 $group] {
+        lassign $flop name x y
+        set level [expr {$y / $band}]
+        set key [expr {$level % 2 ? -$x : $x}]
+        lappend ordered [list $name $level $key [lindex $flop 3]]
+    }
+    set ordered [lsort -integer -index 2 $ordered]
+    set ordered [lsort -integer -index 1 $ordered]
+    # APB flops stay together in the middle of their chain, so that the chain
+    # starts and ends in the core domain and changes domain twice at most.
+    set apb  [lsearch -all -inline -index 3 $ordered 1]
+    set core [lsearch -all -inline -index 3 $ordered 0]
+    set half [expr {[llength $core] / 2}]
+    set ordered [concat [lrange $core 0 [expr {$half - 1}]] $apb [lrange $core $half end]]
+    lappend chains [lmap flop $ordered { list [lindex $flop 0] [lindex $flop 3] }]
+}
+
+# ==============================================================================
+# Stitching
+# ==============================================================================
+
+proc output_net {inst} {
+    set pin [$inst findITerm QN]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName].scan_q"]
+        $pin connect $net
+    }
+    return $net
+}
+
+# A joint between the domains goes through a buffer of its own, which the
+# constraints bound as a crossing.
+set joint_master [[ord::get_db] findMaster $::env(SCAN_JOINT_CELL)]
+set joints 0
+proc joint_buffer {net inst} {
+    global block joint_master joints
+    set name "scan_joint_$joints"
+    incr joints
+    set buffer [odb::dbInst_create $block $joint_master $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    return $output
+}
+
+set unused_ties {}
+set listing {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set names [lindex $chains $chain]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan: no port pair for chain $chain" }
+
+    set previous [$scan_in getNet]
+    set domain 0
+    foreach flop $names {
+        lassign $flop name apb
+        set inst [$block findInst $name]
+        if {$apb != $domain} {
+            set previous [joint_buffer $previous $inst]
+            set domain $apb
+        }
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst]
+    }
+
+    # The port keeps the buffer that drove its tie; that buffer now reads the
+    # last flop of the chain.
+    set port_net [$scan_out getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL"} { error "scan: scan_out\[$chain\] has no driver" }
+    set driver_input [[$driver getInst] findITerm A]
+    if {$driver_input eq "NULL"} { error "scan: scan_out\[$chain\] is not driven by a buffer" }
+    set tie_net [$driver_input getNet]
+    $driver_input connect $previous
+    if {$tie_net ne "NULL"} { lappend unused_ties $tie_net }
+
+    lappend listing [list $chain [llength $names] $names]
+}
+
+# Tie cells left without a load go.
+foreach net [lsort -unique $unused_ties] {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+
+# ==============================================================================
+# Chain list
+# ==============================================================================
+
+set lengths [lmap entry $listing { lindex $entry 1 }]
+puts "Scan: $chain_count chains, $flop_count flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $joints joints between domains"
+file mkdir $::env(FLOW_BUILD)/place
+set file [open $::env(FLOW_BUILD)/place/scan_chains.txt w]
+puts $file "# chain length scan_in scan_out, then the flops from scan_in to scan_out as the netlist names them"
+puts $file "# every SDFH passes QN to the next SI, so each flop inverts the shifted data"
+foreach entry $listing {
+    lassign $entry chain length names
+    puts $file "$chain $length scan_in\[$chain\] scan_out\[$chain\] [join [lmap flop $names { string map {\\ {}} [lindex $flop 0] }] { }]"
+}
+close $file
