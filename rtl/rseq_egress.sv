@@ -95,8 +95,33 @@ module rseq_egress
   logic [1:0]    high_pair;
   logic [511:0]  next_beat;
 
-  assign head_data = slot_data[read_slot];
-  assign low_pair  = slot_rotation[read_slot] + {beat, 1'b0};
+  logic [CTX_W-1:0] head_ctx;
+  logic [6:0]       head_len;
+  logic             head_sop;
+  logic             head_eop;
+  logic [1:0]       head_rotation;
+
+  // Head slot select, written out so that no index passes the last slot
+  always_comb begin
+    head_data     = slot_data[0];
+    head_ctx      = slot_ctx[0];
+    head_len      = slot_len[0];
+    head_sop      = slot_sop[0];
+    head_eop      = slot_eop[0];
+    head_rotation = slot_rotation[0];
+    for (int s = 1; s < OUT_CELLS; s++) begin
+      if (read_slot == SLOT_W'(s)) begin
+        head_data     = slot_data[s];
+        head_ctx      = slot_ctx[s];
+        head_len      = slot_len[s];
+        head_sop      = slot_sop[s];
+        head_eop      = slot_eop[s];
+        head_rotation = slot_rotation[s];
+      end
+    end
+  end
+
+  assign low_pair  = head_rotation + {beat, 1'b0};
   assign high_pair = low_pair + 2'd1;
   assign next_beat = {head_data[256*high_pair +: 256], head_data[256*low_pair +: 256]};
 
@@ -128,10 +153,10 @@ module rseq_egress
         eg_valid <= head_ready;
       if (advance) begin
         eg_data <= next_beat;
-        eg_sop  <= slot_sop[read_slot] && !beat;
-        eg_eop  <= slot_eop[read_slot] && beat;
-        eg_len  <= slot_len[read_slot];
-        eg_ctx  <= slot_ctx[read_slot];
+        eg_sop  <= head_sop && !beat;
+        eg_eop  <= head_eop && beat;
+        eg_len  <= head_len;
+        eg_ctx  <= head_ctx;
         beat    <= !beat;
       end
       room_return <= release_slot;
