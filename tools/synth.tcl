@@ -57,7 +57,8 @@ foreach pattern $::env(SYNTH_KEEP_INSTANCES) {
 # Build and write
 # ==============================================================================
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/$::env(DESIGN).v
 report_results             > $out/results.rpt
