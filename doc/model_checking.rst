@@ -1,0 +1,321 @@
+.. ==========================================================================
+.. model_checking.rst: model checking of the resequencing protocol
+.. ==========================================================================
+
+=====================================================
+rseq Egress Cell Resequencer: Protocol Model Checking
+=====================================================
+
+1 Design
+========
+
+The resequencing protocol is checked with two Murphi models in ``model/``.
+``rseq_messages.m`` holds the protocol at message level: cells over four
+planes, credits, buffer cells, the context window and the egress queues.
+``rseq_pipeline.m`` holds the context engine of the specification (section 4)
+cycle by cycle, with its banks, bypass, lane rule and timeout sweep, and
+compares it with an atomic model of the same operations.
+
+Both models are translated to C by Rumur (Debian package ``rumur``, version
+2025.02.02), compiled with ``cc -O2 -mcx16`` and run on two threads.
+``make model`` runs the three checks below, and
+``make model-broken`` runs the broken variants of section 6. Neither runs in
+CI. A run passes only when the checker exits with status 0 and reports no
+error, so a crash or a time-out after 300 s fails. Every cover point must be
+hit, or the run fails.
+
+1.1 Message model
+-----------------
+
+A sender issues numbers for two contexts, one unicast and one multicast, and
+sends each cell on any plane for which it holds a credit. Each plane is a link
+that carries one cell at a time, so cells are reordered across planes and
+never within one. A number can be lost, and the last multicast number can be
+sent again as a copy on any plane. A header reaches the receiver with its
+credit, takes a free buffer cell and is classified against its context entry
+in one step, as the compare does. The payload is written later, and a dropped
+cell is freed and its credit returned only then. Released cells join the
+queue of their class, whose head leaves only once it is written. A leaving
+cell frees its buffer cell and returns a credit to its arrival plane.
+
+The timeout is an event that may occur at any time for a context that waits,
+which stands for every possible age and sweep position. A sender that kept
+stale credits over a reset is modelled as a header that arrives while the
+block counts no credit outstanding for its plane, and it must be discarded.
+A rule with no counterpart in the block ends arrivals for good, after which
+the buffer must drain.
+
+The sizes are listed below. They are the smallest at which four cells compete
+for the buffer, both contexts wait at once and a slide can pass the whole
+window.
+
+============================  =========  ===============================
+Size                          Model      Design
+============================  =========  ===============================
+Planes                        4          4
+Buffer cells per plane        1          64
+Contexts                      2          512
+Sequence space                8          4096
+Window                        2          8 to 16
+Slots per context             2          16
+Multicast copy depth          1 number   any
+============================  =========  ===============================
+
+1.2 Pipeline model
+------------------
+
+Each plane has a fabric input, an input register and a waiting header, as in
+the specification (section 4.1). Five contexts are spread over two lanes,
+four of them in lane 0, so that four different contexts of one lane can meet.
+Each context has its entry and its two slot words in its lane's banks. One
+clock step moves the pipeline by one cycle: the write-back stage writes the
+lane if anything changed, the compare stage classifies on its read data or on
+the bypassed state, and one header or one sweep visit is issued. A header
+whose context is in compare or write-back takes the newest registered state
+and reads no bank. Any other header is passed over while its lane is written.
+The sweep issues only under the rule of the specification (section 4.4), and
+its visit is cancelled in compare when a header of its lane was on a fabric
+input in its issue cycle.
+
+Every issued operation is applied at once to an atomic copy of the tables,
+in issue order. Its outcome (new entry, slot words, decision and release
+list) is kept with the operation and compared with the pipeline's outcome in
+the compare stage.
+
+Each plane sends one header per run, with its context chosen freely and its
+number chosen against the atomic model's expected number at that moment. The
+arrival classes are in order, behind (a duplicate, which writes nothing),
+ahead (which leaves the context waiting) and beyond the window (a slide). Two
+start states are used: every word zero after initialization, and context 0
+waiting for its expected number with the next one present, so that a sweep
+can write lane 0 from the first cycle.
+
+The two runs of this model are listed below. Four planes with every arrival
+class did not finish within 300 s (9.6 million states at 253 s with three
+classes), so the classes are split from the full lane burst.
+
+===========================  ======  ========  =================================
+Run                          Planes  Contexts  Arrival classes
+===========================  ======  ========  =================================
+``rseq_pipeline``            4       5         in order
+``rseq_pipeline_classes``    3       5         in order, behind, ahead, slide
+===========================  ======  ========  =================================
+
+The second run is a build copy of ``rseq_pipeline.m`` with the two constants
+changed and the two cover points that need four planes removed.
+
+2 Properties
+============
+
+The properties checked by each model are listed below. Errors raised inside
+rules (a message that its receiver does not expect) stop the run as the
+invariants do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Property
+     - Model
+     - Check
+   * - Cell ownership
+     - messages
+     - Every buffer cell is free, held by one arriving cell, or referenced
+       exactly once by a slot word or a queue. A dropped cell has no
+       reference, and a written cell is always kept.
+   * - Credits conserved
+     - messages
+     - Per plane, sender credits, cells on the link and cells in use add up
+       to the plane's share, and the block's outstanding count plus cells in
+       use equals the share. A credited header always finds a credit and a
+       free cell. A header without credit is discarded.
+   * - Data
+     - messages
+     - Each marked slot word points at the cell sent with that context and
+       number. Each released pointer holds the number at the expected
+       position and a kept cell. Slot words of unmarked numbers are
+       undefined.
+   * - Order and no duplicate
+     - messages
+     - Each queue holds numbers in strictly increasing modular order, all
+       behind the expected number. Each release appends a number newer than
+       the queue's tail. The expected number is never present after a
+       decision.
+   * - Written before read
+     - messages
+     - A queue head leaves only once its payload is written.
+   * - Drain
+     - messages
+     - After arrivals end, every reachable state can reach a state with all
+       links idle, all cells free, all queues empty and all credits back at
+       the sender (Rumur liveness). A state with no enabled rule is a
+       deadlock.
+   * - Atomic equivalence
+     - pipeline
+     - The outcome of every compare equals the atomic model's outcome for
+       the same operation. Every context that is not in compare or
+       write-back holds exactly the atomic model's entry and slot words.
+   * - One access per bank
+     - pipeline
+     - No lane is read by an issue in a cycle in which it is written.
+   * - Decision time
+     - pipeline
+     - Every decision is visible by c6 when no other header is held in an
+       input register or waiting during its wait, and by c8 always, before
+       the plane's next header. A header waiting at c8 is an error.
+   * - No lost write-back
+     - pipeline
+     - Write-backs have a fixed slot and no stall exists, so a lost or
+       late write shows as a mismatch with the atomic model.
+
+3 Results
+=========
+
+The results of ``make model`` are listed below.
+
+===========================  ===========  ============  ========  ===========
+Run                          States       Rules fired   Time      Peak memory
+===========================  ===========  ============  ========  ===========
+``rseq_messages``            1,696,712    10,942,656    150 s     116 MB
+``rseq_pipeline``            760,429      1,261,921     19 s      64 MB
+``rseq_pipeline_classes``    3,051,893    4,846,145     67 s      221 MB
+===========================  ===========  ============  ========  ===========
+
+No property failed. Every cover point was hit, among them a cell released
+before its payload is written, a slide that passes a present cell, a slide
+that passes the whole window, a slide that releases the run at the new
+expected number, a timeout, a header without credit, every buffer cell in
+use, four headers of lane 0 waiting at once, bypasses from compare and from
+write-back, a cancelled sweep visit, a sweep that releases a run, and a
+decision in c8.
+
+4 Decisions
+===========
+
+The following choices were made in writing the models.
+
+* Loss happens upstream of the credited links. A cell on a link is never
+  lost, because its credit would leak and the credit loop has no recovery.
+* A credit pulse reaches the sender at once. A sender may hold a credit
+  unused for any time, so a pulse delay adds no behaviour.
+* The fabric never holds two live numbers of one context half the sequence
+  space apart. The sender issues a number only while every number still in
+  the system is within half the space of it. Beyond that, the block cannot
+  tell a late cell from a new one, and no rule can.
+* Numbers in the message model are stored relative to the sender's next
+  number, with the slot phase kept, so states that differ only by a shift of
+  all numbers are one state. Sequence wrap is therefore present in every
+  state, and the half-space rule is exercised by the behind and slide cases.
+* The first cell of a context sets its expected number. An older number of
+  the same context that arrives after it is behind and counted as a
+  duplicate, as the specification states.
+* The release FIFO and the class queues are one FIFO per context, which
+  keeps the order of every context. Order is checked on the queues and the
+  expected number, which needs no history of delivered numbers.
+* The pipeline arbiter may take any eligible header. This covers round
+  robin, and with one header per plane it cannot starve a header.
+* A sweep visit that changes nothing is left out of the pipeline model, and a
+  visit that takes effect may go to any waiting context the rule allows,
+  which covers the visit order and every age.
+* A header is uncontended when no other header is in an input register or
+  waiting while it is.
+
+5 What the models leave out
+===========================
+
+* Payload beats, the bank pair rotation, the attribute store, the descriptor
+  RAM, egress beats and the queue scheduler. Priority between queues cannot
+  affect the order within a context.
+* Age stamps, the tick counter, TIMEOUT and the egress stall, which are
+  replaced by the free timeout event.
+* Counters, resets, initialization, configuration and the register port.
+* In the pipeline model: more than one header per plane, so the spacing of
+  nine cycles is never exercised, and any context state other than the two
+  start states and what four headers and the sweep reach from them.
+* Every arrival class at four planes (section 1.2).
+* Window sizes other than 2, more than one buffer cell per plane, and copies
+  of older multicast numbers.
+* Any bound on how long the sweep waits for a slot. A lane into which three
+  planes send at full rate, with their headers three cycles apart, blocks
+  every cycle for that lane's visits (input register, issue, cancel on the
+  fabric input and the write-back), and the specification does not say that
+  the sweep moves on to another context meanwhile.
+
+6 Counterexamples and directed cases
+====================================
+
+Each broken variant below is one edit to a build copy of a model, applied by
+``make model-broken``. The variant passes only if the checker stops on the
+named property. The counterexample of each became a directed case in
+``tests/cases/``, written for ``WINDOW`` = 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Variant
+     - Edit
+     - Failed property
+     - Case
+   * - ``slide_keeps_run``
+     - Slide leaves the run at the new expected number marked
+     - Expected number is never present
+     - ``model_slide_run.txt``
+   * - ``read_unwritten``
+     - Queue head leaves before its payload is written
+     - Queue head is not a written cell
+     - ``model_unwritten_read.txt``
+   * - ``no_timeout``
+     - Timeout never occurs
+     - Deadlock
+     - ``model_lost_tail.txt``
+   * - ``no_timeout_drain``
+     - As above, deadlock detection off
+     - Buffer drains without arrivals
+     - ``model_lost_tail.txt``
+   * - ``no_half_space``
+     - A number behind the expected one slides the window
+     - Queues in sequence order
+     - ``model_behind_copy.txt``
+   * - ``sweep_not_cancelled``
+     - Sweep visit not cancelled by a header on a fabric input
+     - Decision after the plane's next header
+     - ``model_sweep_cancel.txt``
+   * - ``sweep_no_bypass``
+     - Sweep reads the bank while its context is in compare
+     - Pipeline outcome differs from the atomic model
+     - ``model_sweep_bypass.txt``
+   * - ``write_back_read``
+     - Header reads the bank while its context is in write-back
+     - Bank read and written in one cycle
+     - ``model_write_back_bypass.txt``
+
+Every variant stopped within 10 s, except ``no_timeout_drain``, which needs
+the whole liveness pass (1,484,868 states, 174 s).
+
+A case file holds one line per item, with fields separated by spaces. Lines
+that start with ``#`` are comments. Cycles count from the first cycle in which
+every plane holds credit after the core is ready, and a cell's cycle is the
+cycle of its header beat on the fabric input. The line kinds are listed below.
+
+=====================================  =============================================
+Line                                   Meaning
+=====================================  =============================================
+``window W``                           ``WINDOW`` value that the numbers assume
+``cell C P X S``                       Cell on plane P in cycle C, context X (hex),
+                                       sequence number S, sop and eop set,
+                                       length 127, any payload
+``align sweep X``                      Cycles of later cells count from the sweep
+                                       visit of context X that finds it past its
+                                       timeout (negative cycles come before it)
+``expect deliver X S ...``             Context X leaves with exactly these numbers,
+                                       in this order
+``expect deliver_by C X S``            Number S of context X leaves before cycle C,
+                                       so no timeout was needed
+``expect dup N``                       DUP_COUNT at the end
+``expect drop N``                      DROP_COUNT at the end
+``expect timeout N``                   TIMEOUT_COUNT at the end
+=====================================  =============================================
+
+Every decision of a case must also come before its plane's next header, and
+every payload must leave unchanged.

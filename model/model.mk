@@ -1,0 +1,124 @@
+# ============================================================================
+# model.mk : protocol model checking
+# ============================================================================
+
+MODEL_SOURCE   := model
+MODEL_BUILD    := build/model
+MODEL_THREADS  := 2
+MODEL_TIMEOUT  := 300
+MODEL_CC       := cc -O2 -mcx16
+MODEL_RUNS     := rseq_messages rseq_pipeline rseq_pipeline_classes
+
+# The pipeline ends every run in an idle state that only repeats itself, so
+# only a state without any enabled rule counts as a deadlock there.
+rseq_messages_OPTIONS         :=
+rseq_pipeline_OPTIONS         := --deadlock-detection stuck
+rseq_pipeline_classes_OPTIONS := --deadlock-detection stuck
+
+.PHONY: model model-broken
+
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
+
+# ============================================================================
+# Checkers
+# ============================================================================
+
+# Four planes run with in-order arrivals only. Three planes carry every
+# arrival class, which four planes cannot do within the time limit.
+$(MODEL_BUILD)/rseq_pipeline_classes.m: $(MODEL_SOURCE)/rseq_pipeline.m
+	mkdir -p $(@D)
+	sed -e 's/^  PLANES        : 4;/  PLANES        : 3;/' \
+	    -e 's/^  LAST_CHOICE   : 0;/  LAST_CHOICE   : 3;/' \
+	    -e '/^cover "decision in the eighth cycle"/,/;$$/d' \
+	    -e '/^cover "four headers of one lane waiting"/,/;$$/d' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 8
+
+$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
+	mkdir -p $(@D)
+	rumur --threads $(MODEL_THREADS) $($*_OPTIONS) --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur --threads $(MODEL_THREADS) $($*_OPTIONS) --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) -o $@ $< -lpthread
+
+# A run passes only on exit status 0 with the checker's own closing line,
+# so a time-out or a crash fails.
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
+	/usr/bin/time -f 'wall %e s, peak %M kB' timeout $(MODEL_TIMEOUT) $< > $@.tmp 2>&1
+	grep -q 'No error found' $@.tmp
+	grep -E 'states,|wall' $@.tmp
+	mv $@.tmp $@
+
+# ============================================================================
+# Broken variants
+# ============================================================================
+
+# Each variant is one edit to a build copy of a model. The checker must stop
+# on the named property, or the variant counts as not caught.
+
+MODEL_BROKEN += slide_keeps_run
+slide_keeps_run_SOURCE            := $(MODEL_SOURCE)/rseq_messages.m
+slide_keeps_run_EDIT              := /cover "slide releases the run/{n;d;}
+slide_keeps_run_EXPECT            := expected number is never present
+
+MODEL_BROKEN += read_unwritten
+read_unwritten_SOURCE             := $(MODEL_SOURCE)/rseq_messages.m
+read_unwritten_EDIT               := s/& cell\[class_queue\[q\]\.item\[0\]\]\.state != FILLING/\& true/
+read_unwritten_EXPECT             := queue head is not a written cell
+
+MODEL_BROKEN += no_timeout
+no_timeout_SOURCE                 := $(MODEL_SOURCE)/rseq_messages.m
+no_timeout_EDIT                   := s/^    entry\[c\]\.synced & exists i: offset_t do entry\[c\]\.bitmap\[i\] end$$/    false/
+no_timeout_EXPECT                 := deadlock
+
+# The same fault with deadlock detection off, so that the drain property
+# itself must catch it. The timeout cover goes too, because an unhit cover
+# would end the run before the liveness check.
+MODEL_BROKEN += no_timeout_drain
+no_timeout_drain_SOURCE           := $(MODEL_SOURCE)/rseq_messages.m
+no_timeout_drain_EDIT             := $(no_timeout_EDIT);/cover "timeout" true;/d
+no_timeout_drain_EXPECT           := liveness property .buffer drains without arrivals. violated
+no_timeout_drain_OPTIONS          := --deadlock-detection off
+
+MODEL_BROKEN += no_half_space
+no_half_space_SOURCE              := $(MODEL_SOURCE)/rseq_messages.m
+no_half_space_EDIT                := s/^  if d >= HALF then$$/  if false then/
+no_half_space_EXPECT              := queues in sequence order
+
+MODEL_BROKEN += sweep_not_cancelled
+sweep_not_cancelled_SOURCE        := $(MODEL_SOURCE)/rseq_pipeline.m
+sweep_not_cancelled_EDIT          := s/^    next_compare\.cancelled := header_on_input(lane_of(target));/    next_compare.cancelled := false;/
+sweep_not_cancelled_EXPECT        := decision after the plane's next header
+sweep_not_cancelled_OPTIONS       := --deadlock-detection stuck
+
+MODEL_BROKEN += sweep_no_bypass
+sweep_no_bypass_SOURCE            := $(MODEL_BUILD)/rseq_pipeline_classes.m
+sweep_no_bypass_EDIT              := s/^  if in_compare(o\.context) then$$/  if !o.sweep \& in_compare(o.context) then/
+sweep_no_bypass_EXPECT            := pipeline outcome differs from the atomic model
+sweep_no_bypass_OPTIONS           := --deadlock-detection stuck
+
+MODEL_BROKEN += write_back_read
+write_back_read_SOURCE            := $(MODEL_SOURCE)/rseq_pipeline.m
+write_back_read_EDIT              := s/^  elsif in_write_back(o\.context) then$$/  elsif false then/
+write_back_read_EXPECT            := bank read and written in one cycle
+write_back_read_OPTIONS           := --deadlock-detection stuck
+
+model-broken: $(MODEL_BROKEN:%=$(MODEL_BUILD)/broken/%.log)
+
+.SECONDEXPANSION:
+
+$(MODEL_BUILD)/broken/%.m: $$($$*_SOURCE)
+	mkdir -p $(@D)
+	sed -e '$($*_EDIT)' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_BUILD)/broken/%.c: $(MODEL_BUILD)/broken/%.m
+	rumur --threads $(MODEL_THREADS) $($*_OPTIONS) --output $@ $<
+
+$(MODEL_BUILD)/broken/%.log: $(MODEL_BUILD)/broken/%.bin
+	timeout $(MODEL_TIMEOUT) $< > $@.tmp 2>&1; test $$? -eq 1
+	grep -q "$($*_EXPECT)" $@.tmp
+	grep -E 'states,' $@.tmp
+	mv $@.tmp $@
