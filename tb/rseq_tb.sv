@@ -16,11 +16,17 @@ module rseq_tb;
   real pclk_period = 10.0;
   real scan_period = 10.0;
 
-  logic core_clk   = 1'b0;
-  logic pclk       = 1'b0;
-  logic scan_clk   = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic presetn    = 1'b0;
+  logic core_osc    = 1'b0;
+  logic pclk_osc    = 1'b0;
+  logic scan_clk    = 1'b0;
+  logic core_rst_n  = 1'b0;
+  logic presetn     = 1'b0;
+  logic scan_mode   = 1'b0;
+  bit   func_clocks = 1'b1;
+
+  // Bench units follow the clock that each domain runs on in the current mode
+  wire core_clk = scan_mode ? scan_clk : core_osc;
+  wire pclk     = scan_mode ? scan_clk : pclk_osc;
 
   string       test_name;
   int          seed;
@@ -44,7 +50,7 @@ module rseq_tb;
     wait (started);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_osc = func_clocks ? ~core_osc : 1'b0;
     end
   end
 
@@ -52,7 +58,7 @@ module rseq_tb;
     wait (started);
     forever begin
       #(pclk_period / 2.0);
-      pclk = ~pclk;
+      pclk_osc = func_clocks ? ~pclk_osc : 1'b0;
     end
   end
 
@@ -101,12 +107,12 @@ module rseq_tb;
   logic [15:0] scan_out;
 
   rseq dut (
-    .core_clk    (core_clk),
+    .core_clk    (core_osc),
     .core_rst_n  (core_rst_n),
-    .pclk        (pclk),
+    .pclk        (pclk_osc),
     .presetn     (presetn),
     .scan_clk    (scan_clk),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_en     (1'b0),
     .scan_in     (16'h0000),
     .scan_out    (scan_out),
@@ -1216,6 +1222,50 @@ module rseq_tb;
 
   // ---------------------------------------------------------------------------
 
+  // Core resets asserted 0 to 10 cycles after headers start on all four
+  // planes, which covers every beat of a cell with the two-flop release. After
+  // each one the block must return all credits with zero counters, and the
+  // next cells of the same contexts must be delivered with no extra cell.
+  task automatic reset_phase_sweep();
+    logic [8:0] ctx;
+    longint     at;
+    for (int phase = 0; phase <= 10; phase++) begin
+      at = cycle + 4;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        ctx = 9'(9'h041 + 9'h05B * plane);
+        send(plane, ctx, 32'd500, at + plane % 2);
+        send(plane, ctx, 32'd501, at + plane % 2);
+      end
+      wait (cycle >= at + phase);
+      @(posedge core_clk);
+      #(core_period * 0.4);
+      core_rst_n = 1'b0;
+      wait_cycles(6);
+      release_core();
+      wait_ready();
+      reg_expect(REG_DROP_COUNT, 0, $sformatf("DROP_COUNT after reset at phase %0d", phase));
+      reg_expect(REG_DUP_COUNT, 0, $sformatf("DUP_COUNT after reset at phase %0d", phase));
+      reg_expect(REG_TIMEOUT_COUNT, 0, $sformatf("TIMEOUT_COUNT after reset at phase %0d", phase));
+      if (u_score.delivered_cells != 0) begin
+        bench_fail($sformatf("cell delivered after core reset at phase %0d", phase));
+      end
+      for (int plane = 0; plane < PLANES; plane++) begin
+        send(plane, 9'(9'h041 + 9'h05B * plane), 32'd700);
+      end
+      wait_all_sent();
+      for (int plane = 0; plane < PLANES; plane++) begin
+        wait_delivered(9'(9'h041 + 9'h05B * plane), 32'd700, 500, "cell after core reset");
+      end
+      quiesce();
+      if (u_score.delivered_cells != PLANES) begin
+        bench_fail($sformatf("%0d cells delivered after core reset at phase %0d, expected %0d",
+                             u_score.delivered_cells, phase, PLANES));
+      end
+      reg_expect(REG_DROP_COUNT, 0, "DROP_COUNT after the cells behind a reset");
+      reg_expect(REG_DUP_COUNT, 0, "DUP_COUNT after the cells behind a reset");
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     logic        slverr;
@@ -1288,6 +1338,9 @@ module rseq_tb;
     if (u_score.no_credit != 1 || u_score.not_ready != 1) begin
       bench_fail("core reset run lost track of its directed headers");
     end
+
+    u_sink.mode = READY_HIGH;
+    reset_phase_sweep();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1542,12 +1595,126 @@ module rseq_tb;
 
   // ---------------------------------------------------------------------------
 
+  // The functional oscillators are stopped, so the block can only come up
+  // if both domains take scan_clk and the resets pass the bypassed
+  // synchronizers. scan_mode changes while every clock is low.
+  task automatic scan_clock_check();
+    core_rst_n  = 1'b0;
+    presetn     = 1'b0;
+    func_clocks = 1'b0;
+    repeat (2) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    repeat (3) @(posedge scan_clk);
+    #2;
+    presetn    = 1'b1;
+    core_rst_n = 1'b1;
+    wait_ready();
+    reg_expect(REG_ID, ID_VALUE, "ID in scan mode");
+    reg_expect(REG_STATUS, 32'h1, "STATUS in scan mode");
+    reg_expect(REG_TIMEOUT, TIMEOUT_DEFAULT, "TIMEOUT in scan mode");
+
+    // Back to functional mode, with both resets held across the switch
+    core_rst_n = 1'b0;
+    presetn    = 1'b0;
+    repeat (2) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_mode   = 1'b0;
+    func_clocks = 1'b1;
+  endtask
+
+  // Reads of every counter in every order, separated by zero to four idle
+  // pclk cycles, so that the copy in the core is sampled at every phase of
+  // pclk against core_clk. Copies keep DUP_COUNT moving meanwhile, because
+  // the counter unit is clocked only while it has an event or a handshake.
+  bit copy_traffic = 1'b0;
+  int copies       = 0;
+
+  task automatic counter_read_orders(input logic [31:0] drop_value, input logic [31:0] dup_value,
+                                     input logic [31:0] timeout_value);
+    logic [11:0] order[6][3];
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] last_dup;
+    logic        slverr;
+    int          gap;
+    order = '{'{REG_DROP_COUNT, REG_DUP_COUNT, REG_TIMEOUT_COUNT},
+              '{REG_DROP_COUNT, REG_TIMEOUT_COUNT, REG_DUP_COUNT},
+              '{REG_DUP_COUNT, REG_DROP_COUNT, REG_TIMEOUT_COUNT},
+              '{REG_DUP_COUNT, REG_TIMEOUT_COUNT, REG_DROP_COUNT},
+              '{REG_TIMEOUT_COUNT, REG_DROP_COUNT, REG_DUP_COUNT},
+              '{REG_TIMEOUT_COUNT, REG_DUP_COUNT, REG_DROP_COUNT}};
+    copies       = 0;
+    copy_traffic = 1'b1;
+    fork
+      begin
+        logic [8:0] low;
+        logic [8:0] high;
+        for (int k = 0; copy_traffic; k++) begin
+          while (pending(0) > 1 || pending(2) > 1) begin
+            @(posedge core_clk);
+          end
+          low  = 9'(9'h1A0 + k % 8);
+          high = 9'(9'h1A8 + k % 8);
+          send(0, low, next_number[low]);
+          send(1, low, next_number[low]);
+          send(2, high, next_number[high]);
+          send(3, high, next_number[high]);
+          next_number[low]  = next_number[low] + 1;
+          next_number[high] = next_number[high] + 1;
+          copies = copies + 2;
+        end
+      end
+    join_none
+
+    gap      = 0;
+    last_dup = dup_value;
+    for (int round = 0; round < 2; round++) begin
+      foreach (order[o]) begin
+        for (int i = 0; i < 3; i++) begin
+          addr = order[o][i];
+          repeat (gap) @(posedge pclk);
+          apb_read(addr, data, slverr, gap == 0);
+          if (slverr !== 1'b0 ||
+              (addr == REG_DROP_COUNT && data !== drop_value) ||
+              (addr == REG_TIMEOUT_COUNT && data !== timeout_value) ||
+              (addr == REG_DUP_COUNT && (data < last_dup || data > dup_value + copies))) begin
+            bench_fail($sformatf("counter 0x%03h read after %0d idle cycles: PSLVERR %b PRDATA 0x%08h",
+                                 addr, gap, slverr, data));
+          end
+          if (addr == REG_DUP_COUNT) begin
+            last_dup = data;
+          end
+          gap = (gap + 1 + round) % 5;
+        end
+      end
+    end
+    copy_traffic = 1'b0;
+    quiesce();
+    dup_value = dup_value + copies;
+
+    // Neighbours of the counter addresses
+    reg_expect(REG_WEIGHTS, 32'h0000_0101, "WEIGHTS between counter reads");
+    for (int offset = 1; offset < 4; offset++) begin
+      reg_refused(1'b0, REG_DROP_COUNT + 12'(offset), 32'h0, "unaligned counter read");
+      reg_refused(1'b0, REG_DUP_COUNT + 12'(offset), 32'h0, "unaligned counter read");
+      reg_refused(1'b0, REG_TIMEOUT_COUNT + 12'(offset), 32'h0, "unaligned counter read");
+    end
+    reg_refused(1'b0, 12'h01C, 32'h0, "read after the last counter");
+    reg_refused(1'b0, 12'h810, 32'h0, "aliased counter read");
+    reg_expect(REG_DUP_COUNT, dup_value, "DUP_COUNT after refused reads");
+    reg_expect(REG_TIMEOUT_COUNT, timeout_value, "TIMEOUT_COUNT after refused reads");
+    reg_expect(REG_DROP_COUNT, drop_value, "DROP_COUNT after refused reads");
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic        slverr;
     logic [8:0]  dup_ctx;
     logic [8:0]  slide_ctx;
     logic [31:0] base;
+
+    scan_clock_check();
 
     // With the core held in reset
     start_up(1'b1);
@@ -1669,9 +1836,109 @@ module rseq_tb;
     reg_expect(REG_DROP_COUNT, 3, "DROP_COUNT at the end");
     reg_expect(REG_DUP_COUNT, 2, "DUP_COUNT at the end");
     reg_expect(REG_TIMEOUT_COUNT, 1, "TIMEOUT_COUNT at the end");
+    reg_write(REG_WEIGHTS, WEIGHTS_DEFAULT);
+    counter_read_orders(3, 2, 1);
   endtask
 
   // ---------------------------------------------------------------------------
+
+  // ---------------------------------------------------------------------------
+  // Counterexample cases
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] case_counts[3];
+  longint      case_start;
+
+  task automatic case_begin();
+    wait_all_sent();
+    wait_cycles(20);
+    reg_read(REG_DROP_COUNT, case_counts[0]);
+    reg_read(REG_DUP_COUNT, case_counts[1]);
+    reg_read(REG_TIMEOUT_COUNT, case_counts[2]);
+    case_start = cycle + 8;
+  endtask
+
+  task automatic case_cell(input int at, input int plane, input logic [8:0] ctx,
+                           input logic [31:0] number);
+    send(plane, ctx, number, case_start + at);
+  endtask
+
+  task automatic case_delivered(input string name, input logic [8:0] ctx,
+                                input logic [31:0] numbers[$], input logic [31:0] absent[$]);
+    foreach (numbers[i]) begin
+      wait_delivered(ctx, numbers[i], 3000, name);
+      if (i > 0 && u_score.delivery_of(ctx, numbers[i]) <= u_score.delivery_of(ctx, numbers[i - 1])) begin
+        bench_fail($sformatf("%s: ctx 0x%03h number %0d left before %0d", name, ctx,
+                             numbers[i], numbers[i - 1]));
+      end
+    end
+    foreach (absent[i]) begin
+      if (u_score.is_delivered(ctx, absent[i])) begin
+        bench_fail($sformatf("%s: ctx 0x%03h number %0d delivered", name, ctx, absent[i]));
+      end
+    end
+  endtask
+
+  task automatic case_deliver_by(input string name, input int by, input logic [8:0] ctx,
+                                 input logic [31:0] number);
+    wait_delivered(ctx, number, by + 100, name);
+    if (u_score.delivery_of(ctx, number) - case_start >= by) begin
+      bench_fail($sformatf("%s: ctx 0x%03h number %0d left in cycle %0d, expected before %0d", name,
+                           ctx, number, u_score.delivery_of(ctx, number) - case_start, by));
+    end
+  endtask
+
+  task automatic case_counters(input string name, input int drop, input int dup, input int timeouts);
+    logic [31:0] now[3];
+    wait_cycles(40);
+    reg_read(REG_DROP_COUNT, now[0]);
+    reg_read(REG_DUP_COUNT, now[1]);
+    reg_read(REG_TIMEOUT_COUNT, now[2]);
+    if (now[0] - case_counts[0] != drop || now[1] - case_counts[1] != dup ||
+        now[2] - case_counts[2] != timeouts) begin
+      bench_fail($sformatf("%s: drop %0d dup %0d timeout %0d, expected %0d %0d %0d", name,
+                           now[0] - case_counts[0], now[1] - case_counts[1],
+                           now[2] - case_counts[2], drop, dup, timeouts));
+    end
+  endtask
+
+  // Cases with the cycles of the model-checking counterexamples (window 16).
+  // Each context keeps the lane and queue of the case's own context.
+  task automatic counterexample_cases();
+    case_begin();
+    case_cell(0, 0, 9'h005, 101);
+    case_cell(1, 2, 9'h005, 100);
+    case_cell(2, 3, 9'h005, 102);
+    case_delivered("behind copy", 9'h005, '{101, 102}, '{100});
+    case_counters("behind copy", 0, 1, 0);
+
+    case_begin();
+    case_cell(0, 2, 9'h045, 100);
+    case_delivered("unwritten read", 9'h045, '{100}, '{});
+    case_counters("unwritten read", 0, 0, 0);
+
+    case_begin();
+    case_cell(0, 2, 9'h108, 100);
+    case_cell(2, 1, 9'h108, 100);
+    case_delivered("write back bypass", 9'h108, '{100}, '{});
+    case_counters("write back bypass", 0, 1, 0);
+
+    case_begin();
+    case_cell(0, 2, 9'h085, 100);
+    case_cell(9, 1, 9'h085, 102);
+    case_deliver_by("lost tail", 100, 9'h085, 100);
+    case_delivered("lost tail", 9'h085, '{100, 102}, '{101});
+    case_counters("lost tail", 0, 0, 1);
+
+    case_begin();
+    case_cell(0, 0, 9'h0C5, 101);
+    case_cell(1, 2, 9'h0C5, 100);
+    case_cell(20, 2, 9'h0C5, 103);
+    case_cell(21, 3, 9'h0C5, 118);
+    case_deliver_by("slide run", 200, 9'h0C5, 103);
+    case_delivered("slide run", 9'h0C5, '{101, 103, 118}, '{100, 102});
+    case_counters("slide run", 1, 1, 14);
+  endtask
 
   // Directed forms of the model-checking counterexamples
   task automatic run_model_cases();
@@ -1681,11 +1948,11 @@ module rseq_tb;
     logic [8:0]  filler;
     logic [31:0] base;
     longint      at;
-    longint      start;
     start_up();
     wait_ready();
     reg_write(REG_TIMEOUT, TIMEOUT_MIN);
     u_sink.mode = READY_HIGH;
+    counterexample_cases();
 
     // Slide while many runs wait to be released
     ctx  = 9'h0C9;
@@ -1768,7 +2035,6 @@ module rseq_tb;
     send(0, ctx, base);
     send(0, ctx, base + 2);
     wait_all_sent();
-    start = cycle;
     wait_cycles(TIMEOUT_MIN * 16 - 80);
     for (int n = 0; n < 80; n++) begin
       send(n % 2, ctx, (n % 8 == 7) ? base + 3 + n / 8 : base + 2);
