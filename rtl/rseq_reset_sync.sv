@@ -24,7 +24,22 @@ module rseq_reset_sync (
     end
   end
 
-  // Scan bypass
-  assign rst_n_out = scan_mode ? rst_n_in : settled;
+  // Scan bypass from kit cells. Synthesis once folded a written mux into a
+  // form with a consensus term, which kept the raw reset live in functional
+  // mode; with these cells scan_mode = 0 blocks it at the AND input.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (settled),
+    .Y  (rst_n_out)
+  );
 
 endmodule
