@@ -5,15 +5,18 @@
 export FLOW_HOME ?= /opt/orfs/flow
 include flow/config.mk
 include tools/tools.mk
+include tools/equiv.mk
+include tests/tests.mk
+include model/model.mk
 
 export FLOW_DIR   = flow
 export FLOW_BUILD = build/flow
 STAMP = python3 flow/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid place picture check check-test early ci clean-flow FORCE
+.PHONY: all synth floorplan grid place cts repair grt route eco final views signoff signoff-quick picture check check-test early ci clean-flow FORCE
 
-all: place picture
+all: final views
 
 # ==============================================================================
 # Sources
@@ -55,11 +58,12 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.stamp
 # ==============================================================================
 
 FLOORPLAN_VARS = DESIGN VT_LIST MACRO_NAMES CORE_UTILIZATION CORE_ASPECT_RATIO CELL_AREA_GROWTH \
-                 CORE_SPACE PLACE_SITE MACRO_HALO MIN_TAP_ROW LANE_WEST_STRIP LANE_CHANNEL \
+                 CORE_SPACE PLACE_SITE MACRO_HALO MACRO_STACK_GAP MIN_TAP_ROW LANE_WEST_STRIP LANE_CHANNEL \
                  PAYLOAD_CHANNEL TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                 PIN_LAYER_H PIN_LAYER_V SCAN_EXCLUDE SCAN_EN_PORT
+                 PIN_LAYER_H PIN_LAYER_V SCAN_EXCLUDE SCAN_EN_PORT CLOCK_ROUTING_LAYERS
 GRID_VARS      = GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_TOP_PITCH GRID_MACRO_M5_PITCH
-PLACE_VARS     = SCAN_CHAINS SCAN_JOINT_CELL PLACE_DENSITY LAYOUT_DONT_USE PLACE_WNS_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_VARS     = SCAN_CHAINS SCAN_JOINT_CELL PLACE_DENSITY LAYOUT_DONT_USE PLACE_WNS_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                 CLOCK_ROUTING_LAYERS
 
 floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
 grid:      $(FLOW_BUILD)/grid/$(DESIGN).odb
@@ -80,10 +84,166 @@ $(FLOW_BUILD)/grid/$(DESIGN).odb: $(FLOW_BUILD)/grid/inputs.stamp
 
 $(FLOW_BUILD)/place/inputs.stamp: $(FLOW_BUILD)/grid/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/grid/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/place.tcl \
-	    flow/scan_stitch.tcl --vars $(PLACE_VARS)
+	    flow/scan_stitch.tcl flow/sync_pairs.tcl --vars $(PLACE_VARS)
 
 $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.stamp
 	$(call run_stage,place,$(LAYOUT_RUN) flow/place.tcl)
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+CTS_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS CTS_WIRE_LAYER \
+           CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORTS CTS_PORT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SKEW_SCHEDULE \
+           SKEW_TRUNK_BUFFER SKEW_BUFFER SKEW_TAP_BUFFER SKEW_TAP_DELAY SKEW_CLUSTER_SPAN SKEW_DELAY_BUFFER SKEW_TOLERANCE SKEW_MAX_DELAYS SKEW_MAX_OFFSET \
+           BALANCE_CLOCKS BALANCE_ROOT_NET BALANCE_MAX_DELAYS
+
+cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
+
+$(FLOW_BUILD)/cts/inputs.stamp: $(FLOW_BUILD)/place/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/place/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/cts.tcl flow/skew.tcl \
+	    flow/balance.tcl $(SKEW_SCHEDULE) --vars $(CTS_VARS)
+
+$(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.stamp
+	$(call run_stage,cts,$(LAYOUT_RUN) flow/cts.tcl)
+
+# ==============================================================================
+# Repair after the tree
+# ==============================================================================
+
+REPAIR_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
+              CTS_WIRE_LAYER SCAN_EN_PORT SETUP_MARGIN HOLD_MARGIN HOLD_MAX_BUFFER_PCT HOLD_REPAIR_OPTIONS
+
+repair: $(FLOW_BUILD)/repair/$(DESIGN).odb
+
+$(FLOW_BUILD)/repair/inputs.stamp: $(FLOW_BUILD)/cts/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/cts/$(DESIGN).def $(SDC_FILE) $(SHIFT_SDC_FILE) flow/common.tcl flow/repair.tcl \
+	    flow/repair_shift.tcl flow/report.tcl --vars $(REPAIR_VARS)
+
+$(FLOW_BUILD)/repair/$(DESIGN).odb: $(FLOW_BUILD)/repair/inputs.stamp
+	$(call run_stage,repair,sh -c '$(LAYOUT_RUN) flow/repair.tcl && $(LAYOUT_RUN) flow/repair_shift.tcl')
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+GRT_VARS   = $(REPAIR_VARS) GRT_LAYER_ADJUSTMENT
+ROUTE_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
+             DROUTE_END_ITER FILL_CELLS
+
+grt:   $(FLOW_BUILD)/grt/$(DESIGN).odb
+route: $(FLOW_BUILD)/route/$(DESIGN).odb
+
+$(FLOW_BUILD)/grt/inputs.stamp: $(FLOW_BUILD)/repair/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/repair/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/grt.tcl flow/report.tcl \
+	    --vars $(GRT_VARS)
+
+$(FLOW_BUILD)/grt/$(DESIGN).odb: $(FLOW_BUILD)/grt/inputs.stamp
+	$(call run_stage,grt,$(LAYOUT_RUN) flow/grt.tcl)
+
+$(FLOW_BUILD)/route/inputs.stamp: $(FLOW_BUILD)/grt/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/grt/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/route.tcl flow/report.tcl \
+	    --vars $(ROUTE_VARS)
+
+$(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.stamp
+	$(call run_stage,route,$(LAYOUT_RUN) flow/route.tcl)
+
+# ==============================================================================
+# ECO on the routed database
+# ==============================================================================
+
+ECO_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
+           ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN HOLD_MAX_BUFFER_PCT HOLD_REPAIR_OPTIONS DROUTE_END_ITER FILL_CELLS
+
+eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
+
+$(FLOW_BUILD)/eco/inputs.stamp: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/route/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
+	    --vars $(ECO_VARS)
+
+$(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.stamp
+	$(call run_stage,eco,$(LAYOUT_RUN) flow/eco.tcl)
+
+# ==============================================================================
+# Final layout, netlist and GDS
+# ==============================================================================
+
+FINAL       = $(FLOW_BUILD)/final
+KIT_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+              $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS     = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+final: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
+
+$(FINAL)/inputs.stamp: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/eco/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/final.tcl \
+	    --vars FILL_CELLS SRAM_POWER_MW
+
+$(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.stamp
+	$(call run_stage,final,$(LAYOUT_RUN) flow/final.tcl)
+
+# The fakeram macros have no layout and stay as their LEF views.
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
+	$(GDS_RUN) flow/gds.py --def $(FINAL)/$(DESIGN).def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	    --allow-empty 'fakeram.*' --out $@ > $(FINAL)/gds.log 2>&1 || (tail -n 20 $(FINAL)/gds.log; exit 1)
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) PICTURE_ROUTED=1 \
+	    $(PICTURE_RUN) flow/picture.tcl > $(FINAL)/picture.log 2>&1 || (tail -n 20 $(FINAL)/picture.log; exit 1)
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+VIEWS     = $(FLOW_BUILD)/views
+VIEW_SDC  = $(VIEWS)/model.sdc
+
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v
+
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(SDC_FILE) > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(VIEW_SDC) flow/views.tcl flow/common.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
+	    || (tail -n 20 $(VIEWS)/views_$*.log; exit 1)
+
+# Each corner's session writes its parasitics beside its model.
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
+	@test -f $@
+
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).odb
+	cp $(FINAL)/$(DESIGN).v $@
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+CHECK_DEF      = $(FINAL)/$(DESIGN).def
+CHECK_NETLIST  = $(FINAL)/$(DESIGN).v
+CHECK_SPEF     = $(VIEWS)/$(DESIGN)_slow.spef
+CHECK_CHAINS   = $(FLOW_BUILD)/place/scan_chains.txt
+CHECK_SCHEDULE = $(SKEW_SCHEDULE)
+CHECK_SDC      = $(SDC_FILE)
+include scripts/checks.mk
+
+# The project's own checks run whatever the sign-off verdict, and either
+# failing fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: final views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+signoff-quick: final
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(FLOW_BUILD)/signoff_quick
 
 # ==============================================================================
 # Picture and checks
@@ -109,9 +269,9 @@ check-test:
 early: $(FLOW_BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early -j $(THREADS)
 
-ci: place check check-test early
+ci: test-scripts bench-signoff place check check-test early equiv
 
 FORCE:
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/grid $(FLOW_BUILD)/place
+	rm -rf $(foreach stage,synth floorplan grid place cts repair grt route eco final views,$(FLOW_BUILD)/$(stage))

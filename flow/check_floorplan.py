@@ -136,7 +136,8 @@ def main():
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         misses.append(f"utilization {utilization:.1f}%, target {target:.0f}%")
 
-    # Macro keep-outs: flush, or a gap that holds tapped rows
+    # Macro keep-outs: flush with the core edge, within both halos of another
+    # macro, or a gap that holds tapped rows
     core_box = (core[0] / unit, core[1] / unit, core[2] / unit, core[3] / unit + row_height)
     halo = float(settings["MACRO_HALO"])
     least_gap = float(settings["MIN_TAP_ROW"]) + 2 * halo
@@ -154,8 +155,8 @@ def main():
             overlap_y = min(box[3], other_box[3]) - max(box[1], other_box[1])
             if overlap_x > 0.001 and overlap_y > 0.001:
                 misses.append(f"{name} overlaps {other}")
-            elif (overlap_y > 0.001 and FLUSH < -overlap_x < least_gap) or \
-                 (overlap_x > 0.001 and FLUSH < -overlap_y < least_gap):
+            elif (overlap_y > 0.001 and 2 * halo < -overlap_x < least_gap) or \
+                 (overlap_x > 0.001 and 2 * halo < -overlap_y < least_gap):
                 misses.append(f"{name} and {other} stand closer than {least_gap:.2f} um")
 
     inside_halo = 0

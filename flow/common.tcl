@@ -23,17 +23,27 @@ proc read_views {} {
     read_timing_views
 }
 
-# Slow corner of every Vt, the fakeram views last
-proc read_timing_views {} {
+# Every Vt at each corner named, the fakeram views last. The fakeram views are
+# typical only, so both corners take the same file.
+proc read_timing_views {{corners slow}} {
     global platform
-    foreach vt $::env(VT_LIST) {
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
-        }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    set tags {slow SS fast FF}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach macro $::env(MACRO_NAMES) {
-        read_liberty $platform/lib/NLDM/$macro.lib
+    foreach corner $corners {
+        set tag [dict get $tags $corner]
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt $::env(VT_LIST) {
+            foreach file [list INVBUF_${vt}_${tag}_nldm_220122.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                               AO_${vt}_${tag}_nldm_211120.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz \
+                               SEQ_${vt}_${tag}_nldm_220123.lib] {
+                read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_$file
+            }
+        }
+        foreach macro $::env(MACRO_NAMES) {
+            read_liberty {*}$option $platform/lib/NLDM/$macro.lib
+        }
     }
 }
 
@@ -41,8 +51,8 @@ proc read_timing_views {} {
 # Stage handling
 # ==============================================================================
 
-proc load_stage {stage} {
-    read_timing_views
+proc load_stage {stage {corners slow}} {
+    read_timing_views $corners
     read_db $::env(FLOW_BUILD)/$stage/$::env(DESIGN).odb
 }
 
@@ -62,6 +72,10 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Clock trunks keep to the upper layers once the tree exists.
 proc set_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+        set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+    }
 }

@@ -23,8 +23,9 @@ export SYNTH_EFFORT           = medium
 export SYNTH_MEMORY_MAX_BITS  = 8192
 export SYNTH_RESETS           = core_rst_n presetn
 export SYNTH_FIGURES          =
-# Flops without a scan twin are barred, as are the kit's weak cells.
-export SYNTH_DONT_USE         = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*
+# Flops without a scan twin are barred, as are the kit's weak cells. FAx1 is
+# barred because the router's vias onto its close M1 pins break V1.S.2.
+export SYNTH_DONT_USE         = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* FAx1_ASAP7*
 export SLVT_MAX_PCT           = 35
 # Kept as written, so that case analysis cuts the scan bypass of the resets
 export SYNTH_KEEP_INSTANCES   = *_reset_sync *_clock_mux
@@ -40,6 +41,7 @@ export CELL_AREA_GROWTH   = 1.20
 export CORE_SPACE         = 2.16
 export PLACE_SITE         = asap7sc7p5t
 export MACRO_HALO         = 1.08
+export MACRO_STACK_GAP    = 0.288
 export MIN_TAP_ROW        = 14
 # Receiver strip at the west edge, and the channel between the lane columns
 export LANE_WEST_STRIP    = 16.2
@@ -56,10 +58,12 @@ export PIN_LAYER_V        = M5
 # Power grid
 # ==============================================================================
 
-export GRID_M5_PITCH      = 10.8
-export GRID_M6_PITCH      = 10.8
+# The M5 and M6 straps carry most of the drop beside the SRAM columns, and
+# M8 and M9 the rest.
+export GRID_M5_PITCH      = 5.4
+export GRID_M6_PITCH      = 5.4
 export GRID_M7_PITCH      = 21.6
-export GRID_TOP_PITCH     = 32.4
+export GRID_TOP_PITCH     = 16.2
 export GRID_MACRO_M5_PITCH = 4.32
 
 # ==============================================================================
@@ -78,6 +82,81 @@ export SCAN_JOINT_CELL    = BUFx2_ASAP7_75t_R
 
 export PLACE_DENSITY      = 0.62
 # Repair may size scan flops, but takes none of the kit's weak cells.
-export LAYOUT_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+export LAYOUT_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* FAx1_ASAP7*
 export PLACE_WNS_TARGET   = -45
 export PICTURE_WIDTH      = 900
+export FINAL_PICTURE_WIDTH = 700
+
+# ==============================================================================
+# Timing corners after the tree
+# ==============================================================================
+
+# Setup at the slow corner, hold at both, each with the fakeram views
+export CORNERS            = slow fast
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+export CTS_WIRE_LAYER     = M5
+export CLOCK_ROUTING_LAYERS = M5-M7
+export CTS_BUFFERS        = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER    = BUFx16f_ASAP7_75t_SL
+export CTS_PORTS          = core_clk pclk scan_clk
+export CTS_PORT_BUFFER    = BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SKEW       = 40
+# Clock pins are held to 60 ps at the typical corner, about 75 ps at SS.
+export CTS_MAX_SLEW       = 70
+
+# ==============================================================================
+# Skew schedule
+# ==============================================================================
+
+export SKEW_SCHEDULE      = flow/skew_schedule.tsv
+export SKEW_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_SL
+# The SRAM clock pins load 25 fF each.
+export SKEW_BUFFER        = BUFx16f_ASAP7_75t_SL
+export SKEW_TAP_BUFFER    = BUFx16f_ASAP7_75t_SL
+export SKEW_CLUSTER_SPAN  = 70
+export SKEW_TAP_DELAY     = 40
+export SKEW_DELAY_BUFFER  = BUFx2_ASAP7_75t_R
+export SKEW_TOLERANCE     = 8
+export SKEW_MAX_OFFSET    = 150
+export SKEW_MAX_DELAYS    = 6
+
+# The APB tree follows the core tree, for shift mode
+export BALANCE_CLOCKS     = pclk core_clk
+export BALANCE_ROOT_NET   = u_apb_clock_mux.clk_out
+export BALANCE_MAX_DELAYS = 16
+
+# ==============================================================================
+# Repair after the tree
+# ==============================================================================
+
+export SETUP_MARGIN        = 15
+export HOLD_MARGIN         = 8
+export HOLD_MAX_BUFFER_PCT = 10
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# M6 is the only horizontal layer over the payload banks, and the traffic to
+# the north pins crosses the top of the west payload bank on it.
+export GRT_LAYER_ADJUSTMENT = M2-M5 0.25 M6-M7 0.10
+export DROUTE_END_ITER      = 64
+
+# ==============================================================================
+# ECO and final
+# ==============================================================================
+
+export ECO_SETUP_MARGIN   = 5
+export ECO_SLEW_MARGIN    = 15
+export ECO_CAP_MARGIN     = 10
+# Sign-off reads hold into the payload banks at FF 12 to 15 ps below the
+# flow's own figure.
+export ECO_HOLD_MARGIN    = 15
+# Decaps take the wide gaps, which keeps the filler count near the cell count.
+# SRAM powers for the drop estimate, in mW
+export SRAM_POWER_MW      = fakeram_256x128 1.5 fakeram7_128x64 0.6 fakeram7_256x32 0.5
+export FILL_CELLS         = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

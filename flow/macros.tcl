@@ -75,11 +75,14 @@ foreach pair {0 1 2 3} {
 # ==============================================================================
 
 # Between the payload rows at their west end, on the south row, with its pins
-# facing the queue manager.
+# facing the queue manager. Stacked macros stand a few M4 tracks apart: flush,
+# the wire to a pin at the top edge breaks M4 spacing to the obstruction of the
+# macro above, and the gap is too narrow for any cell inside the halos.
+set stack_gap $::env(MACRO_STACK_GAP)
 set descriptor [lindex $descriptors 0]
 set band_y0 [expr {$core_y0 + $payload_h}]
 set band_y1 $payload_top
-place_bank $descriptor $payload_x0 [expr {ceil($band_y0 / $pin_pitch) * $pin_pitch}] R0
+place_bank $descriptor $payload_x0 [expr {ceil(($band_y0 + $stack_gap) / $pin_pitch) * $pin_pitch}] R0
 
 # ==============================================================================
 # Context and slot banks
@@ -91,16 +94,17 @@ place_bank $descriptor $payload_x0 [expr {ceil($band_y0 / $pin_pitch) * $pin_pit
 lassign [macro_size [dict get $context_banks 0]] lane_w lane_h
 set west_column [expr {$core_x0 + $::env(LANE_WEST_STRIP)}]
 set east_column [expr {$west_column + $lane_w + $::env(LANE_CHANNEL)}]
-set column_top  [expr {round((($core_y0 + $core_y1) / 2 + 3 * $lane_h) / $pin_pitch) * $pin_pitch}]
+set lane_step   [expr {$lane_h + $stack_gap}]
+set column_top  [expr {round((($core_y0 + $core_y1) / 2 + 3 * $lane_step) / $pin_pitch) * $pin_pitch}]
 foreach lane {0 1 2 3} {
     set x      [expr {$lane < 2 ? $west_column : $east_column}]
     set orient [expr {$lane < 2 ? "MY" : "R0"}]
-    set top    [expr {$column_top - ($lane % 2) * 3 * $lane_h}]
+    set top    [expr {$column_top - ($lane % 2) * 3 * $lane_step}]
     set stack  [list [dict get $slot_banks [expr {2 * $lane}]] \
                      [dict get $context_banks $lane] \
                      [dict get $slot_banks [expr {2 * $lane + 1}]]]
     foreach inst $stack level {1 2 3} {
-        place_bank $inst $x [expr {$top - $level * $lane_h}] $orient
+        place_bank $inst $x [expr {$top - $level * $lane_step}] $orient
     }
 }
 
@@ -108,10 +112,12 @@ foreach lane {0 1 2 3} {
 # Spacing check
 # ==============================================================================
 
-# Every macro stands flush with a core edge or another macro, or leaves room for
-# tapped rows beside it; a narrower gap would hold untapped cells.
+# Every macro stands flush with a core edge or another macro, within the two
+# halos, or leaves room for tapped rows beside it; a gap in between would hold
+# untapped cells.
 set least_gap [expr {$::env(MIN_TAP_ROW) + 2 * $::env(MACRO_HALO)}]
 set flush 0.1
+set within_halos [expr {2 * $::env(MACRO_HALO)}]
 set boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -141,10 +147,10 @@ foreach a $boxes {
         if {$overlap_x > 0.001 && $overlap_y > 0.001} {
             puts "Error: $name overlaps $other"
             incr faults
-        } elseif {$overlap_y > 0.001 && -$overlap_x > $flush && -$overlap_x < $least_gap} {
+        } elseif {$overlap_y > 0.001 && -$overlap_x > $within_halos && -$overlap_x < $least_gap} {
             puts [format "Error: %s and %s stand %.2f um apart" $name $other [expr {-$overlap_x}]]
             incr faults
-        } elseif {$overlap_x > 0.001 && -$overlap_y > $flush && -$overlap_y < $least_gap} {
+        } elseif {$overlap_x > 0.001 && -$overlap_y > $within_halos && -$overlap_y < $least_gap} {
             puts [format "Error: %s and %s stand %.2f um apart" $name $other [expr {-$overlap_y}]]
             incr faults
         }

@@ -12,10 +12,17 @@ foreach macro $::env(MACRO_NAMES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, M5 straps and the M8 and M9 mesh, without rails or wires
+# Placement: cells, macros, M5 straps and the M8 and M9 mesh, without rails
+# or wires. Routed: cells, macros and the clock wires, without the grid.
 set options {}
-foreach layer {M1 M2 M3 M4 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list "Layers/$layer" false]
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+    foreach kind {Signal Power Ground} {
+        lappend options -display_option [list "Nets/$kind" false]
+    }
+} else {
+    foreach layer {M1 M2 M3 M4 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+        lappend options -display_option [list "Layers/$layer" false]
+    }
+    lappend options -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}
 }
-lappend options -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}
 save_image {*}$options -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -89,7 +89,9 @@ proc joint_buffer {net inst} {
     set name "scan_joint_$joints"
     incr joints
     set buffer [odb::dbInst_create $block $joint_master $name]
-    set output [odb::dbNet_create $block $name]
+    # The net takes a name of its own, since a netlist cannot give one name
+    # to both a cell and a wire.
+    set output [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     lassign [$inst getLocation] x y

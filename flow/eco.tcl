@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------------------
+# eco.tcl  last timing and limit repairs on the routed database
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage route $::env(CORNERS)
+set_layers
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $::env(LAYOUT_DONT_USE)
+set reports $::env(FLOW_BUILD)/eco
+file mkdir $reports/before
+source $::env(FLOW_DIR)/report.tcl
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# The port budgets count from the register nearest the mean arrival, which
+# moves once the clock wires are extracted.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_reports $reports/before
+
+# ==============================================================================
+# Net snapshot
+# ==============================================================================
+
+# A net is touched when any of its pins changes cell, place or net.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set before [net_signatures]
+remove_fillers
+
+# ==============================================================================
+# Repairs
+# ==============================================================================
+
+# The repairs work on the routes' guides, which show the detours, and the
+# slew and load limits keep a margin, since sign-off extracts long detoured
+# nets somewhat slower than this session does.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+detailed_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set after [net_signatures]
+set touched {}
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        lappend touched $name
+    }
+}
+foreach name $touched {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [llength $touched] nets touched and routed again"
+global_route -end_incremental
+global_connect
+
+# ==============================================================================
+# Routing of the touched nets
+# ==============================================================================
+
+if {[llength $touched]} {
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+}
+
+save_stage eco
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# The port budgets count from the register nearest the mean arrival, which
+# moves once the clock wires are extracted.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_spef $reports/$design.spef
+write_reports $reports

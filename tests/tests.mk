@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------------------
+# tests.mk  bench, model and script tests for continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: test-scripts bench-signoff
+
+# Reference model and the own checks' bad inputs
+test-scripts:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests
+
+# Lock, design, bench and mutants by the sign-off command
+bench-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
