@@ -14,3 +14,11 @@ LAYOUT_RUN   = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 
 # Pictures come from the open tool, drawn without a display.
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
+
+# The GDS merge runs in the Python that carries KLayout's module.
+GDS_RUN      = $(or $(PYTHON_EXE),python3)
+
+# Hold repair pads only the ends that miss the margin; without this option
+# the layout tool pads every end within the margin and resizes setup paths
+# to do it.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
