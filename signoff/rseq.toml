@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------------------
+# rseq.toml  sign-off configuration of the resequencer block
+# ------------------------------------------------------------------------------
+
+include = "signoff/rseq.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Implementation views
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/synth/rseq.v"
+def   = "build/flow/final/rseq.def"
+gds   = "build/flow/final/rseq.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds a bit above 11, so the upper write-data bits are not stored"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into 16 chains after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regfile.cfg_req", "u_regfile.count_req", "u_csr.cfg_ack", "u_csr.count_ack",
+          "u_csr.cfg_valid", "u_csr.core_ready"]
+reason = "four-phase request and acknowledge, and two status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.cfg_timeout", "u_regfile.cfg_uc_weight", "u_regfile.cfg_mc_weight",
+          "u_regfile.count_select"]
+reason = "held configuration bus and counter select, taken by the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.count_value"]
+reason = "held counter copy, taken by the register file only after the synchronized acknowledge"
