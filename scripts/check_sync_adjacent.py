@@ -68,7 +68,7 @@ def synchronizer_paths(modules: dict, top: str, sync_modules: list) -> list:
 def sync_stages(body: str, module: str) -> tuple:
     """First and second flop of a two-flop synchronizer, from its always_ff blocks."""
     assigned = {}
-    for block in re.findall(r"\balways_ff\b(.*?)\bend\s*(?=always_ff|assign|endmodule|$)", body + " endmodule",
+    for block in re.findall(r"\balways_ff\b(.*?)\bend\s*(?=always_ff|assign|logic|endmodule|\w+_ASAP7_\w+|$)", body + " endmodule",
                             flags=re.S):
         for target, value in re.findall(r"(\w+)\s*<=\s*([^;]+);", block):
             assigned[target] = value.strip()
