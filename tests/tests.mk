@@ -8,6 +8,6 @@
 test-scripts:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests
 
-# Lock, design, bench and mutants by the sign-off command
+# Lock, design, bench, coverage and mutants by the sign-off command
 bench-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
