@@ -15,7 +15,8 @@ through the design step by step, and the budgets for area, pins, timing,
 clocks and power were recomputed. Only faults that could be shown with a
 failing case were kept. The context engine was changed as a result, and the
 changed engine was reviewed again in the same way. Findings of the first
-review are numbered R1 to R8, and those of the second S1 to S4.
+review are numbered R1 to R8, those of the second S1 to S4, and a fault found
+while writing the pipeline model M1.
 
 2 Findings
 ==========
@@ -147,6 +148,18 @@ in ``tests/cases/`` and run by pytest on the reference model.
        issue, and a sweep visit takes effect only when no header of its lane
        can issue in the next two cycles.
      - ``test=sweep_race``. Model case ``sweep_race``.
+   * - M1
+     - Found while writing the pipeline model. Each header of lane L holds
+       that lane's sweep visits off for four of its nine cycles (input
+       register, issue, fabric-input cancel, write-back). Three planes that
+       send into one lane at full rate, three cycles apart, hold every cycle,
+       and a cancelled visit retries the same context, so no timeout fires
+       in any lane while that traffic lasts.
+     - Medium
+     - Open. A blocked visit should move on to the next context and come
+       back on the next round, with a bound on the wait stated in the
+       specification. The models do not check liveness of the sweep.
+     - Not covered. Listed as an open item of the block.
 
 3 Budgets
 =========
