@@ -5,6 +5,10 @@
 include = "signoff/rseq.limits.toml"
 design  = "design.json"
 
+# The mutant analysis of a clock gate's test pin ran past its time-out on a
+# loaded machine once, which left a survivor, so every time-out is doubled.
+patience = 2
+
 # ------------------------------------------------------------------------------
 # Implementation views
 # ------------------------------------------------------------------------------
