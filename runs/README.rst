@@ -41,12 +41,12 @@ judged by whole sign-off runs.
 2 Last run
 ==========
 
-Run 11 has the clustered SRAM branches, the APB tree balanced to the core
-tree, hold repair in shift mode, an ECO hold margin of 15 ps, M5 and M6
-straps every 5.4 um with M8 and M9 every 16.2 um, FAx1 barred and the scan
-joints' nets renamed. Before the ECO stage its routed layout read +96.7 ps of
-setup and -40.2 / -35.1 ps of hold at SS / FF. Its stage times on 8 threads
-are given below.
+Run 12 has the clustered SRAM branches, the APB tree balanced to the core
+tree, hold repair in shift mode, an ECO on the global routes' guides with an
+ECO hold margin of 15 ps, M5 and M6 straps every 5.4 um with M8 and M9 every
+16.2 um, FAx1 barred and the scan joints' nets renamed. Before the ECO stage
+its routed layout read +96.7 ps of setup and -40.2 / -35.1 ps of hold at
+SS / FF. Its stage times on 8 threads are given below.
 
 =========  ======
 Stage      Time
@@ -59,29 +59,36 @@ cts        20 s
 repair     55 s
 grt        37 s
 route      40 s
-eco        59 s
-final      13 s
+eco        101 s
+final      12 s
 =========  ======
 
-The GDS merge takes about two minutes more, and the views about a minute.
-The figures that the project's scripts and the flow measure on it are these,
-the clock figures with the extracted parasitics of the slow corner.
+The GDS merge takes about two minutes more, the views about a minute and a
+whole sign-off run about 50 minutes. The figures of the whole sign-off run
+and of the project's scripts on run 12 are these, the clock figures with
+the extracted parasitics of the slow corner.
 
-=======================================  ============  ==============
-Figure                                   Run 11        Limit
-=======================================  ============  ==============
-Insertion delay                          309.1 ps      350 ps
-Skew among unscheduled flops             36.1 ps       80 ps
-Port registers from the mean arrival     9.7 ps        44.45 ps
-Context bank offset (intended -50 ps)    -46.5 ps      within 20 ps
-Hold-buffer area of cell area            1.79%         10%
-SLVT share of cells                      4.4%          35%
-Synchronizer pairs adjacent              8 of 8        8
-Static drop estimate, VDD / VSS          0.99 / 1.08%  2%
-Global route overflow                    0             0
-Router violations after the ECO          0             0
-=======================================  ============  ==============
+=======================================  ================  ==============
+Figure                                   Run 12            Limit
+=======================================  ================  ==============
+Setup slack (sign-off, all corners)      +16.1 ps          0
+Hold slack (sign-off, all corners)       +8.8 ps           0
+Static drop, VDD / VSS (sign-off)        1.55 / 1.62%      2%
+Slew over the limit (sign-off, SS)       4 pins, 486 ps    320 ps
+Insertion delay                          312.2 ps          350 ps
+Skew among unscheduled flops             45.4 ps           80 ps
+Port registers from the mean arrival     12.6 ps           44.45 ps
+Context bank offset (intended -50 ps)    -45.6 ps          within 20 ps
+Hold-buffer area of cell area            1.36%             10%
+SLVT share of cells                      1.8%              35%
+Synchronizer pairs adjacent              7 of 8            8
+Global route overflow                    0                 0
+Router violations after the ECO          0                 0
+=======================================  ================  ==============
 
-The static drop is the flow's estimate at SS with the specification's SRAM
-powers and the default activity; sign-off reads about 1.46 times as much at
-the typical corner with the workload's activity.
+The sign-off run passed slack, clocks, DRC, LVS, routing, drop, power,
+equivalence and crossings, and failed electrical (four pins over the slew
+limit, on nets that detour around the top of the west payload bank, see
+``eco_slew.rst``) and mutants, which is a matter of the testbench. The
+reset synchronizer of the APB domain ended two rows apart after legalizing,
+so the synchronizer check fails on that pair.

@@ -48,4 +48,13 @@ Nets routed again by the ECO            1593              9535
 Router violations                       0                 0
 ======================================  ================  ================
 
-The sign-off figure of run 12 is in the table of runs.
+The whole sign-off run on run 12 still failed electrical, now on four pins
+(worst rebuffer12633/A at 486 ps, a pair of INVx1 from (87.6, 252.7) to
+(114.3, 253.5) um). Their net again runs down to y = 218 um and back, and
+the rerouting of 9535 nets made more such detours than it mended. The cause
+is the top edge above the west payload bank, where M6 is the only
+horizontal layer and the M6 straps now take 12% of it. This stays open. The
+fixes in view are a horizontal channel of a few rows between the north
+payload row and the top edge, or sizing the drivers of nets whose routed
+length far exceeds their span in a second ECO round on extracted
+parasitics.
