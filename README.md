@@ -16,16 +16,18 @@ by `make picture` (flow/picture.tcl) from the final DEF.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run, S4, on the
-layout built from the RTL freeze, passed every check of function, logic,
-layout, decks, timing slack and power that had reported when this page was
-written, and failed one electrical item (four pins over the slew limit on one
-repair buffer chain). Each open item stands in `signoff/pending` with its
+The block is **not signed off**. The last whole sign-off run, S4, on layout run 12
+built from the RTL freeze, passed 26 checks (function, logic, layout, decks,
+timing slack, clocks, power and IR drop) and failed two: electrical (four
+pins over the slew limit on one repair buffer chain) and mutants (25 of 30
+caught, where the set-aside analysis of one clock-gate mutant ran past its
+time-out; the same check in the CI form caught 26 of 30 and passed). Each open item stands in `signoff/pending` with its
 figure; a whole run that ends in SIGNOFF PASS is still to come.
 
 The table gives each target of the specification against the measured result,
 with the run that measured it. S runs are runs of the `signoff` command; the
-own checks are `make -k checks` on the same final layout (run C4). Layout runs
+own checks are `make -k checks` on the same final layout (run C4, layout run
+12). Layout runs
 are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
@@ -46,12 +48,12 @@ are listed in `runs/README.rst`.
 | Synchronizer flops adjacent | one row | 7 of 8 pairs; the APB reset pair is two rows apart | C4 check_sync_adjacent.py, open |
 | No unknown control output after reset | 0 | 0 (RTL and final netlist) | C4 fourstate |
 | Scan shift through all 16 chains | 0 mismatches | 0 | C4 scan_shift_sim.py |
-| Utilization, aspect | 56%, 1.3 | 55.9%, 1.301 | make check |
-| Static IR drop per rail | <= 2% | pass | S4 ir |
+| Utilization, aspect | 56%, 1.3 | 55.9% placed (57% routed), 1.301 | make check, layout run 12 |
+| Static IR drop per rail | <= 2% | 1.55% VDD, 1.62% VSS (106 mW, typical corner) | S4 ir |
 | DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S4 |
 | Equivalence, crossings, structure, gate-level simulation | pass | pass | S4 |
 | Coverage of lines and branches | >= 90% | pass | S4 coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | bench mutants run, commit 3d3cbe7 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (CI form); 25 of 30 in S4 | CI-form run at commit 2a44c2a; S4, open |
 | Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 63,776 | synthesis, runs/size_window.rst |
 
 The planned size of about 50,000 instances is exceeded by 28%. The excess
