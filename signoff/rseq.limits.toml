@@ -83,3 +83,10 @@ macro_mw.fakeram7_256x32 = 0.5
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 2.0
+
+# Outline: 56% utilization for die cost. The frozen design's cells and
+# macros (27,287 um2 routed) at 56% and 1.3:1, with the core margin, give a
+# die of 50,670 um2; the bound leaves 0.65% for the closure ECOs.
+[[goal]]
+figure = "die_area_um2"
+max = 51000
