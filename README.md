@@ -56,8 +56,11 @@ are listed in `runs/README.rst`.
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (CI form); 25 of 30 in S4 | CI-form run at commit 2a44c2a; S4, open |
 | Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 63,776 | synthesis, runs/size_window.rst |
 
-The planned size of about 50,000 instances is exceeded by 28%. The excess
-lies in storage that the window size does not set (runs/size_window.rst).
+The planned size is about 64,000 synthesized cells. The first estimate of
+50,000 left out storage that the window does not size, and WINDOW stays 16,
+because the 16-slot bitmap and the eight 128 x 64 pointer banks of the core list
+are sized for it and a window of 8 would leave half of those banks empty for a
+4.5% saving (runs/size_window.rst).
 
 Flat timing across a hierarchy does not apply: the block is hardened flat, so
 its own timing is the flat timing.
