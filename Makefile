@@ -220,6 +220,9 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 $(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).odb
 	cp $(FINAL)/$(DESIGN).v $@
 
+# The hand-off set, its manifest and its checks
+include flow/handoff.mk
+
 # ==============================================================================
 # Sign-off
 # ==============================================================================
@@ -239,7 +242,7 @@ SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks view-checks || status=1; \
 	exit $$status
 
 signoff-quick: final

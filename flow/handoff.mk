@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------------------
+# handoff.mk  hand-off set of the routed block and its checks
+# ------------------------------------------------------------------------------
+
+.PHONY: handoff handoff-publish view-checks check-view-lef check-view-liberty check-view-gds \
+        check-view-netlist check-view-outline
+
+# The layout folder is a setting, so that a set can be made from a copy of a
+# final layout while the flow goes on. HANDOFF_RUN_ID names the layout run,
+# and HANDOFF_COMMIT the commit that it was built from.
+HANDOFF_LAYOUT   ?= $(FLOW_BUILD)/final
+HANDOFF_CHAINS   ?= $(FLOW_BUILD)/place/scan_chains.txt
+HANDOFF_SCHEDULE ?= $(TIMING_VIEWS)/$(DESIGN)_skew_schedule.rpt
+HANDOFF_DIR      ?= $(FLOW_BUILD)/handoff
+HANDOFF_RUN_ID   ?=
+HANDOFF_COMMIT   ?= HEAD
+HANDOFF_PUBLISH  ?= handoff
+
+HANDOFF_LIB_CORNERS = slow typical fast
+HANDOFF_SDC_MODES   = func shift
+HANDOFF             = $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_LOGS        = $(HANDOFF_DIR)/work
+HANDOFF_LEFS        = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# ==============================================================================
+# Timing models, abstract and parasitics
+# ==============================================================================
+
+$(HANDOFF_LOGS)/model.sdc: $(SDC_FILE)
+	@mkdir -p $(HANDOFF_LOGS)
+	grep -v set_driving_cell $(SDC_FILE) > $@
+
+# The slow session also writes the abstract, and a copy of the functional
+# constraints that the set takes from its own session of that mode.
+$(HANDOFF)_%.lib: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_LOGS)/model.sdc flow/views.tcl flow/common.tcl
+	VIEW_CORNER=$* VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(HANDOFF_LOGS)/model.sdc \
+	    $(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_LOGS)/views_$*.log 2>&1 \
+	    || (tail -n 20 $(HANDOFF_LOGS)/views_$*.log; exit 1)
+	@if [ -f $(HANDOFF).sdc ]; then mv $(HANDOFF).sdc $(HANDOFF_LOGS)/views.sdc; fi
+
+$(HANDOFF)_%.spef: $(HANDOFF)_%.lib
+	@test -f $@
+
+$(HANDOFF).lef: $(HANDOFF)_slow.lib
+	@test -f $@
+
+# ==============================================================================
+# Constraints by mode and netlists
+# ==============================================================================
+
+$(HANDOFF)_%.sdc: constraints/%.sdc $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF)_slow.lib flow/views_mode.tcl
+	VIEW_MODE=$* VIEW_MODE_SDC=constraints/$*.sdc VIEW_SPEF=$(HANDOFF)_slow.spef VIEW_LAYOUT=$(HANDOFF_LAYOUT) \
+	    VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/views_mode.tcl > $(HANDOFF_LOGS)/mode_$*.log 2>&1 \
+	    || (tail -n 20 $(HANDOFF_LOGS)/mode_$*.log; exit 1)
+
+$(HANDOFF).v $(HANDOFF)_physical.v: $(HANDOFF)_func.sdc
+	@test -f $@
+
+# ==============================================================================
+# Layout, schedule and scan chains
+# ==============================================================================
+
+$(HANDOFF).gds: $(HANDOFF_LAYOUT)/$(DESIGN).gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF)_skew_schedule.rpt: schedule-report
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_SCHEDULE) $@
+
+$(HANDOFF)_scan_chains.txt: $(HANDOFF_CHAINS) $(HANDOFF).v flow/scan_chains.py
+	python3 flow/scan_chains.py --chains $(HANDOFF_CHAINS) --netlist $(HANDOFF).v \
+	    $(foreach lef,$(HANDOFF_LEFS),--lef $(lef)) --out $@
+
+# ==============================================================================
+# Manifest
+# ==============================================================================
+
+# Name, then the script that wrote it. The text views are kept in the
+# repository, and the rest is known there by its checksum.
+HANDOFF_FILES   = $(DESIGN).gds=flow/gds.py \
+                  $(DESIGN).lef=flow/views.tcl \
+                  $(foreach corner,$(HANDOFF_LIB_CORNERS),$(DESIGN)_$(corner).lib=flow/views.tcl) \
+                  $(DESIGN).v=flow/views_mode.tcl \
+                  $(DESIGN)_physical.v=flow/views_mode.tcl \
+                  $(foreach corner,$(HANDOFF_LIB_CORNERS),$(DESIGN)_$(corner).spef=flow/views.tcl) \
+                  $(foreach mode,$(HANDOFF_SDC_MODES),$(DESIGN)_$(mode).sdc=flow/views_mode.tcl) \
+                  $(DESIGN)_skew_schedule.rpt=scripts/skew_schedule_report.py \
+                  $(DESIGN)_scan_chains.txt=flow/scan_chains.py
+HANDOFF_TEXT    = $(DESIGN).lef $(foreach corner,$(HANDOFF_LIB_CORNERS),$(DESIGN)_$(corner).lib) \
+                  $(foreach mode,$(HANDOFF_SDC_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_skew_schedule.rpt \
+                  $(DESIGN)_scan_chains.txt
+HANDOFF_SCRIPTS = flow/views.tcl flow/views_mode.tcl flow/common.tcl flow/scan_chains.py flow/manifest.py \
+                  flow/handoff.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+$(HANDOFF_DIR)/manifest.txt: $(foreach entry,$(HANDOFF_FILES),$(HANDOFF_DIR)/$(firstword $(subst =, ,$(entry)))) FORCE
+	python3 flow/manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN_ID)" --layout $(HANDOFF_LAYOUT) \
+	    --layout-commit $(HANDOFF_COMMIT) --threads $(THREADS) $(foreach script,$(HANDOFF_SCRIPTS),--script $(script)) \
+	    $(foreach entry,$(HANDOFF_FILES),--file $(entry)) \
+	    $(foreach name,$(HANDOFF_TEXT),--committed $(name)) --out $@
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+handoff-publish: handoff
+	@mkdir -p $(HANDOFF_PUBLISH)
+	cp $(foreach name,$(HANDOFF_TEXT) manifest.txt,$(HANDOFF_DIR)/$(name)) $(HANDOFF_PUBLISH)/
+
+# ==============================================================================
+# Checks of the set
+# ==============================================================================
+
+VIEW_CHECK = python3 scripts/check_views.py
+
+# Run with -k to see every figure in one pass.
+view-checks: check-view-lef check-view-liberty check-view-gds check-view-netlist check-view-outline
+
+check-view-lef: $(HANDOFF).lef
+	$(VIEW_CHECK) lef --lef $(HANDOFF).lef --def $(HANDOFF_LAYOUT)/$(DESIGN).def
+
+check-view-liberty: $(foreach corner,$(HANDOFF_LIB_CORNERS),$(HANDOFF)_$(corner).lib) $(HANDOFF).v
+	$(VIEW_CHECK) liberty $(foreach corner,$(HANDOFF_LIB_CORNERS),--lib $(HANDOFF)_$(corner).lib) --netlist $(HANDOFF).v
+
+# The layout module lives in the Python that carries KLayout.
+check-view-gds: $(HANDOFF).gds $(HANDOFF).lef
+	$(or $(PYTHON_EXE),python3) scripts/check_views.py gds --gds $(HANDOFF).gds --lef $(HANDOFF).lef
+
+check-view-netlist: $(HANDOFF).v $(HANDOFF)_physical.v
+	$(VIEW_CHECK) netlist --def $(HANDOFF_LAYOUT)/$(DESIGN).def --netlist $(HANDOFF)_physical.v --logical $(HANDOFF).v
+
+check-view-outline:
+	$(VIEW_CHECK) outline --def $(HANDOFF_LAYOUT)/$(DESIGN).def --aspect $(CORE_ASPECT_RATIO)
