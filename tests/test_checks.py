@@ -232,3 +232,26 @@ def test_scan_shift_fails_on_swapped_list(tmp_path):
     assert code == 1, output
     assert "part at position 0" in output
     assert "flop 0 of the list" in output
+
+
+# ============================================================================
+# Timing excerpt of a sign-off run
+# ============================================================================
+
+def test_timing_excerpt_classifies_paths():
+    code, output = run("scripts/timing_excerpt.py", CASES / "timing_excerpt/good", "--modes", "func")
+    assert code == 0, output
+    assert re.search(r"\+16\.1\s+u_ctx\.u_ctx_bank0\.u_ram/rd_out\[38\]\s+u_ctx\.wb_expected\[3\]/D\s+context loop", output)
+    assert re.search(r"fab0_credit\s+port", output)
+
+
+def test_timing_excerpt_fails_on_unparsed_line():
+    code, output = run("scripts/timing_excerpt.py", CASES / "timing_excerpt/bad", "--modes", "func")
+    assert code == 1, output
+    assert "unparsed slack line" in output
+
+
+def test_timing_excerpt_fails_on_missing_mode():
+    code, output = run("scripts/timing_excerpt.py", CASES / "timing_excerpt/good", "--modes", "func", "shift")
+    assert code == 1, output
+    assert "missing" in output
