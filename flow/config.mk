@@ -47,6 +47,8 @@ export MIN_TAP_ROW        = 14
 export LANE_WEST_STRIP    = 16.2
 export LANE_CHANNEL       = 18.36
 export PAYLOAD_CHANNEL    = 16.2
+# Routing channel between the north payload row and the north edge
+export PAYLOAD_NORTH_CHANNEL = 4.32
 export TAP_CELL           = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE       = 25
 export MIN_ROUTING_LAYER  = M2

@@ -55,19 +55,47 @@ if {[dict size $payload_banks] != 8 || [dict size $context_banks] != 4 ||
 # Payload banks
 # ==============================================================================
 
-# Two rows of four in the east half, flush with the east edge and with the north
-# and south edges. Bank 2q is mirrored so that its pins face those of bank 2q+1
-# across a shared channel; the pairs stand back to back.
+# Two rows of four in the east half, flush with the east edge. The south row
+# is flush with the south edge. Bank 2q is mirrored so that its pins face those
+# of bank 2q+1 across a shared channel; the pairs stand back to back.
 lassign [macro_size [dict get $payload_banks 0]] payload_w payload_h
 set payload_channel $::env(PAYLOAD_CHANNEL)
 set pair_width  [expr {2 * $payload_w + $payload_channel}]
 set payload_x0  [expr {$core_x1 - 2 * $pair_width}]
-set payload_top [expr {floor(($core_y1 - $payload_h) / $pin_pitch) * $pin_pitch}]
+
+# The north row stands below a routing channel along the north edge. Over a
+# bank only M6 runs east to west, and the nets that cross the row next to the
+# edge overflowed the core margin above it and detoured down the bank.
+set north_channel $::env(PAYLOAD_NORTH_CHANNEL)
+set payload_top [expr {floor(($core_y1 - $payload_h - $north_channel) / $pin_pitch) * $pin_pitch}]
 foreach pair {0 1 2 3} {
     set x [expr {$payload_x0 + ($pair % 2) * $pair_width}]
     set y [expr {$pair < 2 ? $payload_top : $core_y0}]
     place_bank [dict get $payload_banks [expr {2 * $pair}]]     $x $y MY
     place_bank [dict get $payload_banks [expr {2 * $pair + 1}]] [expr {$x + $payload_w + $payload_channel}] $y R0
+}
+
+# The channel holds wires only. Its rows end at its west side, so that it
+# gets no taps or end caps, and a blockage keeps global placement out.
+if {$north_channel > 0} {
+    set channel_x0 [ord::microns_to_dbu [expr {$payload_x0 - $::env(MACRO_HALO)}]]
+    set channel_y0 [ord::microns_to_dbu [expr {$payload_top + $payload_h}]]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $channel_y0 || [$box xMax] <= $channel_x0} continue
+        set site [$row getSite]
+        set name [$row getName]
+        lassign [$row getOrigin] row_x row_y
+        set orient [$row getOrient]
+        set sites [expr {($channel_x0 - $row_x) / [$site getWidth]}]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
+        }
+    }
+    odb::dbBlockage_create $block $channel_x0 $channel_y0 [$core xMax] [$core yMax]
+    puts [format "North channel: %.2f um, rows ended and placement blocked from x = %.2f um" \
+        [ord::dbu_to_microns [expr {[$core yMax] - $channel_y0}]] [ord::dbu_to_microns $channel_x0]]
 }
 
 # ==============================================================================
@@ -133,7 +161,11 @@ foreach a $boxes {
         puts "Error: $name leaves the core"
         incr faults
     }
-    foreach gap [list [expr {$x0 - $core_x0}] [expr {$core_x1 - $x1}] [expr {$y0 - $core_y0}] [expr {$core_y1 - $y1}]] {
+    set north_gap [expr {$core_y1 - $y1}]
+    if {[string match *pay_bank* $name] && abs($north_gap - $north_channel) < $pin_pitch} {
+        set north_gap 0
+    }
+    foreach gap [list [expr {$x0 - $core_x0}] [expr {$core_x1 - $x1}] [expr {$y0 - $core_y0}] $north_gap] {
         if {$gap > $flush && $gap < $least_gap} {
             puts [format "Error: %s stands %.2f um from a core edge" $name $gap]
             incr faults

@@ -37,9 +37,9 @@ global_placement -timing_driven -skip_io -incremental -density $::env(PLACE_DENS
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+detailed_placement
 source $::env(FLOW_DIR)/sync_pairs.tcl
 detailed_placement
-foreach inst $sync_flops { $inst setPlacementStatus FIRM }
 optimize_mirroring
 global_connect
 
