@@ -13,12 +13,21 @@ foreach macro $::env(MACRO_NAMES) {
 read_def $::env(PICTURE_DEF)
 
 # Placement: cells, macros, M5 straps and the M8 and M9 mesh, without rails
-# or wires. Routed: cells, macros and the clock wires, without the grid.
+# or wires. Routed: the density of the standard cells in 3 um squares, fill
+# left out, over the macro outlines.
 set options {}
 if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
-    foreach kind {Signal Power Ground} {
+    foreach kind {Signal Power Ground Clock} {
         lappend options -display_option [list "Nets/$kind" false]
     }
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+        lappend options -display_option [list "Layers/$layer" false]
+    }
+    gui::set_heatmap Placement GridX 3.0
+    gui::set_heatmap Placement GridY 3.0
+    gui::set_heatmap Placement ShowLegend 1
+    lappend options -display_option {"Heat Maps/Placement Density" true}
+    lappend options -display_option {"Instances/Physical/Fill cell" false}
 } else {
     foreach layer {M1 M2 M3 M4 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
         lappend options -display_option [list "Layers/$layer" false]
