@@ -223,6 +223,9 @@ $(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).odb
 # The hand-off set, its manifest and its checks
 include flow/handoff.mk
 
+# Timing model check and skew schedule report
+include flow/handoff_timing.mk
+
 # ==============================================================================
 # Sign-off
 # ==============================================================================
