@@ -114,12 +114,39 @@ power figures replace them.
 7 Timing model
 ==============
 
-The Liberty model of the block is written from the routed database with
-extracted parasitics, at the SS corner (0.63 V, 100 C) for setup and at SS and
-FF for hold, in the functional mode. It contains the setup and hold of each
-input against its clock and the delay of each output, and no arc between the
-asynchronous domains. The chip must time the interfaces against these arcs
-and treat pclk and core_clk as asynchronous.
+The block comes with a Liberty model for each mode and corner (SS, TT and
+FF), written from the routed database with extracted parasitics, each in a
+session of its own. The functional model times every port against core_clk or
+pclk, with no arc between the asynchronous domains. The shift model times
+every port against scan_clk and serves scan shift only, since the functional
+constraints hold scan_clk at 0. The chip must time the interfaces against
+these arcs and treat pclk and core_clk as asynchronous.
+
+Each model contains the items below.
+
+==========================  =================================================
+Item                        Content
+==========================  =================================================
+Inputs                      Setup and hold against the clock (setup only for
+                            the resets), pin capacitance with the port's
+                            wire, max_transition
+Outputs                     Clock-to-output delay by load, max_capacitance,
+                            max_transition
+Clocks                      Earliest and latest clock tree delay to the
+                            block's sinks, minimum period and pulse width
+Supplies                    VDD and VSS
+==========================  =================================================
+
+The setup and hold arcs contain the block's own derates (5% on cells and
+wires, 10% on the SRAMs), while the clock-to-output and clock tree delays do
+not. The chip must therefore apply its own derates to the model's delays, as
+to any cell, and none to its checks.
+
+The model places each port's wire capacitance on the pin, so where a port's
+buffer sits far from its pin the model sees the port later than flat timing
+does. On the ports checked this made the model up to 15 ps pessimistic for
+setup and up to 12 ps optimistic for hold, and the chip must keep that
+much hold margin at the block's ports.
 
 The SRAM models of the kit are typical only, so every figure that depends on
 an SRAM path, and the model's arcs near the SRAMs, are estimates. The port
