@@ -31,14 +31,16 @@ Item                            In the models of run 12
 ==============================  ======================================================
 Pins                            1,176, each port of the layout once; VDD and VSS as
                                 power and ground pins
-Functional arcs                 566 setup and 564 hold (the two resets have no hold),
-                                1,170 clock-to-output, on core_clk or pclk
-Shift arcs                      566 setup and 566 hold, 1,170 clock-to-output, on
-                                scan_clk
+Functional arcs                 Setup and hold on 564 inputs, setup alone on the two
+                                resets, clock-to-output on all 585 outputs, against
+                                core_clk or pclk
+Shift arcs                      Setup and hold on 566 inputs, clock-to-output on all
+                                585 outputs, against scan_clk
 Untimed inputs                  scan_mode, scan_en, the clock held at 0 in the mode
                                 and the 20 unread bits of apb_pwdata
-Input capacitance               0.01 to 16.1 fF, the port net's wire included
-Output limits                   max_capacitance 92.16 fF, max_transition 300 to 320 ps
+Input pins                      0.01 to 16.1 fF with the port net's wire,
+                                max_transition 300 to 320 ps
+Output pins                     max_capacitance 92.16 fF, max_transition 320 ps
 Clock tree, core_clk            204 / 286 ps (SS), 161 / 219 ps (TT), 139 / 188 ps
                                 (FF), earliest and latest sink at zero clock slew
 Clock tree, scan_clk (shift)    202 / 286 ps (SS), 160 / 219 ps (TT), 133 / 188 ps (FF)
