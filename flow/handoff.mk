@@ -16,45 +16,39 @@ HANDOFF_RUN_ID   ?=
 HANDOFF_COMMIT   ?= HEAD
 HANDOFF_PUBLISH  ?= handoff
 
-HANDOFF_LIB_CORNERS = slow typical fast
-HANDOFF_SDC_MODES   = func shift
-HANDOFF             = $(HANDOFF_DIR)/$(DESIGN)
-HANDOFF_LOGS        = $(HANDOFF_DIR)/work
-HANDOFF_LEFS        = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                      $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES   = func shift
+HANDOFF         = $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_LOGS    = $(HANDOFF_DIR)/work
+HANDOFF_LEFS    = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # ==============================================================================
-# Timing models, abstract and parasitics
+# Timing models and parasitics
 # ==============================================================================
 
-$(HANDOFF_LOGS)/model.sdc: $(SDC_FILE)
+# The models and their parasitics come from the sessions of the model check
+# in flow/handoff_timing.mk, so the set carries the models that were checked.
+$(HANDOFF)_%.lib: $(TIMING_VIEWS)/$(DESIGN)_%.lib
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF)_%.spef: $(TIMING_VIEWS)/$(DESIGN)_func_%.lib
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(MODEL_WORK)/$(DESIGN)_$*.spef $@
+
+# ==============================================================================
+# Constraints by mode, abstract and netlists
+# ==============================================================================
+
+$(HANDOFF)_%.sdc: constraints/%.sdc $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF)_slow.spef flow/views_mode.tcl \
+        flow/common.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	grep -v set_driving_cell $(SDC_FILE) > $@
-
-# The slow session also writes the abstract, and a copy of the functional
-# constraints that the set takes from its own session of that mode.
-$(HANDOFF)_%.lib: $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF_LOGS)/model.sdc flow/views.tcl flow/common.tcl
-	VIEW_CORNER=$* VIEW_LAYOUT=$(HANDOFF_LAYOUT) VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(HANDOFF_LOGS)/model.sdc \
-	    $(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_LOGS)/views_$*.log 2>&1 \
-	    || (tail -n 20 $(HANDOFF_LOGS)/views_$*.log; exit 1)
-	@if [ -f $(HANDOFF).sdc ]; then mv $(HANDOFF).sdc $(HANDOFF_LOGS)/views.sdc; fi
-
-$(HANDOFF)_%.spef: $(HANDOFF)_%.lib
-	@test -f $@
-
-$(HANDOFF).lef: $(HANDOFF)_slow.lib
-	@test -f $@
-
-# ==============================================================================
-# Constraints by mode and netlists
-# ==============================================================================
-
-$(HANDOFF)_%.sdc: constraints/%.sdc $(HANDOFF_LAYOUT)/$(DESIGN).odb $(HANDOFF)_slow.lib flow/views_mode.tcl
 	VIEW_MODE=$* VIEW_MODE_SDC=constraints/$*.sdc VIEW_SPEF=$(HANDOFF)_slow.spef VIEW_LAYOUT=$(HANDOFF_LAYOUT) \
 	    VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/views_mode.tcl > $(HANDOFF_LOGS)/mode_$*.log 2>&1 \
 	    || (tail -n 20 $(HANDOFF_LOGS)/mode_$*.log; exit 1)
 
-$(HANDOFF).v $(HANDOFF)_physical.v: $(HANDOFF)_func.sdc
+$(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_physical.v: $(HANDOFF)_func.sdc
 	@test -f $@
 
 # ==============================================================================
@@ -79,20 +73,21 @@ $(HANDOFF)_scan_chains.txt: $(HANDOFF_CHAINS) $(HANDOFF).v flow/scan_chains.py
 
 # Name, then the script that wrote it. The text views are kept in the
 # repository, and the rest is known there by its checksum.
+HANDOFF_LIBS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_FILES   = $(DESIGN).gds=flow/gds.py \
-                  $(DESIGN).lef=flow/views.tcl \
-                  $(foreach corner,$(HANDOFF_LIB_CORNERS),$(DESIGN)_$(corner).lib=flow/views.tcl) \
+                  $(DESIGN).lef=flow/views_mode.tcl \
+                  $(foreach lib,$(HANDOFF_LIBS),$(lib)=flow/handoff_timing/model.tcl) \
                   $(DESIGN).v=flow/views_mode.tcl \
                   $(DESIGN)_physical.v=flow/views_mode.tcl \
-                  $(foreach corner,$(HANDOFF_LIB_CORNERS),$(DESIGN)_$(corner).spef=flow/views.tcl) \
-                  $(foreach mode,$(HANDOFF_SDC_MODES),$(DESIGN)_$(mode).sdc=flow/views_mode.tcl) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef=flow/handoff_timing/model.tcl) \
+                  $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc=flow/views_mode.tcl) \
                   $(DESIGN)_skew_schedule.rpt=scripts/skew_schedule_report.py \
                   $(DESIGN)_scan_chains.txt=flow/scan_chains.py
-HANDOFF_TEXT    = $(DESIGN).lef $(foreach corner,$(HANDOFF_LIB_CORNERS),$(DESIGN)_$(corner).lib) \
-                  $(foreach mode,$(HANDOFF_SDC_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_skew_schedule.rpt \
-                  $(DESIGN)_scan_chains.txt
-HANDOFF_SCRIPTS = flow/views.tcl flow/views_mode.tcl flow/common.tcl flow/scan_chains.py flow/manifest.py \
-                  flow/handoff.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
+HANDOFF_TEXT    = $(DESIGN).lef $(HANDOFF_LIBS) $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) \
+                  $(DESIGN)_skew_schedule.rpt $(DESIGN)_scan_chains.txt
+HANDOFF_SCRIPTS = flow/views_mode.tcl flow/common.tcl flow/scan_chains.py flow/manifest.py flow/handoff.mk \
+                  flow/handoff_timing.mk flow/handoff_timing scripts/skew_schedule_report.py \
+                  $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(HANDOFF_DIR)/manifest.txt: $(foreach entry,$(HANDOFF_FILES),$(HANDOFF_DIR)/$(firstword $(subst =, ,$(entry)))) FORCE
 	python3 flow/manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN_ID)" --layout $(HANDOFF_LAYOUT) \
@@ -118,8 +113,8 @@ view-checks: check-view-lef check-view-liberty check-view-gds check-view-netlist
 check-view-lef: $(HANDOFF).lef
 	$(VIEW_CHECK) lef --lef $(HANDOFF).lef --def $(HANDOFF_LAYOUT)/$(DESIGN).def
 
-check-view-liberty: $(foreach corner,$(HANDOFF_LIB_CORNERS),$(HANDOFF)_$(corner).lib) $(HANDOFF).v
-	$(VIEW_CHECK) liberty $(foreach corner,$(HANDOFF_LIB_CORNERS),--lib $(HANDOFF)_$(corner).lib) --netlist $(HANDOFF).v
+check-view-liberty: $(foreach lib,$(HANDOFF_LIBS),$(HANDOFF_DIR)/$(lib)) $(HANDOFF).v
+	$(VIEW_CHECK) liberty $(foreach lib,$(HANDOFF_LIBS),--lib $(HANDOFF_DIR)/$(lib)) --netlist $(HANDOFF).v
 
 # The layout module lives in the Python that carries KLayout.
 check-view-gds: $(HANDOFF).gds $(HANDOFF).lef

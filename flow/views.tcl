@@ -7,26 +7,10 @@ source $::env(FLOW_DIR)/common.tcl
 # One session for each corner: with several corners loaded, the fast model
 # takes the slow clock-to-output delays.
 set corner $::env(VIEW_CORNER)
-set layout [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$::env(FLOW_BUILD)/final"}]
-set views  [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$::env(FLOW_BUILD)/views"}]
+set views  $::env(FLOW_BUILD)/views
 file mkdir $views
 
-# The flow itself times SS and FF only, so the typical views are read here.
-if {$corner eq "typical"} {
-    foreach vt $::env(VT_LIST) {
-        foreach file [list INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-                           AO_${vt}_TT_nldm_211120.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
-                           SEQ_${vt}_TT_nldm_220123.lib] {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
-        }
-    }
-    foreach macro $::env(MACRO_NAMES) {
-        read_liberty $platform/lib/NLDM/$macro.lib
-    }
-} else {
-    read_timing_views $corner
-}
-read_db $layout/$design.odb
+load_stage final $corner
 set_layers
 set ::clock_tree_built 1
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# views_mode.tcl  constraints of one mode, and the final netlists
+# views_mode.tcl  constraints of one mode, abstract and final netlists
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -16,12 +16,14 @@ set_layers
 set ::clock_tree_built 1
 
 # ==============================================================================
-# Netlists
+# Abstract and netlists
 # ==============================================================================
 
-# The netlist is the same in every mode, so the functional session writes
-# it, once with the physical cells and their supplies and once without.
+# They are the same in every mode, so the functional session writes them,
+# the netlist once with the physical cells and their supplies and once
+# without.
 if {$mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
     set physical_only [concat $::env(FILL_CELLS) $::env(TAP_CELL)]
     write_verilog -include_pwr_gnd $views/${design}_physical.v
     write_verilog -remove_cells $physical_only $views/$design.v
