@@ -70,7 +70,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=single",
       "+test=sweep_race",
       "+test=lane_burst",
       "+test=loss",

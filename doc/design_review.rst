@@ -43,8 +43,9 @@ in ``tests/cases/`` and run by pytest on the reference model.
      - A 256-bit written map, set by the fourth pair and cleared at
        reservation. Only a written head is eligible, and a duplicate is freed
        only once written.
-     - ``test=single`` compares all eight beats. Assertion that no cell is read
-       or freed unwritten. Model case ``single_cell``.
+     - ``test=lane_burst`` opens with lone cells on every plane into the idle
+       block and compares all eight beats. Assertion that no cell is read or
+       freed unwritten. Model case ``single_cell``.
    * - R2
      - The sweep read a context outside the bypass and lane rule. Its later
        write-back erased the mark of a header that had issued meanwhile, so a

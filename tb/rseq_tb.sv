@@ -35,7 +35,7 @@ module rseq_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "single";
+      test_name = "lane_burst";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -822,22 +822,6 @@ module rseq_tb;
   // Runs
   // ===========================================================================
 
-  task automatic run_single();
-    logic [8:0]  ctx;
-    logic [31:0] number;
-    longint      sent_at;
-    ctx    = 9'h0A5;
-    number = 32'h0000_07FE;
-    start_up();
-    wait_ready();
-    u_sink.mode = READY_HIGH;
-    sent_at = cycle;
-    send(0, ctx, number);
-    wait_delivered(ctx, number, 400, "single cell");
-    $display("single cell delivered %0d cycles after it was queued", u_score.delivery_of(ctx, number) - sent_at);
-    drain_and_check(1'b1, 1'b1);
-  endtask
-
   task automatic run_workload();
     int     mark;
     longint window_start;
@@ -909,9 +893,42 @@ module rseq_tb;
     logic [31:0] base_single;
     int          single_count;
     longint      at;
+    logic [31:0] number;
+    longint      latency;
+    int          phase;
+    longint      phase_latency[2] = '{-1, -1};
+    int          phase_plane[2];
     start_up();
     wait_ready();
     u_sink.mode = READY_HIGH;
+
+    // One in-order cell into the idle block, read only once all four pairs
+    // are written
+    at = cycle;
+    send(0, 9'h0A5, 32'h0000_07FE);
+    wait_delivered(9'h0A5, 32'h0000_07FE, 400, "single cell");
+    $display("single cell delivered %0d cycles after it was queued", u_score.delivery_of(9'h0A5, 32'h0000_07FE) - at);
+
+    // More single cells, each plane in turn. Every plane runs the same
+    // pipeline, so a lone cell's latency may depend on the phase of its
+    // header but not on its plane, nor on the freed cell it is given.
+    for (int round = 0; round < 4; round++) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        number = 32'h0000_07FF + 4 * round + plane;
+        wait_cycles((round + plane) % 3);
+        send(plane, 9'h0A5, number);
+        wait_delivered(9'h0A5, number, 400, "single cell");
+        latency = u_score.delivery_of(9'h0A5, number) - u_score.arrival_of(9'h0A5, number);
+        phase   = int'(u_score.arrival_of(9'h0A5, number) % 2);
+        if (phase_latency[phase] < 0) begin
+          phase_latency[phase] = latency;
+          phase_plane[phase]   = plane;
+        end else if (latency != phase_latency[phase]) begin
+          bench_fail($sformatf("single cell on plane %0d left %0d cycles after its header, plane %0d took %0d in the same phase",
+                               plane, latency, phase_plane[phase], phase_latency[phase]));
+        end
+      end
+    end
 
     // Contexts start unsynchronized, so the first cell of each goes alone
     one_ctx     = 9'h011;
@@ -2116,7 +2133,6 @@ module rseq_tb;
     wait (started);
     $display("run %s seed %0d", test_name, seed);
     case (test_name)
-      "single":       run_single();
       "workload":     run_workload();
       "lane_burst":   run_lane_burst();
       "loss":         run_loss();
