@@ -62,7 +62,7 @@ FLOORPLAN_VARS = DESIGN VT_LIST MACRO_NAMES CORE_UTILIZATION CORE_ASPECT_RATIO C
                  PAYLOAD_CHANNEL PAYLOAD_NORTH_CHANNEL TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                  PIN_LAYER_H PIN_LAYER_V SCAN_EXCLUDE SCAN_EN_PORT CLOCK_ROUTING_LAYERS
 GRID_VARS      = GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_TOP_PITCH GRID_MACRO_M5_PITCH
-PLACE_VARS     = SCAN_CHAINS SCAN_JOINT_CELL PLACE_DENSITY LAYOUT_DONT_USE PLACE_WNS_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+PLACE_VARS     = SCAN_CHAINS SCAN_JOINT_CELL PLACE_DENSITY LAYOUT_DONT_USE PLACE_WNS_TARGET PORT_BUFFER_REACH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                  CLOCK_ROUTING_LAYERS
 
 floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
@@ -84,7 +84,7 @@ $(FLOW_BUILD)/grid/$(DESIGN).odb: $(FLOW_BUILD)/grid/inputs.stamp
 
 $(FLOW_BUILD)/place/inputs.stamp: $(FLOW_BUILD)/grid/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/grid/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/place.tcl \
-	    flow/scan_stitch.tcl flow/sync_pairs.tcl --vars $(PLACE_VARS)
+	    flow/scan_stitch.tcl flow/sync_pairs.tcl flow/port_buffers.tcl --vars $(PLACE_VARS)
 
 $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.stamp
 	$(call run_stage,place,$(LAYOUT_RUN) flow/place.tcl)
@@ -157,12 +157,19 @@ ECO_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROU
 
 eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
 
-$(FLOW_BUILD)/eco/inputs.stamp: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/route/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
+$(FLOW_BUILD)/eco_shift/inputs.stamp: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/route/$(DESIGN).def $(SHIFT_SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
+	    --vars $(ECO_VARS)
+
+$(FLOW_BUILD)/eco_shift/$(DESIGN).odb: $(FLOW_BUILD)/eco_shift/inputs.stamp
+	$(call run_stage,eco_shift,ECO_MODE=shift $(LAYOUT_RUN) flow/eco.tcl)
+
+$(FLOW_BUILD)/eco/inputs.stamp: $(FLOW_BUILD)/eco_shift/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/eco_shift/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
 	    --vars $(ECO_VARS)
 
 $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.stamp
-	$(call run_stage,eco,$(LAYOUT_RUN) flow/eco.tcl)
+	$(call run_stage,eco,ECO_MODE=func $(LAYOUT_RUN) flow/eco.tcl)
 
 # ==============================================================================
 # Final layout, netlist and GDS
@@ -280,4 +287,4 @@ ci: test-scripts bench-signoff place check check-test early equiv
 FORCE:
 
 clean-flow:
-	rm -rf $(foreach stage,synth floorplan grid place cts repair grt route eco final views,$(FLOW_BUILD)/$(stage))
+	rm -rf $(foreach stage,synth floorplan grid place cts repair grt route eco_shift eco final views,$(FLOW_BUILD)/$(stage))

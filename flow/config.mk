@@ -86,6 +86,8 @@ export PLACE_DENSITY      = 0.62
 # Repair may size scan flops, but takes none of the kit's weak cells.
 export LAYOUT_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* FAx1_ASAP7*
 export PLACE_WNS_TARGET   = -45
+# Port buffers stand at most this far from their pins, in um
+export PORT_BUFFER_REACH  = 6
 export PICTURE_WIDTH      = 900
 export FINAL_PICTURE_WIDTH = 700
 

@@ -4,13 +4,23 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage route $::env(CORNERS)
+# Two rounds: hold in shift mode first, whose scan paths on scan_clk the
+# functional round does not see, then every repair in functional mode.
+set mode   $::env(ECO_MODE)
+set stage  [dict get {shift eco_shift func eco} $mode]
+set source [dict get {shift route func eco_shift} $mode]
+set sdc    [dict get [list shift $::env(SHIFT_SDC_FILE) func $::env(SDC_FILE)] $mode]
+
+load_stage $source $::env(CORNERS)
 set_layers
 set ::clock_tree_built 1
-read_constraints
+read_sdc $sdc
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_propagated_clock [all_clocks]
 set_dont_use $::env(LAYOUT_DONT_USE)
-set reports $::env(FLOW_BUILD)/eco
+set reports $::env(FLOW_BUILD)/$stage
 file mkdir $reports/before
 source $::env(FLOW_DIR)/report.tcl
 
@@ -18,7 +28,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # The port budgets count from the register nearest the mean arrival, which
 # moves once the clock wires are extracted.
-read_sdc $::env(SDC_FILE)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 write_reports $reports/before
 
@@ -53,9 +63,12 @@ remove_fillers
 # nets somewhat slower than this session does.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+if {$mode eq "func"} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+
 detailed_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -86,13 +99,13 @@ if {[llength $touched]} {
     detailed_route -output_drc $reports/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 }
 
-save_stage eco
+save_stage $stage
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # The port budgets count from the register nearest the mean arrival, which
 # moves once the clock wires are extracted.
-read_sdc $::env(SDC_FILE)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 write_spef $reports/$design.spef
 write_reports $reports

@@ -37,6 +37,7 @@ global_placement -timing_driven -skip_io -incremental -density $::env(PLACE_DENS
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+source $::env(FLOW_DIR)/port_buffers.tcl
 detailed_placement
 source $::env(FLOW_DIR)/sync_pairs.tcl
 detailed_placement
