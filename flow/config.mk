@@ -77,6 +77,8 @@ export SCAN_CHAINS        = 16
 export SCAN_EXCLUDE       = *_sync.* *_sync[*
 export SCAN_EN_PORT       = scan_en
 export SCAN_JOINT_CELL    = BUFx2_ASAP7_75t_R
+# Scan outputs are held low outside scan mode
+export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
 
 # ==============================================================================
 # Placement

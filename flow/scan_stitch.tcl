@@ -101,6 +101,14 @@ proc joint_buffer {net inst} {
     return $output
 }
 
+# Scan mode as the block sees it, behind its input buffer
+set out_gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE_CELL)]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set scan_mode_loads [$scan_mode_net getITerms]
+if {[llength $scan_mode_loads] == 1 && [regexp {^BUF} [[[[lindex $scan_mode_loads 0] getInst] getMaster] getName]]} {
+    set scan_mode_net [[[[lindex $scan_mode_loads 0] getInst] findITerm Y] getNet]
+}
+
 set unused_ties {}
 set listing {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -122,16 +130,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [output_net $inst]
     }
 
-    # The port keeps the buffer that drove its tie; that buffer now reads the
-    # last flop of the chain.
+    # The buffer that drove the port's tie gives way to a gate that passes the
+    # last flop only in scan mode. Outside it the port stays low, as in the
+    # RTL, instead of showing whatever flop ends the chain, which may hold an
+    # unknown value after reset.
     set port_net [$scan_out getNet]
     set driver [$port_net getFirstOutput]
     if {$driver eq "NULL"} { error "scan: scan_out\[$chain\] has no driver" }
-    set driver_input [[$driver getInst] findITerm A]
+    set driver_inst [$driver getInst]
+    set driver_input [$driver_inst findITerm A]
     if {$driver_input eq "NULL"} { error "scan: scan_out\[$chain\] is not driven by a buffer" }
     set tie_net [$driver_input getNet]
-    $driver_input connect $previous
     if {$tie_net ne "NULL"} { lappend unused_ties $tie_net }
+    set gate [odb::dbInst_create $block $out_gate_master "scan_out_gate_$chain"]
+    lassign [$driver_inst getLocation] x y
+    $driver_inst setDoNotTouch 0
+    odb::dbInst_destroy $driver_inst
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm Y] connect $port_net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
     lappend listing [list $chain [llength $names] $names]
 }

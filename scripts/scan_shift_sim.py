@@ -164,11 +164,28 @@ def read_chains(path: Path) -> dict:
 # ============================================================================
 
 def is_inverter(master: str) -> bool:
-    return master.startswith("INV")
+    return master.startswith(("INV", "CKINV"))
 
 
 def is_buffer(master: str) -> bool:
     return master.startswith(("BUF", "HB"))
+
+
+def source_port(netlist: Netlist, net) -> str:
+    """The port that drives a net through buffers and pairs of inverters, or an empty string."""
+    inverted = False
+    for _ in range(100):
+        if net is None:
+            return ""
+        if net not in netlist.drivers:
+            return "" if inverted else net
+        instance, _ = netlist.drivers[net]
+        if is_inverter(instance.master):
+            inverted = not inverted
+        elif not is_buffer(instance.master):
+            return ""
+        net = instance.pins.get("A")
+    return ""
 
 
 @dataclass
@@ -191,6 +208,10 @@ def trace_chain(netlist: Netlist, chain: int) -> tuple:
         if "SI" in instance.pins and "SE" in instance.pins:
             elements.append((instance, pin == "QN"))
             net = instance.pins["SI"]
+        elif instance.master.startswith("AND2") and source_port(netlist, instance.pins.get("B")) == "scan_mode":
+            net = instance.pins.get("A")
+            if net is None:
+                raise CheckError(f"chain {chain}: {instance.name} has no input net")
         elif is_inverter(instance.master) or is_buffer(instance.master):
             if is_inverter(instance.master):
                 elements.append((None, True))

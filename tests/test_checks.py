@@ -255,3 +255,16 @@ def test_timing_excerpt_fails_on_missing_mode():
     code, output = run("scripts/timing_excerpt.py", CASES / "timing_excerpt/good", "--modes", "func", "shift")
     assert code == 1, output
     assert "missing" in output
+
+
+def test_scan_shift_passes_through_scan_mode_gate(tmp_path):
+    code, output = run("scripts/scan_shift_sim.py", "--netlist", SCAN / "tiny_scan_gated.v",
+                       "--chains", SCAN / "chains.txt", "--build", tmp_path)
+    assert code == 0, output
+
+
+def test_scan_shift_fails_on_gate_not_held_by_scan_mode(tmp_path):
+    code, output = run("scripts/scan_shift_sim.py", "--netlist", SCAN / "tiny_scan_gated_bad.v",
+                       "--chains", SCAN / "chains.txt", "--build", tmp_path)
+    assert code == 2, output
+    assert "scan_out_gate_0 (AND2x2_ASAP7_75t_R) drives the chain" in output
