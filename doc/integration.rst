@@ -11,46 +11,152 @@ rseq Egress Cell Resequencer: Integration Notes
 
 ``rseq`` is a hard block, one per 400GbE egress port, twelve to a chip. It
 takes cells from the four fabric planes at its west edge and sends resequenced
-cells to the packet editor at its east edge. It is delivered as GDS, LEF, a
-Liberty timing model, a netlist, SPEF and SDC. Its ports and protocols are
-specified in ``doc/interface.rst`` and its floorplan in ``doc/plan.rst``.
+cells to the packet editor at its east edge. Its configuration and counters
+are on an APB port at its south edge, with a clock of its own. The ports and
+protocols are specified in ``doc/interface.rst`` and the floorplan in
+``doc/plan.rst``.
 
-2 Clocks
+Every figure in these notes comes from the final layout of run 12, rebuilt
+from commit 3023d83 with the same results as run 12 (setup +3.8 ps, hold
++37.3 / +13.3 ps at SS / FF in the flow's own timing, 27,517 um2 of cells and
+macros). The hand-off set of section 2 was made from that layout. Run 12 is
+not signed off (section 12).
+
+2 Hand-off set
+==============
+
+``make handoff`` builds the set from a final layout folder, which is
+``build/flow/final`` unless ``HANDOFF_LAYOUT`` names a copy. The files are
+listed below. The text views are kept in ``handoff/`` of the repository with a
+manifest, and the others are known there by their size and sha256.
+
+==============================  ==================================================  ==========
+File                            Content                                             Kept
+==============================  ==================================================  ==========
+``rseq.gds``                    Layout merged with the cell layouts, the SRAMs      checksum
+                                kept as their abstracts
+``rseq.lef``                    Abstract: outline, pins, supply straps and          yes
+                                obstructions
+``rseq_func_CORNER.lib``        Timing model of the functional mode at SS, TT and   yes
+                                FF
+``rseq_shift_CORNER.lib``       Timing model of scan shift at SS, TT and FF         yes
+``rseq.v``                      Final netlist without fill, decap and tap cells     checksum
+``rseq_physical.v``             Final netlist with every cell and the supplies      checksum
+``rseq_CORNER.spef``            Extracted parasitics at SS, TT and FF               checksum
+``rseq_func.sdc``,              Constraints of each mode as the timer read them on  yes
+``rseq_shift.sdc``              the final layout, reference pins resolved
+``rseq_skew_schedule.rpt``      Scheduled clock offsets, intended against achieved  yes
+``rseq_scan_chains.txt``        Scan chains: count, lengths, joints and order       yes
+``manifest.txt``                Size, sha256 and origin of every file above         yes
+==============================  ==================================================  ==========
+
+The set of run 12 was built twice from one copy of the layout on 3 threads,
+and all 17 checksums repeated. The final stage was also run again from the
+ECO database of run 12, which gave the same database, DEF and netlist. A set
+made from that rerun repeated every checksum except the GDS, whose structure
+dates differ (1,140 bytes), and the schedule report, whose title names the
+layout folder.
+
+``make view-checks`` compares the set with the final layout, and ``make
+signoff`` runs it after the sign-off command. The checks and their results on
+the set of run 12 are listed below. Each check fails on a small bad input in
+``tests/cases/checks_views``, and a missing or unreadable input fails it.
+
+======================  ===================================================  ==================================
+Check                   Compares                                             Run 12
+======================  ===================================================  ==================================
+``check-view-lef``      Abstract size, pin names, directions, uses and       197.748 x 255.960 um, 1,178 pins
+                        shapes with the final DEF                            equal
+``check-view-liberty``  Pins of the six models with the ports of             1,176 pins in each, equal
+                        ``rseq.v``
+``check-view-gds``      GDS top cell and box with the abstract               ``rseq``, box equal
+``check-view-netlist``  Both netlists with the DEF's instances and pins      200,798 and 72,448 instances,
+                                                                             equal
+``check-view-outline``  Die height over width against 1.3, within 0.01       1.294
+======================  ===================================================  ==================================
+
+3 Outline and pins
+==================
+
+The die is 197.748 um wide and 255.960 um tall (50,616 um2), a rectangle 1.294
+times as tall as wide. The core inside it is 193.428 x 251.640 um (1.301), and
+the block's own cells and macros keep 2.16 um from its edge.
+
+The 1,176 signal pins sit on the die edge as listed below. Each is 0.024 um
+wide and reaches 0.084 um into the block, and neighbouring pins are at least
+0.096 um apart (two tracks). The positions of every pin are in ``rseq.lef``.
+
+=====  =========================================================  =====  =====  =======================
+Edge   Ports                                                      Pins   Layer  Span (um from the
+                                                                                corner at the origin)
+=====  =========================================================  =====  =====  =======================
+West   ``fabP_valid``, ``fabP_head``, ``fabP_data``,              524    M4     y 38.796 to 253.932
+       ``fabP_credit`` (P = 0 to 3)
+East   ``eg_*``, in the band between the payload rows             532    M4     y 94.572 to 145.548
+South  ``apb_*``, clocks, resets, ``scan_mode``, ``scan_en``      88     M5     x 4.236 to 94.284
+North  ``scan_in``, ``scan_out``                                  32     M5     x 4.236 to 94.284
+=====  =========================================================  =====  =====  =======================
+
+Every input is budgeted for a BUFx2_ASAP7_75t_R driver and every output for a
+5 fF load, and the port budgets are given in the interface specification
+(section 9). Every output is driven from a flop, and no path runs from an input
+to an output in one cycle.
+
+4 Clocks
 ========
 
-The block takes three clocks, each on its own pin. They are listed below.
+The block takes three clocks, each on its own pin at the south edge. They are
+listed below.
 
-============  ==========  ============================  ==========================
-Clock         Period      Source                        Relation
-============  ==========  ============================  ==========================
-core_clk      889 ps      Fabric PLL                    Synchronous to the fabric
-                                                        planes and the packet
-                                                        editor
-pclk          10 ns       Chip APB clock                Asynchronous to core_clk
-scan_clk      10 ns       Tester, through the chip      Used in scan shift only
-============  ==========  ============================  ==========================
+============  ==========  =========  ============================  ==========================
+Clock         Period      Pin (M5)   Source                        Relation
+============  ==========  =========  ============================  ==========================
+core_clk      889 ps      x 78.732   Fabric PLL                    Synchronous to the fabric
+                                                                   planes and the packet
+                                                                   editor
+pclk          10 ns       x 78.636   Chip APB clock                Asynchronous to core_clk
+scan_clk      10 ns       x 78.540   Tester, through the chip      Scan shift only
+============  ==========  =========  ============================  ==========================
 
-The core tree inside the block is rooted at the core_clk pin on the south edge
-and has an insertion delay of at most 350 ps at SS. The chip must balance the
-fabric plane senders and the packet editor against that figure, which the
-Liberty model gives for each port. No port runs on a divided clock.
+core_clk and pclk each feed a tree of their own through a clock mux, which
+passes scan_clk to both trees in scan mode. The mean arrival of core_clk at the
+block's registers is 296.5 ps at SS, 227.9 ps at TT and 191.6 ps at FF (skew
+schedule report of run 12), against a limit of 350 ps. The port budgets count
+from that mean arrival, and the timing models carry it in every arc, so the
+chip balances the fabric plane senders and the packet editor against the
+model. The scheduled offsets of the SRAM clocks stay inside the block and do
+not show at the ports. No port runs on a divided clock.
 
-3 Resets
-========
+5 Resets and configuration
+==========================
 
 Each reset pin is asserted asynchronously and released synchronously inside
-the block, so the chip may drive them from any source. The two resets are
-independent and may be released in either order.
+the block by a reset synchronizer, so the chip may drive it from any source.
+The flops take the reset at a clock edge, so each clock must run while its
+reset is low. The two resets are independent and may be released in either
+order. The start-up sequence is given below.
 
-* ``core_rst_n`` resets the core. The block issues no credit until its context
-  memories are initialized and it has received its configuration, about
-  128 core cycles plus one configuration transfer on pclk after the release.
-  The configuration in the register file is kept.
-* ``presetn`` resets the register file. The configuration returns to its reset
-  values, and traffic continues.
+====  ======================================================  ==========================================
+Step  Action at the chip                                      Block
+====  ======================================================  ==========================================
+1     Hold ``scan_mode``, ``scan_en`` and ``scan_clk`` at 0   Functional mode
+      and start core_clk and pclk with both resets low
+2     Release ``presetn``                                     Register file out of reset two or three
+                                                              pclk edges later, ``TIMEOUT`` and
+                                                              ``WEIGHTS`` at their reset values
+3     Release ``core_rst_n``, with the fabric senders'        Core writes every context (128 cycles),
+      credit counters at 0                                    takes the configuration from the register
+                                                              file over one handshake, and is ready
+4     Read ``STATUS`` until bit 0 is 1                        Core ready as seen on pclk
+5     Write ``TIMEOUT`` and ``WEIGHTS`` if the reset values   Each write completes once the core holds
+      do not serve                                            the value, in fewer than 16 pclk cycles
+6     Send headers as credits arrive                          64 credits to each plane, at most one
+                                                              pulse per plane per cycle
+====  ======================================================  ==========================================
 
-The following rules at the block's neighbours are required for correct
-operation.
+A write in step 5 may also be made before the core is ready, and it then
+completes at once and reaches the core before it becomes ready. The rules at
+the block's neighbours are listed below.
 
 * The fabric sender's credit counter for each plane must be reset to 0 with
   ``core_rst_n``. A sender that keeps its credits across a core reset can send
@@ -61,58 +167,109 @@ operation.
 * pclk must run for the core to become ready after a core reset, because the
   configuration arrives over the APB clock domain.
 
-4 Pins
-======
+A reset of either domain alone is specified in the interface specification
+(section 8).
 
-The pins are placed by edge as listed below. The counts are derived in the
-specification (section 11).
+6 Crossings
+===========
 
-=====  ===================================================  =====  ======
-Edge   Ports                                                Pins   Layer
-=====  ===================================================  =====  ======
-West   ``fabP_valid``, ``fabP_head``, ``fabP_data``,        524    M4
-       ``fabP_credit`` (P = 0 to 3)
-East   ``eg_*``, within the band between the payload rows   532    M4
-South  ``apb_*``, clocks, resets, ``scan_mode``,            88     M5
-       ``scan_en``, west of the payload banks
-North  ``scan_in``, ``scan_out``, west of the payload       32     M5
-       banks
-=====  ===================================================  =====  ======
+Every crossing between core_clk and pclk lies inside the block, so no port
+carries a signal of the other domain. The configuration and counter select go
+to the core as held buses, each taken under a request that passes a two-flop
+synchronizer, and the counter value returns the same way under a synchronized
+acknowledge (Asynchronous Clock Domain Crossings Aware Physical Implementation
+of ASICs, section on data bus crossings with a synchronized qualifier). The
+six synchronizers and the two reset synchronizers are inside, each with its
+two flops next to each other, except the APB reset pair of run 12 (section
+12).
 
-Every input is budgeted for a BUFx2_ASAP7_75t_R driver and every output for a
-5 fF load. The port timing budgets are given in the interface specification
-(section 9). Every output is driven from a flop, and no path runs from an input
-to an output in one cycle.
+The chip must therefore provide only the items below.
 
-5 Scan
-======
+* core_clk and pclk from any sources, with no phase relation between them.
+* The APB port synchronous to pclk and every fabric and egress port
+  synchronous to core_clk, with no synchronizer of its own in front of them.
+* ``core_rst_n`` and ``presetn`` from any source, asynchronous to both clocks.
+* ``scan_mode`` held at 0 outside test.
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted
-by scan_clk with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` is static
-and must be 0 in functional use. In scan mode the block takes scan_clk in
-place of core_clk and pclk, and its reset pins act directly. The reset and
-crossing synchronizers are not scanned. Chain lengths and order come with the
-netlist.
+With the timing models no path joins the two clocks at the block, and the
+chip treats them as asynchronous (section 10). Flat timing of the chip with
+the block's netlist must instead keep the block's exceptions of section 11,
+scoped to the block's instance. A clock group or a blanket false path between
+core_clk and pclk would remove the 700 ps bound on the held buses, which keeps
+their delay below the synchronizers' latency.
 
-6 Power
+7 Power
 =======
 
 The block has one supply, VDD and VSS at 0.7 V typical. Its supply pins are
-the M9 straps of its grid, over an M8 mesh of the same pitch
-(``GRID_TOP_PITCH`` in the flow settings). The chip grid connects onto them
-from above, and no chip signal may cross the block on M8 or M9. Signals inside
-the block use M1 to M7.
+the straps of its M8 and M9 mesh, each 1.6 um wide at a pitch of 16.2 um
+(``GRID_TOP_PITCH``), listed below. Positions are the strap centres, in um from
+the corner at the origin.
+
+======  =====  ==========  =====  ============================  ===================
+Net     Layer  Direction   Count  Centres                       Extent
+======  =====  ==========  =====  ============================  ===================
+VDD     M9     vertical    12     x = 6.16 + 16.2 k             y 2.151 to 253.809
+VSS     M9     vertical    12     x = 9.36 + 16.2 k             y 2.151 to 253.809
+VDD     M8     horizontal  16     y = 6.16 + 16.2 k             x 2.16 to 195.588
+VSS     M8     horizontal  16     y = 9.36 + 16.2 k             x 2.16 to 195.588
+======  =====  ==========  =====  ============================  ===================
+
+The chip grid must meet these straps. M9 is the top routing layer, so the chip
+either lands its supply on the M9 straps through V9 from the pad layer, or
+runs its own M9 and M8 straps on the same centres so that they continue onto
+the block's. The abstract obstructs M8 and M9 everywhere else over the block,
+and no chip wire may cross it.
 
 The block's own static IR drop is at most 2% per rail (14 mV), measured from
-its supply pins. Drops at different levels add, so the chip grid must hold the
-drop from the chip supply to the block's pins within the rest of the chip's
-total budget. The SRAM powers used for the analysis, 19.7 mW in all, are
-derived in the specification (section 12.8), and the logic power comes from
-the workload run on the final netlist. Both are estimates until the chip's
-power figures replace them.
+its supply pins. Sign-off run S4 on run 12 read 1.55% on VDD and 1.62% on VSS
+at 106 mW (typical corner). Drops at different levels add, so the chip grid
+must hold the drop from the chip supply to the block's pins within the rest of
+the chip's total budget. The SRAM powers used for the analysis, 19.7 mW in all,
+are derived in the specification (section 12.8), and the logic power comes
+from the workload run on the final netlist. Both are estimates until the
+chip's power figures replace them.
 
-7 Timing model
-==============
+8 Keep-outs
+===========
+
+The abstract obstructs the whole outline on M1 to M9 and on the threshold
+voltage layers, so the chip places no cell and routes no wire over the block.
+The block asks for no halo of its own. Its cells and macros keep 2.16 um from
+its edge, and its pins reach the edge, so the chip's wires meet them from
+outside the outline on M4 (west, east) and M5 (south, north). Inside the
+block, each SRAM keeps a halo of 1.08 um, which the chip does not see.
+
+9 Scan
+======
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with
+15,510 scan flops in all. They shift on scan_clk with ``scan_mode`` and
+``scan_en`` high. In scan mode the block takes scan_clk in place of core_clk
+and pclk, every clock gate is forced on, and the reset pins act directly. The
+reset and crossing synchronizers are not scanned. The chains are listed below.
+
+========================  ======  ==========================
+Chains                    Length  Output at ``scan_out``
+========================  ======  ==========================
+0 1 2 4 6 8 9 10 12 14    969     ``scan_in`` inverted
+3 5 7 11 13 15            970     ``scan_in`` true
+========================  ======  ==========================
+
+Each scan flop passes its inverted output to the next flop, so a chain of odd
+length inverts the data it shifts. Chain 4 holds the 76 APB flops at positions
+446 to 521, and enters and leaves them through the buffers ``scan_joint_0`` and
+``scan_joint_1``. The order of every chain, as traced through the final
+netlist, is in ``rseq_scan_chains.txt``.
+
+The chip connects each ``scan_in[i]`` and ``scan_out[i]`` pin at the north
+edge to its test controller, and ``scan_clk``, ``scan_mode`` and ``scan_en``
+at the south edge. The scan ports have 30% of the scan_clk period for input
+and output delay (3 ns), and the shift mode is timed by ``rseq_shift.sdc`` and
+the shift models. A full load takes 970 scan_clk cycles.
+
+10 Timing model
+===============
 
 The block comes with a Liberty model for each mode and corner (SS, TT and
 FF), written from the routed database with extracted parasitics, each in a
@@ -146,9 +303,221 @@ The model places each port's wire capacitance on the pin, so where a port's
 buffer sits far from its pin the model sees the port later than flat timing
 does. On the ports checked this made the model up to 15 ps pessimistic for
 setup and up to 12 ps optimistic for hold, and the chip must keep that
-much hold margin at the block's ports.
+much hold margin at the block's ports. The comparison of the model with flat
+timing of the routed netlist, port by port at every mode and corner, and its
+largest difference are recorded in ``runs/model_validation.rst``.
+
+The model leaves out the block's path exceptions that name a ``-through`` or
+``-to`` point, which only the scan joints and the crossings inside have, and
+no port arc depends on them. It has no capture mode, because the block is
+constrained in the functional and shift modes only.
 
 The SRAM models of the kit are typical only, so every figure that depends on
 an SRAM path, and the model's arcs near the SRAMs, are estimates. The port
 registers are unscheduled, so the block's clock skew schedule does not show
 at its ports.
+
+11 Constraints and exceptions
+=============================
+
+The block's constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc``, arranged by clock and interface. The hand-off set
+carries each as the timer read it on the final layout, with each port budget's
+reference pin resolved, in ps and fF.
+
+Every exception of the two files is listed below with its reason and what
+proves it. Rows 1 to 6 are one case analysis command each. Rows 7 to 18 are a
+maximum delay of 700 ps with ``-ignore_clock_latency`` and a hold false path
+each, over the same paths, and the last column gives the endpoints that each
+of the two covers on the layout of run 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 26 28 28 8
+
+   * - No.
+     - Mode
+     - Exception
+     - Reason
+     - Proof or test
+     - Ends
+   * - 1
+     - func
+     - ``set_case_analysis 0`` on ``scan_mode``
+     - The clock muxes pass core_clk and pclk, and the reset synchronizers
+       drive the resets
+     - The interface specification makes ``scan_mode`` static and 0 in
+       functional use, and the bench holds it there outside its scan clock
+       test
+     -
+   * - 2
+     - func
+     - ``set_case_analysis 0`` on ``scan_en``
+     - Every clock gate follows its enable, and the chains hold
+     - The bench ties ``scan_en`` to 0
+     -
+   * - 3
+     - func
+     - ``set_case_analysis 0`` on ``scan_clk``
+     - The clock muxes pass the functional clocks, so scan_clk is held low
+     - With ``scan_mode`` at 0, scan_clk reaches only the unused input of
+       each clock mux
+     -
+   * - 4
+     - shift
+     - ``set_case_analysis 1`` on ``scan_mode``
+     - Both clock muxes pass scan_clk, and the reset synchronizers are
+       bypassed
+     - Scan shift simulation through all 16 chains (``make check-scan``)
+     -
+   * - 5
+     - shift
+     - ``set_case_analysis 1`` on ``scan_en``
+     - Every clock gate is forced on, and every scan flop takes SI
+     - As above
+     -
+   * - 6
+     - shift
+     - ``set_case_analysis 0`` on ``core_clk`` and ``pclk``
+     - The muxes pass scan_clk, so the functional clocks are held low
+     - As above
+     -
+   * - 7
+     - func
+     - From ``core_rst_n``
+     - Asynchronous assertion into the core's reset synchronizer, to which
+       only a bound applies
+     - Crossing check, scheme reset; bench run ``core_reset`` (reset alone,
+       in mid-traffic, first access after)
+     - 3
+   * - 8
+     - func
+     - From ``presetn``
+     - Asynchronous assertion into the register file's reset synchronizer
+     - Crossing check, scheme reset; bench run ``apb_reset``
+     - 3
+   * - 9
+     - func
+     - From ``u_regfile.cfg_req`` to the first stage of
+       ``u_csr.u_cfg_req_sync``
+     - Configuration request into its two-flop synchronizer
+     - Crossing check, scheme synchroniser; flops next to each other
+       (``make check-sync``)
+     - 1
+   * - 10
+     - func
+     - From ``u_regfile.count_req`` to the first stage of
+       ``u_csr.u_count_req_sync``
+     - Counter read request into its two-flop synchronizer
+     - As above
+     - 1
+   * - 11
+     - func
+     - From the configuration bus (``u_regfile.cfg_timeout``,
+       ``cfg_uc_weight``, ``cfg_mc_weight``) to the core's copy
+     - Held from the request until its acknowledge returns, and taken only in
+       the first cycle of the synchronized request. The bound keeps the bus
+       settled before that cycle.
+     - Crossing check, scheme qualified; bench run ``registers`` and the
+       configuration writes of ``core_reset`` and ``apb_reset``
+     - 17
+   * - 12
+     - func
+     - From ``u_regfile.count_select`` to ``u_csr.count_value``
+     - Held with the counter read request, and read only under the
+       synchronized request
+     - Crossing check, scheme qualified; counter reads of every bench run
+       against the reference model
+     - 32
+   * - 13
+     - func
+     - From ``u_csr.cfg_ack`` to the first stage of
+       ``u_regfile.u_cfg_ack_sync``
+     - Configuration acknowledge into its two-flop synchronizer
+     - Crossing check, scheme synchroniser; flops next to each other
+     - 1
+   * - 14
+     - func
+     - From ``u_csr.cfg_valid`` to the first stage of
+       ``u_regfile.u_cfg_valid_sync``
+     - Configuration held flag into its two-flop synchronizer
+     - As above
+     - 1
+   * - 15
+     - func
+     - From ``u_csr.core_ready`` to the first stage of
+       ``u_regfile.u_ready_sync``
+     - Core ready into its two-flop synchronizer
+     - As above
+     - 1
+   * - 16
+     - func
+     - From ``u_csr.count_ack`` to the first stage of
+       ``u_regfile.u_count_ack_sync``
+     - Counter acknowledge into its two-flop synchronizer
+     - As above
+     - 1
+   * - 17
+     - func
+     - From ``u_csr.count_value`` to ``u_regfile.apb_prdata``
+     - Held from the copy until the request drops, and read only under the
+       synchronized acknowledge
+     - Crossing check, scheme qualified; counter reads against the reference
+       model
+     - 32
+   * - 18
+     - func
+     - Through ``scan_joint_0/A`` and ``scan_joint_1/A``
+     - Chain 4 passes into and out of the APB domain through one buffer at
+       each joint, and data moves along a chain only in shift mode
+     - Shift mode times the joints on scan_clk; scan shift simulation
+     - 2
+
+The table holds 30 exceptions over 95 endpoints, which the maximum delays and
+the hold false paths each cover once. The sign-off command's exceptions check
+on the layout of run 12 (``--only exceptions``, 38 minutes) counted the same:
+``exceptions=30 excepted_endpoints=190 max_delays_ns=0.7``, every exception
+with its reason and every one matching paths. A slack check on the same
+layout (``--only slack``) read +16.1 ps of setup (func, SS) and +8.8 ps of
+hold (func and shift, FF).
+
+The settings below also depart from the defaults but are not exceptions.
+
+==============================================  =====  ==========================================
+Setting                                         Mode   Reason
+==============================================  =====  ==========================================
+``set_driving_cell BUFx2_ASAP7_75t_R``, inputs  both   Port driver of the interface
+                                                       specification (section 9). The chip's
+                                                       driver at each port must be no weaker.
+``set_load 5`` (fF), outputs                    both   Port load of the interface specification.
+                                                       The chip's load must be no larger.
+``set_timing_derate`` 0.90 / 1.10, SRAM cells   both   The SRAM views are typical only.
+==============================================  =====  ==========================================
+
+No assertion in the RTL or the bench checks that a held bus stays stable while
+its request is in flight, and the sign-off crossing check does not judge data
+stability. The argument rests on the register file, which loads each bus in
+the same pclk edge as its request and changes it only after the acknowledge
+returns, and on the 700 ps bound against a synchronizer latency of at least
+two core cycles (1,778 ps). The bench checks the values that arrive.
+
+12 Open items
+=============
+
+The items below stand open for the chip. The block's own open items are kept
+in ``signoff/pending``.
+
+* Run 12 is not signed off. Sign-off run S4 failed electrical (four pins over
+  the slew limit on one repair buffer chain) and mutants, and the project's
+  synchronizer check finds the two flops of the APB reset synchronizer two
+  rows apart.
+* The timing model and flat timing differ by up to 14.6 ps on ports whose
+  buffer sits far from the pin (``signoff/pending``, ``model-check``).
+* No assertion checks the stability of the held buses (section 11).
+* The GDS merge writes the date into every structure, so a rebuilt GDS has
+  the same geometry but another checksum.
+* The die is 1.294 times as tall as wide, within 0.01 of the specification's
+  1.3, because the 2.16 um core margin is the same on every side.
+* Scan capture has no constraints of its own (section 10).
+* Review item M1 of ``doc/design_review.rst`` is open. Sustained traffic of
+  three planes into one lane can hold the timeout sweep off indefinitely.

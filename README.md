@@ -83,6 +83,8 @@ inputs changes.
 | `make synth` ... `make place` | synthesized netlist, floorplan, grid, scan, placement |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree and skew schedule, routing, ECO, final DEF, netlist and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make handoff` | the hand-off set from a final layout folder, with its manifest (`flow/handoff.mk`); `make handoff-publish` copies its text views to `handoff/` |
+| `make view-checks` | the hand-off set against the final layout: abstract, models, GDS, netlists, outline |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command and the own checks |
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the test command of continuous integration |
@@ -106,7 +108,7 @@ The tools that run each flow step, with their versions, are listed in
 |---|---|
 | doc/plan.rst | the specification, with floorplan, clocking and derived sizes |
 | doc/interface.rst | ports, protocols and registers, with the outcome of colliding requests |
-| doc/integration.rst | integration notes |
+| doc/integration.rst | integration notes: hand-off set, pins, clocks, resets, power, scan, timing model, exceptions |
 | doc/design_review.rst | review findings and the tests that cover them |
 | doc/model_checking.rst | the Murphi models, their sizes and results |
 | runs/README.rst | the table of runs and a record of each run that decided something |
