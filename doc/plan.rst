@@ -416,8 +416,12 @@ edge next to their pins. The four lanes (12 banks of 16.7 x 21.6 um) stand in
 two columns facing a shared channel, west of centre and close to the receivers.
 Each lane stacks its slot bank 2L, context bank L and slot bank 2L+1. The
 payload banks (16.7 x 84 um) form two rows of four in the east half, flush with
-the east edge and with the north and south edges. Within a row, bank 2q is
-mirrored so that its pins face those of bank 2q+1 across a shared channel.
+the east edge. The south row is flush with the south edge. The north row stands
+4.32 um below the north edge, and that strip holds wires only (no rows, a
+placement blockage). Over a bank only M6 runs east to west, and the write data
+that cross the north row next to the edge need the M2 and M4 tracks of the
+strip. Within a row, bank 2q is mirrored so that its pins face those of bank
+2q+1 across a shared channel.
 
 The band between the two payload rows holds the descriptor RAM at its west end,
 next to the queue manager and its attribute store, and the egress unit at its
@@ -441,8 +445,8 @@ Edge pins use M4 on the west and east edges and M5 on the north and south
 edges. The egress pins stay within the band between the payload rows, and the
 south and north pins stay west of the payload banks. At 524 pins on a 235 um
 edge the pitch is about 0.45 um, nine times the M4 pitch. All SRAM pins are on
-M4. Macros sit flush with the core edge or leave a channel wide enough for
-taps.
+M4. Macros sit flush with the core edge, leave a channel wide enough for
+taps, or (the north payload row) leave a strip of wires only.
 
 Signals route on M1 to M7. M8 and M9 carry power from the top and hold the
 block's supply pins. The grid has M1 and M2 rails, M5 to M7 straps and an M8
@@ -541,15 +545,21 @@ and the other units' signals bring the use to at most about 60%.
 The core tree has one root at the south edge, an insertion delay of at most
 350 ps at SS, and at most 80 ps of skew among unscheduled flops. Port registers
 are unscheduled. Offsets are scheduled only where a timing report shows the
-need, each within 150 ps and held within 20 ps of intent at SS. The first
-intents are listed below.
+need, each within 150 ps and held within 20 ps of intent at SS. The schedule
+of the layout is listed below (``flow/skew_schedule.tsv`` holds it with the
+reasons). The first estimate planned -100, -80 and -60 ps for the context,
+descriptor and payload groups. After the tree, the descriptor read lands in a
+register with about 300 ps to spare and the payload read in the egress slot
+registers with about 480 ps, so neither borrows time, and the payload banks
+run early only for the hold of their write pins.
 
 ===========================  ===========  ==============================================
 Group                        Intent (ps)  Reason
 ===========================  ===========  ==============================================
-Context and slot banks (12)  −100         Read, compare, mark and bypass in one cycle
-Descriptor RAM               −80          Next head and its written bit in one cycle
-Payload banks (8)            −60          Read data across the die to the cell register
+Context and slot banks (12)  -50          Read, compare and write back in one cycle
+Payload banks (8)            -15          Hold of the write data launched by the
+                                          receivers, against the 50 ps SRAM hold at FF
+Descriptor RAM               0            Next head registered one cycle later
 ===========================  ===========  ==============================================
 
 The SRAM access time is 218 ps in the typical-only macro models, so the figures
