@@ -101,8 +101,37 @@ def read_stitch(path: Path) -> list:
     return chains
 
 
+def is_inverter(master: str) -> bool:
+    return master.startswith(("INV", "CKINV"))
+
+
+def is_buffer(master: str) -> bool:
+    return master.startswith(("BUF", "HB"))
+
+
+def held_by_scan_mode(net: str, instances: dict, drivers: dict) -> bool:
+    """Whether a net carries scan_mode itself, through buffers and pairs of inverters."""
+    inverted = False
+    for _ in range(100):
+        if net not in drivers:
+            return False
+        instance, pin = drivers[net]
+        if instance == "port":
+            return pin == "scan_mode" and not inverted
+        master, pins = instances[instance]
+        if pin != "Y" or set(pins) != {"A", "Y"}:
+            return False
+        if is_inverter(master):
+            inverted = not inverted
+        elif not is_buffer(master):
+            return False
+        net = pins["A"]
+    return False
+
+
 def trace_back(net: str, instances: dict, drivers: dict, chain: int):
-    """Walk from a net to the flop or port that drives it, through buffers."""
+    """Walk from a net to the flop or port that drives it, through buffers,
+    inverters and a gate that scan_mode opens."""
     cells = []
     while True:
         if net not in drivers:
@@ -113,10 +142,18 @@ def trace_back(net: str, instances: dict, drivers: dict, chain: int):
         master, pins = instances[instance]
         if pin == "QN" and "SI" in pins:
             return ("flop", instance), cells
-        if pin != "Y" or "A" not in pins or len([p for p in pins if p not in ("A", "Y")]) > 0:
-            raise CheckError(f"chain {chain}: {instance} ({master}) drives the chain from pin {pin}")
-        cells.append((instance, master))
-        net = pins["A"]
+        if pin == "Y" and set(pins) == {"A", "Y"} and (is_buffer(master) or is_inverter(master)):
+            cells.append((instance, master))
+            net = pins["A"]
+            continue
+        if pin == "Y" and set(pins) == {"A", "B", "Y"} and master.startswith("AND2"):
+            others = [pins[side] for side in ("A", "B")
+                      if not held_by_scan_mode(pins[side], instances, drivers)]
+            if len(others) == 1:
+                cells.append((instance, master))
+                net = others[0]
+                continue
+        raise CheckError(f"chain {chain}: {instance} ({master}) drives the chain from pin {pin}")
 
 
 def trace_chain(chain: tuple, instances: dict, drivers: dict) -> dict:
@@ -135,25 +172,24 @@ def trace_chain(chain: tuple, instances: dict, drivers: dict) -> dict:
         if source != expected:
             raise CheckError(f"chain {index}: SI of {flop} comes from {source[1]}, the stitch list says {expected[1]}")
         for name, cell_master in cells:
-            if cell_master.startswith("INV"):
+            if is_inverter(cell_master):
                 inverters += 1
             if name.startswith("scan_joint"):
                 joints.append((position, name))
-            elif not cell_master.startswith("INV"):
+            elif is_buffer(cell_master):
                 buffers += 1
+            elif not is_inverter(cell_master):
+                raise CheckError(f"chain {index}: {name} ({cell_master}) stands inside the chain")
 
-    # scan_out is a port, so its net is found among the loads of the last buffer.
-    out_net = next((net for instance, (master, pins) in instances.items()
-                    for pin, net in pins.items() if net == scan_out and pin == "Y"), None)
-    if out_net is None:
-        raise CheckError(f"chain {index}: no cell drives {scan_out}")
-    source, cells = trace_back(out_net, instances, drivers, index)
+    source, cells = trace_back(scan_out, instances, drivers, index)
     if source != ("flop", flops[-1]):
         raise CheckError(f"chain {index}: {scan_out} comes from {source[1]}, the stitch list says {flops[-1]}")
-    inverters += sum(1 for _, cell_master in cells if cell_master.startswith("INV"))
-    buffers += sum(1 for _, cell_master in cells if not cell_master.startswith("INV"))
+    inverters += sum(1 for _, cell_master in cells if is_inverter(cell_master))
+    buffers += sum(1 for _, cell_master in cells if is_buffer(cell_master))
+    gates = [name for name, cell_master in cells if cell_master.startswith("AND2")]
     return {"chain": index, "length": length, "scan_in": scan_in, "scan_out": scan_out, "flops": flops,
-            "joints": joints, "buffers": buffers, "inversions": length + inverters}
+            "joints": joints, "buffers": buffers, "inversions": length + inverters,
+            "gate": gates[0] if gates else "none"}
 
 
 # ==============================================================================
@@ -165,17 +201,19 @@ def write_description(path: Path, traced: list, stitch: Path, netlist: Path):
     lines = [
         f"# rseq scan chains, written by flow/scan_chains.py from {stitch.name} and {netlist.name}",
         "# Shift: scan_mode = 1, scan_en = 1, scan_clk. Each SDFH flop passes QN to the next SI,",
-        "# so a chain of odd length delivers scan_in inverted at scan_out.",
+        "# so a chain of odd length delivers scan_in inverted at scan_out. A chain that ends on a",
+        "# gate passes its last flop to scan_out only in scan mode, and holds the port low outside it.",
         "",
         f"chains  {len(traced)}",
         f"flops   {total}",
         "",
-        f"{'chain':<6} {'scan_in':<12} {'scan_out':<13} {'length':>6} {'buffers':>7} {'joints':>6}  output",
+        f"{'chain':<6} {'scan_in':<12} {'scan_out':<13} {'length':>6} {'buffers':>7} {'joints':>6}  "
+        f"{'output':<9} gate",
     ]
     for entry in traced:
         polarity = "inverted" if entry["inversions"] % 2 else "true"
         lines.append(f"{entry['chain']:<6} {entry['scan_in']:<12} {entry['scan_out']:<13} {entry['length']:>6} "
-                     f"{entry['buffers']:>7} {len(entry['joints']):>6}  {polarity}")
+                     f"{entry['buffers']:>7} {len(entry['joints']):>6}  {polarity:<9} {entry['gate']}")
     lines += ["", "# Joints: buffers where a chain changes clock domain, before the flop at the position given",
               f"{'chain':<6} {'position':>8}  joint"]
     for entry in traced:

@@ -161,9 +161,9 @@ SCAN_CASES = ROOT / "tests/cases/checks_scan"
 CELL_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 
 
-def describe_chains(stitch, out):
+def describe_chains(stitch, out, netlist=SCAN_CASES / "tiny_scan.v"):
     command = [sys.executable, str(ROOT / "flow/scan_chains.py"), "--chains", str(stitch),
-               "--netlist", str(SCAN_CASES / "tiny_scan.v"), "--out", str(out)]
+               "--netlist", str(netlist), "--out", str(out)]
     for vt in ("R", "L", "SL"):
         command += ["--lef", str(CELL_LEF / f"asap7sc7p5t_28_{vt}_1x_220121a.lef")]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
@@ -183,3 +183,17 @@ def test_scan_description_fails_on_a_swapped_list(tmp_path):
     assert code == 1, output
     assert "the stitch list says scan_in[0]" in output
     assert not (tmp_path / "chains.txt").exists()
+
+
+def test_scan_description_passes_the_scan_mode_gate(tmp_path):
+    code, output = describe_chains(SCAN_CASES / "chains.txt", tmp_path / "chains.txt",
+                                   netlist=SCAN_CASES / "tiny_scan_gated.v")
+    assert code == 0, output
+    assert "inverted  scan_out_gate_0" in (tmp_path / "chains.txt").read_text()
+
+
+def test_scan_description_fails_on_a_gate_not_held_by_scan_mode(tmp_path):
+    code, output = describe_chains(SCAN_CASES / "chains.txt", tmp_path / "chains.txt",
+                                   netlist=SCAN_CASES / "tiny_scan_gated_bad.v")
+    assert code == 1, output
+    assert "scan_out_gate_0 (AND2x2_ASAP7_75t_R) drives the chain" in output
