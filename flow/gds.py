@@ -81,7 +81,10 @@ def main() -> int:
     for name in sorted(placed):
         print(f"gds: {name} kept as its LEF view, without a layout")
 
-    layout.write(str(args.out))
+    # No dates in the stream, so that the same layout gives the same checksum
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(str(args.out), save)
     print(f"gds: wrote {args.out} ({layout.cells()} cells, top {top.name})")
     return 0
 
