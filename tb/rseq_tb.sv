@@ -1287,6 +1287,7 @@ module rseq_tb;
     logic [31:0] data;
     logic        slverr;
     cell_t       early;
+    int          ticket;
     start_up();
     wait_ready();
     reg_write(REG_TIMEOUT, 120);
@@ -1301,11 +1302,21 @@ module rseq_tb;
     gen_on = 1'b1;
     wait_cycles(700);
 
-    // Core reset alone, asserted between clock edges in mid-traffic
+    // Core reset alone, asserted between clock edges in mid-traffic, while a
+    // counter read waits for the core. The read may end with PSLVERR or with
+    // a copy taken after the reset, which is zero.
     gen_on = 1'b0;
+    ticket = u_apb.post(1'b0, REG_DUP_COUNT, 32'h0, 1'b0, 0);
+    wait (apb_psel === 1'b1 && apb_penable === 1'b1);
     @(posedge core_clk);
     #(core_period * 0.3);
     core_rst_n = 1'b0;
+    wait (u_apb.finished >= ticket);
+    if (u_apb.result_data !== 32'h0 || $isunknown(u_apb.result_error)) begin
+      bench_fail($sformatf("counter read across a core reset: PSLVERR %b PRDATA 0x%08h",
+                           u_apb.result_error, u_apb.result_data));
+    end
+    $display("counter read across a core reset: PSLVERR %b", u_apb.result_error);
     wait_cycles(64);
     if (presetn !== 1'b1) begin
       bench_fail("APB reset moved with the core reset");
