@@ -130,10 +130,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [output_net $inst]
     }
 
-    # The buffer that drove the port's tie gives way to a gate that passes the
-    # last flop only in scan mode. Outside it the port stays low, as in the
-    # RTL, instead of showing whatever flop ends the chain, which may hold an
-    # unknown value after reset.
+    # The port keeps the buffer that drove its tie. That buffer now reads a
+    # gate that passes the last flop only in scan mode. Outside it the port
+    # stays low, as in the RTL, instead of showing whatever flop ends the
+    # chain, which may hold an unknown value after reset.
     set port_net [$scan_out getNet]
     set driver [$port_net getFirstOutput]
     if {$driver eq "NULL"} { error "scan: scan_out\[$chain\] has no driver" }
@@ -143,12 +143,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set tie_net [$driver_input getNet]
     if {$tie_net ne "NULL"} { lappend unused_ties $tie_net }
     set gate [odb::dbInst_create $block $out_gate_master "scan_out_gate_$chain"]
-    lassign [$driver_inst getLocation] x y
-    $driver_inst setDoNotTouch 0
-    odb::dbInst_destroy $driver_inst
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode_net
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gated
+    $driver_input connect $gated
+    lassign [$driver_inst getLocation] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
 

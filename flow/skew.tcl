@@ -259,6 +259,7 @@ proc clusters_of {names} {
 }
 
 # Trunk at the gate, a branch at each cluster, a leaf at each clock pin
+set group_branches {}
 dict for {group entry} $groups {
     set gate [$block findInst [dict get $entry gate]]
     set gated [[$gate findITerm GCLK] getNet]
@@ -279,9 +280,49 @@ dict for {group entry} $groups {
             set leaf [new_buffer $leaf_master skew_leaf [output_net $branch] $x $y]
             [[$block findInst $name] findITerm clk] connect [output_net $leaf]
         }
+        dict lappend group_branches $group [list $branch [lmap member $cluster { lindex $member 0 }]]
     }
     dict set groups $group trunk $trunk
     dict set groups $group delays 0
+}
+
+# Branches of a group that reach their clock pins early get delay buffers
+# at their input, one at a time while each brings them closer to the
+# latest branch. The branches of the payload banks span both payload rows,
+# whose wires from the gate differ by tens of picoseconds.
+proc branch_arrival {names} {
+    global block
+    mean_of [lmap name $names { iterm_arrival [[$block findInst $name] findITerm clk] }]
+}
+
+update_arrivals
+dict for {group branches} $group_branches {
+    set latest [tcl::mathfunc::max {*}[lmap item $branches { branch_arrival [lindex $item 1] }]]
+    set added 0
+    foreach item $branches {
+        lassign $item branch names
+        set count 0
+        while {$count < $::env(SKEW_MAX_DELAYS)} {
+            set gap [expr {$latest - [branch_arrival $names]}]
+            if {$gap <= $skew_tolerance / 2.0} break
+            set input [$branch findITerm A]
+            lassign [iterm_location $input] x y
+            set delay [new_buffer $delay_master skew_balance [$input getNet] $x $y]
+            $input disconnect
+            $input connect [output_net $delay]
+            update_arrivals
+            if {abs($latest - [branch_arrival $names]) >= $gap} {
+                remove_delay $delay
+                update_arrivals
+                break
+            }
+            incr count
+        }
+        incr added $count
+    }
+    set arrivals [lmap item $branches { branch_arrival [lindex $item 1] }]
+    puts [format "skew: %-20s %d branches, %d balance buffers, branch spread %.1f ps" $group [llength $branches] \
+        $added [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 }
 
 # Nets above the gates, which a gate's clock input may move to
