@@ -10,10 +10,13 @@ MODEL_CORNERS     = slow typical fast
 MODEL_MODES       = func shift
 MODEL_WORK        = $(TIMING_VIEWS)/model
 MODEL_TOLERANCE   = 5
+# Scan outputs are gated low outside scan mode, so the functional mode times
+# no path to them.
+MODEL_CONSTANT    = func:scan_out[15] func:scan_out[3]
 SCHEDULE_WORK     = $(TIMING_VIEWS)/schedule
 
 # SRAM groups without an offset, held at the mean register arrival
-SCHEDULE_ZERO_GROUPS = descriptor:u_qm/u_desc_ram/u_ram payload:u_buf/u_pay_bank*/u_ram
+SCHEDULE_ZERO_GROUPS = descriptor:u_qm/u_desc_ram/u_ram
 
 TIMING_RUN = TIMING_LAYOUT=$(HANDOFF_LAYOUT) TIMING_VIEWS=$(TIMING_VIEWS) TIMING_ZERO_GROUPS="$(SCHEDULE_ZERO_GROUPS)" \
              $(LAYOUT_RUN)
@@ -79,7 +82,8 @@ PORT_TABLES = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS), \
 
 model-check: models $(PORT_TABLES) scripts/check_model.py
 	@status=0; python3 scripts/check_model.py --views $(TIMING_VIEWS) --modes $(MODEL_MODES) \
-	    --corners $(MODEL_CORNERS) --tolerance $(MODEL_TOLERANCE) > $(MODEL_WORK)/check_model.rpt || status=$$?; \
+	    --corners $(MODEL_CORNERS) --tolerance $(MODEL_TOLERANCE) $(foreach port,$(MODEL_CONSTANT),--constant '$(port)') \
+	    > $(MODEL_WORK)/check_model.rpt || status=$$?; \
 	    cat $(MODEL_WORK)/check_model.rpt; exit $$status
 
 # ==============================================================================

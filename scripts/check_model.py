@@ -246,7 +246,7 @@ def check_liberty(library: Group, design: str, mode: str, corner: str, ports: li
     return faults
 
 
-def compare_slacks(flat: dict, model: dict, tolerance: float) -> tuple:
+def compare_slacks(flat: dict, model: dict, tolerance: float, constant: set = frozenset()) -> tuple:
     """Rows of (port, check, flat, model, difference, passed) and the faults."""
     rows = []
     faults = []
@@ -256,6 +256,13 @@ def compare_slacks(flat: dict, model: dict, tolerance: float) -> tuple:
             faults.append(f"{port} {check}: timed in one run only")
             continue
         flat_slack, model_slack = flat[key], model[key]
+        if port in constant:
+            # A port held by the mode's case analysis has no path in either run.
+            passed = flat_slack is None and model_slack is None
+            if not passed:
+                faults.append(f"{port} {check}: held constant in this mode, but timed")
+            rows.append((port, check, flat_slack, model_slack, None, passed))
+            continue
         if flat_slack is None or model_slack is None:
             faults.append(f"{port} {check}: no path in the {'flat' if flat_slack is None else 'model'} run")
             rows.append((port, check, flat_slack, model_slack, None, False))
@@ -283,7 +290,16 @@ def main() -> int:
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps between model and flat slack")
+    parser.add_argument("--constant", action="append", default=[], metavar="MODE:PORT",
+                        help="a port that the mode holds constant, so that it has no path")
     args = parser.parse_args()
+    constant = {}
+    for entry in args.constant:
+        mode, _, port = entry.partition(":")
+        if not port:
+            print(f"check_model: --constant needs MODE:PORT, got {entry}")
+            return 2
+        constant.setdefault(mode, set()).add(port)
     work = args.work or args.views / "model"
 
     every = True
@@ -302,7 +318,7 @@ def main() -> int:
             except CheckError as error:
                 print(f"check_model: {error}")
                 return 2
-            rows, slack_faults = compare_slacks(flat, model, args.tolerance)
+            rows, slack_faults = compare_slacks(flat, model, args.tolerance, constant.get(mode, set()))
             for port, check, flat_slack, model_slack, difference, passed in rows:
                 print(f"{mode:<6} {corner:<8} {port:<16} {check:<6} {figure(flat_slack):>9} "
                       f"{figure(model_slack):>9} {figure(difference):>7}  {'PASS' if passed else 'FAIL'}")
