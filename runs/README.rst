@@ -31,6 +31,12 @@ Run   Reached   Setup WNS   TNS       Hold WNS SS/FF   Overflow  DRC    Area    
 10    final     +21.3 ps    0         +34.4 / +14.2    0         0      27501 um2  signoff_ir_drop.rst
 11    final     +18.1 ps    0         +33.0 / +14.1    0         0      27481 um2  eco_slew.rst
 12    final     +3.8 ps     0         +37.3 / +13.3    0         0      27517 um2  this table, section 2
+13    final     +6.6 ps     0         +30.8 / +7.6     0         0      27462 um2  floorplan_north_channel.rst
+14    final     -1.4 ps     -1.4 ps   +32.6 / +9.5     0         0      \-         floorplan_north_channel.rst
+15    final     +25.6 ps    0         +32.4 / +13.3    0         0      \-         floorplan_north_channel.rst
+16    final     +17.1 ps    0         +28.9 / +14.0    0         0      \-         scan_gate_branches.rst
+17    final     +14.6 ps    0         +28.3 / +13.9    0         0      \-         scan_gate_branches.rst
+18    final     +15.9 ps    0         +32.1 / +14.6    0         0      27536 um2  scan_gate_branches.rst
 ====  ========  ==========  ========  ===============  ========  =====  =========  =========================
 
 Run 5 is the first detailed route, before the ECO stage existed; runs 6 to
