@@ -227,11 +227,12 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 $(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).odb
 	cp $(FINAL)/$(DESIGN).v $@
 
+# Timing model check and skew schedule report, ahead of the hand-off set
+# whose rules name their folders
+include flow/handoff_timing.mk
+
 # The hand-off set, its manifest and its checks
 include flow/handoff.mk
-
-# Timing model check and skew schedule report
-include flow/handoff_timing.mk
 
 # ==============================================================================
 # Sign-off

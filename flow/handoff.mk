@@ -97,9 +97,13 @@ $(HANDOFF_DIR)/manifest.txt: $(foreach entry,$(HANDOFF_FILES),$(HANDOFF_DIR)/$(f
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
+# The Liberty models are kept compressed, without a name or date in the
+# stream; the manifest gives the checksums of the plain files.
 handoff-publish: handoff
 	@mkdir -p $(HANDOFF_PUBLISH)
-	cp $(foreach name,$(HANDOFF_TEXT) manifest.txt,$(HANDOFF_DIR)/$(name)) $(HANDOFF_PUBLISH)/
+	rm -f $(HANDOFF_PUBLISH)/*.lib $(HANDOFF_PUBLISH)/*.lib.gz
+	cp $(foreach name,$(filter-out %.lib,$(HANDOFF_TEXT)) manifest.txt,$(HANDOFF_DIR)/$(name)) $(HANDOFF_PUBLISH)/
+	$(foreach lib,$(filter %.lib,$(HANDOFF_TEXT)),gzip -n -9 -c $(HANDOFF_DIR)/$(lib) > $(HANDOFF_PUBLISH)/$(lib).gz &&) true
 
 # ==============================================================================
 # Checks of the set
