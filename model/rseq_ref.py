@@ -3,6 +3,7 @@
 # ============================================================================
 
 import json
+from collections import defaultdict
 from dataclasses import dataclass, field
 
 SEQ_MOD = 4096
@@ -11,6 +12,8 @@ CREDITS_PER_PLANE = 64
 TICK_CYCLES = 16
 TICK_MOD = 1024
 COUNTER_MOD = 1 << 32
+CONTEXTS = 512
+LANES = 4
 
 TIMEOUT_RESET = 64
 TIMEOUT_MIN = 40
@@ -18,6 +21,10 @@ WEIGHTS_RESET = (1, 1)
 
 UNICAST = 0
 MULTICAST = 1
+
+# A blocked sweep visit waits on its context
+SWEEP_RETRY = "retry"
+SWEEP_POLICIES = (SWEEP_RETRY,)
 
 
 # ----------------------------------------------------------------------------
@@ -43,6 +50,7 @@ class Context:
     synced: bool = False
     expected: int = 0
     stamp: int = 0
+    stamped: int = 0
     held: dict = field(default_factory=dict)
 
     def offset(self, seq):
@@ -53,6 +61,38 @@ class Context:
 class LevelTurn:
     holder: int = UNICAST
     count: int = 0
+
+
+def lane_of(ctx):
+    return ctx % LANES
+
+
+class HeaderSlots:
+    """Cycles in which headers hold the timeout sweep off, lane by lane.
+
+    Each header is taken as uncontended: on the fabric pins in its arrival
+    cycle h, in its receiver's input register in h + 1, issued in h + 2 and
+    written back in h + 4.
+    """
+
+    def __init__(self, headers):
+        self.on_pins = defaultdict(set)
+        self.in_receiver = defaultdict(set)
+        self.written = defaultdict(set)
+        self.issuing = set()
+        for cycle, ctx in headers:
+            lane = lane_of(ctx)
+            self.on_pins[cycle].add(lane)
+            self.in_receiver[cycle + 1].add(lane)
+            self.issuing.add(cycle + 2)
+            self.written[cycle + 4].add(lane)
+
+    def may_issue(self, lane, cycle):
+        return (cycle not in self.issuing and lane not in self.in_receiver[cycle]
+                and lane not in self.written[cycle])
+
+    def cancels(self, lane, cycle):
+        return lane in self.on_pins[cycle]
 
 
 def clamp_timeout(value):
@@ -77,10 +117,13 @@ class Resequencer:
     eg_valid is high and eg_ready low; they only stop the age ticks.
     """
 
-    def __init__(self, window=16, stalls=()):
+    def __init__(self, window=16, stalls=(), sweep_policy=SWEEP_RETRY):
         if not 8 <= window <= 16:
             raise ValueError(f"window {window} outside 8..16")
+        if sweep_policy not in SWEEP_POLICIES:
+            raise ValueError(f"unknown sweep policy {sweep_policy}")
         self.window = window
+        self.sweep_policy = sweep_policy
         self.stalls = sorted(tuple(interval) for interval in stalls)
         self.timeout = TIMEOUT_RESET
         self.weights = WEIGHTS_RESET
@@ -98,6 +141,10 @@ class Resequencer:
         self.dup_count = 0
         self.timeout_count = 0
         self.delivered = []
+        self.headers = []
+        self.timeouts = []
+        self.aged = {}
+        self.sweep_pointer = 0
 
     def apb_reset(self):
         self.timeout = TIMEOUT_RESET
@@ -144,8 +191,10 @@ class Resequencer:
     def _restamp(self, state, old_expected, was_empty, cycle):
         if state.expected != old_expected or (was_empty and state.held):
             state.stamp = self.tick(cycle)
+            state.stamped = cycle
 
     def arrive(self, cell, cycle=0):
+        self.headers.append((cycle, cell.ctx))
         if self.credits[cell.plane] == 0:
             self.drop_count = (self.drop_count + 1) % COUNTER_MOD
             return "nocredit"
@@ -201,12 +250,46 @@ class Resequencer:
         state.expected = first
         released = self._release_run(state)
         state.stamp = self.tick(cycle)
+        state.stamped = cycle
         self.timeout_count = (self.timeout_count + given_up) % COUNTER_MOD
+        self.timeouts.append((ctx, cycle, given_up))
         self._enqueue(released)
         return given_up
 
     def sweep_all(self, cycle):
         return sum(self.sweep(ctx, cycle) for ctx in sorted(self.contexts))
+
+    def aged_cycle(self, ctx):
+        state = self.context(ctx)
+        cycle = state.stamped
+        while (self.tick(cycle) - state.stamp) % TICK_MOD < self.timeout:
+            cycle += 1
+        return cycle
+
+    def run_sweep(self, start, end):
+        """Visits contexts in index order from cycle start to end, in the
+        cycles that the recorded headers leave free. A visit issued in cycle t
+        compares in t + 1."""
+        slots = HeaderSlots(self.headers)
+        for ctx, state in self.contexts.items():
+            if state.held:
+                self.aged[ctx] = self.aged_cycle(ctx)
+        for cycle in range(start, end):
+            if not any(state.held for state in self.contexts.values()):
+                continue
+            ctx = self.sweep_pointer
+            lane = lane_of(ctx)
+            if slots.may_issue(lane, cycle) and not slots.cancels(lane, cycle):
+                self.sweep(ctx, cycle + 1)
+                self.sweep_pointer = (ctx + 1) % CONTEXTS
+
+    def timeout_delay(self, ctx):
+        """Cycles from the age reaching TIMEOUT to the visit that released
+        the context, or None if no visit did."""
+        for visited, cycle, _ in self.timeouts:
+            if visited == ctx:
+                return cycle - self.aged[ctx]
+        return None
 
     # ---- egress scheduler ---------------------------------------------------
 
@@ -295,6 +378,8 @@ def run_events(model, events, auto_egress):
                 model.sweep_all(cycle)
             else:
                 model.sweep(event["ctx"], cycle)
+        elif operation == "sweep_run":
+            model.run_sweep(event["from"], event["to"])
         elif operation == "egress":
             cells = event.get("cells", "all")
             model.egress(None if cells == "all" else cells)
@@ -317,7 +402,8 @@ def run_events(model, events, auto_egress):
 
 def run_case(case, variant):
     settings = {**case, **variant}
-    model = Resequencer(window=settings.get("window", 16), stalls=settings.get("stalls", ()))
+    model = Resequencer(window=settings.get("window", 16), stalls=settings.get("stalls", ()),
+                        sweep_policy=settings.get("sweep_policy", SWEEP_RETRY))
     auto_egress = settings.get("egress", "auto") == "auto"
     outcomes = run_events(model, variant["events"], auto_egress)
     return model, outcomes

@@ -76,6 +76,11 @@ def test_case(case, variant):
         assert model.credits == expect["credits"]
     if "config" in expect:
         assert model.config() == expect["config"]
+    if "timeout_bound" in expect:
+        bound = expect["timeout_bound"]
+        delay = model.timeout_delay(bound["ctx"])
+        met = delay is not None and delay <= bound["cycles"]
+        assert met == bound["met"], f"timeout {delay} cycles after the age reached TIMEOUT"
     for label, snapshot in expect.get("snapshots", {}).items():
         taken = model.snapshots[label]
         for key, value in snapshot.items():
