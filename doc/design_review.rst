@@ -157,10 +157,20 @@ in ``tests/cases/`` and run by pytest on the reference model.
        and a cancelled visit retries the same context, so no timeout fires
        in any lane while that traffic lasts.
      - Medium
-     - Open. A blocked visit should move on to the next context and come
-       back on the next round, with a bound on the wait stated in the
-       specification. The models do not check liveness of the sweep.
-     - Not covered. Listed as an open item of the block.
+     - Closed. Four headers of one lane in every nine cycles leave the lane
+       no read and write two cycles apart, so a timeout is parked and written
+       in a cycle in which no bank is written and no header of its lane waits,
+       with a bypass for headers of that context. A later write back of the
+       context replaces the parked entry, which takes the place of the fixed
+       sweep slot of S4. The sweep visits groups of four contexts, one per
+       lane, and a visit held off by its lane moves on within the group. The
+       specification bounds the release at 3,357 cycles after the age reaches
+       ``TIMEOUT``, plus 42 for each other timeout meanwhile.
+     - ``test=sweep_starve``. Pipeline model run ``rseq_pipeline_sweep`` under
+       lasting traffic: a visit is held off at most 14 cycles and a parked
+       timeout waits at most 14, and the earlier sweep rule fails this
+       (variant ``sweep_held_by_lane``). Assertions of the visit, group and
+       parked waits.
 
 3 Budgets
 =========

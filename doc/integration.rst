@@ -519,5 +519,7 @@ in ``signoff/pending``.
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
 * Scan capture has no constraints of its own (section 10).
-* Review item M1 of ``doc/design_review.rst`` is open. Sustained traffic of
-  three planes into one lane can hold the timeout sweep off indefinitely.
+* The timeout bound of the specification (section 4.4.1) stays inside the
+  age range only while at most 115 other contexts time out in the same span,
+  or ``TIMEOUT`` is at most 144 ticks. Beyond that a timeout can come one age
+  range (16,384 counted cycles) late.

@@ -172,9 +172,12 @@ ticks, the next visit of the timeout sweep gives up the numbers from E to the
 first held number, sets E there and releases the run from it. The given-up
 count is added to ``TIMEOUT_COUNT``. The sweep visits every context in turn
 and takes only cycles that no header can use. A context is never timed out
-before it has waited (``TIMEOUT`` − 1) x 16 counted cycles, and with no header
-traffic it is timed out within ``TIMEOUT`` x 16 counted cycles plus 512 cycles.
-Under traffic no upper bound is given.
+before it has waited (``TIMEOUT`` − 1) x 16 counted cycles. With no header
+traffic it is timed out within ``TIMEOUT`` x 16 counted cycles plus 512
+cycles, and 3 cycles more for every other context timed out meanwhile. Under
+any traffic its release comes at most 3,357 cycles after its age has reached
+``TIMEOUT``, and 42 cycles more for every other context timed out meanwhile,
+as long as that stays below (1024 − ``TIMEOUT``) x 16 cycles.
 
 A released cell is passed to its egress queue within 512 cycles, because the
 release FIFO holds 256 cells and passes one every second cycle.
@@ -324,13 +327,12 @@ meet on one context, queue, address or register. The cases are listed below.
        slide. For an unsynced context the first header classified sets E, so
        a lower number classified second is dropped as a duplicate.
    * - A header and a sweep visit on one context
-     - A sweep visit takes no effect while a header of the same lane is on
-       the fabric pins, in a receiver or waiting, so such a header is
-       classified before the visit. A header that reaches the pins later is
-       classified after it. For a header of the number that the timeout gives
-       up, either it is kept and its run released (no timeout), or the visit
-       gives it up first and the header is dropped as a duplicate. Both are
-       correct.
+     - No visit of a lane issues while a header of that lane waits in its
+       receiver, so such a header is classified before the visit. A header
+       on the fabric pins or in an input register may be classified before or
+       after it. For a header of the number that the timeout gives up, either
+       it is kept and its run released (no timeout), or the visit gives it up
+       first and the header is dropped as a duplicate. Both are correct.
    * - Two releases into one queue, or a release and a dequeue on one queue
      - Cells of a queue leave in the order of their release. A release into a
        queue whose last cell is being dequeued makes the new cell the head.

@@ -189,28 +189,78 @@ states, frozen during an egress stall. The age of a context is
 (tick − stamp) mod 1024.
 
 The sweep runs while at least one context holds a present number. It visits
-the contexts in index order with the four lanes interleaved, so consecutive
-visits fall in different lanes. It issues in cycle t only if all of the
-following hold:
-
-* no header issues at t,
-* no header of the sweep's lane is waiting or is in a receiver's input
-  register,
-* the sweep's lane is not written at t.
-
-A header of that lane that is on a fabric input at t could issue at t+2, the
-slot of the sweep's write-back. The visit is then cancelled in its compare
-cycle, writes and releases nothing, and is made again later. This keeps the
-fabric inputs off the bank address path. A header of the lane can therefore
-issue at t+3 at the earliest after a visit that takes effect, so the sweep
-never delays a header. The sweep shares the bypass, and its write-back has the
-same fixed slot two cycles after issue as a header's, so no write-back is ever
-moved.
+the contexts in groups of four, one in each lane at the same bank index, and
+the groups in index order. It issues a visit in cycle t only if no header
+issues at t, the visit's lane is not written at t, and no timeout is in
+write-back or parked. Within a group it takes the lowest lane that is not yet
+visited and not written, so a visit held off by its lane moves on to another
+lane of the group and the skipped lane is visited later in the group. The
+sweep shares the bypass with the headers. It uses only issue slots and bank
+ports that no header takes, so it never delays a header.
 
 A visited context whose bitmap is not empty and whose age has reached
 ``TIMEOUT`` gives up the numbers from E to its first present number. E is set
 there, the run from it is released, the stamp is reloaded, and the given-up
 count is reported (``timeout_count_inc``). Any other visit writes nothing.
+
+A timeout is not written in the fixed write-back slot, which a header of its
+lane may need. Its new entry is parked in a register in its write-back cycle
+and written to the context bank in the first cycle in which no bank is
+written and no header of its lane waits. A header of the parked context takes
+the parked entry through the hold registers of the bypass and its slot words
+from the bank, which a timeout does not change. A header write-back of the
+same context replaces the parked entry, because it was computed from it. One
+timeout is parked at a time. The sweep issues nothing while a timeout is in
+write-back or parked, and the visit issued in the cycle after a timeout is
+cancelled in its compare cycle and made again.
+
+4.4.1 Timeout bound
+^^^^^^^^^^^^^^^^^^^
+
+The waits that bound the sweep under any legal traffic are listed below. The
+first two come from the pipeline model under lasting traffic on four planes,
+which reaches 14 and 11 cycles (``doc/model_checking.rst``).
+
+======================================================  ==========
+Wait                                                    Cycles
+======================================================  ==========
+Visit held off by header issues and writes of its lane  14 at most
+Parked timeout waiting for its write                    14 at most
+Pause per timeout (write-back and parked cycles)        16 at most
+Group of four visits without a pause                    26 at most
+======================================================  ==========
+
+The group bound follows from the first and from the spacing of headers.
+While two or more lanes of a group remain, every cycle without a header issue
+makes a visit, because at most one lane is written in a cycle. A plane issues
+at most two headers in any 13 cycles, since its headers reach c1 at least nine
+cycles apart and issue by c6, so any 11 cycles hold at least three without a
+header issue. The first three visits of a group therefore come within 11
+cycles, and the last lane is visited within the next 15.
+
+Let the age of context X reach ``TIMEOUT`` in cycle T, and let E be the number
+of other contexts timed out between T and the visit that times out X. The
+sweep may have visited X just before T. It then finishes the group in
+progress, 127 further groups and X's group, 129 groups in all. A timeout
+pauses the sweep for at most 16 cycles and may make the group in progress
+start again, so it adds at most 26 + 16 = 42 cycles. The release list of X
+enters the release FIFO three cycles after the visit. The timeout release of
+X therefore comes at most
+
+  N = 129 x 26 + 3 + 42 x E = 3,357 + 42 x E
+
+cycles after T, which is 3,357 cycles when no other context times out in that
+span. The cycles count whether or not the egress stalls, because only the age
+is frozen. The age reaches ``TIMEOUT`` at most 16 x ``TIMEOUT`` counted cycles
+after the stamp is loaded, and a released cell reaches its egress queue
+within 512 cycles (interface specification, section 4.3).
+
+The bound holds while N stays below the rest of the age range,
+(1024 − ``TIMEOUT``) x 16 cycles. That is so for every ``TIMEOUT`` up to 511
+while E is at most 115. Every waiting context holds a buffer cell, so E is
+at most 255 and N at most 14,067 cycles, which is inside the range for a
+``TIMEOUT`` up to 144. Beyond that a context visited after its age has wrapped
+is timed out one age range (16,384 counted cycles) later.
 
 4.5 Initialization
 ------------------
@@ -618,6 +668,10 @@ The RTL carries assertions that every bench run checks, listed below.
      - Payload buffer
    * - Release FIFO never overflows
      - Release FIFO
+   * - A sweep visit held off at most 14 cycles, a group of four visits
+       within 26 cycles without a pause, and a parked timeout written within
+       15 cycles of being parked
+     - Context engine
    * - No plane holds more than 64 cells
      - Allocator
 

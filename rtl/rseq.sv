@@ -213,10 +213,6 @@ module rseq
   logic [4*SEQ_W-1:0]    hdr_seq;
   logic [4*CELL_W-1:0]   hdr_cell;
   logic [3:0]            hdr_issue;
-  logic [3:0]            pin_hdr_valid;
-  logic [7:0]            pin_hdr_lane;
-  logic [3:0]            inq_hdr_valid;
-  logic [7:0]            inq_hdr_lane;
   logic                  dec_valid;
   logic [1:0]            dec_plane;
   logic                  dec_keep;
@@ -254,10 +250,6 @@ module rseq
     .hdr_seq         (hdr_seq[0*SEQ_W +: SEQ_W]),
     .hdr_cell        (hdr_cell[0*CELL_W +: CELL_W]),
     .hdr_issue       (hdr_issue[0]),
-    .pin_hdr_valid   (pin_hdr_valid[0]),
-    .pin_hdr_lane    (pin_hdr_lane[0*2 +: 2]),
-    .inq_hdr_valid   (inq_hdr_valid[0]),
-    .inq_hdr_lane    (inq_hdr_lane[0*2 +: 2]),
     .dec_valid       (dec_valid),
     .dec_plane       (dec_plane),
     .dec_keep        (dec_keep),
@@ -298,10 +290,6 @@ module rseq
     .hdr_seq         (hdr_seq[1*SEQ_W +: SEQ_W]),
     .hdr_cell        (hdr_cell[1*CELL_W +: CELL_W]),
     .hdr_issue       (hdr_issue[1]),
-    .pin_hdr_valid   (pin_hdr_valid[1]),
-    .pin_hdr_lane    (pin_hdr_lane[1*2 +: 2]),
-    .inq_hdr_valid   (inq_hdr_valid[1]),
-    .inq_hdr_lane    (inq_hdr_lane[1*2 +: 2]),
     .dec_valid       (dec_valid),
     .dec_plane       (dec_plane),
     .dec_keep        (dec_keep),
@@ -342,10 +330,6 @@ module rseq
     .hdr_seq         (hdr_seq[2*SEQ_W +: SEQ_W]),
     .hdr_cell        (hdr_cell[2*CELL_W +: CELL_W]),
     .hdr_issue       (hdr_issue[2]),
-    .pin_hdr_valid   (pin_hdr_valid[2]),
-    .pin_hdr_lane    (pin_hdr_lane[2*2 +: 2]),
-    .inq_hdr_valid   (inq_hdr_valid[2]),
-    .inq_hdr_lane    (inq_hdr_lane[2*2 +: 2]),
     .dec_valid       (dec_valid),
     .dec_plane       (dec_plane),
     .dec_keep        (dec_keep),
@@ -386,10 +370,6 @@ module rseq
     .hdr_seq         (hdr_seq[3*SEQ_W +: SEQ_W]),
     .hdr_cell        (hdr_cell[3*CELL_W +: CELL_W]),
     .hdr_issue       (hdr_issue[3]),
-    .pin_hdr_valid   (pin_hdr_valid[3]),
-    .pin_hdr_lane    (pin_hdr_lane[3*2 +: 2]),
-    .inq_hdr_valid   (inq_hdr_valid[3]),
-    .inq_hdr_lane    (inq_hdr_lane[3*2 +: 2]),
     .dec_valid       (dec_valid),
     .dec_plane       (dec_plane),
     .dec_keep        (dec_keep),
@@ -437,10 +417,6 @@ module rseq
     .hdr_seq           (hdr_seq),
     .hdr_cell          (hdr_cell),
     .hdr_issue         (hdr_issue),
-    .pin_hdr_valid     (pin_hdr_valid),
-    .pin_hdr_lane      (pin_hdr_lane),
-    .inq_hdr_valid     (inq_hdr_valid),
-    .inq_hdr_lane      (inq_hdr_lane),
     .dec_valid         (dec_valid),
     .dec_plane         (dec_plane),
     .dec_keep          (dec_keep),

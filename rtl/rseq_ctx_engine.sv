@@ -18,11 +18,6 @@ module rseq_ctx_engine
   input  logic [3:0][CELL_W-1:0]        hdr_cell,
   output logic [3:0]                    hdr_issue,
 
-  input  logic [3:0]                    pin_hdr_valid,
-  input  logic [3:0][1:0]               pin_hdr_lane,
-  input  logic [3:0]                    inq_hdr_valid,
-  input  logic [3:0][1:0]               inq_hdr_lane,
-
   output logic                          dec_valid,
   output logic [1:0]                    dec_plane,
   output logic                          dec_keep,
@@ -54,6 +49,8 @@ module rseq_ctx_engine
   logic                         cmp_use_wb;
   logic                         cmp_use_hold;
   logic [3:0]                   cmp_use_bank;
+  logic                         cmp_entry_bank;
+  logic                         cmp_entry_hold;
 
   // write-back stage (c3)
   logic                         wb_valid;
@@ -73,6 +70,14 @@ module rseq_ctx_engine
   logic [CELL_W-1:0]            wb_displaced_cell;
   logic                         wb_slide;
   logic                         wb_expire;
+
+  // parked timeout
+  logic                         parked_valid;
+  logic [CTX_W-1:0]             parked_ctx;
+  logic [SEQ_W-1:0]             parked_expected;
+  logic [WINDOW-1:0]            parked_bitmap;
+  logic [9:0]                   parked_stamp;
+  logic [3:0]                   park_write;
 
   // release stage (c4)
   logic                         order_valid;
@@ -130,6 +135,7 @@ module rseq_ctx_engine
 
   logic [3:0] match_cmp;
   logic [3:0] match_wb;
+  logic [3:0] match_park;
   logic [3:0] eligible;
   logic [1:0] rr_next;
   logic [3:0] grant;
@@ -138,10 +144,11 @@ module rseq_ctx_engine
 
   always_comb begin
     for (int plane = 0; plane < 4; plane++) begin
-      match_cmp[plane] = cmp_valid && cmp_ctx == hdr_ctx[plane];
-      match_wb[plane]  = wb_valid && wb_ctx == hdr_ctx[plane];
-      eligible[plane]  = init_done && hdr_valid[plane]
-                         && (match_cmp[plane] || match_wb[plane] || !lane_write[hdr_ctx[plane][1:0]]);
+      match_cmp[plane]  = cmp_valid && cmp_ctx == hdr_ctx[plane];
+      match_wb[plane]   = wb_valid && wb_ctx == hdr_ctx[plane];
+      match_park[plane] = parked_valid && parked_ctx == hdr_ctx[plane];
+      eligible[plane]   = init_done && hdr_valid[plane]
+                          && (match_cmp[plane] || match_wb[plane] || !lane_write[hdr_ctx[plane][1:0]]);
     end
   end
 
@@ -174,57 +181,56 @@ module rseq_ctx_engine
   // Timeout sweep issue (c1)
   // --------------------------------------------------------------------------
 
-  logic [CTX_W-1:0] sweep_ctx;
+  // The sweep visits the contexts in groups of four, one in each lane at one
+  // bank index. Within a group it takes any lane that is not written, so a
+  // lane kept busy by headers holds back only its own visit.
+  logic [6:0]       sweep_index;
+  logic [3:0]       sweep_done;
+  logic [3:0]       sweep_open;
   logic [1:0]       sweep_lane;
-  logic [3:0]       lane_claimed;
-  logic [3:0]       pin_lane_seen;
+  logic [CTX_W-1:0] sweep_ctx;
+  logic [3:0]       sweep_next_done;
+  logic             sweep_paused;
   logic             sweep_ready;
   logic             sweep_issue;
   logic             sweep_cancel;
 
-  assign sweep_lane = sweep_ctx[1:0];
+  assign sweep_open = ~sweep_done & ~lane_write;
 
   always_comb begin
-    lane_claimed = '0;
-    for (int plane = 0; plane < 4; plane++) begin
-      if (hdr_valid[plane]) begin
-        lane_claimed[hdr_ctx[plane][1:0]] = 1'b1;
-      end
-      if (inq_hdr_valid[plane]) begin
-        lane_claimed[inq_hdr_lane[plane]] = 1'b1;
+    sweep_lane = '0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (sweep_open[lane]) begin
+        sweep_lane = 2'(lane);
       end
     end
   end
 
-  assign sweep_ready = init_done && (waiting_count != '0)
-                       && !lane_claimed[sweep_lane] && !lane_write[sweep_lane];
-  assign sweep_issue = sweep_ready && !header_issue;
+  assign sweep_ctx       = {sweep_index, sweep_lane};
+  assign sweep_next_done = sweep_done | (4'(1) << sweep_lane);
 
-  // A header on a fab input when the sweep issues would wait in the cycle of
-  // the sweep's write back. The sweep is cancelled in its compare cycle
-  // instead, which keeps the fab inputs off the bank address path.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pin_lane_seen <= '0;
-    end else begin
-      pin_lane_seen <= '0;
-      for (int plane = 0; plane < 4; plane++) begin
-        if (pin_hdr_valid[plane]) begin
-          pin_lane_seen[pin_hdr_lane[plane]] <= 1'b1;
-        end
-      end
-    end
-  end
+  // One timeout at a time is parked, so the sweep waits while one is in
+  // write-back or parked.
+  assign sweep_paused = parked_valid || (wb_valid && wb_expire);
+  assign sweep_ready  = init_done && (waiting_count != '0) && !sweep_paused && (sweep_open != '0);
+  assign sweep_issue  = sweep_ready && !header_issue;
 
-  assign sweep_cancel = cmp_valid && cmp_sweep && pin_lane_seen[cmp_ctx[1:0]];
+  // The visit issued right after a timeout would need the parked write as
+  // well. It is cancelled in its compare cycle and made again.
+  assign sweep_cancel = cmp_valid && cmp_sweep && wb_valid && wb_expire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_ctx <= '0;
+      sweep_index <= '0;
+      sweep_done  <= '0;
     end else if (sweep_cancel) begin
-      sweep_ctx <= cmp_ctx;
+      sweep_index <= cmp_ctx[CTX_W-1:2];
+      sweep_done  <= (cmp_ctx[CTX_W-1:2] == sweep_index ? sweep_done : 4'hf) & ~(4'(1) << cmp_ctx[1:0]);
+    end else if (sweep_issue && sweep_next_done == 4'hf) begin
+      sweep_index <= sweep_index + 7'd1;
+      sweep_done  <= '0;
     end else if (sweep_issue) begin
-      sweep_ctx <= sweep_ctx + 9'd1;
+      sweep_done  <= sweep_next_done;
     end
   end
 
@@ -237,7 +243,9 @@ module rseq_ctx_engine
   logic [SEQ_W-1:0]   issue_seq;
   logic               issue_match_cmp;
   logic               issue_match_wb;
+  logic               issue_match_park;
   logic               issue_read;
+  logic               issue_parked;
   logic [3:0]         issue_bank;
 
   assign issue_valid     = header_issue || sweep_issue;
@@ -250,6 +258,10 @@ module rseq_ctx_engine
   assign issue_match_wb  = header_issue ? |(grant & match_wb) : wb_valid && wb_ctx == sweep_ctx;
   assign issue_read      = issue_valid && !issue_match_cmp && !issue_match_wb;
 
+  // The sweep waits while a timeout is parked, so only a header can match it.
+  assign issue_match_park = |(grant & match_park);
+  assign issue_parked     = issue_read && issue_match_park;
+
   always_comb begin
     issue_bank = '0;
     issue_bank[issue_ctx[1:0]] = issue_read;
@@ -261,35 +273,42 @@ module rseq_ctx_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cmp_valid    <= 1'b0;
-      cmp_sweep    <= 1'b0;
-      cmp_ctx      <= '0;
-      cmp_plane    <= '0;
-      cmp_seq      <= '0;
-      cmp_seq_slot <= '0;
-      cmp_cell     <= '0;
-      cmp_use_wb   <= 1'b0;
-      cmp_use_hold <= 1'b0;
-      cmp_use_bank <= '0;
+      cmp_valid      <= 1'b0;
+      cmp_sweep      <= 1'b0;
+      cmp_ctx        <= '0;
+      cmp_plane      <= '0;
+      cmp_seq        <= '0;
+      cmp_seq_slot   <= '0;
+      cmp_cell       <= '0;
+      cmp_use_wb     <= 1'b0;
+      cmp_use_hold   <= 1'b0;
+      cmp_use_bank   <= '0;
+      cmp_entry_bank <= 1'b0;
+      cmp_entry_hold <= 1'b0;
     end else begin
       cmp_valid <= issue_valid;
       if (issue_valid) begin
-        cmp_sweep    <= !header_issue;
-        cmp_ctx      <= issue_ctx;
-        cmp_plane    <= grant_plane;
-        cmp_seq      <= issue_seq;
-        cmp_seq_slot <= 16'(1) << issue_seq[3:0];
-        cmp_cell     <= hdr_cell[grant_plane];
-        cmp_use_wb   <= issue_match_cmp;
-        cmp_use_hold <= issue_match_wb && !issue_match_cmp;
-        cmp_use_bank <= issue_bank;
+        cmp_sweep      <= !header_issue;
+        cmp_ctx        <= issue_ctx;
+        cmp_plane      <= grant_plane;
+        cmp_seq        <= issue_seq;
+        cmp_seq_slot   <= 16'(1) << issue_seq[3:0];
+        cmp_cell       <= hdr_cell[grant_plane];
+        cmp_use_wb     <= issue_match_cmp;
+        cmp_use_hold   <= issue_match_wb && !issue_match_cmp;
+        cmp_use_bank   <= issue_bank;
+        cmp_entry_bank <= issue_read && !issue_match_park;
+        cmp_entry_hold <= (issue_match_wb && !issue_match_cmp) || issue_parked;
       end
     end
   end
 
   // The entry two operations ahead is written back in the issue cycle, so a
-  // copy is held for the compare instead of reading the bank. It is taken on
-  // every write back to keep the grant off the enable of 167 flops.
+  // copy is held for the compare instead of reading the bank. The slot words
+  // are taken on every write back to keep the grant off the enable of 128
+  // flops. A header of a parked context takes the parked entry through the
+  // same registers, and its slot words from the bank, which a timeout leaves
+  // as they are.
   logic [SEQ_W-1:0]   hold_expected;
   logic [WINDOW-1:0]  hold_bitmap;
   logic [9:0]         hold_stamp;
@@ -303,12 +322,33 @@ module rseq_ctx_engine
       hold_stamp    <= '0;
       hold_synced   <= 1'b0;
       hold_slots    <= '0;
-    end else if (wb_valid) begin
-      hold_expected <= wb_expected;
-      hold_bitmap   <= wb_bitmap;
-      hold_stamp    <= wb_stamp;
-      hold_synced   <= wb_synced;
-      hold_slots    <= wb_slots;
+    end else begin
+      if (wb_valid) begin
+        hold_slots <= wb_slots;
+      end
+      if (issue_parked) begin
+        hold_expected <= parked_expected;
+        hold_bitmap   <= parked_bitmap;
+        hold_stamp    <= parked_stamp;
+        hold_synced   <= 1'b1;
+      end else if (wb_valid) begin
+        hold_expected <= wb_expected;
+        hold_bitmap   <= wb_bitmap;
+        hold_stamp    <= wb_stamp;
+        hold_synced   <= wb_synced;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane writes (c3)
+  // --------------------------------------------------------------------------
+
+  // A timeout is not written in its fixed slot, which a header of the lane may
+  // need. It is parked instead (see below).
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_write[lane] = wb_valid && wb_entry_write && !wb_expire && wb_ctx[1:0] == 2'(lane);
     end
   end
 
@@ -341,6 +381,42 @@ module rseq_ctx_engine
   end
 
   // --------------------------------------------------------------------------
+  // Parked timeout
+  // --------------------------------------------------------------------------
+
+  // The parked entry is written in a cycle in which no bank is written and no
+  // header of its lane waits, so it takes no slot from a header. A write back
+  // of the same context meanwhile was computed from the parked entry, so it
+  // replaces it.
+  logic parked_replaced;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      park_write[lane] = parked_valid && parked_ctx[1:0] == 2'(lane) && lane_write == '0 && !lane_read[lane];
+    end
+  end
+
+  assign parked_replaced = parked_valid && lane_write != '0 && wb_ctx == parked_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_valid    <= 1'b0;
+      parked_ctx      <= '0;
+      parked_expected <= '0;
+      parked_bitmap   <= '0;
+      parked_stamp    <= '0;
+    end else if (wb_valid && wb_expire) begin
+      parked_valid    <= 1'b1;
+      parked_ctx      <= wb_ctx;
+      parked_expected <= wb_expected;
+      parked_bitmap   <= wb_bitmap;
+      parked_stamp    <= wb_stamp;
+    end else if (park_write != '0 || parked_replaced) begin
+      parked_valid    <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Context and slot banks
   // --------------------------------------------------------------------------
 
@@ -354,13 +430,16 @@ module rseq_ctx_engine
   logic [63:0]          entry_wdata;
 
   // The write-back registers hold zero from reset until the first compare,
-  // so the same data path clears the banks during initialization.
-  assign entry_wdata = {25'd0, wb_synced, wb_stamp, 16'(wb_bitmap), wb_expected};
+  // so the same data path clears the banks during initialization. The parked
+  // entry is selected whenever no lane is written, so that the header
+  // arbitration stays off the write data.
+  assign entry_wdata = (parked_valid && lane_write == '0)
+                       ? {25'd0, 1'b1, parked_stamp, 16'(parked_bitmap), parked_expected}
+                       : {25'd0, wb_synced, wb_stamp, 16'(wb_bitmap), wb_expected};
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_write[lane] = wb_valid && wb_entry_write && wb_ctx[1:0] == 2'(lane);
-      ctx_we[lane]     = !init_done || lane_write[lane];
+      ctx_we[lane]     = !init_done || lane_write[lane] || park_write[lane];
       ctx_ce[lane]     = ctx_we[lane] || lane_read[lane];
       for (int half = 0; half < 2; half++) begin
         slot_we[2*lane+half] = !init_done || (lane_write[lane] && wb_slot_write[half]);
@@ -370,6 +449,8 @@ module rseq_ctx_engine
         bank_addr[lane] = init_index;
       end else if (lane_write[lane]) begin
         bank_addr[lane] = wb_ctx[CTX_W-1:2];
+      end else if (park_write[lane]) begin
+        bank_addr[lane] = parked_ctx[CTX_W-1:2];
       end else begin
         bank_addr[lane] = lane_index[lane];
       end
@@ -505,18 +586,18 @@ module rseq_ctx_engine
       entry_read = entry_read | (ctx_rdata[lane] & {64{cmp_use_bank[lane]}});
       slots_read = slots_read | ({slot_rdata[2*lane+1], slot_rdata[2*lane]} & {128{cmp_use_bank[lane]}});
     end
-    in_expected = (entry_read[11:0] & {SEQ_W{|cmp_use_bank}})
+    in_expected = (entry_read[11:0] & {SEQ_W{cmp_entry_bank}})
                 | (wb_expected & {SEQ_W{cmp_use_wb}})
-                | (hold_expected & {SEQ_W{cmp_use_hold}});
-    in_bitmap   = (entry_read[12 +: WINDOW] & {WINDOW{|cmp_use_bank}})
+                | (hold_expected & {SEQ_W{cmp_entry_hold}});
+    in_bitmap   = (entry_read[12 +: WINDOW] & {WINDOW{cmp_entry_bank}})
                 | (wb_bitmap & {WINDOW{cmp_use_wb}})
-                | (hold_bitmap & {WINDOW{cmp_use_hold}});
-    in_stamp    = (entry_read[37:28] & {10{|cmp_use_bank}})
+                | (hold_bitmap & {WINDOW{cmp_entry_hold}});
+    in_stamp    = (entry_read[37:28] & {10{cmp_entry_bank}})
                 | (wb_stamp & {10{cmp_use_wb}})
-                | (hold_stamp & {10{cmp_use_hold}});
-    in_synced   = (entry_read[38] && |cmp_use_bank)
+                | (hold_stamp & {10{cmp_entry_hold}});
+    in_synced   = (entry_read[38] && cmp_entry_bank)
                 | (wb_synced && cmp_use_wb)
-                | (hold_synced && cmp_use_hold);
+                | (hold_synced && cmp_entry_hold);
     in_slots    = slots_read
                 | (wb_slots & {128{cmp_use_wb}})
                 | (hold_slots & {128{cmp_use_hold}});
@@ -732,6 +813,7 @@ module rseq_ctx_engine
                 | wb_valid
                 | order_valid
                 | fifo_busy
+                | parked_valid
                 | (waiting_count != '0);
 
   // --------------------------------------------------------------------------
@@ -779,5 +861,44 @@ module rseq_ctx_engine
 
   a_release_bound: assert property (@(posedge clk) disable iff (!rst_n)
     wb_valid |-> ordered_count <= 5'(WINDOW));
+
+  a_park_single: assert property (@(posedge clk) disable iff (!rst_n)
+    wb_valid && wb_expire |-> !parked_valid);
+
+  a_park_no_sweep: assert property (@(posedge clk) disable iff (!rst_n)
+    parked_valid |-> !sweep_issue);
+
+  a_park_port: assert property (@(posedge clk) disable iff (!rst_n)
+    (park_write & (lane_read | lane_write)) == '0);
+
+  // Wait bounds of the sweep: a visit held off, a group of four visits and
+  // a parked entry, in cycles
+  logic       sweep_active;
+  logic [4:0] sweep_blocked;
+  logic [4:0] group_cycles;
+  logic [4:0] parked_cycles;
+
+  assign sweep_active = init_done && waiting_count != '0 && !sweep_paused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_blocked <= '0;
+      group_cycles  <= '0;
+      parked_cycles <= '0;
+    end else begin
+      sweep_blocked <= (sweep_active && !sweep_issue) ? sweep_blocked + 5'd1 : '0;
+      group_cycles  <= (sweep_active && !(sweep_issue && sweep_next_done == 4'hf)) ? group_cycles + 5'd1 : '0;
+      parked_cycles <= parked_valid ? parked_cycles + 5'd1 : '0;
+    end
+  end
+
+  a_sweep_wait: assert property (@(posedge clk) disable iff (!rst_n)
+    sweep_blocked <= 5'd14);
+
+  a_sweep_group: assert property (@(posedge clk) disable iff (!rst_n)
+    group_cycles <= 5'd25);
+
+  a_park_wait: assert property (@(posedge clk) disable iff (!rst_n)
+    parked_cycles <= 5'd15);
 
 endmodule

@@ -23,11 +23,6 @@ module rseq_plane_rx
   output logic [CELL_W-1:0]   hdr_cell,
   input  logic                hdr_issue,
 
-  output logic                pin_hdr_valid,
-  output logic [1:0]          pin_hdr_lane,
-  output logic                inq_hdr_valid,
-  output logic [1:0]          inq_hdr_lane,
-
   input  logic                dec_valid,
   input  logic [1:0]          dec_plane,
   input  logic                dec_keep,
@@ -80,11 +75,6 @@ module rseq_plane_rx
       end
     end
   end
-
-  assign pin_hdr_valid = fab_valid & fab_head & core_ready;
-  assign pin_hdr_lane  = fab_data[1:0];
-  assign inq_hdr_valid = inq_valid & inq_head;
-  assign inq_hdr_lane  = inq_data[1:0];
 
   // ---------------------------------------------------------------------------
   // Header check
