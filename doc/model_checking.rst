@@ -18,7 +18,7 @@ compares it with an atomic model of the same operations.
 
 Both models are translated to C by Rumur (Debian package ``rumur``, version
 2025.02.02), compiled with ``cc -O2 -mcx16`` and run on two threads.
-``make model`` runs the three checks below, and
+``make model`` runs the four checks below, and
 ``make model-broken`` runs the broken variants of section 6. Neither runs in
 CI. A run passes only when the checker exits with status 0 and reports no
 error, so a crash or a time-out after 300 s fails. Every cover point must be
@@ -73,9 +73,12 @@ lane if anything changed, the compare stage classifies on its read data or on
 the bypassed state, and one header or one sweep visit is issued. A header
 whose context is in compare or write-back takes the newest registered state
 and reads no bank. Any other header is passed over while its lane is written.
-The sweep issues only under the rule of the specification (section 4.4), and
-its visit is cancelled in compare when a header of its lane was on a fabric
-input in its issue cycle.
+The sweep issues only under the rule of the specification (section 4.4). A
+timeout in write-back is parked and written in the first cycle in which no
+lane is written and no header of its lane waits, a header of the parked
+context takes the parked state, and a header write-back of that context
+replaces it. The visit issued in the cycle after a timeout is cancelled in
+its compare cycle.
 
 Every issued operation is applied at once to an atomic copy of the tables,
 in issue order. Its outcome (new entry, slot words, decision and release
@@ -90,19 +93,36 @@ start states are used: every word zero after initialization, and context 0
 waiting for its expected number with the next one present, so that a sweep
 can write lane 0 from the first cycle.
 
-The two runs of this model are listed below. Four planes with every arrival
+The sweep's waits are checked against the bounds of the specification
+(section 4.4.1). At any time after context 0 waits, the sweep may reach its
+group, contexts 0 and 1, one in each lane. From then on it visits only those
+two, in either order, and must take every cycle that its rule allows. The
+model counts the cycles in which the visit is held off, the cycles of the
+group, and the cycles in which a parked timeout is not written. Cycles in
+which the sweep waits for a timeout count for none of them, as in the
+specification.
+
+The three runs of this model are listed below. Four planes with every arrival
 class did not finish within 300 s (9.6 million states at 253 s with three
-classes), so the classes are split from the full lane burst.
+classes), so the classes are split from the full lane burst. The third run
+lets every plane send a header every nine cycles without end, which only a
+model without tables can do within the time limit. There every header writes
+back, which is the worst case for the sweep, and context 0 waits throughout.
 
-===========================  ======  ========  =================================
-Run                          Planes  Contexts  Arrival classes
-===========================  ======  ========  =================================
-``rseq_pipeline``            4       5         in order
-``rseq_pipeline_classes``    3       5         in order, behind, ahead, slide
-===========================  ======  ========  =================================
+===========================  ======  ========  ==========  ===========================
+Run                          Planes  Contexts  Headers     Arrival classes
+===========================  ======  ========  ==========  ===========================
+``rseq_pipeline``            4       5         1 a plane   in order
+``rseq_pipeline_classes``    3       5         1 a plane   in order, behind, ahead,
+                                                           slide
+``rseq_pipeline_sweep``      4       3         no limit    none (tables fixed)
+===========================  ======  ========  ==========  ===========================
 
-The second run is a build copy of ``rseq_pipeline.m`` with the two constants
-changed and the two cover points that need four planes removed.
+The second and third runs are build copies of ``rseq_pipeline.m`` with
+constants changed. The second leaves out the wait bounds and the cover points
+that need four planes. The third starts only with context 0 waiting, keeps
+two contexts in lane 0 and one in lane 1, and must reach a held-off visit of
+14 cycles, a parked wait of 11 cycles and a group open for 17 cycles.
 
 2 Properties
 ============
@@ -154,7 +174,8 @@ invariants do.
      - pipeline
      - The outcome of every compare equals the atomic model's outcome for
        the same operation. Every context that is not in compare or
-       write-back holds exactly the atomic model's entry and slot words.
+       write-back holds exactly the atomic model's entry and slot words, in
+       the parked register if it is parked and in its banks otherwise.
    * - One access per bank
      - pipeline
      - No lane is read by an issue in a cycle in which it is written.
@@ -165,8 +186,14 @@ invariants do.
        the plane's next header. A header waiting at c8 is an error.
    * - No lost write-back
      - pipeline
-     - Write-backs have a fixed slot and no stall exists, so a lost or
-       late write shows as a mismatch with the atomic model.
+     - Header write-backs have a fixed slot and no stall exists, so a lost
+       or late write shows as a mismatch with the atomic model. At most one
+       timeout is parked.
+   * - Sweep waits
+     - pipeline
+     - Once the sweep has reached its group, a visit is held off for at most
+       14 cycles, the group of two is visited within 18 cycles, and a parked
+       timeout waits at most 14 cycles for its write.
 
 3 Results
 =========
@@ -176,9 +203,10 @@ The results of ``make model`` are listed below.
 ===========================  ===========  ============  ========  ===========
 Run                          States       Rules fired   Time      Peak memory
 ===========================  ===========  ============  ========  ===========
-``rseq_messages``            1,696,712    10,942,656    150 s     116 MB
-``rseq_pipeline``            760,429      1,261,921     19 s      64 MB
-``rseq_pipeline_classes``    3,051,893    4,846,145     67 s      221 MB
+``rseq_messages``            1,696,712    10,942,656    106 s     116 MB
+``rseq_pipeline``            5,363,568    8,702,019     106 s     469 MB
+``rseq_pipeline_classes``    5,035,778    7,906,056     83 s      399 MB
+``rseq_pipeline_sweep``      3,462,905    6,608,903     54 s      304 MB
 ===========================  ===========  ============  ========  ===========
 
 No property failed. Every cover point was hit, among them a cell released
@@ -186,8 +214,12 @@ before its payload is written, a slide that passes a present cell, a slide
 that passes the whole window, a slide that releases the run at the new
 expected number, a timeout, a header without credit, every buffer cell in
 use, four headers of lane 0 waiting at once, bypasses from compare and from
-write-back, a cancelled sweep visit, a sweep that releases a run, and a
-decision in c8.
+write-back, a cancelled sweep visit, a sweep that releases a run, a decision
+in c8, a header that takes a parked entry, a parked entry replaced by a write
+back, and under lasting traffic a visit held off for 14 cycles, a parked
+timeout that waits 11 cycles and a group still open after 17 cycles. The
+bounds of the visit and of the group are therefore reached exactly, and the
+parked wait stays 3 cycles under its bound.
 
 4 Decisions
 ===========
@@ -213,10 +245,16 @@ The following choices were made in writing the models.
   keeps the order of every context. Order is checked on the queues and the
   expected number, which needs no history of delivered numbers.
 * The pipeline arbiter may take any eligible header. This covers round
-  robin, and with one header per plane it cannot starve a header.
+  robin, and no header is starved, also with a header every nine cycles on
+  every plane (``rseq_pipeline_sweep``).
 * A sweep visit that changes nothing is left out of the pipeline model, and a
   visit that takes effect may go to any waiting context the rule allows,
-  which covers the visit order and every age.
+  which covers the visit order and every age. Only the due group's visits
+  are shown whether or not they change anything.
+* The block parks the entry alone and reads the slot words of a parked
+  context from its bank. A timeout changes slot words only by releasing
+  them, and released slot words are undefined in the model, so the model
+  parks the whole word.
 * A header is uncontended when no other header is in an input register or
   waiting while it is.
 
@@ -229,17 +267,19 @@ The following choices were made in writing the models.
 * Age stamps, the tick counter, TIMEOUT and the egress stall, which are
   replaced by the free timeout event.
 * Counters, resets, initialization, configuration and the register port.
-* In the pipeline model: more than one header per plane, so the spacing of
-  nine cycles is never exercised, and any context state other than the two
-  start states and what four headers and the sweep reach from them.
+* In the pipeline runs with tables: more than one header per plane, and any
+  context state other than the two start states and what four headers and
+  the sweep reach from them. The run under lasting traffic has no tables and
+  no arrival classes.
+* Groups of four lanes. The pipeline model has two lanes, so its group is two
+  contexts. The bound of a group of four in the specification follows from
+  the visit bound and the spacing of headers, not from a run.
+* The round of 512 contexts and the timeouts of other contexts before the due
+  group, which the specification adds up from the bounds that the model
+  checks.
 * Every arrival class at four planes (section 1.2).
 * Window sizes other than 2, more than one buffer cell per plane, and copies
   of older multicast numbers.
-* Any bound on how long the sweep waits for a slot. A lane into which three
-  planes send at full rate, with their headers three cycles apart, blocks
-  every cycle for that lane's visits (input register, issue, cancel on the
-  fabric input and the write-back), and the specification does not say that
-  the sweep moves on to another context meanwhile.
 
 6 Counterexamples and directed cases
 ====================================
@@ -278,9 +318,26 @@ named property. The counterexample of each became a directed case in
      - Queues in sequence order
      - ``model_behind_copy.txt``
    * - ``sweep_not_cancelled``
-     - Sweep visit not cancelled by a header on a fabric input
+     - Visit issued right after a timeout not cancelled
+     - Second timeout parked
+     - ``model_two_timeouts.txt``
+   * - ``timeout_fixed_slot``
+     - Timeout writes its lane in the fixed write-back slot
      - Decision after the plane's next header
      - ``model_sweep_cancel.txt``
+   * - ``sweep_held_by_lane``
+     - Sweep held off while a header of its lane is on a fabric input, in
+       an input register or waiting (the rule before review item M1)
+     - Due sweep visit within its wait bound
+     - ``sweep_starve.json``, ``test=sweep_starve``
+   * - ``park_no_bypass``
+     - Header of a parked context takes the bank's entry
+     - Pipeline outcome differs from the atomic model
+     - ``model_park_bypass.txt``
+   * - ``park_not_replaced``
+     - Parked timeout kept after a write back of its context
+     - Idle contexts match the atomic model
+     - ``model_park_replace.txt``
    * - ``sweep_no_bypass``
      - Sweep reads the bank while its context is in compare
      - Pipeline outcome differs from the atomic model
@@ -291,7 +348,9 @@ named property. The counterexample of each became a directed case in
      - ``model_write_back_bypass.txt``
 
 Every variant stopped within 10 s, except ``no_timeout_drain``, which needs
-the whole liveness pass (1,484,868 states, 174 s).
+the whole liveness pass (1,484,868 states, 130 s), and
+``sweep_held_by_lane``, which stops after 4,560,594 states (59 s), once
+lasting traffic into lane 0 has held the due visit off for 15 cycles.
 
 A case file holds one line per item, with fields separated by spaces. Lines
 that start with ``#`` are comments. Cycles count from the first cycle in which

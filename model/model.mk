@@ -7,13 +7,14 @@ MODEL_BUILD    := build/model
 MODEL_THREADS  := 2
 MODEL_TIMEOUT  := 300
 MODEL_CC       := cc -O2 -mcx16
-MODEL_RUNS     := rseq_messages rseq_pipeline rseq_pipeline_classes
+MODEL_RUNS     := rseq_messages rseq_pipeline rseq_pipeline_classes rseq_pipeline_sweep
 
 # The pipeline ends every run in an idle state that only repeats itself, so
 # only a state without any enabled rule counts as a deadlock there.
 rseq_messages_OPTIONS         :=
 rseq_pipeline_OPTIONS         := --deadlock-detection stuck
 rseq_pipeline_classes_OPTIONS := --deadlock-detection stuck
+rseq_pipeline_sweep_OPTIONS   := --deadlock-detection stuck
 
 .PHONY: model model-broken
 
@@ -24,14 +25,35 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 # ============================================================================
 
 # Four planes run with in-order arrivals only. Three planes carry every
-# arrival class, which four planes cannot do within the time limit.
+# arrival class, which four planes cannot do within the time limit, and the
+# wait bounds are left to the other two runs.
 $(MODEL_BUILD)/rseq_pipeline_classes.m: $(MODEL_SOURCE)/rseq_pipeline.m
 	mkdir -p $(@D)
 	sed -e 's/^  PLANES        : 4;/  PLANES        : 3;/' \
 	    -e 's/^  LAST_CHOICE   : 0;/  LAST_CHOICE   : 3;/' \
+	    -e 's/^  BOUNDS        : true;/  BOUNDS        : false;/' \
 	    -e '/^cover "decision in the eighth cycle"/,/;$$/d' \
-	    -e '/^cover "four headers of one lane waiting"/,/;$$/d' $< > $@
-	test $$(diff $< $@ | grep -c '^<') -eq 8
+	    -e '/^cover "four headers of one lane waiting"/,/;$$/d' \
+	    -e '/^cover "due sweep visit held off"/,/;$$/d' \
+	    -e '/^cover "due group open"/,/;$$/d' \
+	    -e '/^cover "parked timeout held"/,/;$$/d' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 15
+
+# Four planes send without end, each a header every nine cycles, and the
+# tables stay as they start, so the sweep's waits are checked under lasting
+# traffic. Three contexts keep two of lane 0 beside the waiting one's group.
+# The waits must reach their largest values.
+$(MODEL_BUILD)/rseq_pipeline_sweep.m: $(MODEL_SOURCE)/rseq_pipeline.m
+	mkdir -p $(@D)
+	sed -e 's/^  CONTEXTS      : 5;/  CONTEXTS      : 3;/' \
+	    -e 's/^  HEADER_BUDGET : 1;/  HEADER_BUDGET : 0;/' \
+	    -e 's/^  TIMING_ONLY   : false;/  TIMING_ONLY   : true;/' \
+	    -e 's/^  SWEEP_HELD    : 3;/  SWEEP_HELD    : 14;/' \
+	    -e 's/^  PARK_HELD     : 1;/  PARK_HELD     : 11;/' \
+	    -e 's/^  GROUP_HELD    : 3;/  GROUP_HELD    : 17;/' \
+	    -e '/^startstate "initialized"/,/^end;$$/d' \
+	    -e '/^cover "sweep releases a timed out run"/,/;$$/d' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 16
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	mkdir -p $(@D)
@@ -88,10 +110,37 @@ no_half_space_EDIT                := s/^  if d >= HALF then$$/  if false then/
 no_half_space_EXPECT              := queues in sequence order
 
 MODEL_BROKEN += sweep_not_cancelled
-sweep_not_cancelled_SOURCE        := $(MODEL_SOURCE)/rseq_pipeline.m
-sweep_not_cancelled_EDIT          := s/^    next_compare\.cancelled := header_on_input(lane_of(target));/    next_compare.cancelled := false;/
-sweep_not_cancelled_EXPECT        := decision after the plane's next header
+sweep_not_cancelled_SOURCE        := $(MODEL_BUILD)/rseq_pipeline_sweep.m
+sweep_not_cancelled_EDIT          := s/^    next_compare\.cancelled := follows_timeout();/    next_compare.cancelled := false;/
+sweep_not_cancelled_EXPECT        := second timeout parked
 sweep_not_cancelled_OPTIONS       := --deadlock-detection stuck
+
+# The sweep rule before the parked timeout: no visit while a header of its
+# lane is on the pins, in an input register or waiting.
+MODEL_BROKEN += sweep_held_by_lane
+sweep_held_by_lane_SOURCE         := $(MODEL_BUILD)/rseq_pipeline_sweep.m
+sweep_held_by_lane_EDIT           := s/^  return !lane_written(lane_of(c)) & !sweep_paused();$$/  return !lane_written(lane_of(c)) \& !sweep_paused() \& !(exists p: plane_t do pin[p].valid \& lane_of(pin[p].context) = lane_of(c) | input_reg[p].valid \& lane_of(input_reg[p].context) = lane_of(c) | waiting[p].valid \& lane_of(waiting[p].context) = lane_of(c) end);/
+sweep_held_by_lane_EXPECT         := due sweep visit within its wait bound
+sweep_held_by_lane_OPTIONS        := --deadlock-detection stuck
+
+# A timeout written in its fixed write-back slot, as a header is
+MODEL_BROKEN += timeout_fixed_slot
+timeout_fixed_slot_SOURCE         := $(MODEL_SOURCE)/rseq_pipeline.m
+timeout_fixed_slot_EDIT           := s/^  return write_back\.valid & !write_back\.sweep & write_back\.result\.changed$$/  return write_back.valid \& write_back.result.changed/
+timeout_fixed_slot_EXPECT         := decision after the plane's next header
+timeout_fixed_slot_OPTIONS        := --deadlock-detection stuck
+
+MODEL_BROKEN += park_no_bypass
+park_no_bypass_SOURCE             := $(MODEL_SOURCE)/rseq_pipeline.m
+park_no_bypass_EDIT               := s/^  elsif parked\.valid & parked\.context = o\.context then$$/  elsif false then/
+park_no_bypass_EXPECT             := pipeline outcome differs from the atomic model
+park_no_bypass_OPTIONS            := --deadlock-detection stuck
+
+MODEL_BROKEN += park_not_replaced
+park_not_replaced_SOURCE          := $(MODEL_SOURCE)/rseq_pipeline.m
+park_not_replaced_EDIT            := s/^      if parked\.valid & parked\.context = write_back\.context then$$/      if false then/
+park_not_replaced_EXPECT          := idle contexts match the atomic model
+park_not_replaced_OPTIONS         := --deadlock-detection stuck
 
 MODEL_BROKEN += sweep_no_bypass
 sweep_no_bypass_SOURCE            := $(MODEL_BUILD)/rseq_pipeline_classes.m

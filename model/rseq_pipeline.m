@@ -19,6 +19,20 @@ const
   UNCONTENDED   : 6;
   LAST_CYCLE    : 8;
 
+  -- Wait bounds of the sweep in cycles (specification, section 4.4), and
+  -- waits that a run must reach. A group here has two lanes, not four.
+  BOUNDS        : true;
+  SWEEP_WAIT    : 14;
+  PARK_WAIT     : 14;
+  GROUP_CYCLES  : 18;
+  SWEEP_HELD    : 3;
+  PARK_HELD     : 1;
+  GROUP_HELD    : 3;
+
+  -- Headers leave every context as it is and always write back, and only a
+  -- waiting context times out. This keeps the tables out of the state.
+  TIMING_ONLY   : false;
+
   -- arrival classes, numbered so that a prefix can be kept
   IN_ORDER      : 0;
   BEHIND        : 1;
@@ -36,7 +50,7 @@ type
   age_t        : 0..LAST_CYCLE+1;
   release_t    : 0..WINDOW;
   choice_t     : 0..LAST_CHOICE;
-  source_t     : enum { BANK_READ, FROM_COMPARE, FROM_WRITE_BACK };
+  source_t     : enum { BANK_READ, FROM_COMPARE, FROM_WRITE_BACK, FROM_PARK };
 
   -- context word and the two slot words at one index
   context_state_t : record
@@ -86,6 +100,13 @@ type
     contended  : boolean;
   end;
 
+  -- timeout waiting for its bank write
+  park_t : record
+    valid      : boolean;
+    context    : context_t;
+    state      : context_state_t;
+  end;
+
 -- ============================================================================
 -- State
 -- ============================================================================
@@ -102,6 +123,15 @@ var
   bank           : array[context_t] of context_state_t;
   compare        : operation_t;
   write_back     : write_back_t;
+  parked         : park_t;
+
+  -- The sweep has reached the group of context 0 after its age passed the
+  -- timeout. The group holds contexts 0 to LANES-1, one in each lane.
+  due            : boolean;
+  due_lanes      : array[lane_t] of boolean;
+  due_wait       : 0..SWEEP_WAIT+1;
+  group_wait     : 0..GROUP_CYCLES;
+  park_wait      : 0..PARK_WAIT+1;
 
   -- atomic model
   spec           : array[context_t] of context_state_t;
@@ -183,6 +213,11 @@ begin
   undefine o;
   o.state := s;
   o.released := 0;
+  if TIMING_ONLY then
+    o.keep := true;
+    o.changed := true;
+    return o;
+  end;
 
   if !s.synced then
     o.state.synced := true;
@@ -223,6 +258,10 @@ var o: outcome_t;
     first: seq_t;
 begin
   o := unchanged(s);
+  if TIMING_ONLY then
+    o.changed := s.synced & exists i: offset_t do s.bitmap[i] end;
+    return o;
+  end;
   if s.synced & exists i: offset_t do s.bitmap[i] end then
     first := 0;
     while !o.state.bitmap[first] do
@@ -239,9 +278,10 @@ end;
 -- Arbitration
 -- ============================================================================
 
+-- a timeout in write-back is parked, not written
 function lane_written(l: lane_t): boolean;
 begin
-  return write_back.valid & write_back.result.changed
+  return write_back.valid & !write_back.sweep & write_back.result.changed
        & lane_of(write_back.context) = l;
 end;
 
@@ -266,20 +306,10 @@ begin
        & (bypasses(waiting[p].context) | !lane_written(lane_of(waiting[p].context)));
 end;
 
-function header_ahead_in_lane(l: lane_t): boolean;
+function header_waits_in_lane(l: lane_t): boolean;
 begin
   return exists p: plane_t do
     waiting[p].valid & lane_of(waiting[p].context) = l
-    | input_reg[p].valid & lane_of(input_reg[p].context) = l
-  end;
-end;
-
--- A header of the lane on a fabric input could issue in the slot of the
--- sweep's write back, so the visit is cancelled in its compare cycle.
-function header_on_input(l: lane_t): boolean;
-begin
-  return exists p: plane_t do
-    pin[p].valid & lane_of(pin[p].context) = l
   end;
 end;
 
@@ -288,9 +318,42 @@ begin
   return spec[c].synced & exists i: offset_t do spec[c].bitmap[i] end;
 end;
 
+-- One timeout at a time is parked, so the sweep waits while a timeout is in
+-- write-back or parked.
+function sweep_paused(): boolean;
+begin
+  return parked.valid
+       | write_back.valid & write_back.sweep & write_back.result.changed;
+end;
+
 function sweep_may_issue(c: context_t): boolean;
 begin
-  return !header_ahead_in_lane(lane_of(c)) & !lane_written(lane_of(c));
+  return !lane_written(lane_of(c)) & !sweep_paused();
+end;
+
+-- The visit issued right after a timeout would need the parked write too,
+-- so it is cancelled in its compare cycle.
+function follows_timeout(): boolean;
+begin
+  return compare.valid & compare.sweep & compare.expected.changed;
+end;
+
+-- The block parks the entry alone and reads the slot words from the bank.
+-- A timeout changes slot words only by releasing them, and released slots
+-- are undefined here, so the model parks the whole word.
+function stored(c: context_t): context_state_t;
+begin
+  if parked.valid & parked.context = c then
+    return parked.state;
+  end;
+  return bank[c];
+end;
+
+function stored_matches(c: context_t): boolean;
+var s: context_state_t;
+begin
+  s := stored(c);
+  return s = spec[c];
 end;
 
 -- input state: newest registered state of the context, else a bank read
@@ -301,6 +364,9 @@ begin
   elsif in_write_back(o.context) then
     o.source := FROM_WRITE_BACK;
     o.read_data := write_back.result.state;
+  elsif parked.valid & parked.context = o.context then
+    o.source := FROM_PARK;
+    o.read_data := stored(o.context);
   else
     o.source := BANK_READ;
     o.read_data := bank[o.context];
@@ -327,6 +393,15 @@ begin
   compare.valid := false;
   undefine write_back;
   write_back.valid := false;
+  undefine parked;
+  parked.valid := false;
+  due := false;
+  for l: lane_t do
+    due_lanes[l] := false;
+  end;
+  due_wait := 0;
+  group_wait := 0;
+  park_wait := 0;
 end;
 
 -- after initialization every context and slot word is zero
@@ -366,7 +441,7 @@ end;
 -- header appears, which covers every class of arrival.
 ruleset p: plane_t; c: context_t; choice: choice_t do
   rule "header on the fabric input"
-    !pin[p].valid & headers_sent[p] < HEADER_BUDGET
+    !pin[p].valid & (HEADER_BUDGET = 0 | headers_sent[p] < HEADER_BUDGET)
     & since_header[p] = HEADER_GAP
   ==>
   var base: seq_t;
@@ -380,10 +455,12 @@ ruleset p: plane_t; c: context_t; choice: choice_t do
     case BEHIND:   pin[p].seq := (base + SEQ - 1) % SEQ;
     case SLIDE:    pin[p].seq := (base + WINDOW) % SEQ;
     end;
-    headers_sent[p] := headers_sent[p] + 1;
     since_header[p] := 0;
-    if headers_sent[p] = HEADER_BUDGET then
-      undefine since_header[p];
+    if HEADER_BUDGET != 0 then
+      headers_sent[p] := headers_sent[p] + 1;
+      if headers_sent[p] = HEADER_BUDGET then
+        undefine since_header[p];
+      end;
     end;
   end;
 end;
@@ -398,10 +475,14 @@ var result: outcome_t;
     lane_access: array[lane_t] of 0..1;
     present: 0..2*PLANES;
     next_compare: operation_t;
+    was_paused: boolean;
+    was_parked: boolean;
 begin
   for l: lane_t do
     lane_access[l] := 0;
   end;
+  was_paused := sweep_paused();
+  was_parked := parked.valid;
 
   -- c3: decision visible, fixed write back
   if write_back.valid then
@@ -413,10 +494,30 @@ begin
         error "uncontended decision later than six cycles";
       end;
     end;
-    if write_back.result.changed then
+    if write_back.result.changed & !write_back.sweep then
       bank[write_back.context] := write_back.result.state;
       lane_access[lane_of(write_back.context)] := 1;
+      if parked.valid & parked.context = write_back.context then
+        parked.valid := false;
+      end;
     end;
+  end;
+
+  -- parked timeout: written when no bank is written and no header of its
+  -- lane waits, then a timeout in write-back is parked
+  if parked.valid & (forall l: lane_t do lane_access[l] = 0 end)
+     & !header_waits_in_lane(lane_of(parked.context)) then
+    bank[parked.context] := stored(parked.context);
+    lane_access[lane_of(parked.context)] := 1;
+    parked.valid := false;
+  end;
+  if write_back.valid & write_back.sweep & write_back.result.changed then
+    if parked.valid then
+      error "second timeout parked";
+    end;
+    parked.valid := true;
+    parked.context := write_back.context;
+    parked.state := write_back.result.state;
   end;
 
   -- c2: compare and mark
@@ -462,7 +563,7 @@ begin
     next_compare.valid := true;
     next_compare.sweep := true;
     next_compare.context := target;
-    next_compare.cancelled := header_on_input(lane_of(target));
+    next_compare.cancelled := follows_timeout();
     select_source(next_compare);
     if next_compare.cancelled then
       next_compare.expected := unchanged(spec[target]);
@@ -471,10 +572,33 @@ begin
     end;
     spec[target] := next_compare.expected.state;
   end;
-  if next_compare.valid & next_compare.source = BANK_READ then
+  if next_compare.valid
+     & (next_compare.source = BANK_READ | next_compare.source = FROM_PARK) then
     if lane_access[lane_of(next_compare.context)] != 0 then
       error "bank read and written in one cycle";
     end;
+  end;
+
+  -- waits of the due group and of a parked timeout
+  if due & !was_paused then
+    group_wait := group_wait + 1;
+  end;
+  if due & sweep & !next_compare.cancelled then
+    due_lanes[lane_of(target)] := false;
+    due_wait := 0;
+  elsif due & !was_paused then
+    due_wait := due_wait + 1;
+  else
+    due_wait := 0;
+  end;
+  if due & !(exists l: lane_t do due_lanes[l] end) then
+    due := false;
+    group_wait := 0;
+  end;
+  if BOUNDS & was_parked & parked.valid then
+    park_wait := park_wait + 1;
+  else
+    park_wait := 0;
   end;
 
   -- pipeline registers
@@ -549,12 +673,24 @@ ruleset p: plane_t do
   end;
 end;
 
+function due_visit(c: context_t): boolean;
+begin
+  return due & c < LANES & due_lanes[lane_of(c)];
+end;
+
+function due_visit_allowed(): boolean;
+begin
+  return exists c: context_t do due_visit(c) & sweep_may_issue(c) end;
+end;
+
 -- A sweep visit that changes nothing is left out, so the sweep is shown
--- only where it finds a waiting context past its timeout.
+-- only where it finds a waiting context past its timeout. While a group is
+-- due, the sweep visits only its contexts, waiting or not, in any order, and
+-- takes every cycle that the rule allows.
 ruleset c: context_t do
   rule "clock, sweep issues"
-    !(exists p: plane_t do eligible(p) end)
-    & context_waits(c) & sweep_may_issue(c)
+    !(exists p: plane_t do eligible(p) end) & sweep_may_issue(c)
+    & (due ? due_visit(c) : context_waits(c))
   ==>
   var none: plane_t;
   begin
@@ -563,11 +699,25 @@ ruleset c: context_t do
 end;
 
 rule "clock, no issue"
-  !(exists p: plane_t do eligible(p) end)
+  !(exists p: plane_t do eligible(p) end) & !due_visit_allowed()
 ==>
 var none: plane_t;
 begin
   clock(false, none, false, 0);
+end;
+
+-- The sweep reaches the group at any time after the age of context 0 passed
+-- the timeout.
+rule "sweep reaches the group of context 0"
+  BOUNDS & !due & context_waits(0)
+==>
+begin
+  due := true;
+  for l: lane_t do
+    due_lanes[l] := true;
+  end;
+  due_wait := 0;
+  group_wait := 0;
 end;
 
 -- ============================================================================
@@ -576,8 +726,17 @@ end;
 
 invariant "idle contexts match the atomic model"
   forall c: context_t do
-    bypasses(c) | bank[c] = spec[c]
+    bypasses(c) | stored_matches(c)
   end;
+
+invariant "due sweep visit within its wait bound"
+  due_wait <= SWEEP_WAIT;
+
+invariant "due group visited within its bound"
+  group_wait < GROUP_CYCLES;
+
+invariant "parked timeout written within its wait bound"
+  park_wait <= PARK_WAIT;
 
 cover "four headers of one lane waiting"
   forall p: plane_t do
@@ -598,3 +757,19 @@ cover "sweep releases a timed out run"
 
 cover "decision in the eighth cycle"
   write_back.valid & !write_back.sweep & write_back.age = LAST_CYCLE;
+
+cover "header takes a parked entry"
+  compare.valid & compare.source = FROM_PARK;
+
+cover "parked entry replaced by a later write back"
+  write_back.valid & !write_back.sweep & write_back.result.changed
+  & parked.valid & parked.context = write_back.context;
+
+cover "due sweep visit held off"
+  due & due_wait = SWEEP_HELD;
+
+cover "due group open"
+  due & group_wait = GROUP_HELD;
+
+cover "parked timeout held"
+  park_wait = PARK_HELD;
