@@ -71,6 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sweep_race",
+      "+test=sweep_starve",
       "+test=lane_burst",
       "+test=loss",
       "+test=core_reset",

@@ -1239,6 +1239,119 @@ module rseq_tb;
 
   // ---------------------------------------------------------------------------
 
+  // Planes 0 to 2 send into lane 2 at full rate, three cycles apart, so that a
+  // header of that lane is on the pins, in a receiver, issuing or written back
+  // in every cycle. One context of the lane waits on a number that is never
+  // sent, and its timeout must still release it within the stated bound.
+  logic [3:0] storm_planes = 4'b0000;
+  longint     storm_first[PLANES];
+  longint     storm_last[PLANES];
+  int         storm_gaps = 0;
+
+  always @(posedge core_clk) begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (storm_planes[plane] && fab_valid[plane] === 1'b1 && fab_head[plane] === 1'b1) begin
+        if (storm_first[plane] < 0) begin
+          storm_first[plane] = cycle;
+        end else if (longint'(cycle) - storm_last[plane] != 9) begin
+          storm_gaps = storm_gaps + 1;
+        end
+        storm_last[plane] = cycle;
+      end
+    end
+  end
+
+  task automatic run_sweep_starve();
+    logic [8:0]  waiting_ctx;
+    logic [8:0]  storm_ctx[3];
+    logic [31:0] base;
+    logic [31:0] first_number[3];
+    longint      aged;
+    longint      deadline;
+    longint      released;
+    longint      storm_start;
+    longint      egress_time;
+    longint      wait_time;
+    int          storm_cells;
+    start_up();
+    wait_ready();
+    reg_write(REG_TIMEOUT, TIMEOUT_MIN);
+    u_sink.mode = READY_HIGH;
+    waiting_ctx = 9'h1B6;
+    for (int plane = 0; plane < 3; plane++) begin
+      storm_ctx[plane] = 9'(9'h012 + 9'h040 * plane);
+    end
+
+    // Number base + 1 is lost
+    base = 32'h0000_0FFE;
+    send(3, waiting_ctx, base);
+    send(3, waiting_ctx, base + 2);
+    wait_all_sent();
+    wait_delivered(waiting_ctx, base, 200, "sweep starve");
+
+    // The stamp is taken in the uncontended decision (c2), three cycles after
+    // the header was on the pins, and the age reaches TIMEOUT at most TIMEOUT
+    // ticks later. The egress never stalls here, so every cycle counts.
+    aged     = u_score.arrival_of(waiting_ctx, base + 2) + 3 + TIMEOUT_MIN * 16;
+    deadline = aged + SWEEP_BOUND_CYCLES;
+
+    // Lane traffic from before the stamp's first tick until past the deadline
+    storm_cells = int'(deadline + 300 - longint'(cycle)) / 9 + 1;
+    storm_start = cycle + 10;
+    for (int plane = 0; plane < 3; plane++) begin
+      storm_first[plane]  = -1;
+      storm_last[plane]   = -1;
+      first_number[plane] = next_number[storm_ctx[plane]];
+      for (int n = 0; n < storm_cells; n++) begin
+        send(plane, storm_ctx[plane], first_number[plane] + n, storm_start + 3 * plane);
+      end
+      next_number[storm_ctx[plane]] = first_number[plane] + storm_cells;
+    end
+    storm_gaps   = 0;
+    storm_planes = 4'b0111;
+    wait_all_sent(storm_cells * 9 + 1000);
+    storm_planes = 4'b0000;
+    if (storm_gaps != 0 || storm_first[1] - storm_first[0] != 3 || storm_first[2] - storm_first[0] != 6 ||
+        storm_first[0] > aged - 16 || storm_last[0] < deadline) begin
+      bench_fail($sformatf("sweep starve: lane traffic not at full rate three cycles apart (%0d gaps, starts %0d %0d %0d)",
+                           storm_gaps, storm_first[0], storm_first[1], storm_first[2]));
+    end
+
+    // The bound ends where the release list enters the release FIFO, which
+    // for an in-order header is c3, four cycles after its header was on the
+    // pins. The slowest lane cell from there to the egress gives the time
+    // that the released cell may add on its way out.
+    wait_delivered(waiting_ctx, base + 2, 3000, "sweep starve after the lane traffic");
+    quiesce();
+    egress_time = 0;
+    for (int plane = 0; plane < 3; plane++) begin
+      for (int n = 0; n < storm_cells; n++) begin
+        wait_time   = u_score.delivery_of(storm_ctx[plane], first_number[plane] + n) -
+                      u_score.arrival_of(storm_ctx[plane], first_number[plane] + n) - 4;
+        egress_time = (wait_time > egress_time) ? wait_time : egress_time;
+      end
+    end
+    released = u_score.delivery_of(waiting_ctx, base + 2);
+    $display("sweep starve: left the egress %0d cycles after the age reached TIMEOUT, bound %0d plus %0d to the egress",
+             released - aged, SWEEP_BOUND_CYCLES, egress_time);
+    if (released - aged > SWEEP_BOUND_CYCLES + egress_time) begin
+      bench_fail($sformatf("sweep starve: ctx 0x%03h number %0d left the egress %0d cycles after its age reached TIMEOUT, beyond %0d + %0d",
+                           waiting_ctx, base + 2, released - aged, SWEEP_BOUND_CYCLES, egress_time));
+    end
+    if (released - u_score.arrival_of(waiting_ctx, base + 2) < (TIMEOUT_MIN - 1) * 16) begin
+      bench_fail($sformatf("sweep starve: released %0d cycles after arrival, before the timeout",
+                           released - u_score.arrival_of(waiting_ctx, base + 2)));
+    end
+
+    drain_and_check(1'b1, 1'b0);
+    if (u_score.given_up(waiting_ctx) != 1) begin
+      bench_fail($sformatf("sweep starve: %0d numbers given up, expected 1", u_score.given_up(waiting_ctx)));
+    end
+    reg_expect(REG_TIMEOUT_COUNT, 1, "TIMEOUT_COUNT after the starved timeout");
+  endtask
+
+  // ---------------------------------------------------------------------------
+
   // Core resets asserted 0 to 10 cycles after headers start on all four
   // planes, which covers every beat of a cell with the two-flop release. After
   // each one the block must return all credits with zero counters, and the
@@ -2148,6 +2261,7 @@ module rseq_tb;
       "lane_burst":   run_lane_burst();
       "loss":         run_loss();
       "sweep_race":   run_sweep_race();
+      "sweep_starve": run_sweep_starve();
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();
       "catchup":      run_catchup();

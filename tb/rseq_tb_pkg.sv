@@ -29,6 +29,15 @@ package rseq_tb_pkg;
   localparam logic [31:0] WEIGHTS_DEFAULT = 32'h0000_0101;
 
   // ---------------------------------------------------------------------------
+  // Timeout sweep
+  // ---------------------------------------------------------------------------
+
+  // Longest wait under any header traffic from the cycle in which a context's
+  // age reaches TIMEOUT to its timeout release into the release FIFO, with no
+  // other context timed out meanwhile (specification, section 4.4.1)
+  localparam int SWEEP_BOUND_CYCLES = 3357;
+
+  // ---------------------------------------------------------------------------
   // Egress ready patterns
   // ---------------------------------------------------------------------------
 
