@@ -22,9 +22,12 @@ WEIGHTS_RESET = (1, 1)
 UNICAST = 0
 MULTICAST = 1
 
-# A blocked sweep visit waits on its context
+# The sweep of the specification visits groups of four contexts, one per
+# lane, and skips a lane that is written. The retry sweep, which waits on a
+# blocked context, is kept as the form that the review found starving.
+SWEEP_GROUPS = "groups"
 SWEEP_RETRY = "retry"
-SWEEP_POLICIES = (SWEEP_RETRY,)
+SWEEP_POLICIES = (SWEEP_GROUPS, SWEEP_RETRY)
 
 
 # ----------------------------------------------------------------------------
@@ -68,7 +71,7 @@ def lane_of(ctx):
 
 
 class HeaderSlots:
-    """Cycles in which headers hold the timeout sweep off, lane by lane.
+    """Cycles in which headers take the context engine, lane by lane.
 
     Each header is taken as uncontended: on the fabric pins in its arrival
     cycle h, in its receiver's input register in h + 1, issued in h + 2 and
@@ -78,21 +81,25 @@ class HeaderSlots:
     def __init__(self, headers):
         self.on_pins = defaultdict(set)
         self.in_receiver = defaultdict(set)
+        self.issued = defaultdict(set)
         self.written = defaultdict(set)
-        self.issuing = set()
         for cycle, ctx in headers:
             lane = lane_of(ctx)
             self.on_pins[cycle].add(lane)
             self.in_receiver[cycle + 1].add(lane)
-            self.issuing.add(cycle + 2)
+            self.issued[cycle + 2].add(lane)
             self.written[cycle + 4].add(lane)
 
-    def may_issue(self, lane, cycle):
-        return (cycle not in self.issuing and lane not in self.in_receiver[cycle]
-                and lane not in self.written[cycle])
+    def retry_may_issue(self, lane, cycle):
+        return (not self.issued[cycle] and lane not in self.in_receiver[cycle]
+                and lane not in self.written[cycle] and lane not in self.on_pins[cycle])
 
-    def cancels(self, lane, cycle):
-        return lane in self.on_pins[cycle]
+    def parked_write(self, lane, cycle):
+        """First cycle from cycle on in which no bank is written and no
+        header of the lane waits."""
+        while self.written[cycle] or lane in self.issued[cycle]:
+            cycle += 1
+        return cycle
 
 
 def clamp_timeout(value):
@@ -117,7 +124,7 @@ class Resequencer:
     eg_valid is high and eg_ready low; they only stop the age ticks.
     """
 
-    def __init__(self, window=16, stalls=(), sweep_policy=SWEEP_RETRY):
+    def __init__(self, window=16, stalls=(), sweep_policy=SWEEP_GROUPS):
         if not 8 <= window <= 16:
             raise ValueError(f"window {window} outside 8..16")
         if sweep_policy not in SWEEP_POLICIES:
@@ -145,6 +152,7 @@ class Resequencer:
         self.timeouts = []
         self.aged = {}
         self.sweep_pointer = 0
+        self.sweep_done = 0
 
     def apb_reset(self):
         self.timeout = TIMEOUT_RESET
@@ -267,28 +275,52 @@ class Resequencer:
         return cycle
 
     def run_sweep(self, start, end):
-        """Visits contexts in index order from cycle start to end, in the
-        cycles that the recorded headers leave free. A visit issued in cycle t
-        compares in t + 1."""
+        """Runs the sweep from cycle start to end in the slots that the
+        recorded headers leave. A visit issued in cycle t compares in t + 1."""
         slots = HeaderSlots(self.headers)
         for ctx, state in self.contexts.items():
             if state.held:
                 self.aged[ctx] = self.aged_cycle(ctx)
-        for cycle in range(start, end):
-            if not any(state.held for state in self.contexts.values()):
-                continue
-            ctx = self.sweep_pointer
-            lane = lane_of(ctx)
-            if slots.may_issue(lane, cycle) and not slots.cancels(lane, cycle):
-                self.sweep(ctx, cycle + 1)
-                self.sweep_pointer = (ctx + 1) % CONTEXTS
+        visit = self._visit_groups if self.sweep_policy == SWEEP_GROUPS else self._visit_retry
+        cycle = start
+        while cycle < end:
+            if any(state.held for state in self.contexts.values()):
+                cycle = visit(slots, cycle)
+            cycle += 1
+
+    def _visit_retry(self, slots, cycle):
+        ctx = self.sweep_pointer
+        if slots.retry_may_issue(lane_of(ctx), cycle):
+            self.sweep(ctx, cycle + 1)
+            self.sweep_pointer = (ctx + 1) % CONTEXTS
+        return cycle
+
+    def _visit_groups(self, slots, cycle):
+        if slots.issued[cycle]:
+            return cycle
+        group = self.sweep_pointer // LANES
+        open_lanes = [lane for lane in range(LANES)
+                      if not self.sweep_done & (1 << lane) and lane not in slots.written[cycle]]
+        if not open_lanes:
+            return cycle
+        lane = open_lanes[0]
+        given_up = self.sweep(LANES * group + lane, cycle + 1)
+        self.sweep_done |= 1 << lane
+        if self.sweep_done == (1 << LANES) - 1:
+            self.sweep_pointer = (self.sweep_pointer + LANES) % CONTEXTS
+            self.sweep_done = 0
+        if given_up:
+            # Nothing issues until the parked entry is written
+            return slots.parked_write(lane, cycle + 3)
+        return cycle
 
     def timeout_delay(self, ctx):
-        """Cycles from the age reaching TIMEOUT to the visit that released
-        the context, or None if no visit did."""
+        """Cycles from the age reaching TIMEOUT to the timeout's release list
+        entering the release FIFO, two cycles after the compare, or None if
+        no visit timed the context out."""
         for visited, cycle, _ in self.timeouts:
             if visited == ctx:
-                return cycle - self.aged[ctx]
+                return cycle + 2 - self.aged[ctx]
         return None
 
     # ---- egress scheduler ---------------------------------------------------
@@ -403,7 +435,7 @@ def run_events(model, events, auto_egress):
 def run_case(case, variant):
     settings = {**case, **variant}
     model = Resequencer(window=settings.get("window", 16), stalls=settings.get("stalls", ()),
-                        sweep_policy=settings.get("sweep_policy", SWEEP_RETRY))
+                        sweep_policy=settings.get("sweep_policy", SWEEP_GROUPS))
     auto_egress = settings.get("egress", "auto") == "auto"
     outcomes = run_events(model, variant["events"], auto_egress)
     return model, outcomes
