@@ -250,7 +250,7 @@ include scripts/checks.mk
 # failing fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+signoff: final views handoff-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks view-checks || status=1; \

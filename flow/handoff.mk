@@ -2,7 +2,7 @@
 # handoff.mk  hand-off set of the routed block and its checks
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff handoff-publish view-checks check-view-lef check-view-liberty check-view-gds \
+.PHONY: handoff handoff-views handoff-publish view-checks check-view-lef check-view-liberty check-view-gds \
         check-view-netlist check-view-outline
 
 # The layout folder is a setting, so that a set can be made from a copy of a
@@ -96,6 +96,10 @@ $(HANDOFF_DIR)/manifest.txt: $(foreach entry,$(HANDOFF_FILES),$(HANDOFF_DIR)/$(f
 	    $(foreach name,$(HANDOFF_TEXT),--committed $(name)) --out $@
 
 handoff: $(HANDOFF_DIR)/manifest.txt
+
+# The text views that the sign-off run compares with handoff/
+handoff-views: $(HANDOFF).lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc) $(HANDOFF)_skew_schedule.rpt \
+               $(HANDOFF)_scan_chains.txt
 
 # The Liberty models are kept compressed, without a name or date in the
 # stream; the manifest gives the checksums of the plain files.

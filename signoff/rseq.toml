@@ -93,3 +93,25 @@ reason = "held configuration bus and counter select, taken by the core only whil
 scheme = "qualified"
 from   = ["u_csr.count_value"]
 reason = "held counter copy, taken by the register file only after the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------------------
+
+# make handoff builds the set from the final layout; the text views kept in
+# handoff/ must equal it. The Liberty models are kept compressed and stay out.
+[[rebuilt]]
+committed = "handoff/rseq.lef"
+built     = "build/flow/handoff/rseq.lef"
+
+[[rebuilt]]
+committed = "handoff/rseq_*.sdc"
+built     = "build/flow/handoff/rseq_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/rseq_scan_chains.txt"
+built     = "build/flow/handoff/rseq_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/rseq_skew_schedule.rpt"
+built     = "build/flow/handoff/rseq_skew_schedule.rpt"
