@@ -16,11 +16,13 @@ are on an APB port at its south edge, with a clock of its own. The ports and
 protocols are specified in ``doc/interface.rst`` and the floorplan in
 ``doc/plan.rst``.
 
-Every figure in these notes comes from the final layout of run 12, rebuilt
+The hand-off set in ``handoff/`` was made from the final layout of run 19,
+built from commit 64186a6, as its manifest states. The clock arrivals of
+section 4 and the timing model of section 10 are figures of run 19. The
+other figures in these notes come from the final layout of run 12, rebuilt
 from commit 3023d83 with the same results as run 12 (setup +3.8 ps, hold
 +37.3 / +13.3 ps at SS / FF in the flow's own timing, 27,517 um2 of cells and
-macros). The hand-off set of section 2 was made from that layout. Run 12 is
-not signed off (section 12).
+macros). Run 12 is not signed off (section 12).
 
 2 Hand-off set
 ==============
@@ -120,8 +122,8 @@ scan_clk      10 ns       x 78.540   Tester, through the chip      Scan shift on
 
 core_clk and pclk each feed a tree of their own through a clock mux, which
 passes scan_clk to both trees in scan mode. The mean arrival of core_clk at the
-block's registers is 296.5 ps at SS, 227.9 ps at TT and 191.6 ps at FF (skew
-schedule report of run 12), against a limit of 350 ps. The port budgets count
+block's registers is 307.3 ps at SS, 236.7 ps at TT and 199.6 ps at FF (skew
+schedule report of run 19), against a limit of 350 ps. The port budgets count
 from that mean arrival, and the timing models carry it in every arc, so the
 chip balances the fabric plane senders and the packet editor against the
 model. The scheduled offsets of the SRAM clocks stay inside the block and do
@@ -277,7 +279,9 @@ session of its own. The functional model times every port against core_clk or
 pclk, with no arc between the asynchronous domains. The shift model times
 every port against scan_clk and serves scan shift only, since the functional
 constraints hold scan_clk at 0. The chip must time the interfaces against
-these arcs and treat pclk and core_clk as asynchronous.
+these arcs and treat pclk and core_clk as asynchronous. Every ``scan_out`` pin
+is low outside scan mode, because each chain ends on an AND with
+``scan_mode``, so the functional model has no arc to the scan outputs.
 
 Each model contains the items below.
 
@@ -299,13 +303,14 @@ wires, 10% on the SRAMs), while the clock-to-output and clock tree delays do
 not. The chip must therefore apply its own derates to the model's delays, as
 to any cell, and none to its checks.
 
-The model places each port's wire capacitance on the pin, so where a port's
-buffer sits far from its pin the model sees the port later than flat timing
-does. On the ports checked this made the model up to 15 ps pessimistic for
-setup and up to 12 ps optimistic for hold, and the chip must keep that
-much hold margin at the block's ports. The comparison of the model with flat
-timing of the routed netlist, port by port at every mode and corner, and its
-largest difference are recorded in ``runs/model_validation.rst``.
+The model was checked against flat timing of the routed netlist of run 19
+with its parasitics, on 24 ports that cover every interface, at every mode and
+corner. The largest difference in slack was 2.47 ps (setup of
+``scan_out[15]`` in shift mode at SS) against a tolerance of 5 ps, and in
+functional mode the scan outputs had no path in either timing, as required.
+The flow moves every port buffer to within 6 um of its pin, so the port wire
+that the model lumps onto the pin is short. The comparison, port by port, is
+recorded in ``runs/model_validation.rst``.
 
 The model leaves out the block's path exceptions that name a ``-through`` or
 ``-to`` point, which only the scan joints and the crossings inside have, and
@@ -511,8 +516,6 @@ in ``signoff/pending``.
   the slew limit on one repair buffer chain) and mutants, and the project's
   synchronizer check finds the two flops of the APB reset synchronizer two
   rows apart.
-* The timing model and flat timing differ by up to 14.6 ps on ports whose
-  buffer sits far from the pin (``signoff/pending``, ``model-check``).
 * No assertion checks the stability of the held buses (section 11).
 * The GDS merge writes the date into every structure, so a rebuilt GDS has
   the same geometry but another checksum.
