@@ -250,6 +250,9 @@ def compare_slacks(flat: dict, model: dict, tolerance: float, constant: set = fr
     """Rows of (port, check, flat, model, difference, passed) and the faults."""
     rows = []
     faults = []
+    timed_ports = {port for port, _ in set(flat) | set(model)}
+    for port in sorted(constant - timed_ports):
+        faults.append(f"{port}: held constant in this mode, but missing from both tables")
     for key in sorted(set(flat) | set(model)):
         port, check = key
         if key not in flat or key not in model:

@@ -74,6 +74,13 @@ def test_model_timed_constant_port_fails(tmp_path):
     assert "fab0_credit setup: held constant in this mode, but timed" in output
 
 
+def test_model_constant_port_missing_fails(tmp_path):
+    code, output = run("scripts/check_model.py", "--views", model_views(tmp_path), "--modes", "func",
+                       "--corners", "slow", "--constant", "func:scan_out[99]")
+    assert code == 1, output
+    assert "scan_out[99]: held constant in this mode, but missing from both tables" in output
+
+
 def test_model_missing_table_fails(tmp_path):
     views = model_views(tmp_path)
     (views / "model/ports_func_slow_flat.tsv").unlink()
