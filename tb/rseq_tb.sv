@@ -1261,93 +1261,151 @@ module rseq_tb;
     end
   end
 
-  task automatic run_sweep_starve();
-    logic [8:0]  waiting_ctx;
-    logic [8:0]  storm_ctx[3];
-    logic [31:0] base;
-    logic [31:0] first_number[3];
-    longint      aged;
-    longint      deadline;
-    longint      released;
-    longint      storm_start;
-    longint      egress_time;
-    longint      wait_time;
-    int          storm_cells;
-    start_up();
-    wait_ready();
-    reg_write(REG_TIMEOUT, TIMEOUT_MIN);
-    u_sink.mode = READY_HIGH;
-    waiting_ctx = 9'h1B6;
-    for (int plane = 0; plane < 3; plane++) begin
-      storm_ctx[plane] = 9'(9'h012 + 9'h040 * plane);
-    end
+  logic [8:0]  storm_ctx[3] = '{9'h012, 9'h052, 9'h092};
+  logic [31:0] storm_number[3];
+  int          storm_cells;
 
-    // Number base + 1 is lost
-    base = 32'h0000_0FFE;
-    send(3, waiting_ctx, base);
-    send(3, waiting_ctx, base + 2);
-    wait_all_sent();
-    wait_delivered(waiting_ctx, base, 200, "sweep starve");
-
-    // The stamp is taken in the uncontended decision (c2), three cycles after
-    // the header was on the pins, and the age reaches TIMEOUT at most TIMEOUT
-    // ticks later. The egress never stalls here, so every cycle counts.
-    aged     = u_score.arrival_of(waiting_ctx, base + 2) + 3 + TIMEOUT_MIN * 16;
-    deadline = aged + SWEEP_BOUND_CYCLES;
-
-    // Lane traffic from before the stamp's first tick until past the deadline
-    storm_cells = int'(deadline + 300 - longint'(cycle)) / 9 + 1;
-    storm_start = cycle + 10;
+  task automatic storm_begin(input int cells);
+    longint at;
+    at          = cycle + 10;
+    storm_cells = cells;
     for (int plane = 0; plane < 3; plane++) begin
       storm_first[plane]  = -1;
       storm_last[plane]   = -1;
-      first_number[plane] = next_number[storm_ctx[plane]];
-      for (int n = 0; n < storm_cells; n++) begin
-        send(plane, storm_ctx[plane], first_number[plane] + n, storm_start + 3 * plane);
+      storm_number[plane] = next_number[storm_ctx[plane]];
+      for (int n = 0; n < cells; n++) begin
+        send(plane, storm_ctx[plane], storm_number[plane] + n, at + 3 * plane);
       end
-      next_number[storm_ctx[plane]] = first_number[plane] + storm_cells;
+      next_number[storm_ctx[plane]] = storm_number[plane] + cells;
     end
     storm_gaps   = 0;
     storm_planes = 4'b0111;
+  endtask
+
+  // The timeout bound ends where the release list enters the release FIFO,
+  // which for an in-order header is c3, four cycles after its header was on
+  // the pins. The slowest lane cell from there to the egress gives the time
+  // that a released cell may add on its way out.
+  task automatic storm_end(input longint start_by, input longint end_after, output longint egress_time);
+    longint wait_time;
     wait_all_sent(storm_cells * 9 + 1000);
     storm_planes = 4'b0000;
     if (storm_gaps != 0 || storm_first[1] - storm_first[0] != 3 || storm_first[2] - storm_first[0] != 6 ||
-        storm_first[0] > aged - 16 || storm_last[0] < deadline) begin
-      bench_fail($sformatf("sweep starve: lane traffic not at full rate three cycles apart (%0d gaps, starts %0d %0d %0d)",
-                           storm_gaps, storm_first[0], storm_first[1], storm_first[2]));
+        storm_first[0] > start_by || storm_last[0] < end_after) begin
+      bench_fail($sformatf("sweep starve: lane traffic not at full rate three cycles apart from %0d to %0d (%0d gaps, %0d to %0d)",
+                           start_by, end_after, storm_gaps, storm_first[0], storm_last[0]));
     end
-
-    // The bound ends where the release list enters the release FIFO, which
-    // for an in-order header is c3, four cycles after its header was on the
-    // pins. The slowest lane cell from there to the egress gives the time
-    // that the released cell may add on its way out.
-    wait_delivered(waiting_ctx, base + 2, 3000, "sweep starve after the lane traffic");
     quiesce();
     egress_time = 0;
     for (int plane = 0; plane < 3; plane++) begin
       for (int n = 0; n < storm_cells; n++) begin
-        wait_time   = u_score.delivery_of(storm_ctx[plane], first_number[plane] + n) -
-                      u_score.arrival_of(storm_ctx[plane], first_number[plane] + n) - 4;
+        wait_time   = u_score.delivery_of(storm_ctx[plane], storm_number[plane] + n) -
+                      u_score.arrival_of(storm_ctx[plane], storm_number[plane] + n) - 4;
         egress_time = (wait_time > egress_time) ? wait_time : egress_time;
       end
     end
-    released = u_score.delivery_of(waiting_ctx, base + 2);
-    $display("sweep starve: left the egress %0d cycles after the age reached TIMEOUT, bound %0d plus %0d to the egress",
-             released - aged, SWEEP_BOUND_CYCLES, egress_time);
-    if (released - aged > SWEEP_BOUND_CYCLES + egress_time) begin
-      bench_fail($sformatf("sweep starve: ctx 0x%03h number %0d left the egress %0d cycles after its age reached TIMEOUT, beyond %0d + %0d",
-                           waiting_ctx, base + 2, released - aged, SWEEP_BOUND_CYCLES, egress_time));
-    end
-    if (released - u_score.arrival_of(waiting_ctx, base + 2) < (TIMEOUT_MIN - 1) * 16) begin
-      bench_fail($sformatf("sweep starve: released %0d cycles after arrival, before the timeout",
-                           released - u_score.arrival_of(waiting_ctx, base + 2)));
-    end
+  endtask
 
-    drain_and_check(1'b1, 1'b0);
-    if (u_score.given_up(waiting_ctx) != 1) begin
-      bench_fail($sformatf("sweep starve: %0d numbers given up, expected 1", u_score.given_up(waiting_ctx)));
+  // The stamp is taken in the uncontended decision (c2), three cycles after
+  // the header was on the pins, and the age reaches TIMEOUT at most TIMEOUT
+  // ticks later. The egress never stalls here, so every cycle counts.
+  function automatic longint aged_cycle(input logic [8:0] ctx, input logic [31:0] number);
+    return u_score.arrival_of(ctx, number) + 3 + TIMEOUT_MIN * 16;
+  endfunction
+
+  task automatic starve_check(input string what, input logic [8:0] ctx, input logic [31:0] number,
+                              input int bound, input longint egress_time);
+    longint released;
+    longint aged;
+    wait_delivered(ctx, number, 3000, what);
+    aged     = aged_cycle(ctx, number);
+    released = u_score.delivery_of(ctx, number);
+    $display("%s: ctx 0x%03h left the egress %0d cycles after its age reached TIMEOUT, bound %0d plus %0d to the egress",
+             what, ctx, released - aged, bound, egress_time);
+    if (released - aged > bound + egress_time) begin
+      bench_fail($sformatf("%s: ctx 0x%03h number %0d left the egress %0d cycles after its age reached TIMEOUT, beyond %0d + %0d",
+                           what, ctx, number, released - aged, bound, egress_time));
     end
+    if (released - u_score.arrival_of(ctx, number) < (TIMEOUT_MIN - 1) * 16) begin
+      bench_fail($sformatf("%s: ctx 0x%03h released %0d cycles after arrival, before the timeout",
+                           what, ctx, released - u_score.arrival_of(ctx, number)));
+    end
+    if (u_score.given_up(ctx) != 1) begin
+      bench_fail($sformatf("%s: ctx 0x%03h gave up %0d numbers, expected 1", what, ctx, u_score.given_up(ctx)));
+    end
+  endtask
+
+  task automatic run_sweep_starve();
+    logic [8:0]  waiting_ctx;
+    logic [8:0]  group_ctx[4];
+    logic [31:0] base;
+    longint      aged;
+    longint      egress_time;
+    longint      wait_time;
+    int          bound;
+    start_up();
+    wait_ready();
+    reg_write(REG_TIMEOUT, TIMEOUT_MIN);
+    u_sink.mode = READY_HIGH;
+
+    // One context of the lane, number base + 1 lost
+    waiting_ctx = 9'h1B6;
+    base        = 32'h0000_0FFE;
+    send(3, waiting_ctx, base);
+    send(3, waiting_ctx, base + 2);
+    wait_all_sent();
+    wait_delivered(waiting_ctx, base, 200, "sweep starve");
+    aged = aged_cycle(waiting_ctx, base + 2);
+    storm_begin(int'(aged + SWEEP_BOUND_CYCLES + 300 - longint'(cycle)) / 9 + 1);
+    storm_end(aged - 16, aged + SWEEP_BOUND_CYCLES, egress_time);
+    starve_check("sweep starve", waiting_ctx, base + 2, SWEEP_BOUND_CYCLES, egress_time);
     reg_expect(REG_TIMEOUT_COUNT, 1, "TIMEOUT_COUNT after the starved timeout");
+
+    // One context in each lane at one bank index waits from the same cycle,
+    // so their timeouts fall on consecutive visits of one group while the
+    // lane traffic delays the parked writes. Each other timeout adds
+    // SWEEP_TIMEOUT_CYCLES to the bound.
+    for (int lane = 0; lane < 4; lane++) begin
+      group_ctx[lane] = 9'(9'h0A4 + lane);
+      send(lane, group_ctx[lane], 32'h0000_0500);
+      send(lane, group_ctx[lane], 32'h0000_0502);
+    end
+    wait_all_sent();
+    aged  = aged_cycle(group_ctx[0], 32'h0000_0502);
+    bound = SWEEP_BOUND_CYCLES + 3 * SWEEP_TIMEOUT_CYCLES;
+    storm_begin(int'(aged + bound + 300 - longint'(cycle)) / 9 + 1);
+    storm_end(aged - 16, aged + bound, egress_time);
+    for (int lane = 0; lane < 4; lane++) begin
+      starve_check("timeouts in one group", group_ctx[lane], 32'h0000_0502, bound, egress_time);
+    end
+    reg_expect(REG_TIMEOUT_COUNT, 5, "TIMEOUT_COUNT after the timeouts in one group");
+
+    // No header traffic once 16 contexts in four groups wait from nearly the
+    // same cycle, so timeouts follow each other on consecutive visits
+    egress_time = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        send(lane, 9'(9'h0C0 + 4 * g + lane), 32'h0000_0700);
+        send(lane, 9'(9'h0C0 + 4 * g + lane), 32'h0000_0702);
+      end
+    end
+    wait_all_sent();
+    for (int g = 0; g < 4; g++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_delivered(9'(9'h0C0 + 4 * g + lane), 32'h0000_0700, 400, "timeouts in a row");
+        wait_time   = u_score.delivery_of(9'(9'h0C0 + 4 * g + lane), 32'h0000_0700) -
+                      u_score.arrival_of(9'(9'h0C0 + 4 * g + lane), 32'h0000_0700) - 4;
+        egress_time = (wait_time > egress_time) ? wait_time : egress_time;
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        starve_check("timeouts in a row", 9'(9'h0C0 + 4 * g + lane), 32'h0000_0702,
+                     512 + 15 * SWEEP_QUIET_TIMEOUT_CYCLES, egress_time);
+      end
+    end
+    drain_and_check(1'b1, 1'b0);
+    reg_expect(REG_TIMEOUT_COUNT, 21, "TIMEOUT_COUNT after the timeouts in a row");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -33,9 +33,16 @@ package rseq_tb_pkg;
   // ---------------------------------------------------------------------------
 
   // Longest wait under any header traffic from the cycle in which a context's
-  // age reaches TIMEOUT to its timeout release into the release FIFO, with no
-  // other context timed out meanwhile (specification, section 4.4.1)
-  localparam int SWEEP_BOUND_CYCLES = 3357;
+  // age reaches TIMEOUT to its timeout release into the release FIFO, and the
+  // cycles added by every other context timed out meanwhile (specification,
+  // section 4.4.1)
+  localparam int SWEEP_BOUND_CYCLES   = 3357;
+  localparam int SWEEP_TIMEOUT_CYCLES = 42;
+
+  // Without header traffic, the sweep times a context out within 512 cycles
+  // of its age reaching TIMEOUT, and 3 cycles more for every other context
+  // timed out meanwhile (interface specification, section 4.3)
+  localparam int SWEEP_QUIET_TIMEOUT_CYCLES = 3;
 
   // ---------------------------------------------------------------------------
   // Egress ready patterns
