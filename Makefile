@@ -213,12 +213,17 @@ $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(SDC_FILE) > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(VIEW_SDC) flow/views.tcl flow/common.tcl
+# Static patterns: the timing models by mode of flow/handoff_timing.mk share
+# this folder and have rules of their own.
+VIEW_LIBS  = $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+$(VIEW_LIBS): $(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(VIEW_SDC) flow/views.tcl flow/common.tcl
 	VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 	    || (tail -n 20 $(VIEWS)/views_$*.log; exit 1)
 
 # Each corner's session writes its parasitics beside its model.
-$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
+$(VIEW_SPEFS): $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
 	@test -f $@
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
