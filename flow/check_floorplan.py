@@ -74,6 +74,12 @@ def read_def(path):
             design["components"][name.replace("\\", "")] = (master, int(x), int(y), orient)
         elif entry.strip().startswith("-"):
             sys.exit(f"check_floorplan: unplaced or unread component: {entry.strip()[:80]}")
+    design["blockages"] = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"-\s+PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 section[1]):
+            design["blockages"].append(tuple(int(value) for value in match.groups()))
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     if not section:
         sys.exit(f"check_floorplan: {path} has no PINS section")
@@ -141,12 +147,21 @@ def main():
     core_box = (core[0] / unit, core[1] / unit, core[2] / unit, core[3] / unit + row_height)
     halo = float(settings["MACRO_HALO"])
     least_gap = float(settings["MIN_TAP_ROW"]) + 2 * halo
+    blockages = [tuple(value / unit for value in box) for box in design["blockages"]]
+
+    def blocked(x0, y0, x1, y1):
+        """Whether placement blockages cover the strip, so that it holds wires only."""
+        return any(b[0] <= x0 + 0.001 and b[1] <= y0 + 0.001 and b[2] >= x1 - 0.001 and b[3] >= y1 - 0.001
+                   for b in blockages)
+
     for name, (_, _, box) in sorted(macros.items()):
         edges = (box[0] - core_box[0], core_box[2] - box[2], box[1] - core_box[1], core_box[3] - box[3])
+        strips = ((core_box[0], box[1], box[0], box[3]), (box[2], box[1], core_box[2], box[3]),
+                  (box[0], core_box[1], box[2], box[1]), (box[0], box[3], box[2], core_box[3]))
         if min(edges) < -0.001:
             misses.append(f"{name} leaves the core")
-        for gap in edges:
-            if FLUSH < gap < least_gap:
+        for gap, strip in zip(edges, strips):
+            if FLUSH < gap < least_gap and not blocked(*strip):
                 misses.append(f"{name} stands {gap:.2f} um from a core edge")
         for other, (_, _, other_box) in macros.items():
             if other <= name:
