@@ -37,64 +37,75 @@ Run   Reached   Setup WNS   TNS       Hold WNS SS/FF   Overflow  DRC    Area    
 16    final     +17.1 ps    0         +28.9 / +14.0    0         0      \-         scan_gate_branches.rst
 17    final     +14.6 ps    0         +28.3 / +13.9    0         0      \-         scan_gate_branches.rst
 18    final     +15.9 ps    0         +32.1 / +14.6    0         0      27536 um2  scan_gate_branches.rst
+19    final     +11.3 ps    0         +23.7 / +13.7    0         0      27548 um2  this table, section 2
 ====  ========  ==========  ========  ===============  ========  =====  =========  =========================
 
 Run 5 is the first detailed route, before the ECO stage existed; runs 6 to
 12 give the figures after the ECO stage. Run 7 took in an RTL change of the
-egress head slot and nothing of the flow. Runs 9 to 12 were
-judged by whole sign-off runs.
+egress head slot and nothing of the flow. Runs 9 to 12 were judged by whole
+sign-off runs, runs 13 to 18 by slack and electrical runs, and run 19 by the
+whole sign-off run S5. Run 19 took in the RTL change of review item M1
+(commit b07b8eb) and was made from synthesis on.
 
 2 Last run
 ==========
 
-Run 12 has the clustered SRAM branches, the APB tree balanced to the core
-tree, hold repair in shift mode, an ECO on the global routes' guides with an
-ECO hold margin of 15 ps, M5 and M6 straps every 5.4 um with M8 and M9 every
-16.2 um, FAx1 barred and the scan joints' nets renamed. Before the ECO stage
-its routed layout read +96.7 ps of setup and -40.2 / -35.1 ps of hold at
-SS / FF. Its stage times on 8 threads are given below.
+Run 19 is the flow of commit cd2d1bc, built twice: once in the working
+folder and once from a clean checkout with an empty build folder by
+``make signoff``, which gave the same final DEF and GDS (sha256 0cf88b24... and
+436bc405...). It has the north routing channel, the synchronizer pairs
+fixed side by side, the port buffers at their pins, the payload banks
+scheduled at -15 ps with balanced branches, the scan outputs gated by scan
+mode and the two ECO rounds. Its stage times on 8 threads are given below.
 
 =========  ======
 Stage      Time
 =========  ======
-synth      29 s
-floorplan  5 s
-grid       2 s
-place      23 s
-cts        20 s
-repair     55 s
-grt        37 s
-route      40 s
-eco        101 s
-final      12 s
+synth      11 s
+floorplan  2 s
+grid       0 s
+place      12 s
+cts        10 s
+repair     34 s
+grt        14 s
+route      14 s
+eco_shift  14 s
+eco        23 s
+final      4 s
 =========  ======
 
-The GDS merge takes about two minutes more, the views about a minute and a
-whole sign-off run about 50 minutes. The figures of the whole sign-off run
-and of the project's scripts on run 12 are these, the clock figures with
-the extracted parasitics of the slow corner.
+The GDS merge and the views take about two minutes more. ``make signoff``
+from an empty build folder took 23 minutes 14 seconds (flow, views, the
+whole sign-off run S5 of about 20 minutes on 14 jobs, the own checks and
+the view checks). The figures of S5 and of the project's scripts on run 19
+are these, the clock figures with the extracted parasitics of the slow
+corner.
 
 =======================================  ================  ==============
-Figure                                   Run 12            Limit
+Figure                                   Run 19            Limit
 =======================================  ================  ==============
-Setup slack (sign-off, all corners)      +16.1 ps          0
-Hold slack (sign-off, all corners)       +8.8 ps           0
-Static drop, VDD / VSS (sign-off)        1.55 / 1.62%      2%
-Slew over the limit (sign-off, SS)       4 pins, 486 ps    320 ps
-Insertion delay                          312.2 ps          350 ps
-Skew among unscheduled flops             45.4 ps           80 ps
-Port registers from the mean arrival     12.6 ps           44.45 ps
-Context bank offset (intended -50 ps)    -45.6 ps          within 20 ps
-Hold-buffer area of cell area            1.36%             10%
-SLVT share of cells                      1.8%              35%
-Synchronizer pairs adjacent              7 of 8            8
+Setup slack (sign-off, all corners)      +21.4 ps          0
+Hold slack (sign-off, all corners)       +4.6 ps           0
+Slew, capacitance (sign-off)             0 over            limits
+Static drop, VDD / VSS (sign-off)        1.58 / 1.63%      2%
+Power, workload at TT (sign-off)         105.6 mW          \-
+Die area (sign-off)                      50,643 um2        51,000 um2
+Insertion delay                          319.4 ps          350 ps
+Skew among unscheduled flops             41.6 ps           80 ps
+Port registers from the mean arrival     14.9 ps           44.45 ps
+Context bank offset (intended -50 ps)    -53.0 ps          within 20 ps
+Payload bank offset (intended -15 ps)    +2.3 ps           within 20 ps
+Hold-buffer area of cell area            1.80%             10%
+SLVT share of cells                      2.9%              35%
+Synchronizer pairs adjacent              8 of 8            8
+Utilization, aspect (placed)             55.9%, 1.300      56%, 1.3
 Global route overflow                    0                 0
 Router violations after the ECO          0                 0
 =======================================  ================  ==============
 
-The sign-off run passed slack, clocks, DRC, LVS, routing, drop, power,
-equivalence and crossings, and failed electrical (four pins over the slew
-limit, on nets that detour around the top of the west payload bank, see
-``eco_slew.rst``) and mutants, which is a matter of the testbench. The
-reset synchronizer of the APB domain ended two rows apart after legalizing,
-so the synchronizer check fails on that pair.
+S5 ended in SIGNOFF PASS with 29 checks passed (frozen, antenna, levels,
+faults and record not applicable, the record written with ``--record``).
+The worst endpoints by path class are in ``signoff_timing.rst``. The
+mutants check passed at 26 of 30 (the bar) and 18 of 20 in control logic;
+the survivors are answered in ``tb/README.rst``. Hold on the payload write
+pins at FF is +4.6 ps, below the +5 ps aimed for (``signoff_timing.rst``).
