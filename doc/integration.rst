@@ -17,12 +17,10 @@ protocols are specified in ``doc/interface.rst`` and the floorplan in
 ``doc/plan.rst``.
 
 The hand-off set in ``handoff/`` was made from the final layout of run 19,
-built from commit 64186a6, as its manifest states. The clock arrivals of
-section 4 and the timing model of section 10 are figures of run 19. The
-other figures in these notes come from the final layout of run 12, rebuilt
-from commit 3023d83 with the same results as run 12 (setup +3.8 ps, hold
-+37.3 / +13.3 ps at SS / FF in the flow's own timing, 27,517 um2 of cells and
-macros). Run 12 is not signed off (section 12).
+built from commit 64186a6, as its manifest states. Layout run 19 was built
+again from a clean checkout of commit cd2d1bc with the same final DEF and GDS,
+and the whole sign-off run S5 on it ended in SIGNOFF PASS. The figures in
+these notes are those of run 19 and S5 unless a section names another run.
 
 2 Hand-off set
 ==============
@@ -53,26 +51,26 @@ File                            Content                                         
 ==============================  ==================================================  ==========
 
 The set of run 12 was built twice from one copy of the layout on 3 threads,
-and all 17 checksums repeated. The final stage was also run again from the
-ECO database of run 12, which gave the same database, DEF and netlist. A set
-made from that rerun repeated every checksum except the GDS, whose structure
-dates differ (1,140 bytes), and the schedule report, whose title names the
-layout folder.
+and all 17 checksums repeated. The GDS merge writes no dates since commit
+0a62398, and two merges of one layout give the same GDS. Run 19 built from a
+clean checkout gave the same DEF and GDS as the working build, and the text
+views that sign-off compares with ``handoff/`` (abstract, constraints, scan
+chains and schedule) were equal.
 
 ``make view-checks`` compares the set with the final layout, and ``make
 signoff`` runs it after the sign-off command. The checks and their results on
-the set of run 12 are listed below. Each check fails on a small bad input in
+the set of run 19 are listed below. Each check fails on a small bad input in
 ``tests/cases/checks_views``, and a missing or unreadable input fails it.
 
 ======================  ===================================================  ==================================
-Check                   Compares                                             Run 12
+Check                   Compares                                             Run 19
 ======================  ===================================================  ==================================
-``check-view-lef``      Abstract size, pin names, directions, uses and       197.748 x 255.960 um, 1,178 pins
+``check-view-lef``      Abstract size, pin names, directions, uses and       197.856 x 255.960 um, 1,178 pins
                         shapes with the final DEF                            equal
 ``check-view-liberty``  Pins of the six models with the ports of             1,176 pins in each, equal
                         ``rseq.v``
 ``check-view-gds``      GDS top cell and box with the abstract               ``rseq``, box equal
-``check-view-netlist``  Both netlists with the DEF's instances and pins      200,798 and 72,448 instances,
+``check-view-netlist``  Both netlists with the DEF's instances and pins      200,800 and 73,724 instances,
                                                                              equal
 ``check-view-outline``  Die height over width against 1.3, within 0.01       1.294
 ======================  ===================================================  ==================================
@@ -182,8 +180,7 @@ synchronizer, and the counter value returns the same way under a synchronized
 acknowledge (Asynchronous Clock Domain Crossings Aware Physical Implementation
 of ASICs, section on data bus crossings with a synchronized qualifier). The
 six synchronizers and the two reset synchronizers are inside, each with its
-two flops next to each other, except the APB reset pair of run 12 (section
-12).
+two flops next to each other in one row (run 19).
 
 The chip must therefore provide only the items below.
 
@@ -224,8 +221,8 @@ the block's. The abstract obstructs M8 and M9 everywhere else over the block,
 and no chip wire may cross it.
 
 The block's own static IR drop is at most 2% per rail (14 mV), measured from
-its supply pins. Sign-off run S4 on run 12 read 1.55% on VDD and 1.62% on VSS
-at 106 mW (typical corner). Drops at different levels add, so the chip grid
+its supply pins. Sign-off run S5 on run 19 read 1.58% on VDD and 1.63% on VSS
+at 105.6 mW (typical corner). Drops at different levels add, so the chip grid
 must hold the drop from the chip supply to the block's pins within the rest of
 the chip's total budget. The SRAM powers used for the analysis, 19.7 mW in all,
 are derived in the specification (section 12.8), and the logic power comes
@@ -482,9 +479,9 @@ The table holds 30 exceptions over 95 endpoints, which the maximum delays and
 the hold false paths each cover once. The sign-off command's exceptions check
 on the layout of run 12 (``--only exceptions``, 38 minutes) counted the same:
 ``exceptions=30 excepted_endpoints=190 max_delays_ns=0.7``, every exception
-with its reason and every one matching paths. A slack check on the same
-layout (``--only slack``) read +16.1 ps of setup (func, SS) and +8.8 ps of
-hold (func and shift, FF).
+with its reason and every one matching paths. The whole sign-off run S5 on
+run 19 gave the same three figures, and read +21.4 ps of setup (func, SS) and
++4.6 ps of hold (func and shift, FF).
 
 The settings below also depart from the defaults but are not exceptions.
 
@@ -512,13 +509,9 @@ two core cycles (1,778 ps). The bench checks the values that arrive.
 The items below stand open for the chip. The block's own open items are kept
 in ``signoff/pending``.
 
-* Run 12 is not signed off. Sign-off run S4 failed electrical (four pins over
-  the slew limit on one repair buffer chain) and mutants, and the project's
-  synchronizer check finds the two flops of the APB reset synchronizer two
-  rows apart.
+* Hold at FF on the payload write pins is +4.6 ps in S5, which leaves little
+  for a chip-level derate on the block's own paths.
 * No assertion checks the stability of the held buses (section 11).
-* The GDS merge writes the date into every structure, so a rebuilt GDS has
-  the same geometry but another checksum.
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
 * Scan capture has no constraints of its own (section 10).

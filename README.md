@@ -4,57 +4,57 @@
 one copy per 400GbE egress port. It takes 128-byte cells out of order from four
 fabric planes, drops duplicates, restores sequence within each of 512 source
 contexts and sends whole cells to the packet editor on a 512-bit stream. It is
-built in ASAP7 at 1.125 GHz (889 ps), about 60,000 cells and 21 SRAM macros,
+built in ASAP7 at 1.125 GHz (889 ps), about 64,600 synthesized cells and 21 SRAM macros,
 hardened flat as the level `rseq`.
 
 ![Routed layout of rseq](doc/layout.png)
 
-The picture shows the routed block (193 x 251 um core, drawn from the final DEF of commit 2a44c2a): the twelve context and
-slot banks in two columns at the west, the descriptor RAM in the middle, the
-eight payload banks in two rows at the east, and the clock nets. It is written
-by `make picture` (flow/picture.tcl) from the final DEF.
+The picture shows the final layout of run 19 (193.5 x 251.6 um core, drawn
+from its final DEF by `make final`, flow/picture.tcl) as the density of
+standard cells in 3 um squares: the twelve context and slot banks in two
+columns at the west, the descriptor RAM in the middle, the eight payload
+banks in two rows at the east with the routing channel above the north row,
+and the plane receivers thinly spread along the west edge.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run, S4, on layout run 12
-built from the RTL freeze, passed 26 checks (function, logic, layout, decks,
-timing slack, clocks, power and IR drop) and failed two: electrical (four
-pins over the slew limit on one repair buffer chain) and mutants (25 of 30
-caught, where the set-aside analysis of one clock-gate mutant ran past its
-time-out; the same check in the CI form caught 26 of 30 and passed). Each open item stands in `signoff/pending` with its
-figure; a whole run that ends in SIGNOFF PASS is still to come.
-
-The table gives each target of the specification against the measured result,
-with the run that measured it. S runs are runs of the `signoff` command; the
-own checks are `make -k checks` on the same final layout (run C4, layout run
-12). Layout runs
-are listed in `runs/README.rst`.
+The block is **signed off**. The whole sign-off run S5 (`make signoff` from a
+clean checkout of commit cd2d1bc with an empty build folder) ended in
+**SIGNOFF PASS** on layout run 19: 29 checks passed, and frozen, antenna,
+levels, faults and record were not applicable. The same run's own checks and
+hand-off view checks all passed. The figures below come from S5 and from
+those checks on run 19 (commit cd2d1bc), and `runs/signoff.csv` holds the
+recorded figures. Layout runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | >= 0 | +16.1 / +138.3 / +191.3 ps | S4 |
-| Hold slack, func, SS / TT / FF | >= 0 | +34.8 / +23.7 / +8.8 ps | S4 |
-| Setup and hold slack, shift | >= 0 | +5,959 ps setup, +8.8 ps hold | S4 |
-| Slew, capacitance, fanout | within limits | 4 pins over slew at SS (worst 0.486 ns for 0.32 ns) | S4, open |
-| Throughput (`bench_cycles_per_cell`) | <= 2.0 | 2.00 | S4 bench |
-| Header to keep-or-drop decision | <= 6 cycles | 3 uncontended, 8 worst (RTL assertions in every run) | S4 bench |
-| Same-context bypass into the next compare | 1 cycle | 1 (RTL assertion) | S4 bench |
-| Insertion delay at SS | <= 350 ps | 312.2 ps | C4 check_clock_tree.py |
-| Skew among unscheduled flops | <= 80 ps | 45.4 ps | C4 check_clock_tree.py |
-| Port registers from the mean arrival | <= 44.45 ps | 12.6 ps | C4 check_clock_tree.py |
-| Scheduled offset, context and slot banks | -50 ps +/- 20 ps | -45.6 ps | C4 check_offsets.py |
-| Hold-buffer area of cell area | <= 10% | 1.36% | C4 check_hold_buffers.py |
-| SLVT share of cells | <= 35% | 1.8% | C4 check_vt_share.py |
-| Synchronizer flops adjacent | one row | 7 of 8 pairs; the APB reset pair is two rows apart | C4 check_sync_adjacent.py, open |
-| No unknown control output after reset | 0 | 0 (RTL and final netlist) | C4 fourstate |
-| Scan shift through all 16 chains | 0 mismatches | 0 | C4 scan_shift_sim.py |
-| Utilization, aspect | 56%, 1.3 | 55.9% placed (57% routed), 1.301 | make check, layout run 12 |
-| Static IR drop per rail | <= 2% | 1.55% VDD, 1.62% VSS (106 mW, typical corner) | S4 ir |
-| DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S4 |
-| Equivalence, crossings, structure, gate-level simulation | pass | pass | S4 |
-| Coverage of lines and branches | >= 90% | pass | S4 coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (CI form); 25 of 30 in S4 | CI-form run at commit 2a44c2a; S4, open |
-| Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 63,776 | synthesis, runs/size_window.rst |
+| Setup slack, func, SS / TT / FF | >= 0 | +21.4 / +139.4 / +200.3 ps | S5 |
+| Hold slack, func, SS / TT / FF | >= 0 | +19.2 / +19.1 / +4.6 ps | S5 |
+| Setup and hold slack, shift | >= 0 | +5,999 ps setup, +4.6 ps hold | S5 |
+| Slew, capacitance, fanout, port buffers | within limits | 0 violations in both modes at SS, TT, FF (worst slew 241 ps for 320 ps) | S5 |
+| Throughput (`bench_cycles_per_cell`) | <= 2.0 | 2.00 | S5 bench |
+| Header to keep-or-drop decision | <= 6 cycles uncontended | held by the RTL assertions in every run | S5 bench |
+| Same-context bypass into the next compare | 1 cycle | 1 (RTL assertion) | S5 bench |
+| Timeout release under lane traffic (`test=sweep_starve`) | 3,357 + 42 per other timeout cycles | pass; 28 cycles in the bench run at commit 9204435 | S5 bench |
+| Insertion delay at SS | <= 350 ps | 319.4 ps | run 19 check_clock_tree.py |
+| Skew among unscheduled flops | <= 80 ps | 41.6 ps | run 19 check_clock_tree.py |
+| Port registers from the mean arrival | <= 44.45 ps | 14.9 ps | run 19 check_clock_tree.py |
+| Scheduled offsets (context -50 ps, payload -15 ps) | within 20 ps, none beyond 150 ps | -53.0 ps, +2.3 ps | run 19 check_offsets.py |
+| Hold-buffer area of cell area | <= 10% | 1.80% | run 19 check_hold_buffers.py |
+| SLVT share of cells | <= 35% | 2.9% | run 19 check_vt_share.py |
+| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | run 19 check_sync_adjacent.py |
+| No unknown control output after reset | 0 | 0 (RTL and final netlist) | run 19 fourstate |
+| Scan shift through all 16 chains | 0 mismatches | 0 | run 19 scan_shift_sim.py |
+| Utilization, aspect | 56%, 1.3 | 55.9% placed, 1.300 | run 19 check_floorplan.py |
+| Die area | <= 51,000 um2 | 50,643 um2 | S5 goals |
+| Static IR drop per rail | <= 2% | 1.58% VDD, 1.63% VSS (105.6 mW, typical corner) | S5 ir |
+| DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S5 |
+| Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S5 |
+| Coverage of lines and branches | >= 90% | 100% (983 lines, 339 branches) | S5 coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | S5 mutants |
+| Timing model against flat timing | within 5 ps | 2.47 ps worst | run 19 model-check |
+| Hand-off views against the layout | equal | pass (LEF, Liberty, GDS, netlists, outline) | run 19 view-checks |
+| Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 64,638 | S5 size |
 
 The planned size is about 64,000 synthesized cells. The first estimate of
 50,000 left out storage that the window does not size, and WINDOW stays 16,
@@ -65,12 +65,37 @@ are sized for it and a window of 8 would leave half of those banks empty for a
 Flat timing across a hierarchy does not apply: the block is hardened flat, so
 its own timing is the flat timing.
 
-### RTL freeze
+### Open items and weaknesses
 
-The RTL is frozen at commit 2a44c2a. A later RTL change needs a reason from a
-sign-off report, the review table or a failing test. One such reason is open:
-review item M1 (doc/design_review.rst), in which sustained traffic of three
-planes into one lane can hold the timeout sweep off indefinitely.
+- Hold at FF on the payload write pins is +4.6 ps, below the +5 ps aimed for
+  on these pins. The banks sit at the register mean at FF while the
+  receivers' registers that launch the write data are clocked early. The
+  payload gate already takes its clock at the root of the tree, so the
+  schedule reaches +2.3 ps at SS for an intent of -15 ps. The next step is
+  a later clock for the receivers' `pair_data` registers or a shorter bank
+  branch (runs/signoff_timing.rst, runs/skew_schedule.rst).
+- The mutants check passes exactly at the bar of 26 of 30. Survivors 1, 22
+  and 27 are argued to change no output under legal traffic, and 29 and 93
+  (the sweep's lane read and its cancel after a timeout) are not caught by
+  any directed run so far (tb/README.rst).
+- The timeout bound of review item M1 is derived by hand for a group of four
+  lanes; the pipeline model checks it with two lanes (doc/model_checking.rst).
+- Nothing checks that a held configuration bus stays stable while its
+  request crosses; the argument rests on the register file's structure
+  (doc/integration.rst).
+- CI runs the bench, coverage and mutants, the flow to placement with its
+  checks, the early sign-off and the equivalence proof; its time is given in
+  the next section.
+
+### RTL changes after the freeze
+
+The RTL was frozen at commit 2a44c2a. Review item M1 (doc/design_review.rst),
+in which three planes sending into one lane could hold the timeout sweep off
+indefinitely, is closed by commit b07b8eb: timeouts are parked and written
+in a free cycle, and the sweep visits contexts in groups of four, one per
+lane. The specification bounds the timeout release (doc/plan.rst, section
+4.4.1), and the bench run `sweep_starve` failed on the frozen RTL and passes
+on this one.
 
 ## Building
 
