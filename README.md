@@ -83,9 +83,6 @@ its own timing is the flat timing.
 - Nothing checks that a held configuration bus stays stable while its
   request crosses; the argument rests on the register file's structure
   (doc/integration.rst).
-- CI runs the bench, coverage and mutants, the flow to placement with its
-  checks, the early sign-off and the equivalence proof; its time is given in
-  the next section.
 
 ### RTL changes after the freeze
 
@@ -96,6 +93,43 @@ in a free cycle, and the sweep visits contexts in groups of four, one per
 lane. The specification bounds the timeout release (doc/plan.rst, section
 4.4.1), and the bench run `sweep_starve` failed on the frozen RTL and passes
 on this one.
+
+## Release 1.0
+
+Release 1.0 is the layout of run 19, built from commit cd2d1bc. From a clean
+checkout with an empty build folder, `make signoff` ran every stage to GDS,
+the views, the sign-off command, the own checks and the view checks in 23
+minutes 14 seconds, with the figures of the table above. The release run
+(`signoff run signoff/rseq.toml --release`) on the same layout is recorded
+below.
+
+The release run R1 (`signoff run signoff/rseq.toml --release`, 14 jobs, on
+the clean build of commit cd2d1bc) ended in **SIGNOFF PASS**: 30 checks passed,
+the record among them (the figures lie within 2% of `runs/signoff.csv`), and
+frozen, antenna, levels and faults were not applicable. Closed in this
+release: review item M1, the slew violations at the north edge, the
+synchronizer placement, the port buffers' distance from their pins and the
+scan outputs outside scan mode. The open items and weaknesses are listed
+under Status.
+
+The hand-off set is built by `make handoff` from the final layout, and its
+text views are kept in `handoff/` with a manifest of every file's size,
+sha256, maker and the layout run and commit.
+
+| File | Content | Made by |
+|---|---|---|
+| `rseq.gds` | merged GDS (SRAMs as their LEF views) | flow/gds.py, not kept, checksum in the manifest |
+| `rseq.lef` | abstract | flow/views_mode.tcl |
+| `rseq_{func,shift}_{slow,typical,fast}.lib.gz` | timing models by mode and corner | flow/handoff_timing/model.tcl |
+| `rseq.v`, `rseq_physical.v` | final netlist without and with fill, decap and tap cells | flow/views_mode.tcl, not kept |
+| `rseq_{slow,typical,fast}.spef` | parasitics by corner | flow/handoff_timing/model.tcl, not kept |
+| `rseq_func.sdc`, `rseq_shift.sdc` | constraints by mode | flow/views_mode.tcl |
+| `rseq_skew_schedule.rpt` | intended and achieved clock offsets | scripts/skew_schedule_report.py |
+| `rseq_scan_chains.txt` | scan chains: count, lengths, order | flow/scan_chains.py |
+| `manifest.txt` | the list above with checksums | flow/manifest.py |
+
+Their use at the chip level, the exceptions with their reasons and the open
+items for the chip are in doc/integration.rst.
 
 ## Building
 
@@ -110,14 +144,17 @@ inputs changes.
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make handoff` | the hand-off set from a final layout folder, with its manifest (`flow/handoff.mk`); `make handoff-publish` copies its text views to `handoff/` |
 | `make view-checks` | the hand-off set against the final layout: abstract, models, GDS, netlists, outline |
-| `make signoff` | every level from a clean checkout to GDS, the `signoff` command and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the views, the `signoff` command, the own checks and the view checks |
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the test command of continuous integration |
 
 The test command is `make ci`. It runs the reference-model and check-script
-tests, `signoff run --only lock,design,bench,mutants`, the flow through
-placement with its checks, `signoff run --early` on the placed DEF and the
-equivalence proof of the placed netlist.
+tests, `signoff run --only lock,design,bench,coverage,mutants` on every core
+but one, the flow through placement with its checks, `signoff run --early` on
+the placed DEF and the equivalence proof of the placed netlist. `.ci/run`
+installs what it needs and calls it. From a clean checkout of commit 8abec42
+with an empty HOME it passed in 13 minutes 28 seconds on this machine's 15
+cores, the mutants taking about 9 minutes of it.
 
 ## Tools
 
