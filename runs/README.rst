@@ -109,3 +109,6 @@ The worst endpoints by path class are in ``signoff_timing.rst``. The
 mutants check passed at 26 of 30 (the bar) and 18 of 20 in control logic;
 the survivors are answered in ``tb/README.rst``. Hold on the payload write
 pins at FF is +4.6 ps, below the +5 ps aimed for (``signoff_timing.rst``).
+The release run R1 on the same build also ended in SIGNOFF PASS, with the
+record check passing against ``signoff.csv``. The verdict lines of both runs
+are in ``signoff_release.rst``.
