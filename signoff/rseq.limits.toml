@@ -26,7 +26,7 @@ period_ns = 10.0
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]        # scan shift, and the stuck-at capture on scan_clk
 period_ns = 10.0
 
 [[timing.clock]]
@@ -63,8 +63,8 @@ input_pct = [0, 30]
 output_pct = [0, 30]
 
 [[timing.port]]
-name = ["*"]                        # every port in scan shift
-modes = ["shift"]
+name = ["*"]                        # every port in scan shift and scan capture
+modes = ["shift", "capture"]
 input_pct = [0, 30]
 output_pct = [0, 30]
 
