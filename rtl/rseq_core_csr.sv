@@ -202,4 +202,12 @@ module rseq_core_csr (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // Stands behind the max delay and hold false path from count_value
+  a_count_copy_held: assert property (@(posedge free_clk) disable iff (!rst_n)
+    $past(count_ack && count_req) |-> $stable(count_value));
+
 endmodule

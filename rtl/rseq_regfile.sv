@@ -321,4 +321,16 @@ module rseq_regfile (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // Stands behind the max delay and hold false path from the configuration bus
+  a_cfg_bus_held: assert property (@(posedge free_clk) disable iff (!rst_n)
+    $past(cfg_req) |-> $stable({cfg_timeout, cfg_uc_weight, cfg_mc_weight}));
+
+  // Stands behind the max delay and hold false path from count_select
+  a_count_select_held: assert property (@(posedge free_clk) disable iff (!rst_n)
+    $past(count_req) |-> $stable(count_select));
+
 endmodule
