@@ -420,16 +420,17 @@ of the two covers on the layout of run 12.
      - Held from the request until its acknowledge returns, and taken only in
        the first cycle of the synchronized request. The bound keeps the bus
        settled before that cycle.
-     - Crossing check, scheme qualified; bench run ``registers`` and the
-       configuration writes of ``core_reset`` and ``apb_reset``
+     - Assertion ``a_cfg_bus_held``; crossing check, scheme qualified; bench
+       run ``registers`` and the configuration writes of ``core_reset`` and
+       ``apb_reset``
      - 17
    * - 12
      - func
      - From ``u_regfile.count_select`` to ``u_csr.count_value``
      - Held with the counter read request, and read only under the
        synchronized request
-     - Crossing check, scheme qualified; counter reads of every bench run
-       against the reference model
+     - Assertion ``a_count_select_held``; crossing check, scheme qualified;
+       counter reads of every bench run against the reference model
      - 32
    * - 13
      - func
@@ -464,8 +465,8 @@ of the two covers on the layout of run 12.
      - From ``u_csr.count_value`` to ``u_regfile.apb_prdata``
      - Held from the copy until the request drops, and read only under the
        synchronized acknowledge
-     - Crossing check, scheme qualified; counter reads against the reference
-       model
+     - Assertion ``a_count_copy_held``; crossing check, scheme qualified;
+       counter reads against the reference model
      - 32
    * - 18
      - func
@@ -496,12 +497,15 @@ Setting                                         Mode   Reason
 ``set_timing_derate`` 0.90 / 1.10, SRAM cells   both   The SRAM views are typical only.
 ==============================================  =====  ==========================================
 
-No assertion in the RTL or the bench checks that a held bus stays stable while
-its request is in flight, and the sign-off crossing check does not judge data
-stability. The argument rests on the register file, which loads each bus in
-the same pclk edge as its request and changes it only after the acknowledge
-returns, and on the 700 ps bound against a synchronizer latency of at least
-two core cycles (1,778 ps). The bench checks the values that arrive.
+In every bench run, the RTL assertions ``a_cfg_bus_held`` and
+``a_count_select_held`` check on pclk that the configuration bus and the
+counter select keep their values while their request is high, the loading
+edge aside, and ``a_count_copy_held`` checks on core_clk that the counter copy
+keeps its value from its load until ``count_req`` falls. Each fails the bench
+under its fault patch in ``tests/faults/``. The sign-off crossing check does
+not judge data stability, and the 700 ps bound against a synchronizer latency
+of at least two core cycles (1,778 ps) keeps each bus settled before it is
+taken.
 
 12 Open items
 =============
@@ -511,7 +515,6 @@ in ``signoff/pending``.
 
 * Hold at FF on the payload write pins is +4.6 ps in S5, which leaves little
   for a chip-level derate on the block's own paths.
-* No assertion checks the stability of the held buses (section 11).
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
 * Scan capture has no constraints of its own (section 10).
