@@ -30,6 +30,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
@@ -76,6 +80,12 @@ scheme = "reset"
 from   = ["core_rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "presetn"]
+modes  = ["capture"]
+reason = "scan_mode bypasses both reset synchronizers, so the tester drives the resets as data inputs on scan_clk, held to the port budget"
 
 [[crossing]]
 scheme = "synchroniser"
