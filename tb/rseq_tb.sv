@@ -1261,43 +1261,59 @@ module rseq_tb;
     end
   end
 
-  logic [8:0]  storm_ctx[3] = '{9'h012, 9'h052, 9'h092};
-  logic [31:0] storm_number[3];
+  logic [8:0]  storm_ctx[PLANES]    = '{9'h012, 9'h052, 9'h092, 9'h0D2};
+  int          storm_offset[PLANES] = '{0, 3, 6, 0};
+  logic [31:0] storm_number[PLANES];
   int          storm_cells;
 
-  task automatic storm_begin(input int cells);
+  task automatic storm_begin(input int cells, input logic [3:0] planes = 4'b0111);
     longint at;
     at          = cycle + 10;
     storm_cells = cells;
-    for (int plane = 0; plane < 3; plane++) begin
-      storm_first[plane]  = -1;
-      storm_last[plane]   = -1;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      storm_first[plane] = -1;
+      storm_last[plane]  = -1;
+      if (!planes[plane]) begin
+        continue;
+      end
       storm_number[plane] = next_number[storm_ctx[plane]];
       for (int n = 0; n < cells; n++) begin
-        send(plane, storm_ctx[plane], storm_number[plane] + n, at + 3 * plane);
+        send(plane, storm_ctx[plane], storm_number[plane] + n, at + storm_offset[plane]);
       end
       next_number[storm_ctx[plane]] = storm_number[plane] + cells;
     end
     storm_gaps   = 0;
-    storm_planes = 4'b0111;
+    storm_planes = planes;
   endtask
 
   // The timeout bound ends where the release list enters the release FIFO,
   // which for an in-order header is c3, four cycles after its header was on
   // the pins. The slowest lane cell from there to the egress gives the time
   // that a released cell may add on its way out.
-  task automatic storm_end(input longint start_by, input longint end_after, output longint egress_time);
-    longint wait_time;
+  task automatic storm_end(input longint start_by, input longint end_after, output longint egress_time,
+                           input int limit = 20000);
+    logic [3:0] planes;
+    longint     wait_time;
+    bit         spaced;
     wait_all_sent(storm_cells * 9 + 1000);
+    planes       = storm_planes;
     storm_planes = 4'b0000;
-    if (storm_gaps != 0 || storm_first[1] - storm_first[0] != 3 || storm_first[2] - storm_first[0] != 6 ||
-        storm_first[0] > start_by || storm_last[0] < end_after) begin
-      bench_fail($sformatf("sweep starve: lane traffic not at full rate three cycles apart from %0d to %0d (%0d gaps, %0d to %0d)",
+    spaced       = 1'b1;
+    for (int plane = 1; plane < PLANES; plane++) begin
+      if (planes[plane] && storm_first[plane] - storm_first[0] != storm_offset[plane] - storm_offset[0]) begin
+        spaced = 1'b0;
+      end
+    end
+    if (storm_gaps != 0 || !spaced || storm_first[0] > start_by || storm_last[0] < end_after) begin
+      bench_fail($sformatf("lane traffic not at full rate with the planned spacing from %0d to %0d (%0d gaps, %0d to %0d)",
                            start_by, end_after, storm_gaps, storm_first[0], storm_last[0]));
     end
-    quiesce();
+    quiesce(limit);
     egress_time = 0;
-    for (int plane = 0; plane < 3; plane++) begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (!planes[plane]) begin
+        continue;
+      end
       for (int n = 0; n < storm_cells; n++) begin
         wait_time   = u_score.delivery_of(storm_ctx[plane], storm_number[plane] + n) -
                       u_score.arrival_of(storm_ctx[plane], storm_number[plane] + n) - 4;
@@ -1332,6 +1348,54 @@ module rseq_tb;
     end
     if (u_score.given_up(ctx) != 1) begin
       bench_fail($sformatf("%s: ctx 0x%03h gave up %0d numbers, expected 1", what, ctx, u_score.given_up(ctx)));
+    end
+  endtask
+
+  // Planes 0 to 3 send into lane 0 with their headers 0, 1, 4 and 5 cycles
+  // into every nine, so lane 0 is written 2, 3, 6 and 7 cycles in. The sweep
+  // then takes lanes 1, 2 and 3 of a group in those cycles and lane 0 last,
+  // in the one cycle left, and a timeout there restarts it in step with the
+  // traffic. The header that follows each lane 0 visit is of bank index 1,
+  // far below the waiting contexts at index 112 to 127.
+  task automatic last_visit_timeouts();
+    logic [8:0]  waiting_ctx[16];
+    logic [31:0] base[16];
+    longint      aged;
+    longint      aged_first;
+    longint      aged_last;
+    longint      egress_time;
+    int          bound;
+
+    for (int k = 0; k < 16; k++) begin
+      waiting_ctx[k] = 9'(9'h1C0 + 4 * k);
+      base[k]        = 32'h0000_0200 + 32'h20 * k;
+      send(k % 4, waiting_ctx[k], base[k]);
+    end
+    wait_all_sent();
+    for (int k = 0; k < 16; k++) begin
+      send(k % 4, waiting_ctx[k], base[k] + 2);
+    end
+    wait_all_sent();
+    aged_first = aged_cycle(waiting_ctx[0], base[0] + 2);
+    aged_last  = aged_first;
+    for (int k = 0; k < 16; k++) begin
+      wait_delivered(waiting_ctx[k], base[k], 200, "last visits");
+      aged       = aged_cycle(waiting_ctx[k], base[k] + 2);
+      aged_first = (aged < aged_first) ? aged : aged_first;
+      aged_last  = (aged > aged_last) ? aged : aged_last;
+    end
+
+    storm_ctx    = '{9'h004, 9'h008, 9'h00C, 9'h010};
+    storm_offset = '{0, 1, 4, 5};
+    bound        = SWEEP_BOUND_CYCLES + 15 * SWEEP_TIMEOUT_CYCLES;
+    storm_begin(int'(aged_last + bound + 300 - longint'(cycle)) / 9 + 1, 4'b1111);
+    storm_end(aged_first - 16, aged_last + bound, egress_time, 2000);
+    for (int k = 0; k < 16; k++) begin
+      if (!u_score.is_delivered(waiting_ctx[k], base[k] + 2)) begin
+        bench_fail($sformatf("last visits: ctx 0x%03h number %0d never released", waiting_ctx[k], base[k] + 2));
+      end else begin
+        starve_check("last visits", waiting_ctx[k], base[k] + 2, bound, egress_time);
+      end
     end
   endtask
 
@@ -1406,6 +1470,11 @@ module rseq_tb;
     end
     drain_and_check(1'b1, 1'b0);
     reg_expect(REG_TIMEOUT_COUNT, 21, "TIMEOUT_COUNT after the timeouts in a row");
+
+    // Every lane 0 visit last in its group
+    last_visit_timeouts();
+    drain_and_check(1'b1, 1'b0);
+    reg_expect(REG_TIMEOUT_COUNT, 37, "TIMEOUT_COUNT after the last visits");
   endtask
 
   // ---------------------------------------------------------------------------
