@@ -24,14 +24,19 @@ def is_port(pin: str) -> bool:
     return "/" not in pin
 
 
+def on_apb_tree(pin: str) -> bool:
+    return re.match(r"u_(regfile|apb_reset_sync)\.", pin) is not None
+
+
 def path_class(start: str, end: str) -> str:
     if is_port(start) or is_port(end):
         return "port"
-    if re.match(r"u_(regfile|csr)\.", start) and re.match(r"u_(regfile|csr)\.", end) and \
-            start.split(".")[0] != end.split(".")[0]:
-        return "crossing"
     if end.endswith("/SI") or end.endswith("/SE"):
         return "scan shift"
+    if end.endswith("/ENA"):
+        return "clock gate"
+    if on_apb_tree(start) != on_apb_tree(end):
+        return "crossing to APB" if on_apb_tree(end) else "crossing to core"
     if end.startswith("u_buf.u_pay_bank"):
         return "payload write"
     if start.startswith("u_ctx.") and end.startswith("u_ctx."):
@@ -101,7 +106,7 @@ def table(rows: list) -> list:
 def main() -> int:
     parser = argparse.ArgumentParser(description="worst endpoints of a sign-off run")
     parser.add_argument("run", type=Path, help="output folder of the sign-off run")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--count", type=int, default=20)
     args = parser.parse_args()
     try:
