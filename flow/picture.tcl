@@ -34,4 +34,7 @@ if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
     }
     lappend options -display_option {"Nets/Signal" false} -display_option {"Nets/Clock" false}
 }
-save_image {*}$options -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+# Exactly the die, so that marks can be drawn on the picture afterwards
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+save_image {*}$options -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

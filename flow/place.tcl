@@ -17,6 +17,7 @@ set faults {}
 
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
 
 # The chains and their joints change the timing graph, and now every
 # constraint must find its objects.
@@ -48,10 +49,18 @@ global_connect
 # Checks
 # ==============================================================================
 
+# The spare flops alone may be unclocked, since their clock pins are tied.
 sta::with_output_to_variable setup_messages { check_setup -verbose }
 puts $setup_messages
-if {[string trim $setup_messages] ne ""} {
-    lappend faults "check_setup is not clean"
+set setup_faults {}
+foreach line [split $setup_messages \n] {
+    set line [string trim $line]
+    if {$line eq "" || "[string map {/CLK {}} $line]" in $spare_flops} continue
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == [llength $spare_flops]} continue
+    lappend setup_faults $line
+}
+if {[llength $setup_faults]} {
+    lappend faults "check_setup is not clean: [lindex $setup_faults 0]"
 }
 
 sta::with_output_to_variable placement_messages { check_placement -verbose }

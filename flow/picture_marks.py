@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------------------
+# picture_marks.py  spare cell groups marked on the layout picture
+# ------------------------------------------------------------------------------
+"""Draws a ring around each spare cell group of a DEF on a picture of its die.
+
+The picture must show exactly the die area, as picture.tcl draws it.
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+import klayout.lay as lay
+
+RING_COLOUR = 0xFF00E5FF
+RING_SIZE = 11
+RING_WIDTH = 2
+
+
+class MarkError(Exception):
+    pass
+
+
+def read_def(path, pattern):
+    units = None
+    die = None
+    groups = defaultdict(list)
+    group_name = re.compile(pattern)
+    placed = re.compile(r"^\s*-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                xs, ys = numbers[0::2], numbers[1::2]
+                die = (min(xs), min(ys), max(xs), max(ys))
+            else:
+                match = placed.match(line)
+                if match:
+                    name = group_name.match(match.group(1))
+                    if name:
+                        groups[name.group(1)].append((int(match.group(2)), int(match.group(3))))
+    if units is None or die is None:
+        raise MarkError(f"{path}: no units or die area")
+    return die, groups
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--picture", required=True)
+    parser.add_argument("--group", default=r"(spare_g\d+)_", help="instance name pattern, group in brackets")
+    arguments = parser.parse_args()
+
+    die, groups = read_def(arguments.def_file, arguments.group)
+    if not groups:
+        raise MarkError(f"{arguments.def_file}: no instance matches {arguments.group}")
+
+    picture = lay.PixelBuffer.read_png(arguments.picture)
+    width, height = picture.width(), picture.height()
+    x0, y0, x1, y1 = die
+    half = RING_SIZE // 2
+    for points in groups.values():
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        column = round((x - x0) / (x1 - x0) * (width - 1))
+        row = round((y1 - y) / (y1 - y0) * (height - 1))
+        for dx in range(-half, half + 1):
+            for dy in range(-half, half + 1):
+                if max(abs(dx), abs(dy)) <= half - RING_WIDTH:
+                    continue
+                px, py = column + dx, row + dy
+                if 0 <= px < width and 0 <= py < height:
+                    picture.set_pixel(px, py, RING_COLOUR)
+    picture.write_png(arguments.picture)
+    print(f"marked {len(groups)} spare groups on {arguments.picture}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except MarkError as error:
+        print(f"Error: {error}", file=sys.stderr)
+        sys.exit(1)
