@@ -62,7 +62,7 @@ FLOORPLAN_VARS = DESIGN VT_LIST MACRO_NAMES CORE_UTILIZATION CORE_ASPECT_RATIO C
                  PAYLOAD_CHANNEL PAYLOAD_NORTH_CHANNEL TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                  PIN_LAYER_H PIN_LAYER_V SCAN_EXCLUDE SCAN_EN_PORT CLOCK_ROUTING_LAYERS
 GRID_VARS      = GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_TOP_PITCH GRID_MACRO_M5_PITCH
-PLACE_VARS     = SCAN_CHAINS SCAN_JOINT_CELL SCAN_OUT_GATE_CELL PLACE_DENSITY LAYOUT_DONT_USE PLACE_WNS_TARGET PORT_BUFFER_REACH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+PLACE_VARS     = SCAN_CHAINS SCAN_JOINT_CELL SCAN_OUT_GATE_CELL SPARE_AREA_PCT SPARE_MAX_PITCH SPARE_MIN_TILE_CELLS MACRO_HALO PLACE_DENSITY LAYOUT_DONT_USE PLACE_WNS_TARGET PORT_BUFFER_REACH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                  CLOCK_ROUTING_LAYERS
 
 floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
@@ -84,7 +84,7 @@ $(FLOW_BUILD)/grid/$(DESIGN).odb: $(FLOW_BUILD)/grid/inputs.stamp
 
 $(FLOW_BUILD)/place/inputs.stamp: $(FLOW_BUILD)/grid/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/grid/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/place.tcl \
-	    flow/scan_stitch.tcl flow/sync_pairs.tcl flow/port_buffers.tcl --vars $(PLACE_VARS)
+	    flow/scan_stitch.tcl flow/spare_cells.tcl flow/sync_pairs.tcl flow/port_buffers.tcl --vars $(PLACE_VARS)
 
 $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.stamp
 	$(call run_stage,place,$(LAYOUT_RUN) flow/place.tcl)
@@ -95,7 +95,7 @@ $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.stamp
 
 CTS_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS CTS_WIRE_LAYER \
            CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORTS CTS_PORT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SKEW_SCHEDULE \
-           SKEW_TRUNK_BUFFER SKEW_BUFFER SKEW_TAP_BUFFER SKEW_TAP_DELAY SKEW_CLUSTER_SPAN SKEW_DELAY_BUFFER SKEW_TOLERANCE SKEW_MAX_DELAYS SKEW_MAX_OFFSET \
+           SKEW_TRUNK_BUFFER SKEW_BUFFER SKEW_TAP_BUFFER SKEW_TAP_DELAY SKEW_CLUSTER_SPAN SKEW_DELAY_BUFFER SKEW_TRIM_TRUNKS SKEW_TRIM_BUFFERS SKEW_TOLERANCE SKEW_MAX_DELAYS SKEW_MAX_OFFSET \
            BALANCE_CLOCKS BALANCE_ROOT_NET BALANCE_MAX_DELAYS
 
 cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
@@ -153,9 +153,10 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.stamp
 # ==============================================================================
 
 ECO_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
-           ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN HOLD_MAX_BUFFER_PCT HOLD_REPAIR_OPTIONS DROUTE_END_ITER FILL_CELLS
+           ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_WRITE_HOLD_PINS ECO_WRITE_HOLD_UNCERTAINTY \
+           HOLD_MAX_BUFFER_PCT HOLD_REPAIR_OPTIONS DROUTE_END_ITER FILL_CELLS
 
-eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
+eco: $(FLOW_BUILD)/eco_capture/$(DESIGN).odb
 
 $(FLOW_BUILD)/eco_shift/inputs.stamp: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/route/$(DESIGN).def $(SHIFT_SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
@@ -171,6 +172,13 @@ $(FLOW_BUILD)/eco/inputs.stamp: $(FLOW_BUILD)/eco_shift/$(DESIGN).odb FORCE
 $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.stamp
 	$(call run_stage,eco,ECO_MODE=func $(LAYOUT_RUN) flow/eco.tcl)
 
+$(FLOW_BUILD)/eco_capture/inputs.stamp: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/eco/$(DESIGN).def $(CAPTURE_SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
+	    --vars $(ECO_VARS)
+
+$(FLOW_BUILD)/eco_capture/$(DESIGN).odb: $(FLOW_BUILD)/eco_capture/inputs.stamp
+	$(call run_stage,eco_capture,ECO_MODE=capture $(LAYOUT_RUN) flow/eco.tcl)
+
 # ==============================================================================
 # Final layout, netlist and GDS
 # ==============================================================================
@@ -183,8 +191,8 @@ KIT_GDS     = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst
 
 final: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 
-$(FINAL)/inputs.stamp: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/eco/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/final.tcl \
+$(FINAL)/inputs.stamp: $(FLOW_BUILD)/eco_capture/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/eco_capture/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/final.tcl \
 	    --vars FILL_CELLS SRAM_POWER_MW
 
 $(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.stamp
@@ -196,9 +204,12 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
 	    $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
 	    --allow-empty 'fakeram.*' --out $@ > $(FINAL)/gds.log 2>&1 || (tail -n 20 $(FINAL)/gds.log; exit 1)
 
-$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/picture.tcl
+# The spare cell groups are marked on the routed picture.
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/picture.tcl flow/picture_marks.py
 	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) PICTURE_ROUTED=1 \
 	    $(PICTURE_RUN) flow/picture.tcl > $(FINAL)/picture.log 2>&1 || (tail -n 20 $(FINAL)/picture.log; exit 1)
+	$(GDS_RUN) flow/picture_marks.py --def $(FINAL)/$(DESIGN).def --picture $@ >> $(FINAL)/picture.log 2>&1 \
+	    || (tail -n 20 $(FINAL)/picture.log; exit 1)
 
 # ==============================================================================
 # Hand-off views
@@ -253,11 +264,14 @@ include scripts/checks.mk
 
 # The project's own checks run whatever the sign-off verdict, and either
 # failing fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The job count is pinned, since the mutant proofs' time-outs are CPU time,
+# which grows when more of them share the memory.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS   = 8
 
 signoff: final views handoff-views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks view-checks || status=1; \
 	exit $$status
 
@@ -293,4 +307,4 @@ ci: test-scripts bench-signoff place check check-test early equiv
 FORCE:
 
 clean-flow:
-	rm -rf $(foreach stage,synth floorplan grid place cts repair grt route eco_shift eco final views,$(FLOW_BUILD)/$(stage))
+	rm -rf $(foreach stage,synth floorplan grid place cts repair grt route eco_shift eco eco_capture final views,$(FLOW_BUILD)/$(stage))

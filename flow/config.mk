@@ -11,6 +11,7 @@ export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 export RTL_LIST        = rtl/files.f
 export SDC_FILE        = constraints/func.sdc
 export SHIFT_SDC_FILE  = constraints/shift.sdc
+export CAPTURE_SDC_FILE = constraints/capture.sdc
 export MACRO_NAMES     = fakeram7_128x64 fakeram_256x128 fakeram7_256x32
 export VT_LIST         = LVT RVT SLVT
 export THREADS         = 8
@@ -81,6 +82,16 @@ export SCAN_JOINT_CELL    = BUFx2_ASAP7_75t_R
 export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Groups of about 1.3 um2 on a grid, two to a tile where control logic
+# holds most of the cells
+export SPARE_AREA_PCT       = 1.0
+export SPARE_MAX_PITCH      = 60
+export SPARE_MIN_TILE_CELLS = 40
+
+# ==============================================================================
 # Placement
 # ==============================================================================
 
@@ -126,8 +137,16 @@ export SKEW_TAP_BUFFER    = BUFx16f_ASAP7_75t_SL
 export SKEW_CLUSTER_SPAN  = 70
 export SKEW_TAP_DELAY     = 40
 export SKEW_DELAY_BUFFER  = BUFx2_ASAP7_75t_R
+# Trim of each group: a trunk buffer of these, with or without one of the
+# delay cells ahead of it
+export SKEW_TRIM_TRUNKS   = BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_SL \
+                            BUFx6f_ASAP7_75t_SL
+export SKEW_TRIM_BUFFERS  = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export SKEW_TOLERANCE     = 8
 export SKEW_MAX_OFFSET    = 150
+# Each group must reach its intent within this at SS: half the specification's
+# 20 ps, so that the drift seen between runs stays inside it
+export SCHEDULE_TOLERANCE = 10
 export SKEW_MAX_DELAYS    = 6
 
 # The APB tree follows the core tree, for shift mode
@@ -156,12 +175,14 @@ export DROUTE_END_ITER      = 64
 # ECO and final
 # ==============================================================================
 
-export ECO_SETUP_MARGIN   = 5
-export ECO_SLEW_MARGIN    = 15
-export ECO_CAP_MARGIN     = 10
-# Sign-off reads hold into the payload banks at FF 12 to 15 ps below the
-# flow's own figure.
-export ECO_HOLD_MARGIN    = 15
+export ECO_SETUP_MARGIN           = 5
+export ECO_SLEW_MARGIN            = 15
+export ECO_CAP_MARGIN             = 10
+export ECO_HOLD_MARGIN            = 15
+# The clock's 10 ps and 12 ps more at the payload banks' clock pins, whose
+# write hold sign-off reads 8 ps below this flow at FF
+export ECO_WRITE_HOLD_PINS        = u_buf.u_pay_bank*.u_ram/clk
+export ECO_WRITE_HOLD_UNCERTAINTY = 22
 # Decaps take the wide gaps, which keeps the filler count near the cell count.
 # SRAM powers for the drop estimate, in mW
 export SRAM_POWER_MW      = fakeram_256x128 1.5 fakeram7_128x64 0.6 fakeram7_256x32 0.5

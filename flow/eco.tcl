@@ -4,12 +4,14 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-# Two rounds: hold in shift mode first, whose scan paths on scan_clk the
-# functional round does not see, then every repair in functional mode.
+# Three rounds: hold in shift mode first, whose scan paths on scan_clk the
+# functional round does not see, then every repair in functional mode, and
+# last hold in capture mode, where the paths between the two trees have a
+# hold check that the functional mode removes.
 set mode   $::env(ECO_MODE)
-set stage  [dict get {shift eco_shift func eco} $mode]
-set source [dict get {shift route func eco_shift} $mode]
-set sdc    [dict get [list shift $::env(SHIFT_SDC_FILE) func $::env(SDC_FILE)] $mode]
+set stage  [dict get {shift eco_shift func eco capture eco_capture} $mode]
+set source [dict get {shift route func eco_shift capture eco} $mode]
+set sdc    [dict get [list shift $::env(SHIFT_SDC_FILE) func $::env(SDC_FILE) capture $::env(CAPTURE_SDC_FILE)] $mode]
 
 load_stage $source $::env(CORNERS)
 set_layers
@@ -63,6 +65,13 @@ remove_fillers
 # nets somewhat slower than this session does.
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# Sign-off reads the long clock branches of the payload banks about 8 ps
+# slower at FF than this estimate, which takes the write hold with them, so
+# the banks' clock pins carry more hold uncertainty here.
+if {$mode ne "shift"} {
+    set_clock_uncertainty -hold $::env(ECO_WRITE_HOLD_UNCERTAINTY) [get_pins $::env(ECO_WRITE_HOLD_PINS)]
+}
 if {$mode eq "func"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap

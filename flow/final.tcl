@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage eco
+load_stage eco_capture
 
 # The rows were filled before routing; this only confirms it.
 filler_placement $::env(FILL_CELLS)

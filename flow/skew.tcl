@@ -359,15 +359,21 @@ dict for {group entry} $groups {
     set tap_delay $::env(SKEW_TAP_DELAY)
     for {set attempt 0} {$late > $skew_tolerance && $attempt < 3} {incr attempt} {
         set old_source [expr {$tap eq "" ? [$clock_pin getNet] : [[$tap findITerm A] getNet]}]
+        # The latest net that leaves the group no later than the tolerance;
+        # delay buffers in the trunk below then make up what is early.
         set wanted [expr {[net_arrival [$clock_pin getNet]] - $late - $tap_delay}]
         set best ""
+        set earliest ""
         foreach net [tree_nets [$main_root getNet]] {
             if {$tap ne "" && $net eq [output_net $tap]} continue
             if {$net eq [$main_root getNet]} continue
             set arrival [net_arrival $net]
             if {$arrival eq ""} continue
-            if {$best eq "" || abs($arrival - $wanted) < abs([net_arrival $best] - $wanted)} { set best $net }
+            if {$earliest eq "" || $arrival < [net_arrival $earliest]} { set earliest $net }
+            if {$arrival > $wanted + $skew_tolerance} continue
+            if {$best eq "" || $arrival > [net_arrival $best]} { set best $net }
         }
+        if {$best eq ""} { set best $earliest }
         if {$best eq "" || $best eq $old_source} break
         lassign [iterm_location [$best getFirstOutput]] x y
         if {$tap eq ""} {
@@ -408,8 +414,7 @@ dict for {group entry} $groups {
     # Too early: delay buffers in the trunk
     set count 0
     while {[group_arrival $group] < $target - $skew_tolerance && $count < $::env(SKEW_MAX_DELAYS)} {
-        set trunk [dict get $entry trunk]
-        set input [$trunk findITerm A]
+        set input [[dict get $entry trunk] findITerm A]
         lassign [iterm_location $input] x y
         set delay [new_buffer $delay_master skew_delay [$input getNet] $x $y]
         $input disconnect
@@ -417,6 +422,40 @@ dict for {group entry} $groups {
         update_arrivals
         incr count
     }
+
+    # Trim: the trunk buffer's size and Vt, with or without one more delay
+    # cell ahead of it, whichever brings the group closest to its aim. The
+    # tap and the delay cells move the group in steps of about 15 ps.
+    set trunk [dict get $entry trunk]
+    set input [$trunk findITerm A]
+    lassign [iterm_location $input] x y
+    set best [list [expr {abs([group_arrival $group] - $target)}] "" [[$trunk getMaster] getName]]
+    foreach delay_name [concat {{}} $::env(SKEW_TRIM_BUFFERS)] {
+        foreach trunk_name $::env(SKEW_TRIM_TRUNKS) {
+            $trunk swapMaster [[ord::get_db] findMaster $trunk_name]
+            set delay ""
+            if {$delay_name ne ""} {
+                set delay [new_buffer [[ord::get_db] findMaster $delay_name] skew_delay [$input getNet] $x $y]
+                $input disconnect
+                $input connect [output_net $delay]
+            }
+            update_arrivals
+            set error [expr {abs([group_arrival $group] - $target)}]
+            if {$error < [lindex $best 0]} { set best [list $error $delay_name $trunk_name] }
+            if {$delay ne ""} { remove_delay $delay }
+        }
+    }
+    lassign $best error delay_name trunk_name
+    $trunk swapMaster [[ord::get_db] findMaster $trunk_name]
+    if {$delay_name ne ""} {
+        set delay [new_buffer [[ord::get_db] findMaster $delay_name] skew_delay [$input getNet] $x $y]
+        $input disconnect
+        $input connect [output_net $delay]
+        incr count
+    }
+    update_arrivals
+    puts [format "skew: %-20s trunk %s%s, %.1f ps from the aim" $group $trunk_name \
+        [expr {$delay_name eq "" ? "" : " behind $delay_name"}] [expr {[group_arrival $group] - $target}]]
     dict set groups $group delays $count
 }
 

@@ -44,7 +44,7 @@ check-clock: $(CHECK_DIR)/clock/arrivals.tsv
 	    --port-registers $(CHECK_DIR)/clock/port_registers.tsv --schedule $(CHECK_SCHEDULE)
 
 check-offsets: $(CHECK_DIR)/clock/arrivals.tsv
-	$(CHECK_RUN) scripts/check_offsets.py --arrivals $< --schedule $(CHECK_SCHEDULE)
+	$(CHECK_RUN) scripts/check_offsets.py --arrivals $< --schedule $(CHECK_SCHEDULE) --tolerance $(SCHEDULE_TOLERANCE)
 
 # ==============================================================================
 # Simulation

@@ -5,9 +5,11 @@
 include = "signoff/rseq.limits.toml"
 design  = "design.json"
 
-# The mutant analysis of a clock gate's test pin ran past its time-out on a
-# loaded machine once, which left a survivor, so every time-out is doubled.
-patience = 2
+# The slowest mutant proofs read the whole flattened design. Those that
+# replace the clock gate mutants took up to 85 s of CPU against 67 s of base
+# time-out at 14 jobs, and ran out at patience 2 with more jobs. Patience 4
+# gives them three times their measured time at the 8 jobs of make signoff.
+patience = 4
 
 # ------------------------------------------------------------------------------
 # Implementation views
@@ -105,6 +107,24 @@ from   = ["u_csr.count_value"]
 reason = "held counter copy, taken by the register file only after the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Each patch breaks the hold of one held crossing bus, which only the RTL
+# assertion behind that bus's exception catches.
+[[fault]]
+patch = "tests/faults/cfg_bus_loaded_on_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_select_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_copy_reloaded.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
 # Committed hand-off views
 # ------------------------------------------------------------------------------
 
@@ -125,3 +145,7 @@ built     = "build/flow/handoff/rseq_scan_chains.txt"
 [[rebuilt]]
 committed = "handoff/rseq_skew_schedule.rpt"
 built     = "build/flow/handoff/rseq_skew_schedule.rpt"
+
+[[rebuilt]]
+committed = "handoff/rseq_spare_cells.txt"
+built     = "build/flow/handoff/rseq_spare_cells.txt"
