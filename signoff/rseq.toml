@@ -6,9 +6,9 @@ include = "signoff/rseq.limits.toml"
 design  = "design.json"
 
 # The slowest mutant proofs read the whole flattened design. Those that
-# replace the clock gate mutants took up to 85 s of CPU against 67 s of base
-# time-out at 14 jobs, and ran out at patience 2 with more jobs. Patience 4
-# gives them three times their measured time at the 8 jobs of make signoff.
+# replace the clock gate mutants 15 and 101 took 58 to 104 s of CPU against
+# a limit of 135 s at patience 2, the more the busier the machine, and ran
+# out once. Patience 4 gives them 270 s, 2.6 times the slowest seen.
 patience = 4
 
 # ------------------------------------------------------------------------------
