@@ -17,7 +17,7 @@ HANDOFF_COMMIT   ?= HEAD
 HANDOFF_PUBLISH  ?= handoff
 
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_MODES   = func shift
+HANDOFF_MODES   = func shift capture
 HANDOFF         = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_LOGS    = $(HANDOFF_DIR)/work
 HANDOFF_LEFS    = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -87,7 +87,7 @@ HANDOFF_TEXT    = $(DESIGN).lef $(HANDOFF_LIBS) $(foreach mode,$(HANDOFF_MODES),
                   $(DESIGN)_skew_schedule.rpt $(DESIGN)_scan_chains.txt
 HANDOFF_SCRIPTS = flow/views_mode.tcl flow/common.tcl flow/scan_chains.py flow/manifest.py flow/handoff.mk \
                   flow/handoff_timing.mk flow/handoff_timing scripts/skew_schedule_report.py \
-                  $(SDC_FILE) $(SHIFT_SDC_FILE)
+                  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
 
 $(HANDOFF_DIR)/manifest.txt: $(foreach entry,$(HANDOFF_FILES),$(HANDOFF_DIR)/$(firstword $(subst =, ,$(entry)))) FORCE
 	python3 flow/manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN_ID)" --layout $(HANDOFF_LAYOUT) \

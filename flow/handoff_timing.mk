@@ -7,7 +7,7 @@
 HANDOFF_LAYOUT   ?= $(FLOW_BUILD)/final
 TIMING_VIEWS     ?= $(FLOW_BUILD)/views
 MODEL_CORNERS     = slow typical fast
-MODEL_MODES       = func shift
+MODEL_MODES       = func shift capture
 MODEL_WORK        = $(TIMING_VIEWS)/model
 MODEL_TOLERANCE   = 5
 # Scan outputs are gated low outside scan mode, so the functional mode times
@@ -54,12 +54,18 @@ $(TIMING_VIEWS)/$(DESIGN)_shift_%.lib: $(TIMING_VIEWS)/$(DESIGN)_func_%.lib $(TI
 	    $(TIMING_RUN) flow/handoff_timing/model.tcl > $(TIMING_VIEWS)/model_shift_$*.log 2>&1 \
 	    || (tail -n 20 $(TIMING_VIEWS)/model_shift_$*.log; exit 1)
 
+$(TIMING_VIEWS)/$(DESIGN)_capture_%.lib: $(TIMING_VIEWS)/$(DESIGN)_func_%.lib $(TIMING_VIEWS)/model_capture.sdc \
+        flow/handoff_timing/model.tcl $(TIMING_TCL)
+	TIMING_CORNER=$* TIMING_MODE=capture TIMING_SDC=$(TIMING_VIEWS)/model_capture.sdc \
+	    $(TIMING_RUN) flow/handoff_timing/model.tcl > $(TIMING_VIEWS)/model_capture_$*.log 2>&1 \
+	    || (tail -n 20 $(TIMING_VIEWS)/model_capture_$*.log; exit 1)
+
 # ==============================================================================
 # Port paths of the test top, with the model and flat
 # ==============================================================================
 
-PORT_TOP = flow/handoff_timing/rseq_port_top.v flow/handoff_timing/port_top_func.sdc \
-           flow/handoff_timing/port_top_shift.sdc flow/handoff_timing/port_timing.tcl $(TIMING_TCL)
+PORT_TOP = flow/handoff_timing/rseq_port_top.v $(foreach mode,$(MODEL_MODES),flow/handoff_timing/port_top_$(mode).sdc) \
+           flow/handoff_timing/port_timing.tcl $(TIMING_TCL)
 
 # The stem is MODE_CORNER.
 port_mode   = $(word 1,$(subst _, ,$(1)))

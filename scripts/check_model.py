@@ -290,7 +290,7 @@ def main() -> int:
     parser.add_argument("--views", type=Path, required=True, help="folder of the models")
     parser.add_argument("--work", type=Path, help="folder of the timing tables; default VIEWS/model")
     parser.add_argument("--design", default="rseq")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps between model and flat slack")
     parser.add_argument("--constant", action="append", default=[], metavar="MODE:PORT",
@@ -306,7 +306,7 @@ def main() -> int:
     work = args.work or args.views / "model"
 
     every = True
-    print(f"{'mode':<6} {'corner':<8} {'port':<16} {'check':<6} {'flat':>9} {'model':>9} {'diff':>7}  result")
+    print(f"{'mode':<7} {'corner':<8} {'port':<16} {'check':<6} {'flat':>9} {'model':>9} {'diff':>7}  result")
     for mode in args.modes:
         for corner in args.corners:
             if corner not in CORNERS:
@@ -323,7 +323,7 @@ def main() -> int:
                 return 2
             rows, slack_faults = compare_slacks(flat, model, args.tolerance, constant.get(mode, set()))
             for port, check, flat_slack, model_slack, difference, passed in rows:
-                print(f"{mode:<6} {corner:<8} {port:<16} {check:<6} {figure(flat_slack):>9} "
+                print(f"{mode:<7} {corner:<8} {port:<16} {check:<6} {figure(flat_slack):>9} "
                       f"{figure(model_slack):>9} {figure(difference):>7}  {'PASS' if passed else 'FAIL'}")
             faults += slack_faults
             for fault in faults[:20]:

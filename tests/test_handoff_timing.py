@@ -88,6 +88,51 @@ def test_model_missing_table_fails(tmp_path):
     assert code == 2, output
 
 
+def capture_views(folder: Path, liberty="rseq_capture_slow.lib") -> Path:
+    """A views folder of the slow capture model, with its Liberty swapped if asked."""
+    (folder / "model").mkdir(parents=True)
+    shutil.copy(MODEL / liberty, folder / "rseq_capture_slow.lib")
+    for table in ("arcs_capture_slow.tsv", "ports_capture_slow_flat.tsv", "ports_capture_slow_model.tsv"):
+        shutil.copy(MODEL / table, folder / "model" / table)
+    return folder
+
+
+def check_capture(views: Path):
+    return run("scripts/check_model.py", "--views", views, "--modes", "capture", "--corners", "slow")
+
+
+def test_capture_model_passes(tmp_path):
+    code, output = check_capture(capture_views(tmp_path))
+    assert code == 0, output
+    assert "check_model: PASS" in output
+
+
+def test_functional_model_as_capture_model_fails(tmp_path):
+    code, output = check_capture(capture_views(tmp_path, liberty="rseq_func_slow.lib"))
+    assert code == 1, output
+    assert "library is rseq_func_slow, expected rseq_capture_slow" in output
+    assert "port scan_clk has no pin" in output
+
+
+def test_capture_model_with_scan_clk_not_a_clock_fails(tmp_path):
+    views = capture_views(tmp_path)
+    liberty = views / "rseq_capture_slow.lib"
+    liberty.write_text(liberty.read_text().replace("clock : true;", "clock : false;"))
+    code, output = check_capture(views)
+    assert code == 1, output
+    assert "clock scan_clk is not marked as a clock" in output
+
+
+def test_missing_capture_model_fails_by_default(tmp_path):
+    views = model_views(tmp_path)
+    shutil.copy(views / "rseq_func_slow.lib", views / "rseq_shift_slow.lib")
+    for table in ("arcs_func_slow.tsv", "ports_func_slow_flat.tsv", "ports_func_slow_model.tsv"):
+        shutil.copy(views / "model" / table, views / "model" / table.replace("func", "shift"))
+    code, output = run("scripts/check_model.py", "--views", views, "--corners", "slow")
+    assert code == 2, output
+    assert "missing table" in output and "arcs_capture_slow.tsv" in output
+
+
 # ============================================================================
 # Skew schedule
 # ============================================================================

@@ -17,8 +17,9 @@ read_db $layout/$design.odb
 # Parasitics
 # ==============================================================================
 
-# The functional session extracts, and the shift session of the same corner
-# reads its file, so both models and the flat check share one extraction.
+# The functional session extracts, and the shift and capture sessions of the
+# same corner read its file, so every model and the flat check share one
+# extraction.
 set spef $work/${design}_$corner.spef
 if {$mode eq "func"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
