@@ -20,9 +20,11 @@ Both models are translated to C by Rumur (Debian package ``rumur``, version
 2025.02.02), compiled with ``cc -O2 -mcx16`` and run on two threads.
 ``make model`` runs the four checks below, and
 ``make model-broken`` runs the broken variants of section 6. Neither runs in
-CI. A run passes only when the checker exits with status 0 and reports no
-error, so a crash or a time-out after 300 s fails. Every cover point must be
-hit, or the run fails.
+CI. A value of the make variable ``MODEL_LANES`` other than its default of 2
+adds the sweep run under lasting traffic with that many lanes (section 3.1).
+A run passes only when the checker exits with status 0 and reports no error,
+so a crash or a time-out after 300 s fails. Every cover point must be hit, or
+the run fails.
 
 1.1 Message model
 -----------------
@@ -118,6 +120,9 @@ Run                          Planes  Contexts  Headers     Arrival classes
 ``rseq_pipeline_sweep``      4       3         no limit    none (tables fixed)
 ===========================  ======  ========  ==========  ===========================
 
+A fourth run, ``rseq_pipeline_sweep_lanes4``, is the third with four lanes
+(section 3.1).
+
 The second and third runs are build copies of ``rseq_pipeline.m`` with
 constants changed. The second leaves out the wait bounds and the cover points
 that need four planes. The third starts only with context 0 waiting, keeps
@@ -192,8 +197,9 @@ invariants do.
    * - Sweep waits
      - pipeline
      - Once the sweep has reached its group, a visit is held off for at most
-       14 cycles, the group of two is visited within 18 cycles, and a parked
-       timeout waits at most 14 cycles for its write.
+       14 cycles, the group is visited within 18 cycles with two lanes and
+       within 26 cycles with four, and a parked timeout waits at most 14
+       cycles for its write.
 
 3 Results
 =========
@@ -220,6 +226,38 @@ back, and under lasting traffic a visit held off for 14 cycles, a parked
 timeout that waits 11 cycles and a group still open after 17 cycles. The
 bounds of the visit and of the group are therefore reached exactly, and the
 parked wait stays 3 cycles under its bound.
+
+3.1 Group of four lanes
+-----------------------
+
+The block sweeps in groups of four lanes, and the specification derives the
+group bound of 26 cycles for four (section 4.4.1). The run under lasting
+traffic was therefore also made with four lanes, each holding one context of
+the due group, and a fifth context in lane 0. Everything else is as in
+``rseq_pipeline_sweep``. The run takes far longer than the 300 s limit, so it
+stays out of the default and was made on four threads with the limit raised
+to 40 minutes, by the command below.
+
+::
+
+  make build/model/rseq_pipeline_sweep_lanes4.log MODEL_LANES=4 \
+       MODEL_THREADS=4 MODEL_TIMEOUT=2400
+
+Its result is listed below.
+
+================================  ===========  ============  ========  ===========
+Run                               States       Rules fired   Time      Peak memory
+================================  ===========  ============  ========  ===========
+``rseq_pipeline_sweep_lanes4``    80,748,089   169,528,177   856 s     6,900 MB
+================================  ===========  ============  ========  ===========
+
+No property failed, and every cover point was hit. As with two lanes, a
+visit was held off for 14 cycles and a parked timeout waited 11 cycles. The
+longest group was still open after 20 cycles, so every group of four was
+visited within 21 cycles, 5 under the bound. A build copy with a cover point
+for each group from 21 to 25 cycles open and each parked wait from 12 to 14
+cycles hit none of them. The four-lane run must therefore reach a group open
+after 20 cycles, its longest.
 
 4 Decisions
 ===========
@@ -271,9 +309,11 @@ The following choices were made in writing the models.
   context state other than the two start states and what four headers and
   the sweep reach from them. The run under lasting traffic has no tables and
   no arrival classes.
-* Groups of four lanes. The pipeline model has two lanes, so its group is two
-  contexts. The bound of a group of four in the specification follows from
-  the visit bound and the spacing of headers, not from a run.
+* Groups of four lanes in the runs with tables. Only the run under lasting
+  traffic is also made with four lanes (section 3.1). The others have two,
+  so their group is two contexts.
+* A second context in lanes 1 to 3 of the four-lane run. A header there
+  always bypasses its lane's write, so it is never held off by it.
 * The round of 512 contexts and the timeouts of other contexts before the due
   group, which the specification adds up from the bounds that the model
   checks.

@@ -7,7 +7,13 @@ MODEL_BUILD    := build/model
 MODEL_THREADS  := 2
 MODEL_TIMEOUT  := 300
 MODEL_CC       := cc -O2 -mcx16
+
+# Lanes of the sweep run under lasting traffic, and so of its group. Any other
+# count than two adds that run with that count (MODEL_LANES=4 for the block's
+# group), which needs far more time and memory than the limit above.
+MODEL_LANES    := 2
 MODEL_RUNS     := rseq_messages rseq_pipeline rseq_pipeline_classes rseq_pipeline_sweep
+MODEL_RUNS     += $(if $(filter-out 2,$(MODEL_LANES)),rseq_pipeline_sweep_lanes$(MODEL_LANES))
 
 # The pipeline ends every run in an idle state that only repeats itself, so
 # only a state without any enabled rule counts as a deadlock there.
@@ -15,6 +21,7 @@ rseq_messages_OPTIONS         :=
 rseq_pipeline_OPTIONS         := --deadlock-detection stuck
 rseq_pipeline_classes_OPTIONS := --deadlock-detection stuck
 rseq_pipeline_sweep_OPTIONS   := --deadlock-detection stuck
+rseq_pipeline_sweep_lanes$(MODEL_LANES)_OPTIONS := --deadlock-detection stuck
 
 .PHONY: model model-broken
 
@@ -54,6 +61,20 @@ $(MODEL_BUILD)/rseq_pipeline_sweep.m: $(MODEL_SOURCE)/rseq_pipeline.m
 	    -e '/^startstate "initialized"/,/^end;$$/d' \
 	    -e '/^cover "sweep releases a timed out run"/,/;$$/d' $< > $@
 	test $$(diff $< $@ | grep -c '^<') -eq 16
+
+# The same run with one context in each of four lanes and one more in lane 0,
+# against the specification's group bound for four lanes. The group must stay
+# open for 20 cycles, the longest that this run reaches.
+MODEL_GROUP_CYCLES_4 := 26
+MODEL_GROUP_HELD_4   := 20
+
+$(MODEL_BUILD)/rseq_pipeline_sweep_lanes%.m: $(MODEL_BUILD)/rseq_pipeline_sweep.m
+	test -n "$(MODEL_GROUP_CYCLES_$*)"
+	sed -e 's/^  LANES         : 2;/  LANES         : $*;/' \
+	    -e "s/^  CONTEXTS      : 3;/  CONTEXTS      : $$(($*+1));/" \
+	    -e 's/^  GROUP_CYCLES  : 18;/  GROUP_CYCLES  : $(MODEL_GROUP_CYCLES_$*);/' \
+	    -e 's/^  GROUP_HELD    : 17;/  GROUP_HELD    : $(MODEL_GROUP_HELD_$*);/' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 4
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	mkdir -p $(@D)

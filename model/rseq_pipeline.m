@@ -20,7 +20,8 @@ const
   LAST_CYCLE    : 8;
 
   -- Wait bounds of the sweep in cycles (specification, section 4.4), and
-  -- waits that a run must reach. A group here has two lanes, not four.
+  -- waits that a run must reach. A group here has two lanes, not four, and
+  -- GROUP_CYCLES is the bound for two.
   BOUNDS        : true;
   SWEEP_WAIT    : 14;
   PARK_WAIT     : 14;
@@ -140,10 +141,12 @@ var
 -- Context map
 -- ============================================================================
 
--- contexts 0, 2, 3 and 4 share lane 0, so four headers of one lane can meet
+-- Contexts 0 to LANES-1 take one lane each and the others share lane 0. With
+-- two lanes, contexts 0, 2, 3 and 4 share lane 0, so four headers of one lane
+-- can meet.
 function lane_of(c: context_t): lane_t;
 begin
-  return c = 1 ? 1 : 0;
+  return c < LANES ? c : 0;
 end;
 
 function distance(origin: seq_t; target: seq_t): seq_t;
