@@ -63,6 +63,10 @@ $(HANDOFF)_skew_schedule.rpt: schedule-report
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_SCHEDULE) $@
 
+$(HANDOFF)_spare_cells.txt: $(HANDOFF_LAYOUT)/$(DESIGN).def flow/spare_list.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 flow/spare_list.py --def $(HANDOFF_LAYOUT)/$(DESIGN).def --out $@
+
 $(HANDOFF)_scan_chains.txt: $(HANDOFF_CHAINS) $(HANDOFF).v flow/scan_chains.py
 	python3 flow/scan_chains.py --chains $(HANDOFF_CHAINS) --netlist $(HANDOFF).v \
 	    $(foreach lef,$(HANDOFF_LEFS),--lef $(lef)) --out $@
@@ -82,10 +86,11 @@ HANDOFF_FILES   = $(DESIGN).gds=flow/gds.py \
                   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef=flow/handoff_timing/model.tcl) \
                   $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc=flow/views_mode.tcl) \
                   $(DESIGN)_skew_schedule.rpt=scripts/skew_schedule_report.py \
-                  $(DESIGN)_scan_chains.txt=flow/scan_chains.py
+                  $(DESIGN)_scan_chains.txt=flow/scan_chains.py \
+                  $(DESIGN)_spare_cells.txt=flow/spare_list.py
 HANDOFF_TEXT    = $(DESIGN).lef $(HANDOFF_LIBS) $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) \
-                  $(DESIGN)_skew_schedule.rpt $(DESIGN)_scan_chains.txt
-HANDOFF_SCRIPTS = flow/views_mode.tcl flow/common.tcl flow/scan_chains.py flow/manifest.py flow/handoff.mk \
+                  $(DESIGN)_skew_schedule.rpt $(DESIGN)_scan_chains.txt $(DESIGN)_spare_cells.txt
+HANDOFF_SCRIPTS = flow/views_mode.tcl flow/common.tcl flow/scan_chains.py flow/spare_list.py flow/manifest.py flow/handoff.mk \
                   flow/handoff_timing.mk flow/handoff_timing scripts/skew_schedule_report.py \
                   $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
 
@@ -99,7 +104,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 
 # The text views that the sign-off run compares with handoff/
 handoff-views: $(HANDOFF).lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc) $(HANDOFF)_skew_schedule.rpt \
-               $(HANDOFF)_scan_chains.txt
+               $(HANDOFF)_scan_chains.txt $(HANDOFF)_spare_cells.txt
 
 # The Liberty models are kept compressed, without a name or date in the
 # stream; the manifest gives the checksums of the plain files.

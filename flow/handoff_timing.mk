@@ -103,6 +103,6 @@ $(SCHEDULE_WORK)/paths_%.tsv: $(TIMING_VIEWS)/$(DESIGN)_func_%.lib $(SDC_FILE) $
 	    > $(SCHEDULE_WORK)/schedule_$*.log 2>&1 || (tail -n 20 $(SCHEDULE_WORK)/schedule_$*.log; exit 1)
 
 schedule-report: $(foreach corner,$(MODEL_CORNERS),$(SCHEDULE_WORK)/paths_$(corner).tsv) scripts/skew_schedule_report.py
-	python3 scripts/skew_schedule_report.py --schedule $(SKEW_SCHEDULE) \
+	python3 scripts/skew_schedule_report.py --schedule $(SKEW_SCHEDULE) --tolerance $(SCHEDULE_TOLERANCE) \
 	    $(foreach group,$(SCHEDULE_ZERO_GROUPS),--zero-group '$(group)') --work $(SCHEDULE_WORK) \
 	    --corners $(MODEL_CORNERS) --layout $(HANDOFF_LAYOUT) --out $(TIMING_VIEWS)/$(DESIGN)_skew_schedule.rpt
