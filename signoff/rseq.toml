@@ -84,12 +84,6 @@ modes  = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through each domain's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "presetn"]
-modes  = ["capture"]
-reason = "scan_mode bypasses both reset synchronizers, so the tester drives the resets as data inputs on scan_clk, held to the port budget"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regfile.cfg_req", "u_regfile.count_req", "u_csr.cfg_ack", "u_csr.count_ack",
           "u_csr.cfg_valid", "u_csr.core_ready"]
