@@ -166,11 +166,14 @@ in ``tests/cases/`` and run by pytest on the reference model.
        lane, and a visit held off by its lane moves on within the group. The
        specification bounds the release at 3,357 cycles after the age reaches
        ``TIMEOUT``, plus 42 for each other timeout meanwhile.
-     - ``test=sweep_starve``. Pipeline model run ``rseq_pipeline_sweep`` under
-       lasting traffic: a visit is held off at most 14 cycles and a parked
-       timeout waits at most 14, and the earlier sweep rule fails this
-       (variant ``sweep_held_by_lane``). Assertions of the visit, group and
-       parked waits.
+     - ``test=sweep_starve``, whose last part makes every lane-0 visit the
+       last of its group and releases sixteen such timeouts within the bound.
+       Pipeline model run ``rseq_pipeline_sweep`` under lasting traffic: a
+       visit is held off at most 14 cycles and a parked timeout waits at most
+       14, and the earlier sweep rule fails this (variant
+       ``sweep_held_by_lane``). The same run with four lanes visits every
+       group within 21 cycles (``MODEL_LANES=4``). Assertions of the visit,
+       group and parked waits.
 
 3 Budgets
 =========

@@ -230,7 +230,9 @@ Pause per timeout (write-back and parked cycles)        16 at most
 Group of four visits without a pause                    26 at most
 ======================================================  ==========
 
-The group bound follows from the first and from the spacing of headers.
+The group bound follows from the first and from the spacing of headers. The
+pipeline model checks it with four lanes as well, where the longest group
+was visited within 21 cycles.
 While two or more lanes of a group remain, every cycle without a header issue
 makes a visit, because at most one lane is written in a cycle. A plane issues
 at most two headers in any 13 cycles, since its headers reach c1 at least nine
@@ -674,6 +676,12 @@ The RTL carries assertions that every bench run checks, listed below.
      - Context engine
    * - No plane holds more than 64 cells
      - Allocator
+   * - The held configuration bus and the counter select keep their values
+       while their request is high, the load edge aside
+     - Register file
+   * - The counter copy keeps its value from its load until the counter
+       request falls
+     - Core registers
 
 The findings of the design review and the runs that cover them are listed in
 ``doc/design_review.rst``.
