@@ -40,11 +40,13 @@ File                            Content                                         
 ``rseq_func_CORNER.lib``        Timing model of the functional mode at SS, TT and   yes
                                 FF
 ``rseq_shift_CORNER.lib``       Timing model of scan shift at SS, TT and FF         yes
+``rseq_capture_CORNER.lib``     Timing model of scan capture at SS, TT and FF       yes
 ``rseq.v``                      Final netlist without fill, decap and tap cells     checksum
 ``rseq_physical.v``             Final netlist with every cell and the supplies      checksum
 ``rseq_CORNER.spef``            Extracted parasitics at SS, TT and FF               checksum
 ``rseq_func.sdc``,              Constraints of each mode as the timer read them on  yes
-``rseq_shift.sdc``              the final layout, reference pins resolved
+``rseq_shift.sdc``,             the final layout, reference pins resolved
+``rseq_capture.sdc``
 ``rseq_skew_schedule.rpt``      Scheduled clock offsets, intended against achieved  yes
 ``rseq_scan_chains.txt``        Scan chains: count, lengths, joints and order       yes
 ``manifest.txt``                Size, sha256 and origin of every file above         yes
@@ -67,7 +69,7 @@ Check                   Compares                                             Run
 ======================  ===================================================  ==================================
 ``check-view-lef``      Abstract size, pin names, directions, uses and       197.856 x 255.960 um, 1,178 pins
                         shapes with the final DEF                            equal
-``check-view-liberty``  Pins of the six models with the ports of             1,176 pins in each, equal
+``check-view-liberty``  Pins of the nine models with the ports of            1,176 pins in each, equal
                         ``rseq.v``
 ``check-view-gds``      GDS top cell and box with the abstract               ``rseq``, box equal
 ``check-view-netlist``  Both netlists with the DEF's instances and pins      200,800 and 73,724 instances,
@@ -115,7 +117,7 @@ core_clk      889 ps      x 78.732   Fabric PLL                    Synchronous t
                                                                    planes and the packet
                                                                    editor
 pclk          10 ns       x 78.636   Chip APB clock                Asynchronous to core_clk
-scan_clk      10 ns       x 78.540   Tester, through the chip      Scan shift only
+scan_clk      10 ns       x 78.540   Tester, through the chip      Scan shift and capture
 ============  ==========  =========  ============================  ==========================
 
 core_clk and pclk each feed a tree of their own through a clock mux, which
@@ -243,10 +245,27 @@ block, each SRAM keeps a halo of 1.08 um, which the chip does not see.
 ======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with
-15,510 scan flops in all. They shift on scan_clk with ``scan_mode`` and
-``scan_en`` high. In scan mode the block takes scan_clk in place of core_clk
-and pclk, every clock gate is forced on, and the reset pins act directly. The
-reset and crossing synchronizers are not scanned. The chains are listed below.
+15,510 scan flops in all. With ``scan_mode`` high the block takes scan_clk in
+place of core_clk and pclk, and the reset synchronizers are bypassed, so the
+reset pins act directly on the registers. The reset and crossing
+synchronizers are not scanned. ``scan_en`` selects between the two scan modes
+listed below.
+
+=======  ===========  =========  ===========================================  ==========
+Mode     scan_mode    scan_en    Clock gates                                  Scan flops
+=======  ===========  =========  ===========================================  ==========
+Shift    1            1          Forced on by their test enable               Take SI
+Capture  1            0          Follow their functional enables, with the    Take D
+                                 test enable low
+=======  ===========  =========  ===========================================  ==========
+
+In capture, each of the 11 unit clock gates passes a scan_clk pulse only while
+the enable that the loaded state gives its unit is high, as in functional
+mode. The test program must therefore model the gates, since a unit whose
+enable is low keeps its state through the capture pulse. Registers of core_clk
+and pclk capture on the same scan_clk edge, so the paths between the two
+domains are timed as paths of one clock with their hold checks. The chains are
+listed below.
 
 ========================  ======  ==========================
 Chains                    Length  Output at ``scan_out``
@@ -263,9 +282,10 @@ netlist, is in ``rseq_scan_chains.txt``.
 
 The chip connects each ``scan_in[i]`` and ``scan_out[i]`` pin at the north
 edge to its test controller, and ``scan_clk``, ``scan_mode`` and ``scan_en``
-at the south edge. The scan ports have 30% of the scan_clk period for input
-and output delay (3 ns), and the shift mode is timed by ``rseq_shift.sdc`` and
-the shift models. A full load takes 970 scan_clk cycles.
+at the south edge. In both scan modes every port has 30% of the scan_clk
+period for input and output delay (3 ns). Shift is timed by ``rseq_shift.sdc``
+and the shift models, capture by ``rseq_capture.sdc`` and the capture models.
+A full load takes 970 scan_clk cycles.
 
 10 Timing model
 ===============
@@ -273,8 +293,9 @@ the shift models. A full load takes 970 scan_clk cycles.
 The block comes with a Liberty model for each mode and corner (SS, TT and
 FF), written from the routed database with extracted parasitics, each in a
 session of its own. The functional model times every port against core_clk or
-pclk, with no arc between the asynchronous domains. The shift model times
-every port against scan_clk and serves scan shift only, since the functional
+pclk, with no arc between the asynchronous domains. The shift and capture
+models time every port against scan_clk, one with ``scan_en`` high and one
+with it low, and serve only their own scan mode, since the functional
 constraints hold scan_clk at 0. The chip must time the interfaces against
 these arcs and treat pclk and core_clk as asynchronous. Every ``scan_out`` pin
 is low outside scan mode, because each chain ends on an AND with
@@ -305,14 +326,18 @@ with its parasitics, on 24 ports that cover every interface, at every mode and
 corner. The largest difference in slack was 2.47 ps (setup of
 ``scan_out[15]`` in shift mode at SS) against a tolerance of 5 ps, and in
 functional mode the scan outputs had no path in either timing, as required.
+The capture models of run 19 agreed within 2.47 ps as well (setup of
+``scan_out[15]`` at SS). In capture the test top holds the block's resets
+inactive. A reset that switches beside the data slows the block's reset
+gates by up to 5.3 ps, which the model does not show, so the model is the
+more pessimistic of the two for hold there (``runs/capture_mode.rst``).
 The flow moves every port buffer to within 6 um of its pin, so the port wire
 that the model lumps onto the pin is short. The comparison, port by port, is
 recorded in ``runs/model_validation.rst``.
 
 The model leaves out the block's path exceptions that name a ``-through`` or
 ``-to`` point, which only the scan joints and the crossings inside have, and
-no port arc depends on them. It has no capture mode, because the block is
-constrained in the functional and shift modes only.
+no port arc depends on them.
 
 The SRAM models of the kit are typical only, so every figure that depends on
 an SRAM path, and the model's arcs near the SRAMs, are estimates. The port
@@ -322,16 +347,16 @@ at its ports.
 11 Constraints and exceptions
 =============================
 
-The block's constraints are ``constraints/func.sdc`` and
-``constraints/shift.sdc``, arranged by clock and interface. The hand-off set
-carries each as the timer read it on the final layout, with each port budget's
-reference pin resolved, in ps and fF.
+The block's constraints are ``constraints/func.sdc``,
+``constraints/shift.sdc`` and ``constraints/capture.sdc``, arranged by clock
+and interface. The hand-off set carries each as the timer read it on the final
+layout, with each port budget's reference pin resolved, in ps and fF.
 
-Every exception of the two files is listed below with its reason and what
-proves it. Rows 1 to 6 are one case analysis command each. Rows 7 to 18 are a
-maximum delay of 700 ps with ``-ignore_clock_latency`` and a hold false path
-each, over the same paths, and the last column gives the endpoints that each
-of the two covers on the layout of run 12.
+Every exception of the three files is listed below with its reason and what
+proves it. Rows 1 to 6 and 19 to 21 are one case analysis command each. Rows 7
+to 18 are a maximum delay of 700 ps with ``-ignore_clock_latency`` and a hold
+false path each, over the same paths, and the last column gives the endpoints
+that each of the two covers on the layout of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -475,26 +500,51 @@ of the two covers on the layout of run 12.
        each joint, and data moves along a chain only in shift mode
      - Shift mode times the joints on scan_clk; scan shift simulation
      - 2
+   * - 19
+     - capture
+     - ``set_case_analysis 1`` on ``scan_mode``
+     - Both clock muxes pass scan_clk, and the reset synchronizers are
+       bypassed
+     - The test program holds these values through a capture pulse
+       (section 9). No simulation of a capture pulse is run.
+     -
+   * - 20
+     - capture
+     - ``set_case_analysis 0`` on ``scan_en``
+     - Every clock gate follows its functional enable, and every scan flop
+       takes D
+     - As above
+     -
+   * - 21
+     - capture
+     - ``set_case_analysis 0`` on ``core_clk`` and ``pclk``
+     - The muxes pass scan_clk, so the functional clocks are held low
+     - As above
+     -
 
-The table holds 30 exceptions over 95 endpoints, which the maximum delays and
-the hold false paths each cover once. The sign-off command's exceptions check
-on the layout of run 12 (``--only exceptions``, 38 minutes) counted the same:
-``exceptions=30 excepted_endpoints=190 max_delays_ns=0.7``, every exception
-with its reason and every one matching paths. The whole sign-off run S5 on
-run 19 gave the same three figures, and read +21.4 ps of setup (func, SS) and
-+4.6 ps of hold (func and shift, FF).
+Rows 1 to 18 hold 30 exceptions over 95 endpoints, which the maximum delays
+and the hold false paths each cover once. The sign-off command's exceptions
+check on the layout of run 12 (``--only exceptions``, 38 minutes) counted the
+same: ``exceptions=30 excepted_endpoints=190 max_delays_ns=0.7``, every
+exception with its reason and every one matching paths. The whole sign-off run
+S5 on run 19 gave the same three figures, and read +21.4 ps of setup (func,
+SS) and +4.6 ps of hold (func and shift, FF). Rows 19 to 21 bring the count to
+33 exceptions over the same endpoints. The partial sign-off run C2 on run 19
+with the capture mode (``runs/capture_mode.rst``) counted ``exceptions=33
+excepted_endpoints=190 max_delays_ns=0.7``, and read +4.6 ps of hold at FF in
+capture as in the other two modes.
 
 The settings below also depart from the defaults but are not exceptions.
 
 ==============================================  =====  ==========================================
 Setting                                         Mode   Reason
 ==============================================  =====  ==========================================
-``set_driving_cell BUFx2_ASAP7_75t_R``, inputs  both   Port driver of the interface
+``set_driving_cell BUFx2_ASAP7_75t_R``, inputs  all    Port driver of the interface
                                                        specification (section 9). The chip's
                                                        driver at each port must be no weaker.
-``set_load 5`` (fF), outputs                    both   Port load of the interface specification.
+``set_load 5`` (fF), outputs                    all    Port load of the interface specification.
                                                        The chip's load must be no larger.
-``set_timing_derate`` 0.90 / 1.10, SRAM cells   both   The SRAM views are typical only.
+``set_timing_derate`` 0.90 / 1.10, SRAM cells   all    The SRAM views are typical only.
 ==============================================  =====  ==========================================
 
 In every bench run, the RTL assertions ``a_cfg_bus_held`` and
@@ -517,7 +567,6 @@ in ``signoff/pending``.
   for a chip-level derate on the block's own paths.
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
-* Scan capture has no constraints of its own (section 10).
 * The timeout bound of the specification (section 4.4.1) stays inside the
   age range only while at most 115 other contexts time out in the same span,
   or ``TIMEOUT`` is at most 144 ticks. Beyond that a timeout can come one age

@@ -20,16 +20,22 @@ modes. It needs no path exception. The resets are data inputs on scan_clk
 in this mode and keep their hold and removal checks, and the crossings
 between the core and APB registers become paths of one clock.
 
-The mode was timed on the final layout of run 19 (``build/flow/final``, read
-only) by the partial sign-off run C1, which times every mode:
+The mode was timed on the final layout of run 19 by two partial sign-off
+runs, which time every mode:
 
 ::
 
     signoff run signoff/rseq.toml --only slack,clocks,constrained,sdc,exceptions,electrical -j 4
 
-Its functional figures equal those of the whole sign-off run S5 on run 19
-(setup +21.4, +139.4 and +200.3 ps, hold +19.2, +19.1 and +4.6 ps at SS, TT
-and FF), which confirms the layout that it read.
+C1 read ``build/flow/final`` while it still held run 19. Its functional
+figures equal those of the whole sign-off run S5 on run 19 (setup +21.4,
++139.4 and +200.3 ps, hold +19.2, +19.1 and +4.6 ps at SS, TT and FF). C1
+ended without a verdict during its exception audits, after slack and
+electrical had passed, and by then the layout flow had replaced the final
+layout. C2 ran the same checks on run 19 built again from commit cd2d1bc
+into a folder of its own (final DEF sha256 0cf88b24..., equal to run 19's),
+with a copy of the configuration whose ``[files]`` point there. Its slack
+facts equal those of C1 line for line in all three modes and corners.
 
 2 Result
 ========
@@ -48,8 +54,21 @@ FF      +6,475.0 ps      +4.6 ps         +4.6 ps         0
 
 ::
 
-    PASS  electrical   19 of 19 items passed, 830 s
-    PASS  slack        69 of 69 items passed, 833 s
+    C1  PASS  electrical   19 of 19 items passed, 830 s
+    C1  PASS  slack        69 of 69 items passed, 833 s
+    C2  PASS  electrical   19 of 19 items passed, 630 s
+    C2  PASS  slack        69 of 69 items passed, 631 s
+    C2  PASS  constrained  26 of 26 items passed, 2241 s
+    C2  PASS  clocks       18 of 18 items passed, 2242 s
+    C2  PASS  exceptions   3 of 3 items passed, 2242 s
+    C2  PASS  sdc          34 of 34 items passed, 2243 s
+    C2  figures: exceptions=33 excepted_endpoints=190 max_delays_ns=0.7
+
+In capture the port registers stay within 25.5 ps of the mean arrival at FF
+(limit 500 ps, 5% of the period), the clock slew at TT is at most 45.0 ps
+(limit 60 ps), and every endpoint is constrained. The three case analysis
+commands of the capture file bring the exceptions to 33, over the same 190
+excepted endpoints.
 
 Every capture slack equals the shift slack of the same endpoint at SS and
 TT, and at FF 44 scan-in endpoints differ by less than 0.01 ps. The kit's
@@ -97,9 +116,9 @@ The worst path of each class at FF is listed below.
 
 The mean clock arrival at the registers of each tree is listed below. The
 APB tree ends 9.2 ps after the core tree at SS and 24.8 ps before it at FF,
-because its delay buffers were sized at SS (``flow/balance.tcl``). At FF the
-APB registers therefore launch early into the core, which sets the worst
-crossing at +16.9 ps.
+because ``flow/balance.tcl`` matches the latest arrivals, which are those of
+the slow corner. At FF the APB registers therefore launch early into the
+core, which sets the worst crossing at +16.9 ps.
 
 ======  ==============================  ============================
 Corner  Core tree (15,488 registers)    APB tree (86 registers)
@@ -119,12 +138,53 @@ with the same slack in all three modes. The crossings keep at least 16.9 ps
 at FF in capture. Should a repair round be added, a margin of 10 ps at FF
 would touch only those 19 pins.
 
-5 Not checked
+5 Timing models
+===============
+
+The capture models (``rseq_capture_slow.lib``, ``_typical``, ``_fast``) of run
+19 were written in a folder of their own and checked on the port test top by
+``make model-check``, with the functional and shift models. They time 566
+inputs for setup and hold and all 585 outputs against scan_clk, as the shift
+models do, and the clock tree delay of scan_clk is 205 / 292 ps at SS. The
+test top clocks its port registers from scan_clk through its core_clk and
+pclk pins, which are held low at the block, and holds the block's resets
+inactive. With the resets left undriven, a reset of unknown timing beside
+the data slowed the flat block's reset gates, and ``fab0_valid`` hold at SS
+read -56.53 ps flat against -61.82 ps in the model, 5.29 ps apart. The
+comparison is listed below.
+
+=======  =====  ============  =========================================  ======
+Mode     Ports  Corners       Largest difference, model against flat     Result
+=======  =====  ============  =========================================  ======
+func     24     SS, TT, FF    2.27 ps (setup of ``fab0_credit``, SS)     pass
+shift    24     SS, TT, FF    2.47 ps (setup of ``scan_out[15]``, SS)    pass
+capture  24     SS, TT, FF    2.47 ps (setup of ``scan_out[15]``, SS)    pass
+=======  =====  ============  =========================================  ======
+
+The nine models also passed ``scripts/check_views.py liberty`` against the
+ports of the final netlist (1,176 pins in each).
+
+6 Resets and crossings
+======================
+
+The reset synchronizers are bypassed in capture, so each reset reaches its
+registers as a data input. The crossing check (``--only crossings``) was run
+twice on run 19. C3 had a capture entry of scheme other for both resets and
+passed, taking 15,585 crossings from ``core_rst_n`` and ``presetn`` on that
+reason without verifying them. C4 had no such entry and passed as well,
+because the capture constraints give both resets an input delay on scan_clk,
+and the check then takes them as synchronous inputs that the timing covers.
+The entry was therefore left out of the configuration.
+
+::
+
+    C3  PASS  crossings    9 of 9 items passed, 168 s
+    C4  PASS  crossings    8 of 8 items passed, 165 s
+
+7 Not checked
 =============
 
-C1 ended without a verdict while its exception audits ran, after slack and
-electrical had passed, so the clocks, constrained, sdc and exceptions checks
-of C1 gave no result. A second start of the same command read a later flow
-build that had replaced the final layout of run 19 in the meantime, and was
-stopped. The crossing check, which judges the capture entry for the bypassed
-resets, is not part of C1.
+The clocks, constrained, sdc and exceptions checks of C1 gave no result, and
+C2 stands in for them. No simulation of a capture pulse was run, so the case
+analysis of the capture file rests on the values that the test program holds.
+The layout flow's own capture round was not run here.
