@@ -49,6 +49,7 @@ File                            Content                                         
 ``rseq_capture.sdc``
 ``rseq_skew_schedule.rpt``      Scheduled clock offsets, intended against achieved  yes
 ``rseq_scan_chains.txt``        Scan chains: count, lengths, joints and order       yes
+``rseq_spare_cells.txt``        Spare cells: group, instance, cell and place        yes
 ``manifest.txt``                Size, sha256 and origin of every file above         yes
 ==============================  ==================================================  ==========
 
@@ -557,7 +558,50 @@ not judge data stability, and the 700 ps bound against a synchronizer latency
 of at least two core cycles (1,778 ps) keeps each bus settled before it is
 taken.
 
-12 Open items
+12 Spare cells
+==============
+
+The block carries 102 spare groups for metal-only changes after tape-out,
+1.2% of the standard-cell area at placement. Each group holds the cells
+below, all RVT, with its own tie cells. Every input is tied low, except the
+flop's set pin, which is tied high, so that the flop is held in reset. Every
+output is left open.
+
+=============================  =====  ========================================
+Cell                           Count  Use
+=============================  =====  ========================================
+``NAND2x1_ASAP7_75t_R``        2      Two-input NAND
+``NOR2x1_ASAP7_75t_R``         2      Two-input NOR
+``INVx1_ASAP7_75t_R``          1      Inverter
+``INVx4_ASAP7_75t_R``          1      Strong inverter
+``BUFx2_ASAP7_75t_R``          1      Buffer
+``BUFx4_ASAP7_75t_R``          1      Strong buffer
+``AOI22x1_ASAP7_75t_R``        1      AND-OR-invert, or a two-input mux with an inverter
+``DFFASRHQNx1_ASAP7_75t_R``    1      Flop with asynchronous set and reset
+``TIELOx1_ASAP7_75t_R``        1      Tie low for the group's inputs
+``TIEHIx1_ASAP7_75t_R``        1      Tie high for the flop's set pin
+=============================  =====  ========================================
+
+The groups stand on a grid of 20 um tiles over the standard-cell area, one
+in each tile that holds logic, and two in each tile whose registers belong
+mostly to the context engine, the queue manager or the register files. They
+are named ``spare_gNNN_ROLE`` (for example ``spare_g017_nand2_0``), and the
+hand-off set lists every cell with its place (``rseq_spare_cells.txt``). They
+were added after the scan chains were stitched, so none is in a chain. The
+gates and tie cells are marked dont_touch, so that repair, the ECO rounds
+and the final fill leave them where they are. The flops are not, because the
+tree builder stops on an untouchable flop. Their clock pins are tied low, so
+no tree reaches them and no constraint times them.
+
+A metal-only change uses a group near the logic that it mends. The inputs
+that the change needs are cut from the tie net and joined to the new
+drivers, the outputs are joined to their loads, and unused inputs stay
+tied. A spare flop takes its clock from the nearest leaf net of its domain,
+and its reset pin is moved from the tie-low net to the domain's reset. The
+change is then routed again on the changed nets only and timed in every mode
+and corner like the block.
+
+13 Open items
 =============
 
 The items below stand open for the chip. The block's own open items are kept

@@ -37,7 +37,13 @@ Run   Reached   Setup WNS   TNS       Hold WNS SS/FF   Overflow  DRC    Area    
 16    final     +17.1 ps    0         +28.9 / +14.0    0         0      \-         scan_gate_branches.rst
 17    final     +14.6 ps    0         +28.3 / +13.9    0         0      \-         scan_gate_branches.rst
 18    final     +15.9 ps    0         +32.1 / +14.6    0         0      27536 um2  scan_gate_branches.rst
-19    final     +11.3 ps    0         +23.7 / +13.7    0         0      27548 um2  this table, section 2
+19    final     +11.3 ps    0         +23.7 / +13.7    0         0      27548 um2  signoff_release.rst
+20    final     +9.1 ps     0         +25.7 / +12.1    \-        \-     \-         spare_cells.rst
+21    final     \-          \-        \-               \-        \-     \-         spare_cells.rst
+22    final     +36.4 ps    0         +19.5 / +12.5    \-        \-     \-         payload_write_hold.rst
+23    route     \-          \-        \-               \-        \-     \-         (stopped, superseded)
+24    final     \-          \-        \-               \-        \-     \-         payload_write_hold.rst
+25    final     +10.5 ps    0         +20.8 / +10.6    0         0      27708 um2  this table, section 2
 ====  ========  ==========  ========  ===============  ========  =====  =========  =========================
 
 Run 5 is the first detailed route, before the ECO stage existed; runs 6 to
@@ -45,7 +51,12 @@ Run 5 is the first detailed route, before the ECO stage existed; runs 6 to
 egress head slot and nothing of the flow. Runs 9 to 12 were judged by whole
 sign-off runs, runs 13 to 18 by slack and electrical runs, and run 19 by the
 whole sign-off run S5. Run 19 took in the RTL change of review item M1
-(commit b07b8eb) and was made from synthesis on.
+(commit b07b8eb) and was made from synthesis on. Runs 20 to 25 add the spare
+cells, the capture-mode ECO round and the trimmed skew schedule, and were
+judged by partial sign-off runs (Q22, Q25) and the project's checks. The
+flow's figures of runs 21 and 24 were not kept, and run 23 was stopped when
+run 24's change was ready. From run 20 on, the timing columns give the
+functional ECO round, before the capture round.
 
 2 Last run
 ==========

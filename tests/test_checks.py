@@ -245,6 +245,14 @@ def test_timing_excerpt_classifies_paths():
     assert re.search(r"fab0_credit\s+port", output)
 
 
+def test_timing_excerpt_classifies_capture_paths():
+    code, output = run("scripts/timing_excerpt.py", CASES / "timing_excerpt/good", "--modes", "capture")
+    assert code == 0, output
+    assert re.search(r"u_regfile\.cfg_uc_weight\[0\]/QN\s+u_csr\.uc_weight\[0\]/D\s+crossing to core", output)
+    assert re.search(r"u_csr\.count_ack/QN\s+u_regfile\.u_count_ack_sync\.meta/D\s+crossing to APB", output)
+    assert re.search(r"u_gate_csr\.u_icg/ENA\s+clock gate", output)
+
+
 def test_timing_excerpt_fails_on_unparsed_line():
     code, output = run("scripts/timing_excerpt.py", CASES / "timing_excerpt/bad", "--modes", "func")
     assert code == 1, output
