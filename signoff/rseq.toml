@@ -5,10 +5,12 @@
 include = "signoff/rseq.limits.toml"
 design  = "design.json"
 
-# The slowest mutant proofs read the whole flattened design. Those that
-# replace the clock gate mutants 15 and 101 took 58 to 104 s of CPU against
-# a limit of 135 s at patience 2, the more the busier the machine, and ran
-# out once. Patience 4 gives them 270 s, 2.6 times the slowest seen.
+# Every time-out of the sign-off is multiplied by four, for a design of this
+# size on a shared machine. The CPU limits of the mutant proofs, 20 s and
+# 135 s, stay the same at patience 2 and 4. The proofs that replace the
+# clock-gate mutants 15 and 101 took 58 to 104 s of CPU, the more the busier
+# the machine, so make signoff pins its job count, and the bars hold with
+# both mutants as survivors.
 patience = 4
 
 # ------------------------------------------------------------------------------
