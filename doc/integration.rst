@@ -16,11 +16,11 @@ are on an APB port at its south edge, with a clock of its own. The ports and
 protocols are specified in ``doc/interface.rst`` and the floorplan in
 ``doc/plan.rst``.
 
-The hand-off set in ``handoff/`` was made from the final layout of run 19,
-built from commit 64186a6, as its manifest states. Layout run 19 was built
-again from a clean checkout of commit cd2d1bc with the same final DEF and GDS,
-and the whole sign-off run S5 on it ended in SIGNOFF PASS. The figures in
-these notes are those of run 19 and S5 unless a section names another run.
+The hand-off set in ``handoff/`` was made from the final layout of run 25,
+as its manifest states. The whole sign-off run S6 on run 25 ended in SIGNOFF
+PASS, and run 25 was built again from a clean checkout of the release commit
+with the same final DEF and GDS (README, release 1.0.1). The figures in these
+notes are those of run 25 and S6 unless a section names another run.
 
 2 Hand-off set
 ==============
@@ -62,18 +62,18 @@ chains and schedule) were equal.
 
 ``make view-checks`` compares the set with the final layout, and ``make
 signoff`` runs it after the sign-off command. The checks and their results on
-the set of run 19 are listed below. Each check fails on a small bad input in
+the set of run 25 are listed below. Each check fails on a small bad input in
 ``tests/cases/checks_views``, and a missing or unreadable input fails it.
 
 ======================  ===================================================  ==================================
-Check                   Compares                                             Run 19
+Check                   Compares                                             Run 25
 ======================  ===================================================  ==================================
 ``check-view-lef``      Abstract size, pin names, directions, uses and       197.856 x 255.960 um, 1,178 pins
                         shapes with the final DEF                            equal
 ``check-view-liberty``  Pins of the nine models with the ports of            1,176 pins in each, equal
                         ``rseq.v``
 ``check-view-gds``      GDS top cell and box with the abstract               ``rseq``, box equal
-``check-view-netlist``  Both netlists with the DEF's instances and pins      200,800 and 73,724 instances,
+``check-view-netlist``  Both netlists with the DEF's instances and pins      201,998 and 75,360 instances,
                                                                              equal
 ``check-view-outline``  Die height over width against 1.3, within 0.01       1.294
 ======================  ===================================================  ==================================
@@ -81,8 +81,8 @@ Check                   Compares                                             Run
 3 Outline and pins
 ==================
 
-The die is 197.748 um wide and 255.960 um tall (50,616 um2), a rectangle 1.294
-times as tall as wide. The core inside it is 193.428 x 251.640 um (1.301), and
+The die is 197.856 um wide and 255.960 um tall (50,643 um2), a rectangle 1.294
+times as tall as wide. The core inside it is 193.536 x 251.640 um (1.300), and
 the block's own cells and macros keep 2.16 um from its edge.
 
 The 1,176 signal pins sit on the die edge as listed below. Each is 0.024 um
@@ -123,8 +123,8 @@ scan_clk      10 ns       x 78.540   Tester, through the chip      Scan shift an
 
 core_clk and pclk each feed a tree of their own through a clock mux, which
 passes scan_clk to both trees in scan mode. The mean arrival of core_clk at the
-block's registers is 307.3 ps at SS, 236.7 ps at TT and 199.6 ps at FF (skew
-schedule report of run 19), against a limit of 350 ps. The port budgets count
+block's registers is 300.4 ps at SS, 232.0 ps at TT and 196.0 ps at FF (skew
+schedule report of run 25), against a limit of 350 ps. The port budgets count
 from that mean arrival, and the timing models carry it in every arc, so the
 chip balances the fabric plane senders and the packet editor against the
 model. The scheduled offsets of the SRAM clocks stay inside the block and do
@@ -183,7 +183,7 @@ synchronizer, and the counter value returns the same way under a synchronized
 acknowledge (Asynchronous Clock Domain Crossings Aware Physical Implementation
 of ASICs, section on data bus crossings with a synchronized qualifier). The
 six synchronizers and the two reset synchronizers are inside, each with its
-two flops next to each other in one row (run 19).
+two flops next to each other in one row (run 25).
 
 The chip must therefore provide only the items below.
 
@@ -224,7 +224,7 @@ the block's. The abstract obstructs M8 and M9 everywhere else over the block,
 and no chip wire may cross it.
 
 The block's own static IR drop is at most 2% per rail (14 mV), measured from
-its supply pins. Sign-off run S5 on run 19 read 1.58% on VDD and 1.63% on VSS
+its supply pins. Sign-off run S6 on run 25 read 1.58% on VDD and 1.63% on VSS
 at 105.6 mW (typical corner). Drops at different levels add, so the chip grid
 must hold the drop from the chip supply to the block's pins within the rest of
 the chip's total budget. The SRAM powers used for the analysis, 19.7 mW in all,
@@ -322,13 +322,13 @@ wires, 10% on the SRAMs), while the clock-to-output and clock tree delays do
 not. The chip must therefore apply its own derates to the model's delays, as
 to any cell, and none to its checks.
 
-The model was checked against flat timing of the routed netlist of run 19
+The model was checked against flat timing of the routed netlist of run 25
 with its parasitics, on 24 ports that cover every interface, at every mode and
-corner. The largest difference in slack was 2.47 ps (setup of
-``scan_out[15]`` in shift mode at SS) against a tolerance of 5 ps, and in
-functional mode the scan outputs had no path in either timing, as required.
-The capture models of run 19 agreed within 2.47 ps as well (setup of
-``scan_out[15]`` at SS). In capture the test top holds the block's resets
+corner. The largest difference in slack was 3.63 ps in functional mode (setup
+of ``eg_ready`` at FF), 2.48 ps in shift (setup of ``scan_out[15]`` at SS) and
+4.28 ps in capture (setup of ``eg_ready`` at SS), against a tolerance of 5 ps,
+and in functional mode the scan outputs had no path in either timing, as
+required. In capture the test top holds the block's resets
 inactive. A reset that switches beside the data slows the block's reset
 gates by up to 5.3 ps, which the model does not show, so the model is the
 more pessimistic of the two for hold there (``runs/capture_mode.rst``).
@@ -527,13 +527,12 @@ Rows 1 to 18 hold 30 exceptions over 95 endpoints, which the maximum delays
 and the hold false paths each cover once. The sign-off command's exceptions
 check on the layout of run 12 (``--only exceptions``, 38 minutes) counted the
 same: ``exceptions=30 excepted_endpoints=190 max_delays_ns=0.7``, every
-exception with its reason and every one matching paths. The whole sign-off run
-S5 on run 19 gave the same three figures, and read +21.4 ps of setup (func,
-SS) and +4.6 ps of hold (func and shift, FF). Rows 19 to 21 bring the count to
-33 exceptions over the same endpoints. The partial sign-off run C2 on run 19
-with the capture mode (``runs/capture_mode.rst``) counted ``exceptions=33
-excepted_endpoints=190 max_delays_ns=0.7``, and read +4.6 ps of hold at FF in
-capture as in the other two modes.
+exception with its reason and every one matching paths. Rows 19 to 21 bring
+the count to 33 exceptions over the same endpoints. The partial sign-off run
+C2 on run 19 with the capture mode (``runs/capture_mode.rst``) counted
+``exceptions=33 excepted_endpoints=190 max_delays_ns=0.7``, and so did the
+whole sign-off run S6 on run 25, which read +30.9 ps of setup (func, SS) and
++10.7 ps of hold at FF in all three modes.
 
 The settings below also depart from the defaults but are not exceptions.
 
@@ -607,8 +606,9 @@ and corner like the block.
 The items below stand open for the chip. The block's own open items are kept
 in ``signoff/pending``.
 
-* Hold at FF on the payload write pins is +4.6 ps in S5, which leaves little
-  for a chip-level derate on the block's own paths.
+* Hold at FF is +10.7 ps in S6, on scan shift paths and the payload write
+  pins, which leaves about 10 ps for a chip-level derate on the block's own
+  paths.
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
 * The timeout bound of the specification (section 4.4.1) stays inside the

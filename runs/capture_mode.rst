@@ -181,10 +181,48 @@ The entry was therefore left out of the configuration.
     C3  PASS  crossings    9 of 9 items passed, 168 s
     C4  PASS  crossings    8 of 8 items passed, 165 s
 
-7 Not checked
+7 Layout run 25
+===============
+
+Run 25 added the flow's capture round (``eco_capture``, after the functional
+ECO), which found 19 hold endpoints under its margin on the flow's estimates
+and inserted 14 hold buffers. The whole sign-off run S6 on run 25 passed
+setup, hold and gating in capture at every corner: setup +6,029.5, +6,314.4
+and +6,465.4 ps and hold +19.5, +17.8 and +10.7 ps at SS, TT and FF. The
+worst capture hold paths at FF by class are listed below, grouped as in
+section 3.
+
+====================  =========  ===========  ===================================================
+Class                 Endpoints  Worst at FF  Worst path
+====================  =========  ===========  ===================================================
+Scan input (SI)       15,542     +10.7 ps     ``u_rx1.even_beat[16]`` to ``u_rx3.fab_credit/SI``
+Into SRAM pins        1,915      +10.7 ps     ``u_rx1.pair_data[224]`` to ``u_pay_bank3 wd_in[96]``
+Ports                 1,549      +11.0 ps     ``fab0_data[19]`` to ``u_rx0.inq_data[19]/D``
+Inside the core       14,530     +14.3 ps     ``u_ctx.timeout_count_inc[4]`` to ``u_csr``
+Crossing APB to core  39         +18.6 ps     ``u_regfile.cfg_mc_weight[1]`` to ``u_csr.mc_weight[1]``
+Inside APB            30         +19.9 ps     ``u_apb_reset_sync.meta`` to ``settled``
+Crossing core to APB  29         +37.6 ps     ``u_csr.count_value[24]`` to ``u_regfile.apb_prdata[24]``
+Clock gate enables    11         +46.5 ps     ``apb_psel`` to ``u_gate_regfile.u_icg/ENA``
+====================  =========  ===========  ===================================================
+
+The mean clock arrival at the registers of each tree in capture is listed
+below, from the same run.
+
+======  ==============================  ============================
+Corner  Core tree (15,488 registers)    APB tree (86 registers)
+======  ==============================  ============================
+SS      274.7 ps                        289.3 ps
+TT      213.0 ps                        205.2 ps
+FF      180.7 ps                        157.9 ps
+======  ==============================  ============================
+
+The APB tree is again 22.8 ps early at FF, and the worst crossing from APB
+to core keeps +18.6 ps.
+
+8 Not checked
 =============
 
 The clocks, constrained, sdc and exceptions checks of C1 gave no result, and
 C2 stands in for them. No simulation of a capture pulse was run, so the case
 analysis of the capture file rests on the values that the test program holds.
-The layout flow's own capture round was not run here.
+The layout flow's own capture round was judged only by S6 (section 7).
