@@ -61,65 +61,66 @@ functional ECO round, before the capture round.
 2 Last run
 ==========
 
-Run 19 is the flow of commit cd2d1bc, built twice: once in the working
-folder and once from a clean checkout with an empty build folder by
-``make signoff``, which gave the same final DEF and GDS (sha256 0cf88b24... and
-436bc405...). It has the north routing channel, the synchronizer pairs
-fixed side by side, the port buffers at their pins, the payload banks
-scheduled at -15 ps with balanced branches, the scan outputs gated by scan
-mode and the two ECO rounds. Its stage times on 8 threads are given below.
+Run 25 is the flow of commit 3853b70 (release 1.0.1), built twice: once in
+the working folder and once from a clean checkout with an empty build folder
+by ``make signoff`` (S7), which gave the same final DEF and GDS (sha256
+9dffa370... and 27951392...). Beside what run 19 had, it has the spare cells,
+the payload banks at no offset with their write hold made on the data, the
+trimmed skew schedule and three ECO rounds (shift, functional, capture). Its
+stage times in S7 on 8 threads are given below.
 
-=========  ======
-Stage      Time
-=========  ======
-synth      11 s
-floorplan  2 s
-grid       0 s
-place      12 s
-cts        10 s
-repair     34 s
-grt        14 s
-route      14 s
-eco_shift  14 s
-eco        23 s
-final      4 s
-=========  ======
+===========  ======
+Stage        Time
+===========  ======
+synth        11 s
+floorplan    1 s
+grid         1 s
+place        15 s
+cts          12 s
+repair       34 s
+grt          12 s
+route        14 s
+eco_shift    13 s
+eco          22 s
+eco_capture  13 s
+final        4 s
+===========  ======
 
-The GDS merge and the views take about two minutes more. ``make signoff``
-from an empty build folder took 23 minutes 14 seconds (flow, views, the
-whole sign-off run S5 of about 20 minutes on 14 jobs, the own checks and
-the view checks). The figures of S5 and of the project's scripts on run 19
-are these, the clock figures with the extracted parasitics of the slow
-corner.
+The GDS merge, the views and the hand-off set take about four minutes more.
+``make signoff`` from an empty build folder took 46 minutes (flow, views, the
+whole sign-off run S7 of about 36 minutes on 8 jobs, the own checks and the
+view checks). The figures of the whole sign-off run S6 and of the project's
+scripts on run 25 are these, the clock figures with the extracted parasitics
+of the slow corner. S7 gave the same sign-off figures.
 
-=======================================  ================  ==============
-Figure                                   Run 19            Limit
-=======================================  ================  ==============
-Setup slack (sign-off, all corners)      +21.4 ps          0
-Hold slack (sign-off, all corners)       +4.6 ps           0
-Slew, capacitance (sign-off)             0 over            limits
-Static drop, VDD / VSS (sign-off)        1.58 / 1.63%      2%
-Power, workload at TT (sign-off)         105.6 mW          \-
-Die area (sign-off)                      50,643 um2        51,000 um2
-Insertion delay                          319.4 ps          350 ps
-Skew among unscheduled flops             41.6 ps           80 ps
-Port registers from the mean arrival     14.9 ps           44.45 ps
-Context bank offset (intended -50 ps)    -53.0 ps          within 20 ps
-Payload bank offset (intended -15 ps)    +2.3 ps           within 20 ps
-Hold-buffer area of cell area            1.80%             10%
-SLVT share of cells                      2.9%              35%
-Synchronizer pairs adjacent              8 of 8            8
-Utilization, aspect (placed)             55.9%, 1.300      56%, 1.3
-Global route overflow                    0                 0
-Router violations after the ECO          0                 0
-=======================================  ================  ==============
+=======================================  ================  ================  ==============
+Figure                                   Run 19 (S5)       Run 25 (S6)       Limit
+=======================================  ================  ================  ==============
+Setup slack (sign-off, all corners)      +21.4 ps          +30.9 ps          0
+Hold slack (sign-off, all corners)       +4.6 ps           +10.7 ps          0
+Hold, payload write pins at FF           +4.6 ps           +10.7 ps          +5 ps
+Slew, capacitance (sign-off)             0 over            0 over            limits
+Static drop, VDD / VSS (sign-off)        1.58 / 1.63%      1.58 / 1.63%      2%
+Power, workload at TT (sign-off)         105.6 mW          105.6 mW          \-
+Die area (sign-off)                      50,643 um2        50,643 um2        51,000 um2
+Insertion delay                          319.4 ps          313.1 ps          350 ps
+Skew among unscheduled flops             41.6 ps           29.7 ps           80 ps
+Port registers from the mean arrival     14.9 ps           12.9 ps           44.45 ps
+Context bank offset (intended -50 ps)    -53.0 ps          -50.3 ps          within 10 ps
+Payload bank offset (intent -15; 0)      +2.3 ps           +6.1 ps           within 10 ps
+Hold-buffer area of cell area            1.80%             2.01%             10%
+SLVT share of cells                      2.9%              5.1%              35%
+Spare cell groups                        \-                102 (129.4 um2)   about 1%
+Synchronizer pairs adjacent              8 of 8            8 of 8            8
+Utilization, aspect (placed)             55.9%, 1.300      56.2%, 1.300      56%, 1.3
+Global route overflow                    0                 0                 0
+Router violations after the ECO          0                 0                 0
+Mutants, all modules / control           26 / 18           27 / 19           26 / 14
+=======================================  ================  ================  ==============
 
-S5 ended in SIGNOFF PASS with 29 checks passed (frozen, antenna, levels,
-faults and record not applicable, the record written with ``--record``).
-The worst endpoints by path class are in ``signoff_timing.rst``. The
-mutants check passed at 26 of 30 (the bar) and 18 of 20 in control logic;
-the survivors are answered in ``tb/README.rst``. Hold on the payload write
-pins at FF is +4.6 ps, below the +5 ps aimed for (``signoff_timing.rst``).
-The release run R1 on the same build also ended in SIGNOFF PASS, with the
-record check passing against ``signoff.csv``. The verdict lines of both runs
-are in ``signoff_release.rst``.
+The offsets of run 19 were judged against 20 ps, the specification's bound,
+and those of run 25 against 10 ps. S6 ended in SIGNOFF PASS with 30 checks
+passed and the record written, and S7 with 31, the record among them. The
+worst endpoints of all three modes are in ``signoff_timing.rst``, and the
+verdict lines of S6, S7, the release run R2 and the mutant run M2 in
+``signoff_release.rst``.
