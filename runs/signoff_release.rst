@@ -1,10 +1,163 @@
 .. ------------------------------------------------------------------------------
-.. signoff_release.rst  verdict lines of sign-off runs S5 and R1
+.. signoff_release.rst  verdict lines of the release sign-off runs
 .. ------------------------------------------------------------------------------
 
-==================================
-Sign-off runs S5 and R1 on run 19
-==================================
+====================================
+Release sign-off runs, 1.0 and 1.0.1
+====================================
+
+1 Release 1.0.1 on run 25
+=========================
+
+S6 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` in
+the working folder on layout run 25, which wrote ``runs/signoff.csv``. The
+record was committed with commit 3853b70, the release commit. S7 is ``make
+signoff`` as committed, from a clean checkout of 3853b70 with an empty build
+folder (8 jobs, 46 minutes with the flow, views and own checks), and it
+rebuilt run 25 with the same final DEF and GDS. R2 is the release run
+(``signoff run signoff/rseq.toml --release -j 8``, 41 minutes) on S7's build.
+M2 is a mutant run (``signoff run signoff/rseq.toml --only mutants -j 8``,
+10 minutes) from a second clean checkout of 3853b70. The lines below are copied from their
+output: the check lines and the figures, without the notes.
+
+S6 (37 minutes with the flow's checks)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  lvs          7 of 7 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 483 s
+    PASS  coverage     3 of 3 items passed, 533 s
+    PASS  crossings    8 of 8 items passed, 583 s
+    PASS  bench        17 of 17 items passed, 631 s
+    PASS  macros       15 of 15 items passed, 633 s
+    PASS  parasitics   3 of 3 items passed, 734 s
+    PASS  electrical   19 of 19 items passed, 735 s
+    PASS  slack        69 of 69 items passed, 738 s
+    PASS  corners      14 of 14 items passed, 738 s
+    PASS  power        5 of 5 items passed, 914 s
+    PASS  routing      5 of 5 items passed, 962 s
+    PASS  gatesim      24 of 24 items passed, 1100 s
+    PASS  ir           2 of 2 items passed, 1217 s
+    PASS  rtl          6 of 6 items passed, 1328 s
+    PASS  drc          3 of 3 items passed, 1431 s
+    PASS  constrained  26 of 26 items passed, 1799 s
+    PASS  clocks       18 of 18 items passed, 1800 s
+    PASS  exceptions   3 of 3 items passed, 1800 s
+    PASS  sdc          34 of 34 items passed, 1829 s
+    PASS  mutants      2 of 2 items passed, 1961 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 121 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_cell=2 synth_cells=64638 die_area_um2=50643 core_area_um2=48701 cell_area_um2=11558 wire_length_um=8.1936e+05 power_mw=105.61 period_ns=0.889 setup_slack_ns=0.030906 hold_slack_ns=0.010687 timed_endpoints=1.0092e+05 exceptions=33 excepted_endpoints=190 max_delays_ns=0.7
+    SIGNOFF PASS rseq: 30 passed; not applicable: frozen, antenna, levels, record
+
+S7::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  lvs          7 of 7 items passed, 221 s
+    PASS  crossings    8 of 8 items passed, 336 s
+    PASS  parasitics   3 of 3 items passed, 462 s
+    PASS  electrical   19 of 19 items passed, 462 s
+    PASS  slack        69 of 69 items passed, 466 s
+    PASS  corners      14 of 14 items passed, 466 s
+    PASS  coverage     3 of 3 items passed, 552 s
+    PASS  macros       15 of 15 items passed, 758 s
+    PASS  power        5 of 5 items passed, 1031 s
+    PASS  bench        17 of 17 items passed, 1288 s
+    PASS  routing      5 of 5 items passed, 1389 s
+    PASS  ir           2 of 2 items passed, 1489 s
+    PASS  rtl          6 of 6 items passed, 1491 s
+    PASS  gatesim      24 of 24 items passed, 1495 s
+    PASS  exceptions   3 of 3 items passed, 1605 s
+    PASS  constrained  26 of 26 items passed, 1605 s
+    PASS  clocks       18 of 18 items passed, 1606 s
+    PASS  sdc          34 of 34 items passed, 1607 s
+    PASS  drc          3 of 3 items passed, 1695 s
+    PASS  mutants      2 of 2 items passed, 2079 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 141 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cycles_per_cell=2 synth_cells=64638 die_area_um2=50643 core_area_um2=48701 cell_area_um2=11558 wire_length_um=8.1936e+05 power_mw=105.61 period_ns=0.889 setup_slack_ns=0.030906 hold_slack_ns=0.010687 timed_endpoints=1.0092e+05 exceptions=33 excepted_endpoints=190 max_delays_ns=0.7
+    SIGNOFF PASS rseq: 31 passed; not applicable: frozen, antenna, levels
+
+R2::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 78 s
+    PASS  lvs          7 of 7 items passed, 269 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  crossings    8 of 8 items passed, 408 s
+    PASS  bench        17 of 17 items passed, 518 s
+    PASS  parasitics   3 of 3 items passed, 650 s
+    PASS  coverage     3 of 3 items passed, 650 s
+    PASS  electrical   19 of 19 items passed, 651 s
+    PASS  slack        69 of 69 items passed, 658 s
+    PASS  corners      14 of 14 items passed, 662 s
+    PASS  rtl          6 of 6 items passed, 1213 s
+    PASS  power        5 of 5 items passed, 1237 s
+    PASS  gatesim      24 of 24 items passed, 1283 s
+    PASS  macros       15 of 15 items passed, 1295 s
+    PASS  ir           2 of 2 items passed, 1433 s
+    PASS  drc          3 of 3 items passed, 1705 s
+    PASS  exceptions   3 of 3 items passed, 1753 s
+    PASS  clocks       18 of 18 items passed, 1753 s
+    PASS  constrained  26 of 26 items passed, 1753 s
+    PASS  sdc          34 of 34 items passed, 1755 s
+    PASS  routing      5 of 5 items passed, 1892 s
+    PASS  mutants      2 of 2 items passed, 2231 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 135 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cycles_per_cell=2 synth_cells=64638 die_area_um2=50643 core_area_um2=48701 cell_area_um2=11558 wire_length_um=8.1936e+05 power_mw=105.61 period_ns=0.889 setup_slack_ns=0.030906 hold_slack_ns=0.010687 timed_endpoints=1.0092e+05 exceptions=33 excepted_endpoints=190 max_delays_ns=0.7
+    SIGNOFF PASS rseq: 31 passed; not applicable: frozen, antenna, levels
+
+M2::
+
+    PASS  mutants      2 of 2 items passed, 626 s
+    SIGNOFF PARTIAL rseq (not signed off): 1 passed; not run: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The mutant counts of the four runs are listed below. Mutants 15 and 101 were
+proved equivalent in every run by the sign-off's clock-gate proofs. Each of
+those proofs took 76 to 135 s from start to end (S7's proof of 15 the
+longest, 89 to 95 s in R2 and M2), against a CPU limit of 135 s.
+
+======  ====================  ==================  =====================
+Run     All modules (bar 26)  Control (bar 14)    Survivors
+======  ====================  ==================  =====================
+S6      27 of 30              19 of 20            1, 22, 27 and 92
+S7      27 of 30              19 of 20            1, 22, 27 and 92
+R2      27 of 30              19 of 20            1, 22, 27 and 92
+M2      27 of 30              19 of 20            1, 22, 27 and 92
+======  ====================  ==================  =====================
+
+2 Release 1.0 on run 19
+=======================
 
 S5 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS="--record -j 14"``
 from a clean checkout of commit cd2d1bc, and R1 the release run

@@ -9,52 +9,62 @@ hardened flat as the level `rseq`.
 
 ![Routed layout of rseq](doc/layout.png)
 
-The picture shows the final layout of run 19 (193.5 x 251.6 um core, drawn
-from its final DEF by `make final`, flow/picture.tcl) as the density of
-standard cells in 3 um squares: the twelve context and slot banks in two
-columns at the west, the descriptor RAM in the middle, the eight payload
-banks in two rows at the east with the routing channel above the north row,
-and the plane receivers thinly spread along the west edge.
+The picture shows the final layout of run 25 (193.5 x 251.6 um core, drawn
+from its final DEF by `make final`, flow/picture.tcl and flow/picture_marks.py)
+as the density of standard cells in 3 um squares: the twelve context and slot
+banks in two columns at the west, the descriptor RAM in the middle, the eight
+payload banks in two rows at the east with the routing channel above the
+north row, and the plane receivers thinly spread along the west edge. The
+cyan rings mark the 102 spare cell groups.
 
 ## Status
 
-The block is **signed off**. The whole sign-off run S5 (`make signoff` from a
-clean checkout of commit cd2d1bc with an empty build folder) ended in
-**SIGNOFF PASS** on layout run 19: 29 checks passed, and frozen, antenna,
-levels, faults and record were not applicable. The same run's own checks and
-hand-off view checks all passed. The figures below come from S5 and from
-those checks on run 19 (commit cd2d1bc), and `runs/signoff.csv` holds the
-recorded figures. Layout runs are listed in `runs/README.rst`.
+The block is **signed off** as release 1.0.1 at commit 3853b70. From a clean
+checkout of that commit with an empty build folder, `make signoff` as
+committed (run S7: every stage to GDS, the views, the sign-off command on 8
+jobs, the own checks and the view checks) ended in **SIGNOFF PASS** with 31
+checks passed, the record among them (frozen, antenna and levels not
+applicable). The release run R2 (`signoff run signoff/rseq.toml --release
+-j 8`) on the same build also ended in SIGNOFF PASS with 31 checks. The figures
+below were recorded by the whole sign-off run S6 (`make signoff
+SIGNOFF_FLAGS=--record`) on layout run 25 in the working folder, whose final
+DEF and GDS S7 rebuilt with equal checksums, and by the project's checks in
+the same run. Layout runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | >= 0 | +21.4 / +139.4 / +200.3 ps | S5 |
-| Hold slack, func, SS / TT / FF | >= 0 | +19.2 / +19.1 / +4.6 ps | S5 |
-| Setup and hold slack, shift | >= 0 | +5,999 ps setup, +4.6 ps hold | S5 |
-| Slew, capacitance, fanout, port buffers | within limits | 0 violations in both modes at SS, TT, FF (worst slew 241 ps for 320 ps) | S5 |
-| Throughput (`bench_cycles_per_cell`) | <= 2.0 | 2.00 | S5 bench |
-| Header to keep-or-drop decision | <= 6 cycles uncontended | held by the RTL assertions in every run | S5 bench |
-| Same-context bypass into the next compare | 1 cycle | 1 (RTL assertion) | S5 bench |
-| Timeout release under lane traffic (`test=sweep_starve`) | 3,357 + 42 per other timeout cycles | pass; 28 cycles in the bench run at commit 9204435 | S5 bench |
-| Insertion delay at SS | <= 350 ps | 319.4 ps | run 19 check_clock_tree.py |
-| Skew among unscheduled flops | <= 80 ps | 41.6 ps | run 19 check_clock_tree.py |
-| Port registers from the mean arrival | <= 44.45 ps | 14.9 ps | run 19 check_clock_tree.py |
-| Scheduled offsets (context -50 ps, payload -15 ps) | within 20 ps, none beyond 150 ps | -53.0 ps, +2.3 ps | run 19 check_offsets.py |
-| Hold-buffer area of cell area | <= 10% | 1.80% | run 19 check_hold_buffers.py |
-| SLVT share of cells | <= 35% | 2.9% | run 19 check_vt_share.py |
-| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | run 19 check_sync_adjacent.py |
-| No unknown control output after reset | 0 | 0 (RTL and final netlist) | run 19 fourstate |
-| Scan shift through all 16 chains | 0 mismatches | 0 | run 19 scan_shift_sim.py |
-| Utilization, aspect | 56%, 1.3 | 55.9% placed, 1.300 | run 19 check_floorplan.py |
-| Die area | <= 51,000 um2 | 50,643 um2 | S5 goals |
-| Static IR drop per rail | <= 2% | 1.58% VDD, 1.63% VSS (105.6 mW, typical corner) | S5 ir |
-| DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S5 |
-| Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S5 |
-| Coverage of lines and branches | >= 90% | 100% (983 lines, 339 branches) | S5 coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | S5 mutants |
-| Timing model against flat timing | within 5 ps | 2.47 ps worst | run 19 model-check |
-| Hand-off views against the layout | equal | pass (LEF, Liberty, GDS, netlists, outline) | run 19 view-checks |
-| Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 64,638 | S5 size |
+| Setup slack, func, SS / TT / FF | >= 0 | +30.9 / +151.9 / +206.6 ps | S6 |
+| Hold slack, func, SS / TT / FF | >= 0 | +19.5 / +17.8 / +10.7 ps | S6 |
+| Setup and hold slack, shift, SS / TT / FF | >= 0 | setup +6,029 / +6,314 / +6,465 ps, hold +19.5 / +17.8 / +10.7 ps | S6 |
+| Setup and hold slack, capture, SS / TT / FF | >= 0 | setup +6,029 / +6,314 / +6,465 ps, hold +19.5 / +17.8 / +10.7 ps | S6 |
+| Hold on the payload write pins at FF | >= +5 ps | +10.7 ps | S6 |
+| Slew, capacitance, fanout, port buffers | within limits | 0 violations in all three modes at SS, TT, FF (worst slew 256 ps for 320 ps) | S6 |
+| Throughput (`bench_cycles_per_cell`) | <= 2.0 | 2.00 | S6 bench |
+| Header to keep-or-drop decision | <= 6 cycles uncontended | held by the RTL assertions in every run | S6 bench |
+| Same-context bypass into the next compare | 1 cycle | 1 (RTL assertion) | S6 bench |
+| Timeout release under lane traffic (`test=sweep_starve`) | 3,357 + 42 per other timeout cycles | pass, sixteen last-visit timeouts released after 1,055 to 1,298 cycles | S6 bench |
+| Insertion delay at SS | <= 350 ps | 313.1 ps | S6 check_clock_tree.py |
+| Skew among unscheduled flops | <= 80 ps | 29.7 ps | S6 check_clock_tree.py |
+| Port registers from the mean arrival | <= 44.45 ps | 12.9 ps | S6 check_clock_tree.py |
+| Scheduled offsets at SS (context -50 ps, payload 0 ps) | within 10 ps of the intent (specification 20 ps), none beyond 150 ps | -50.3 ps, +6.1 ps | S6 check_offsets.py |
+| Hold-buffer area of cell area | <= 10% | 2.01% | S6 check_hold_buffers.py |
+| SLVT share of cells | <= 35% | 5.1% | S6 check_vt_share.py |
+| Spare cells | about 1% of the cell area | 102 groups, 129.4 um2, 1.12% of the final cell area (1.22% at placement) | run 25 place log, S6 cell area |
+| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | S6 check_sync_adjacent.py |
+| No unknown control output after reset | 0 | 0 (RTL and final netlist) | S6 fourstate |
+| Scan shift through all 16 chains | 0 mismatches | 0 | S6 scan_shift_sim.py |
+| Utilization, aspect | 56%, 1.3 | 56.2% placed, 1.300 | run 25 check_floorplan.py |
+| Die area | <= 51,000 um2 | 50,643 um2 | S6 goals |
+| Static IR drop per rail | <= 2% | 1.58% VDD, 1.63% VSS (105.6 mW, typical corner) | S6 ir |
+| DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S6 |
+| Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S6 |
+| Coverage of lines and branches | >= 90% | 100% | S6 coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in each run | S6, S7, R2, M2 mutants |
+| Faults planted in a copy (three broken held buses) | each caught | 3 of 3, each by its RTL assertion | S6 faults |
+| Timing model against flat timing, func / shift / capture | within 5 ps | 3.63 / 2.48 / 4.28 ps worst | run 25 model-check |
+| Hand-off views against the layout | equal | pass (LEF, nine Liberty models, GDS, netlists, outline) | S6 view-checks |
+| Exceptions | each with a reason, none a blanket | 33 exceptions over 190 endpoints | S6 exceptions |
+| Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 64,638 | S6 size |
 
 The planned size is about 64,000 synthesized cells. The first estimate of
 50,000 left out storage that the window does not size, and WINDOW stays 16,
@@ -67,22 +77,30 @@ its own timing is the flat timing.
 
 ### Open items and weaknesses
 
-- Hold at FF on the payload write pins is +4.6 ps, below the +5 ps aimed for
-  on these pins. The banks sit at the register mean at FF while the
-  receivers' registers that launch the write data are clocked early. The
-  payload gate already takes its clock at the root of the tree, so the
-  schedule reaches +2.3 ps at SS for an intent of -15 ps. The next step is
-  a later clock for the receivers' `pair_data` registers or a shorter bank
-  branch (runs/signoff_timing.rst, runs/skew_schedule.rst).
-- The mutants check passes exactly at the bar of 26 of 30. Survivors 1, 22
-  and 27 are argued to change no output under legal traffic, and 29 and 93
-  (the sweep's lane read and its cancel after a timeout) are not caught by
-  any directed run so far (tb/README.rst).
-- The timeout bound of review item M1 is derived by hand for a group of four
-  lanes; the pipeline model checks it with two lanes (doc/model_checking.rst).
-- Nothing checks that a held configuration bus stays stable while its
-  request crosses; the argument rests on the register file's structure
-  (doc/integration.rst).
+- Mutant survivors 1, 22 and 27 (all modules) and 92 (control logic) are
+  answered by argument only (tb/README.rst). Mutants 15 and 101 only keep a
+  clock running and are replaced when the sign-off's proof finishes within
+  its fixed CPU limit of 135 s. They took 58 to 104 s of CPU, the more the
+  busier the machine. The sign-off's `patience` does not lengthen that limit,
+  although its help says that it multiplies every time-out. With both as
+  survivors the counts would be 26 of 30 and 18 of 20, still at or above the
+  bars, so the verdict no longer rests on them.
+- The bench measures a timeout's release up to 15 cycles leniently, since
+  the sweep's phase is not visible at the ports.
+- The crossing assertions check the configuration bus while its request is
+  high, not through the return-to-zero phase until the acknowledge falls.
+  The core samples the bus only at the rising request.
+- The pipeline model checks the M1 group bound with four lanes (21 cycles
+  against 26), but with one context in each of lanes 1 to 3, so a header
+  there is never held off by its lane's write (doc/model_checking.rst).
+- The scheduled offsets move by a few picoseconds between the tree's
+  estimate and the routed layout (-3.2 to +5.4 ps in runs 22 to 25), and
+  nothing corrects them after routing.
+- The capture mode's timing model differs from flat timing by up to 4.28 ps,
+  close to the 5 ps tolerance. No capture pulse was simulated, so the
+  capture case analysis rests on the values that the tester holds.
+- No metal-only change was tried on a spare group, and the spare flops are
+  not timed, since their clock pins are tied.
 
 ### RTL changes after the freeze
 
@@ -92,25 +110,29 @@ indefinitely, is closed by commit b07b8eb: timeouts are parked and written
 in a free cycle, and the sweep visits contexts in groups of four, one per
 lane. The specification bounds the timeout release (doc/plan.rst, section
 4.4.1), and the bench run `sweep_starve` failed on the frozen RTL and passes
-on this one.
+on this one. Release 1.0.1 adds only assertions to the RTL (commit d0a30d9),
+which synthesis does not read.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the layout of run 19, built from commit cd2d1bc. From a clean
-checkout with an empty build folder, `make signoff` ran every stage to GDS,
-the views, the sign-off command, the own checks and the view checks in 23
-minutes 14 seconds, with the figures of the table above. The release run
-(`signoff run signoff/rseq.toml --release`) on the same layout is recorded
-below.
+Release 1.0.1 is the layout of run 25, built from commit 3853b70. It adds the
+scan capture mode (constraints, a hold round in the flow, timing models),
+spare cells, a skew schedule that the tree builds, the write hold of the
+payload banks made on the data, assertions behind the crossing exceptions
+with a planted fault for each, and a job count pinned for the sign-off. It
+was run as follows, each from a clean checkout of commit 3853b70 with an empty
+build folder.
 
-The release run R1 (`signoff run signoff/rseq.toml --release`, 14 jobs, on
-the clean build of commit cd2d1bc) ended in **SIGNOFF PASS**: 30 checks passed,
-the record among them (the figures lie within 2% of `runs/signoff.csv`), and
-frozen, antenna, levels and faults were not applicable. Closed in this
-release: review item M1, the slew violations at the north edge, the
-synchronizer placement, the port buffers' distance from their pins and the
-scan outputs outside scan mode. The open items and weaknesses are listed
-under Status.
+| Run | Command | Result |
+|---|---|---|
+| S7 | `make signoff` as committed (8 jobs) | SIGNOFF PASS, 31 checks passed (record included), own checks and view checks pass; 46 minutes; final DEF and GDS equal to run 25 |
+| R2 | `signoff run signoff/rseq.toml --release -j 8` on S7's build | SIGNOFF PASS, 31 checks passed; 41 minutes |
+| M2 | `signoff run signoff/rseq.toml --only mutants -j 8`, second checkout | mutants pass, 27 of 30 and 19 of 20, with 15 and 101 proved; 10 minutes |
+| CI | `.ci/run` with an empty HOME | @CI@ |
+
+The figures of the table above were recorded by S6 in `runs/signoff.csv`,
+and S7 and R2 found them within 2%. The verdict lines are in
+`runs/signoff_release.rst`.
 
 The hand-off set is built by `make handoff` from the final layout, and its
 text views are kept in `handoff/` with a manifest of every file's size,
@@ -120,16 +142,31 @@ sha256, maker and the layout run and commit.
 |---|---|---|
 | `rseq.gds` | merged GDS (SRAMs as their LEF views) | flow/gds.py, not kept, checksum in the manifest |
 | `rseq.lef` | abstract | flow/views_mode.tcl |
-| `rseq_{func,shift}_{slow,typical,fast}.lib.gz` | timing models by mode and corner | flow/handoff_timing/model.tcl |
+| `rseq_{func,shift,capture}_{slow,typical,fast}.lib.gz` | timing models by mode and corner | flow/handoff_timing/model.tcl |
 | `rseq.v`, `rseq_physical.v` | final netlist without and with fill, decap and tap cells | flow/views_mode.tcl, not kept |
 | `rseq_{slow,typical,fast}.spef` | parasitics by corner | flow/handoff_timing/model.tcl, not kept |
-| `rseq_func.sdc`, `rseq_shift.sdc` | constraints by mode | flow/views_mode.tcl |
+| `rseq_func.sdc`, `rseq_shift.sdc`, `rseq_capture.sdc` | constraints by mode | flow/views_mode.tcl |
 | `rseq_skew_schedule.rpt` | intended and achieved clock offsets | scripts/skew_schedule_report.py |
 | `rseq_scan_chains.txt` | scan chains: count, lengths, order | flow/scan_chains.py |
+| `rseq_spare_cells.txt` | spare cells: group, instance, cell, place | flow/spare_list.py |
 | `manifest.txt` | the list above with checksums | flow/manifest.py |
 
-Their use at the chip level, the exceptions with their reasons and the open
-items for the chip are in doc/integration.rst.
+Their use at the chip level, the exceptions with their reasons, the spare
+cells and the open items for the chip are in doc/integration.rst.
+
+## Release 1.0
+
+Release 1.0 is the layout of run 19, built from commit cd2d1bc. The whole
+sign-off run S5 ran `make signoff SIGNOFF_FLAGS="--record -j 14"` from a
+clean checkout of that commit with an empty build folder, 23 minutes 14
+seconds, and ended in SIGNOFF PASS. The release run R1 (`--release`, 14
+jobs) on the same build passed as well. At that commit `make signoff` passed
+no job count to the sign-off command, and `make signoff` as committed, run
+later from a clean checkout of commit e2439be, ended in SIGNOFF FAIL on
+mutants (25 of 30 and 17 of 20): the proofs that replace mutants 15 and 101
+ran out of CPU time. `make ci` fails at cd2d1bc, because the floorplan check
+that accepts the north routing channel came with commit 8abec42. CI passed
+at 8abec42. Release 1.0 is superseded by 1.0.1.
 
 ## Building
 
@@ -140,7 +177,7 @@ inputs changes.
 | Target | Result |
 |---|---|
 | `make synth` ... `make place` | synthesized netlist, floorplan, grid, scan, placement |
-| `make cts`, `make route`, `make eco`, `make final` | clock tree and skew schedule, routing, ECO, final DEF, netlist and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree and skew schedule, routing, the ECO rounds in shift, functional and capture mode, final DEF, netlist, GDS and picture |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make handoff` | the hand-off set from a final layout folder, with its manifest (`flow/handoff.mk`); `make handoff-publish` copies its text views to `handoff/` |
 | `make view-checks` | the hand-off set against the final layout: abstract, models, GDS, netlists, outline |
@@ -149,12 +186,10 @@ inputs changes.
 | `make ci` | the test command of continuous integration |
 
 The test command is `make ci`. It runs the reference-model and check-script
-tests, `signoff run --only lock,design,bench,coverage,mutants` on every core
-but one, the flow through placement with its checks, `signoff run --early` on
-the placed DEF and the equivalence proof of the placed netlist. `.ci/run`
-installs what it needs and calls it. From a clean checkout of commit 8abec42
-with an empty HOME it passed in 13 minutes 28 seconds on this machine's 15
-cores, the mutants taking about 9 minutes of it.
+tests, `signoff run --only lock,design,bench,coverage,mutants` on the 8 jobs
+of `make signoff`, the flow through placement with its checks, `signoff run
+--early` on the placed DEF and the equivalence proof of the placed netlist.
+`.ci/run` installs what it needs and calls it. @CITIME@
 
 ## Tools
 
