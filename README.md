@@ -128,7 +128,7 @@ build folder.
 | S7 | `make signoff` as committed (8 jobs) | SIGNOFF PASS, 31 checks passed (record included), own checks and view checks pass; 46 minutes; final DEF and GDS equal to run 25 |
 | R2 | `signoff run signoff/rseq.toml --release -j 8` on S7's build | SIGNOFF PASS, 31 checks passed; 41 minutes |
 | M2 | `signoff run signoff/rseq.toml --only mutants -j 8`, second checkout | mutants pass, 27 of 30 and 19 of 20, with 15 and 101 proved; 10 minutes |
-| CI | `.ci/run` with an empty HOME | @CI@ |
+| CI | `.ci/run` with an empty HOME | pass in 16 minutes 6 seconds on this machine's 15 cores (mutants 27 of 30 and 19 of 20 in 11 minutes) |
 
 The figures of the table above were recorded by S6 in `runs/signoff.csv`,
 and S7 and R2 found them within 2%. The verdict lines are in
@@ -189,7 +189,9 @@ The test command is `make ci`. It runs the reference-model and check-script
 tests, `signoff run --only lock,design,bench,coverage,mutants` on the 8 jobs
 of `make signoff`, the flow through placement with its checks, `signoff run
 --early` on the placed DEF and the equivalence proof of the placed netlist.
-`.ci/run` installs what it needs and calls it. @CITIME@
+`.ci/run` installs what it needs and calls it. From a clean checkout of commit
+3853b70 with an empty HOME it passed in 16 minutes 6 seconds on this
+machine's 15 cores, the mutants taking about 11 minutes of it.
 
 ## Tools
 
