@@ -142,7 +142,8 @@ M2::
     PASS  mutants      2 of 2 items passed, 626 s
     SIGNOFF PARTIAL rseq (not signed off): 1 passed; not run: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-The mutant counts of the four runs are listed below. Mutants 15 and 101 were
+The mutant counts of these runs and of the CI run at the same commit
+(``.ci/run`` with an empty HOME, 16 minutes) are listed below. Mutants 15 and 101 were
 proved equivalent in every run by the sign-off's clock-gate proofs. Each of
 those proofs took 76 to 135 s from start to end (S7's proof of 15 the
 longest, 89 to 95 s in R2 and M2), against a CPU limit of 135 s.
@@ -154,6 +155,7 @@ S6      27 of 30              19 of 20            1, 22, 27 and 92
 S7      27 of 30              19 of 20            1, 22, 27 and 92
 R2      27 of 30              19 of 20            1, 22, 27 and 92
 M2      27 of 30              19 of 20            1, 22, 27 and 92
+CI      27 of 30              19 of 20            1, 22, 27 and 92
 ======  ====================  ==================  =====================
 
 2 Release 1.0 on run 19
