@@ -22,3 +22,29 @@ GDS_RUN      = $(or $(PYTHON_EXE),python3)
 # the layout tool pads every end within the margin and resizes setup paths
 # to do it.
 export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
+# ==============================================================================
+# Simulation
+# ==============================================================================
+
+SIM_TOOL = poppy
+
+# Enable duty and register load shares over the workload run of the unchanged
+# bench, with the counting module bound into the top. LOAD_SHARES_TREE may
+# name an export of another commit, whose RTL and bench are then compiled.
+LOAD_SHARES_TREE  ?= .
+LOAD_SHARES_DIR   ?= build/power/load_shares
+LOAD_SHARES_RTL    = $(filter-out macros/%,$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(LOAD_SHARES_TREE)/$(RTL_LIST)))
+LOAD_SHARES_BENCH  = rseq_tb_pkg rseq_tb_sender rseq_tb_sink rseq_tb_apb rseq_tb_scoreboard rseq_tb
+LOAD_SHARES_MACROS = macros/fakeram7_128x64.sv macros/fakeram_256x128.sv macros/fakeram7_256x32.sv
+LOAD_SHARES_CELLS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+.PHONY: load-shares
+load-shares:
+	@mkdir -p $(LOAD_SHARES_DIR)
+	$(SIM_TOOL) sim $(addprefix $(LOAD_SHARES_TREE)/,$(LOAD_SHARES_RTL)) $(LOAD_SHARES_MACROS) \
+	    $(addprefix -v ,$(LOAD_SHARES_CELLS)) $(patsubst %,$(LOAD_SHARES_TREE)/tb/%.sv,$(LOAD_SHARES_BENCH)) \
+	    scripts/load_shares.sv --top rseq_tb --seed 1 --threads 2 +test=workload \
+	    > $(LOAD_SHARES_DIR)/sim.log 2>&1 || { tail -n 20 $(LOAD_SHARES_DIR)/sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(LOAD_SHARES_DIR)/sim.log || { echo "load-shares: the bench did not pass"; exit 1; }
+	@grep '^LOADSHARE' $(LOAD_SHARES_DIR)/sim.log
