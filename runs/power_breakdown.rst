@@ -20,7 +20,8 @@ with ``scripts/load_shares.sv`` bound into the top. No design change was made
 and sign-off was not run again.
 
 The tables in sections 2 to 7 are printed by ``scripts/power_breakdown.py``
-and copied here unchanged. They were made with the commands below.
+and copied here unchanged, except the sums of section 7.4. They were made
+with the commands below.
 
 ::
 
