@@ -445,11 +445,45 @@ scan_clk      10 ns       Own pin, scan shift only
 
 In mode ``func``, scan_mode and scan_en are 0. In mode ``shift``, both are 1.
 An ``rseq_clock_mux`` ahead of each domain's tree then selects scan_clk, every
-unit's ``rseq_clock_gate`` is forced on through its test enable, and each reset
-synchronizer passes its raw pin. Each mode has its own constraints, arranged by
+``rseq_clock_gate`` is forced on through its test enable, and each reset
+synchronizer passes its raw pin. In mode ``capture``, scan_mode is 1 and
+scan_en is 0, so every gate follows its functional enable. Each mode has its own constraints, arranged by
 clock and interface. Uncertainty is 27 ps for setup and 10 ps for hold on every
 clock. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 on-chip variation.
+
+9.1 Clock gates
+---------------
+
+Each unit has a clock gate on the core or APB root, which stops the unit's
+clock while the unit is idle. The storage that loads rarely has a second level
+of gates behind its unit's gate, one for each entry or word, as listed below.
+A register behind such a gate has no hold multiplexer. It loads in every cycle
+in which its gate passes the clock, and the gate's enable is the register's
+load condition, with the synchronous reset included so that reset clears the
+register.
+
+========================  ===============================  =====  ==========  ===========================================
+Unit                      Register                         Gates  Flops each  Enable
+========================  ===============================  =====  ==========  ===========================================
+Queue manager             ``attr_store``, one entry        256    20          The entry's plane writes the entry's cell
+Egress                    ``slot_data``, one 128-bit word  24     128         The slot is written
+Egress                    Slot attributes                  3      20          The slot is written
+Release FIFO              ``store``, one entry             256    8           The entry's column writes the entry's row
+Plane receiver (x4)       ``even_beat``, one half          8      64          A kept even payload beat is registered
+========================  ===============================  =====  ==========  ===========================================
+
+A gate costs about as much clock power as a few flop clock pins, so registers
+that load in most cycles keep their unit's clock. The port registers
+(``inq_data``, ``eg_data`` and every other register at a port), the receivers'
+``pair_data`` registers, which launch into the payload banks' write pins, the
+synchronizers and the spare cells stay off the second level, so that the chip
+times the ports against the unit clocks' arrival.
+
+The tree builder balances the gated branches against the unit branches. The
+mean arrival of the gated registers is held within 10 ps of that of the other
+core registers at SS and at FF, since the skew schedule, the APB balance and
+the port registers are all measured from the mean over every core register.
 
 10 Test
 =======
@@ -458,7 +492,9 @@ The design has full scan with 16 chains of about equal length, stitched by
 location after placement, with ``scan_in[15:0]`` and ``scan_out[15:0]`` at the
 north edge. Only the synchronizers and the reset synchronizers are unscanned. A
 scan shift simulation flushes every chain. With an estimated 16,000 scan flops
-a chain is about 1,000 flops long.
+a chain is about 1,000 flops long. The flops behind one register clock gate
+take consecutive places in their chain. Shift paths between two gated branches
+then come once for each gate, and each needs hold buffers.
 
 11 Floorplan and power grid
 ===========================
@@ -609,8 +645,8 @@ run early only for the hold of their write pins.
 Group                        Intent (ps)  Reason
 ===========================  ===========  ==============================================
 Context and slot banks (12)  -50          Read, compare and write back in one cycle
-Payload banks (8)            -15          Hold of the write data launched by the
-                                          receivers, against the 50 ps SRAM hold at FF
+Payload banks (8)            0            No offset. The write hold at FF is made by
+                                          delay on the write data
 Descriptor RAM               0            Next head registered one cycle later
 ===========================  ===========  ==============================================
 
@@ -621,8 +657,8 @@ early SRAM clock moves its read data earlier and gives its inputs hold margin
 against the 50 ps SRAM hold, while the paths into the SRAM lose the same amount
 of setup time. Every offset costs hold margin at FF on the paths beside it.
 
-12.8 IR drop
-------------
+12.8 Power and IR drop
+----------------------
 
 Static IR drop is at most 2% per rail, 14 mV at the 0.7 V typical supply,
 measured from the block's supply pins on M9. The SRAM powers for the
@@ -636,8 +672,13 @@ fakeram7_128x64     12     0.6 mW    7.2 mW
 fakeram7_256x32     1      0.5 mW    0.5 mW
 ==================  =====  ========  ========
 
-The macros draw 19.7 mW, about 28 mA per rail at 0.7 V. The logic power comes
-from the workload run on the final netlist.
+These figures are this specification's SRAM power, 19.7 mW in all, about
+28 mA per rail at 0.7 V. The sign-off's power figure at the workload adds them
+to the energy tables of the SRAM models (about 53.6 mW at the workload), so it
+counts each SRAM twice. The block's power is the standard cells' power at the
+workload plus 19.7 mW. The standard cells are held to at most 24.0 mW at the
+typical corner. The static drop analysis carries the same SRAM power as the
+power figure, so its drops are pessimistic.
 
 13 Verification
 ===============

@@ -239,6 +239,7 @@ module rseq
   ) u_rx0 (
     .clk             (rx_clk[0]),
     .rst_n           (core_rst_sync_n),
+    .test_enable     (scan_en),
     .core_ready      (core_ready),
     .clk_en          (rx_clk_en[0]),
     .fab_valid       (fab0_valid),
@@ -279,6 +280,7 @@ module rseq
   ) u_rx1 (
     .clk             (rx_clk[1]),
     .rst_n           (core_rst_sync_n),
+    .test_enable     (scan_en),
     .core_ready      (core_ready),
     .clk_en          (rx_clk_en[1]),
     .fab_valid       (fab1_valid),
@@ -319,6 +321,7 @@ module rseq
   ) u_rx2 (
     .clk             (rx_clk[2]),
     .rst_n           (core_rst_sync_n),
+    .test_enable     (scan_en),
     .core_ready      (core_ready),
     .clk_en          (rx_clk_en[2]),
     .fab_valid       (fab2_valid),
@@ -359,6 +362,7 @@ module rseq
   ) u_rx3 (
     .clk             (rx_clk[3]),
     .rst_n           (core_rst_sync_n),
+    .test_enable     (scan_en),
     .core_ready      (core_ready),
     .clk_en          (rx_clk_en[3]),
     .fab_valid       (fab3_valid),
@@ -411,6 +415,7 @@ module rseq
   ) u_ctx (
     .clk               (ctx_clk),
     .rst_n             (core_rst_sync_n),
+    .test_enable       (scan_en),
     .clk_en            (ctx_clk_en),
     .hdr_valid         (hdr_valid),
     .hdr_ctx           (hdr_ctx),
@@ -498,6 +503,7 @@ module rseq
   ) u_qm (
     .clk            (qm_clk),
     .rst_n          (core_rst_sync_n),
+    .test_enable    (scan_en),
     .phase          (phase),
     .clk_en         (qm_clk_en),
     .attr_valid     (attr_valid),
@@ -528,6 +534,7 @@ module rseq
   ) u_egress (
     .clk           (egress_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (scan_en),
     .core_ready    (core_ready),
     .clk_en        (egress_clk_en),
     .rd_data       (rd_data),

@@ -9,6 +9,7 @@ module rseq_ctx_engine
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
   output logic                          clk_en,
   output logic                          init_done,
 
@@ -790,14 +791,15 @@ module rseq_ctx_engine
   rseq_release_fifo #(
     .WINDOW (WINDOW)
   ) u_release_fifo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push_count (order_count),
-    .push_cells (order_cells),
-    .rel_valid  (rel_valid),
-    .rel_cell   (rel_cell),
-    .rel_pop    (rel_pop),
-    .busy       (fifo_busy)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push_count  (order_count),
+    .push_cells  (order_cells),
+    .rel_valid   (rel_valid),
+    .rel_cell    (rel_cell),
+    .rel_pop     (rel_pop),
+    .busy        (fifo_busy)
   );
 
   // --------------------------------------------------------------------------

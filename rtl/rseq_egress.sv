@@ -9,6 +9,7 @@ module rseq_egress
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  core_ready,
   output logic                  clk_en,
 
@@ -32,6 +33,8 @@ module rseq_egress
 
   localparam int SLOT_W = 2;
   localparam int USED_W = 3;
+  localparam int WORDS  = 8;
+  localparam int WORD_W = 1024 / WORDS;
 
   // ---------------------------------------------------------------------------
   // Output FIFO
@@ -51,24 +54,69 @@ module rseq_egress
   logic               beat;
   logic               release_slot;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < OUT_CELLS; s++) begin
+  // Each word of a slot and its attributes have a clock gate of their own,
+  // which passes the clock only in the cycle that loads the slot.
+  for (genvar s = 0; s < OUT_CELLS; s++) begin : g_slot
+    logic slot_load;
+    logic attr_clk;
+
+    assign slot_load = !rst_n || (cell_valid && write_slot == SLOT_W'(s));
+
+    for (genvar word = 0; word < WORDS; word++) begin : g_word
+      logic              word_clk;
+      logic [WORD_W-1:0] word_data;
+
+      rseq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_load),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (!rst_n)
+          word_data <= '0;
+        else
+          word_data <= rd_data[WORD_W*word +: WORD_W];
+      end
+
+      assign slot_data[s][WORD_W*word +: WORD_W] = word_data;
+    end
+
+    rseq_clock_gate u_attr_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (test_enable),
+      .gated_clk   (attr_clk)
+    );
+
+    logic [CTX_W-1:0] attr_ctx;
+    logic [6:0]       attr_len;
+    logic             attr_sop;
+    logic             attr_eop;
+    logic [1:0]       attr_rotation;
+
+    always_ff @(posedge attr_clk) begin
       if (!rst_n) begin
-        slot_data[s]     <= '0;
-        slot_ctx[s]      <= '0;
-        slot_len[s]      <= '0;
-        slot_sop[s]      <= 1'b0;
-        slot_eop[s]      <= 1'b0;
-        slot_rotation[s] <= '0;
-      end else if (cell_valid && write_slot == SLOT_W'(s)) begin
-        slot_data[s]     <= rd_data;
-        slot_ctx[s]      <= cell_ctx;
-        slot_len[s]      <= cell_len;
-        slot_sop[s]      <= cell_sop;
-        slot_eop[s]      <= cell_eop;
-        slot_rotation[s] <= cell_rotation;
+        attr_ctx      <= '0;
+        attr_len      <= '0;
+        attr_sop      <= 1'b0;
+        attr_eop      <= 1'b0;
+        attr_rotation <= '0;
+      end else begin
+        attr_ctx      <= cell_ctx;
+        attr_len      <= cell_len;
+        attr_sop      <= cell_sop;
+        attr_eop      <= cell_eop;
+        attr_rotation <= cell_rotation;
       end
     end
+
+    assign slot_ctx[s]      = attr_ctx;
+    assign slot_len[s]      = attr_len;
+    assign slot_sop[s]      = attr_sop;
+    assign slot_eop[s]      = attr_eop;
+    assign slot_rotation[s] = attr_rotation;
   end
 
   always_ff @(posedge clk) begin

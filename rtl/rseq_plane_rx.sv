@@ -9,6 +9,7 @@ module rseq_plane_rx
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic                core_ready,
   output logic                clk_en,
 
@@ -215,9 +216,35 @@ module rseq_plane_rx
   assign pair_index_next = load_pair ? beat[2:1] : pair_index;
   assign pair_slot_next  = load_pair ? hdr_slot : pair_slot;
 
+  // The even beat waits for its odd partner in two gated halves, which take
+  // the clock only in the cycle that loads them.
+  logic even_load;
+
+  assign even_load = !rst_n || (store_beat && !beat[0]);
+
+  for (genvar half = 0; half < 2; half++) begin : g_even
+    logic        half_clk;
+    logic [63:0] half_beat;
+
+    rseq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (even_load),
+      .test_enable (test_enable),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      if (!rst_n)
+        half_beat <= '0;
+      else
+        half_beat <= inq_data[64*half +: 64];
+    end
+
+    assign even_beat[64*half +: 64] = half_beat;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      even_beat  <= '0;
       pair_data  <= '0;
       pair_full  <= 1'b0;
       pair_index <= '0;
@@ -226,9 +253,6 @@ module rseq_plane_rx
       pair_full  <= pair_full_next;
       pair_index <= pair_index_next;
       pair_slot  <= pair_slot_next;
-      if (store_beat && !beat[0]) begin
-        even_beat <= inq_data;
-      end
       if (load_pair) begin
         pair_data <= {inq_data, even_beat};
       end

@@ -9,6 +9,7 @@ module rseq_queue_mgr
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
   input  logic                    phase,
   output logic                    clk_en,
 
@@ -66,18 +67,38 @@ module rseq_queue_mgr
 
   // A plane draws its cells from its own quarter of the cells (cell[7:6] is the
   // plane), so each quarter of the store has exactly one writer and the plane
-  // itself need not be stored.
+  // itself need not be stored. Each entry has its own clock gate, which passes
+  // the clock only in the cycle that loads the entry.
   logic [STORE_W-1:0] attr_store [CELLS];
+  logic [CELLS-1:0]   attr_load;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int s = 0; s < PART; s++) begin
-        if (!rst_n)
-          attr_store[PART*p + s] <= '0;
-        else if (attr_valid[p] && attr_cell[CELL_W*p +: SLOT_W] == SLOT_W'(s))
-          attr_store[PART*p + s] <= attr_data[ATTR_W*p + 2 +: STORE_W];
+        attr_load[PART*p + s] = !rst_n || (attr_valid[p] && attr_cell[CELL_W*p +: SLOT_W] == SLOT_W'(s));
       end
     end
+  end
+
+  for (genvar entry = 0; entry < CELLS; entry++) begin : g_attr
+    logic               entry_clk;
+    logic [STORE_W-1:0] entry_attr;
+
+    rseq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (attr_load[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n)
+        entry_attr <= '0;
+      else
+        entry_attr <= attr_data[ATTR_W*(entry/PART) + 2 +: STORE_W];
+    end
+
+    assign attr_store[entry] = entry_attr;
   end
 
   // ---------------------------------------------------------------------------

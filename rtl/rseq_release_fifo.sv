@@ -9,6 +9,7 @@ module rseq_release_fifo
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_enable,
 
   input  logic [4:0]                        push_count,
   input  logic [WINDOW-1:0][CELL_W-1:0]     push_cells,
@@ -74,15 +75,31 @@ module rseq_release_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < COLUMNS; column++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (!rst_n) begin
-          store[column][row] <= '0;
-        end else if (column_write[column] && column_row[column] == 4'(row)) begin
-          store[column][row] <= column_cell[column];
-        end
+  // Each entry has its own clock gate, which passes the clock only in the
+  // cycle that writes the entry.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+      logic              entry_load;
+      logic              entry_clk;
+      logic [CELL_W-1:0] entry_cell;
+
+      assign entry_load = !rst_n || (column_write[column] && column_row[column] == 4'(row));
+
+      rseq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n)
+          entry_cell <= '0;
+        else
+          entry_cell <= column_cell[column];
       end
+
+      assign store[column][row] = entry_cell;
     end
   end
 

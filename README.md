@@ -113,6 +113,16 @@ lane. The specification bounds the timeout release (doc/plan.rst, section
 on this one. Release 1.0.1 adds only assertions to the RTL (commit d0a30d9),
 which synthesis does not read.
 
+Release 1.1 adds register clock gates to the storage that loads rarely: one
+gate for each entry of the attribute store (256 gates) and of the release
+FIFO (256), for each 128-bit word and the attributes of an egress slot (27),
+and for each half of a receiver's even beat (8). The reason is the power
+breakdown of release 1.0.1 (runs/power_breakdown.rst), in which flops that
+hold most cycles but take the clock in every cycle drew half of the standard
+cells' power. Each gate's enable is its register's load condition with the
+reset, and it replaces the register's hold multiplexer. The specification
+describes the gates in section 9.1.
+
 ## Release 1.0.1
 
 Release 1.0.1 is the layout of run 25, built from commit 3853b70. It adds the
