@@ -80,6 +80,9 @@ export SCAN_EN_PORT       = scan_en
 export SCAN_JOINT_CELL    = BUFx2_ASAP7_75t_R
 # Scan outputs are held low outside scan mode
 export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_R
+# Flops on a clock net of at most this many take consecutive places in their
+# chain: the register clock gates' branches, not the unit gates'.
+export SCAN_CLUSTER_MAX   = 128
 
 # ==============================================================================
 # Spare cells

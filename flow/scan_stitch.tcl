@@ -18,7 +18,16 @@ set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list [$inst getName] $x $y [dict exists $apb_flops [$inst getName]]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend flops [list [$inst getName] $x $y [dict exists $apb_flops [$inst getName]] [$clock_net getName]]
+}
+
+# Flops behind a register clock gate follow each other in their chain, so
+# that the shift path between two gated branches, which needs hold buffers,
+# comes once for each gate and not at every other flop.
+set clock_sinks {}
+foreach flop $flops {
+    dict incr clock_sinks [lindex $flop 4]
 }
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} { error "scan: only $flop_count scan flops" }
@@ -46,17 +55,48 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 set band [ord::microns_to_dbu 5.0]
+proc walk_key {x y} {
+    global band
+    set level [expr {$y / $band}]
+    list $level [expr {$level % 2 ? -$x : $x}]
+}
+
 set chains {}
 foreach group $groups {
-    set ordered {}
-    foreach flop [lsort -integer -index 2 $group] {
-        lassign $flop name x y
-        set level [expr {$y / $band}]
-        set key [expr {$level % 2 ? -$x : $x}]
-        lappend ordered [list $name $level $key [lindex $flop 3]]
+    # Each gated cluster takes the place of its centre in the walk.
+    set items {}
+    set clusters {}
+    foreach flop $group {
+        lassign $flop name x y apb clock_net
+        if {[dict get $clock_sinks $clock_net] <= $::env(SCAN_CLUSTER_MAX)} {
+            dict lappend clusters $clock_net $flop
+        } else {
+            lassign [walk_key $x $y] level key
+            lappend items [list $level $key [list [list $name $apb]]]
+        }
     }
-    set ordered [lsort -integer -index 2 $ordered]
-    set ordered [lsort -integer -index 1 $ordered]
+    dict for {clock_net members} $clusters {
+        set xs [lmap flop $members { lindex $flop 1 }]
+        set ys [lmap flop $members { lindex $flop 2 }]
+        lassign [walk_key [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] level key
+        set inner {}
+        foreach flop $members {
+            lassign $flop name x y apb
+            lassign [walk_key $x $y] flop_level flop_key
+            lappend inner [list $flop_level $flop_key [list $name $apb]]
+        }
+        set inner [lsort -integer -index 0 [lsort -integer -index 1 $inner]]
+        lappend items [list $level $key [lmap entry $inner { lindex $entry 2 }]]
+    }
+    set items [lsort -integer -index 0 [lsort -integer -index 1 $items]]
+    set ordered {}
+    foreach item $items {
+        foreach flop [lindex $item 2] {
+            lassign $flop name apb
+            lappend ordered [list $name 0 0 $apb]
+        }
+    }
     # APB flops stay together in the middle of their chain, so that the chain
     # starts and ends in the core domain and changes domain twice at most.
     set apb  [lsearch -all -inline -index 3 $ordered 1]
