@@ -23,6 +23,8 @@ class Sink:
     kind: str
     master: str
     arrival: float = None
+    gates: int = 0
+    nearest_gate: str = "-"
 
 
 @dataclass
@@ -44,11 +46,11 @@ def read_arrivals(path: Path) -> list:
             continue
         fields = line.split("\t")
         if header is None:
-            if fields != ["instance", "pin", "kind", "master", "arrival_ps"]:
+            if fields != ["instance", "pin", "kind", "master", "arrival_ps", "gates", "nearest_gate"]:
                 raise CheckError(f"{path}:{number}: unexpected header {line}")
             header = fields
             continue
-        if len(fields) != 5 or fields[2] not in ("register", "macro"):
+        if len(fields) != 7 or fields[2] not in ("register", "macro") or not fields[5].isdigit():
             raise CheckError(f"{path}:{number}: unparsed line {line}")
         if fields[4] == "NA":
             arrival = None
@@ -57,7 +59,8 @@ def read_arrivals(path: Path) -> list:
                 arrival = float(fields[4])
             except ValueError:
                 raise CheckError(f"{path}:{number}: unparsed arrival {fields[4]}")
-        sinks.append(Sink(plain_name(fields[0]), fields[1], fields[2], fields[3], arrival))
+        sinks.append(Sink(plain_name(fields[0]), fields[1], fields[2], fields[3], arrival, int(fields[5]),
+                          plain_name(fields[6])))
     if header is None:
         raise CheckError(f"{path}: no header line")
     if not sinks:

@@ -85,10 +85,35 @@ if {[llength $sinks] == 0} {
     exit 2
 }
 
+# Clock gates between the root and a sink, walked up through repeaters: the
+# count, and the gate nearest the sink
+proc sink_gates {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set count 0
+    set nearest "-"
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+            if {$count == 0} { set nearest [$cell getName] }
+            incr count
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    list $count $nearest
+}
+
 set time_unit [sta::unit_scale time]
 set stream [open $out_dir/arrivals.tsv w]
 puts $stream "# clock $clock_name, latest rise arrival, $parasitics parasitics"
-puts $stream "instance\tpin\tkind\tmaster\tarrival_ps"
+puts $stream "instance\tpin\tkind\tmaster\tarrival_ps\tgates\tnearest_gate"
 set unreached 0
 foreach {pin kind} $sinks {
     set arrival [latest_arrival $pin]
@@ -100,7 +125,8 @@ foreach {pin kind} $sinks {
     } else {
         set value [format %.2f [expr {$arrival * $time_unit * 1e12}]]
     }
-    puts $stream "[get_full_name $cell]\t[get_property $pin lib_pin_name]\t$kind\t$master\t$value"
+    lassign [sink_gates $pin] gates nearest
+    puts $stream "[get_full_name $cell]\t[get_property $pin lib_pin_name]\t$kind\t$master\t$value\t$gates\t$nearest"
 }
 close $stream
 

@@ -89,6 +89,13 @@ def offsets(groups: list, sinks: list) -> tuple:
     return mean, len(registers), result, unclocked
 
 
+def gate_classes(groups: list, sinks: list) -> tuple:
+    """Unscheduled registers behind two clock gates or more, and the rest."""
+    registers = [sink for sink in sinks if sink.kind == "register" and sink.arrival is not None
+                 and not any(in_group(sink.instance, group) for group in groups)]
+    return [sink for sink in registers if sink.gates >= 2], [sink for sink in registers if sink.gates < 2]
+
+
 def figure(value, digits=1) -> str:
     return "-" if value is None else f"{value:.{digits}f}"
 
@@ -105,6 +112,10 @@ def main() -> int:
     parser.add_argument("--intent-corner", default="slow", help="corner at which the intent is held")
     parser.add_argument("--tolerance", type=float, default=20.0, help="ps from the intent")
     parser.add_argument("--max-offset", type=float, default=150.0, help="ps, largest offset at any corner")
+    parser.add_argument("--gated-tolerance", type=float, default=10.0,
+                        help="ps between the mean arrivals of the gated and the free registers")
+    parser.add_argument("--gated-corners", nargs="+", default=["slow", "fast"],
+                        help="corners at which the gated registers are held to the free ones")
     parser.add_argument("--layout", default="", help="name of the layout in the report")
     parser.add_argument("--out", type=Path, required=True, help="report file")
     args = parser.parse_args()
@@ -119,7 +130,7 @@ def main() -> int:
         for corner in args.corners:
             sinks = read_arrivals(args.work / f"arrivals_{corner}.tsv")
             tables[corner] = (offsets(groups, sinks), read_paths(args.work / f"paths_{corner}.tsv"),
-                              read_removal(args.work / f"removal_{corner}.tsv"))
+                              read_removal(args.work / f"removal_{corner}.tsv"), sinks)
     except CheckError as error:
         print(f"skew_schedule_report: {error}")
         return 2
@@ -165,6 +176,28 @@ def main() -> int:
             faults.append(f"no arrival at scheduled sink {sink.instance}/{sink.pin} at {corner}")
     lines.append(f"Limits: within {args.tolerance:.0f} ps of the intent at {CORNER_NAMES.get(args.intent_corner)}, "
                  f"no offset beyond {args.max_offset:.0f} ps at any corner.")
+    lines.append("")
+
+    # Register clock gates
+    lines.append("Registers behind a register clock gate, which sits behind its unit's gate, against the free "
+                 "registers of core_clk (behind one gate or none), mean latest rise arrival in ps.")
+    lines.append(f"{'corner':<6} {'gated':>6} {'mean':>7} {'free':>6} {'mean':>7} {'difference':>10}  result")
+    for corner in args.corners:
+        gated, free = gate_classes(groups, tables[corner][3])
+        if not gated or not free:
+            faults.append(f"no {'gated' if not gated else 'free'} register with an arrival at {corner}")
+            continue
+        gated_mean = sum(sink.arrival for sink in gated) / len(gated)
+        free_mean = sum(sink.arrival for sink in free) / len(free)
+        difference = gated_mean - free_mean
+        held = corner in args.gated_corners
+        passed = not held or abs(difference) <= args.gated_tolerance
+        if not passed:
+            faults.append(f"gated registers {difference:.1f} ps from the free ones at {corner}")
+        lines.append(f"{CORNER_NAMES.get(corner, corner):<6} {len(gated):>6} {gated_mean:>7.1f} {len(free):>6} "
+                     f"{free_mean:>7.1f} {difference:>10.1f}  {('PASS' if passed else 'FAIL') if held else '-'}")
+    lines.append(f"Limit: within {args.gated_tolerance:.0f} ps at "
+                 f"{', '.join(CORNER_NAMES.get(corner, corner) for corner in args.gated_corners)}.")
     lines.append("")
 
     # Paths beside each group

@@ -170,6 +170,12 @@ def test_schedule_offset_beyond_limit_fails(tmp_path):
     assert "payload: offset 160.0 ps at fast is beyond 150 ps" in output
 
 
+def test_schedule_gated_registers_late_fails(tmp_path):
+    code, output = schedule_report(schedule_work(tmp_path, fast="arrivals_fast_gated.tsv"), tmp_path / "schedule.rpt")
+    assert code == 1, output
+    assert "gated registers 15.0 ps from the free ones at fast" in output
+
+
 def test_schedule_missing_corner_fails(tmp_path):
     work = schedule_work(tmp_path)
     (work / "paths_typical.tsv").unlink()

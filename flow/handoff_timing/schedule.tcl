@@ -86,16 +86,42 @@ proc group_offset {group} {
     expr {[mean_of $arrivals] - [register_mean]}
 }
 
+# Clock gates between the root and a sink, walked up through repeaters: the
+# count, and the gate nearest the sink
+proc sink_gates {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set count 0
+    set nearest "-"
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+            if {$count == 0} { set nearest [$cell getName] }
+            incr count
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    list $count $nearest
+}
+
 # Every sink of core_clk, in the table format of the clock report
 set stream [open $work/arrivals_$corner.tsv w]
 puts $stream "# clock core_clk, latest rise arrival, extracted parasitics, corner $corner"
-puts $stream "instance\tpin\tkind\tmaster\tarrival_ps"
+puts $stream "instance\tpin\tkind\tmaster\tarrival_ps\tgates\tnearest_gate"
 foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
     set kind [expr {[get_property $cell is_macro] ? "macro" : "register"}]
     set arrival [latest $pin]
     set value [expr {$arrival eq "" ? "NA" : [format %.2f $arrival]}]
-    puts $stream "[get_full_name $cell]\t[get_property $pin lib_pin_name]\t$kind\t[get_property $cell ref_name]\t$value"
+    lassign [sink_gates $pin] gates nearest
+    puts $stream "[get_full_name $cell]\t[get_property $pin lib_pin_name]\t$kind\t[get_property $cell ref_name]\t$value\t$gates\t$nearest"
 }
 close $stream
 
