@@ -152,7 +152,7 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.stamp
 # ECO on the routed database
 # ==============================================================================
 
-ECO_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
+ECO_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS SKEW_TRIM_TRUNKS \
            ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_WRITE_HOLD_PINS ECO_WRITE_HOLD_UNCERTAINTY \
            HOLD_MAX_BUFFER_PCT HOLD_REPAIR_OPTIONS DROUTE_END_ITER FILL_CELLS
 
@@ -167,7 +167,7 @@ $(FLOW_BUILD)/eco_shift/$(DESIGN).odb: $(FLOW_BUILD)/eco_shift/inputs.stamp
 
 $(FLOW_BUILD)/eco/inputs.stamp: $(FLOW_BUILD)/eco_shift/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/eco_shift/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
-	    --vars $(ECO_VARS)
+	    flow/skew_trim.tcl $(SKEW_SCHEDULE) --vars $(ECO_VARS)
 
 $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.stamp
 	$(call run_stage,eco,ECO_MODE=func $(LAYOUT_RUN) flow/eco.tcl)

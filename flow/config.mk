@@ -99,8 +99,10 @@ export SPARE_MIN_TILE_CELLS = 40
 # ==============================================================================
 
 export PLACE_DENSITY      = 0.62
-# Repair may size scan flops, but takes none of the kit's weak cells.
-export LAYOUT_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* FAx1_ASAP7*
+# Repair may size scan flops, but takes none of the kit's weak cells. The
+# clock gates with two clock inputs load the tree with 6 fF, against 2.2 fF for
+# the others, which costs a register gate of 20 flops most of what it saves.
+export LAYOUT_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* FAx1_ASAP7* ICGx*DC_ASAP7*
 export PLACE_WNS_TARGET   = -45
 # Port buffers stand at most this far from their pins, in um
 export PORT_BUFFER_REACH  = 6
@@ -182,10 +184,10 @@ export ECO_SETUP_MARGIN           = 5
 export ECO_SLEW_MARGIN            = 15
 export ECO_CAP_MARGIN             = 10
 export ECO_HOLD_MARGIN            = 15
-# The clock's 10 ps and 12 ps more at the payload banks' clock pins, whose
-# write hold sign-off reads 8 ps below this flow at FF
+# The clock's 10 ps and 20 ps more at the payload banks' clock pins, whose
+# write hold sign-off reads up to 16 ps below this flow's extraction at FF
 export ECO_WRITE_HOLD_PINS        = u_buf.u_pay_bank*.u_ram/clk
-export ECO_WRITE_HOLD_UNCERTAINTY = 22
+export ECO_WRITE_HOLD_UNCERTAINTY = 30
 # Decaps take the wide gaps, which keeps the filler count near the cell count.
 # SRAM powers for the drop estimate, in mW
 export SRAM_POWER_MW      = fakeram_256x128 1.5 fakeram7_128x64 0.6 fakeram7_256x32 0.5

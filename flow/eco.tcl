@@ -28,6 +28,10 @@ source $::env(FLOW_DIR)/report.tcl
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# The extraction reaches the timer only through a parasitics file.
+write_spef $reports/before/$design.spef
+read_spef $reports/before/$design.spef
+
 # The port budgets count from the register nearest the mean arrival, which
 # moves once the clock wires are extracted.
 read_sdc $sdc
@@ -54,6 +58,11 @@ proc net_signatures {} {
 }
 
 set before [net_signatures]
+
+# The SRAM groups' trunks are chosen again on the extracted routes.
+if {$mode eq "func"} {
+    source $::env(FLOW_DIR)/skew_trim.tcl
+}
 remove_fillers
 
 # ==============================================================================
@@ -66,8 +75,8 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 
-# Sign-off reads the long clock branches of the payload banks about 8 ps
-# slower at FF than this estimate, which takes the write hold with them, so
+# Sign-off reads the long clock branches of the payload banks up to 16 ps
+# slower at FF than this session, which takes the write hold with them, so
 # the banks' clock pins carry more hold uncertainty here.
 if {$mode ne "shift"} {
     set_clock_uncertainty -hold $::env(ECO_WRITE_HOLD_UNCERTAINTY) [get_pins $::env(ECO_WRITE_HOLD_PINS)]
@@ -111,10 +120,11 @@ if {[llength $touched]} {
 save_stage $stage
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/$design.spef
+read_spef $reports/$design.spef
 
 # The port budgets count from the register nearest the mean arrival, which
 # moves once the clock wires are extracted.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-write_spef $reports/$design.spef
 write_reports $reports

@@ -145,3 +145,16 @@ built     = "build/flow/handoff/rseq_skew_schedule.rpt"
 [[rebuilt]]
 committed = "handoff/rseq_spare_cells.txt"
 built     = "build/flow/handoff/rseq_spare_cells.txt"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# power_mw counts each SRAM twice, by its model's energy tables and by the
+# specification's figure, so the standard cells are held on their own: a
+# quarter below release 1.0.1 (32.3 mW), at the typical corner and the
+# workload's activity.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 24.0
