@@ -413,12 +413,13 @@ dict for {group entry} $groups {
 
     # Too early: delay buffers in the trunk
     set count 0
+    set last_delay ""
     while {[group_arrival $group] < $target - $skew_tolerance && $count < $::env(SKEW_MAX_DELAYS)} {
         set input [[dict get $entry trunk] findITerm A]
         lassign [iterm_location $input] x y
-        set delay [new_buffer $delay_master skew_delay [$input getNet] $x $y]
+        set last_delay [new_buffer $delay_master skew_delay [$input getNet] $x $y]
         $input disconnect
-        $input connect [output_net $delay]
+        $input connect [output_net $last_delay]
         update_arrivals
         incr count
     }
@@ -426,26 +427,40 @@ dict for {group entry} $groups {
     # Trim: the trunk buffer's size and Vt, with or without one more delay
     # cell ahead of it, whichever brings the group closest to its aim. The
     # tap and the delay cells move the group in steps of about 15 ps.
+    # The last of the delay buffers above is tried without as well, since
+    # one step can overshoot the aim by more than the trim reaches.
     set trunk [dict get $entry trunk]
     set input [$trunk findITerm A]
     lassign [iterm_location $input] x y
-    set best [list [expr {abs([group_arrival $group] - $target)}] "" [[$trunk getMaster] getName]]
-    foreach delay_name [concat {{}} $::env(SKEW_TRIM_BUFFERS)] {
-        foreach trunk_name $::env(SKEW_TRIM_TRUNKS) {
-            $trunk swapMaster [[ord::get_db] findMaster $trunk_name]
-            set delay ""
-            if {$delay_name ne ""} {
-                set delay [new_buffer [[ord::get_db] findMaster $delay_name] skew_delay [$input getNet] $x $y]
-                $input disconnect
-                $input connect [output_net $delay]
+    set best [list [expr {abs([group_arrival $group] - $target)}] "" [[$trunk getMaster] getName] 0]
+    foreach drop [expr {$last_delay eq "" ? {0} : {0 1}}] {
+        if {$drop} {
+            remove_delay $last_delay
+            incr count -1
+        }
+        foreach delay_name [concat {{}} $::env(SKEW_TRIM_BUFFERS)] {
+            foreach trunk_name $::env(SKEW_TRIM_TRUNKS) {
+                $trunk swapMaster [[ord::get_db] findMaster $trunk_name]
+                set delay ""
+                if {$delay_name ne ""} {
+                    set delay [new_buffer [[ord::get_db] findMaster $delay_name] skew_delay [$input getNet] $x $y]
+                    $input disconnect
+                    $input connect [output_net $delay]
+                }
+                update_arrivals
+                set error [expr {abs([group_arrival $group] - $target)}]
+                if {$error < [lindex $best 0]} { set best [list $error $delay_name $trunk_name $drop] }
+                if {$delay ne ""} { remove_delay $delay }
             }
-            update_arrivals
-            set error [expr {abs([group_arrival $group] - $target)}]
-            if {$error < [lindex $best 0]} { set best [list $error $delay_name $trunk_name] }
-            if {$delay ne ""} { remove_delay $delay }
         }
     }
-    lassign $best error delay_name trunk_name
+    lassign $best error delay_name trunk_name dropped
+    if {$last_delay ne "" && !$dropped} {
+        set restored [new_buffer $delay_master skew_delay [$input getNet] $x $y]
+        $input disconnect
+        $input connect [output_net $restored]
+        incr count
+    }
     $trunk swapMaster [[ord::get_db] findMaster $trunk_name]
     if {$delay_name ne ""} {
         set delay [new_buffer [[ord::get_db] findMaster $delay_name] skew_delay [$input getNet] $x $y]
