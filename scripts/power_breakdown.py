@@ -9,6 +9,7 @@ import json
 import re
 import statistics
 import sys
+import types
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -34,6 +35,7 @@ UNITS = ("u_rx0", "u_rx1", "u_rx2", "u_rx3", "u_ctx", "u_ctx.u_release_fifo", "u
          "u_qm", "u_egress", "u_csr", "u_regfile", "top")
 GATE_UNITS = {f"u_gate_{name}": f"u_{name}"
               for name in ("rx0", "rx1", "rx2", "rx3", "ctx", "buf", "alloc", "qm", "egress", "csr", "regfile")}
+UNIT_GATES = {f"{gate}.u_icg" for gate in GATE_UNITS}
 TOP_NAMES = re.compile(r"^(u_core_reset_sync|u_apb_reset_sync|u_core_clock_mux|u_apb_clock_mux|spare_g|scan_joint_|"
                        r"scan_out_gate_|\w+_port_buffer|FILLER_|PHY_EDGE_ROW_|TAP_TAPCELL_ROW_)")
 
@@ -48,6 +50,7 @@ CLOCK_NAMES = re.compile(r"^(clkbuf_|skew_|balance_|\w+_port_buffer)")
 KINDS = (
     ("clock_tree", "Clock tree buffers, inverters and muxes"),
     ("clock_gate", "Unit clock gates"),
+    ("register_gate", "Register clock gates"),
     ("flop_clock", "Flops, clock pin (estimate)"),
     ("flop_other", "Flops, data and output"),
     ("logic", "Data logic"),
@@ -59,15 +62,33 @@ KINDS = (
     ("tie", "Tie cells"),
     ("physical", "Fill, decap and tap"),
 )
+# Kinds that a design may lack, whose rows then stay out of the tables
+OPTIONAL_KINDS = ("register_gate",)
 
-# Register groups by flop name, and the count of the next largest to show
+# Columns of the unit table, each a kind or a set of kinds
+UNIT_COLUMNS = (("clock_tree", "Clock tree"), ("clock_gate", "Clock gate"), ("register_gate", "Register gates"),
+                ("flop", "Flops"), ("logic", "Data logic"), ("buffers", "Buffers"), ("other", "Other"))
+
+# Register clock gates behind the unit gates, by group
+REGISTER_GATES = (
+    ("u_qm.g_attr[*].u_gate", r"u_qm\.g_attr\[\d+\]\.u_gate\.u_icg"),
+    ("u_egress.g_slot[*].g_word[*].u_gate", r"u_egress\.g_slot\[\d+\]\.g_word\[\d+\]\.u_gate\.u_icg"),
+    ("u_egress.g_slot[*].u_attr_gate", r"u_egress\.g_slot\[\d+\]\.u_attr_gate\.u_icg"),
+    ("u_ctx.u_release_fifo.g_column[*].g_row[*].u_gate",
+     r"u_ctx\.u_release_fifo\.g_column\[\d+\]\.g_row\[\d+\]\.u_gate\.u_icg"),
+    ("u_rxN.g_even[*].u_gate", r"u_rx\d\.g_even\[\d+\]\.u_gate\.u_icg"),
+)
+
+# Register groups by flop name, and the count of the next largest to show. The storage behind register
+# gates is found by its names in the gated design as well.
 GROUPS = (
-    ("u_qm.attr_store", r"u_qm\.attr_store\["),
-    ("u_egress.slot_*", r"u_egress\.slot_(data|ctx|len|sop|eop|rotation)\["),
-    ("u_ctx.u_release_fifo.store", r"u_ctx\.u_release_fifo\.store\["),
+    ("u_qm.attr_store", r"u_qm\.(attr_store\[|g_attr\[\d+\]\.entry_attr\[)"),
+    ("u_egress.slot_*", r"u_egress\.(slot_(data|ctx|len|sop|eop|rotation)\["
+                        r"|g_slot\[\d+\]\.(g_word\[\d+\]\.word_data\[|attr_(ctx|len|sop|eop|rotation)[\[$]))"),
+    ("u_ctx.u_release_fifo.store", r"u_ctx\.u_release_fifo\.(store\[|g_column\[\d+\]\.g_row\[\d+\]\.entry_cell\[)"),
     ("u_rxN.pair_data", r"u_rx\d\.pair_data\["),
     ("u_rxN.inq_data", r"u_rx\d\.inq_data\["),
-    ("u_rxN.even_beat", r"u_rx\d\.even_beat\["),
+    ("u_rxN.even_beat", r"u_rx\d\.(even_beat\[|g_even\[\d+\]\.half_beat\[)"),
     ("u_egress.eg_data", r"u_egress\.eg_data\["),
     ("u_qm.head_*", r"u_qm\.head_(cell|attr)\["),
     ("u_qm.second_*", r"u_qm\.second_(cell|attr)\["),
@@ -91,12 +112,15 @@ GATING = (
     ("u_rxN.even_beat", "one gate per plane", "u_rxN.even_beat", 4, "u_gate_rx*", True),
 )
 # The clock gate wrapper instantiates ICGx2 RVT, and of the unit gates only this one was left at that cell.
-REGISTER_GATE = "u_gate_buf"
+REFERENCE_GATE = "u_gate_buf"
 
 # Kinds whose internal energy per output toggle compares across Vt
 COMBINATIONAL = ("clock_tree", "logic", "hold", "repair", "port")
 
-SHARE_LINE = re.compile(r"^LOADSHARE (cycles|duty|load|end)\b(.*)$")
+SHARE_LINE = re.compile(r"^LOADSHARE (cycles|duty|load|gate|end)\b(.*)$")
+# Hierarchy of the design in the bench, and the instance of the duty counter in each gate
+BENCH_PREFIX = "rseq_tb.dut."
+COUNTER_SUFFIX = ".u_duty"
 
 
 class BreakdownError(Exception):
@@ -191,7 +215,7 @@ def read_report(path: Path) -> dict:
 def read_shares(path: Path) -> dict:
     if not path.is_file():
         raise BreakdownError(f"missing load-share log {path}")
-    shares = {"duty": {}, "load": {}}
+    shares = {"duty": {}, "load": {}, "gate": {}}
     ended = False
     passed = False
     for number, line in enumerate(path.read_text().splitlines(), start=1):
@@ -209,6 +233,12 @@ def read_shares(path: Path) -> dict:
                 shares["duty"][fields[0]] = (int(fields[1]), int(fields[2]))
             elif kind == "load":
                 shares["load"][fields[0]] = (int(fields[1]), int(fields[2]), int(fields[3]))
+            elif kind == "gate":
+                counter = fields[0]
+                if not (counter.startswith(BENCH_PREFIX) and counter.endswith(COUNTER_SUFFIX)):
+                    raise ValueError
+                gate = counter[len(BENCH_PREFIX):-len(COUNTER_SUFFIX)] + ".u_icg"
+                shares["gate"][gate] = (int(fields[1]), int(fields[2]))
             else:
                 ended = True
         except (IndexError, ValueError):
@@ -290,7 +320,11 @@ def kind_of(instance: Instance, clock_cells: dict) -> str:
     if name.startswith("spare_g"):
         return "spare"
     if GATE.match(cell):
-        return "clock_gate"
+        if name in UNIT_GATES:
+            return "clock_gate"
+        if gate_group(name):
+            return "register_gate"
+        raise BreakdownError(f"cannot classify clock gate {name} ({cell})")
     if name in clock_cells:
         return "clock_tree"
     if CLOCK_NAMES.match(name):
@@ -310,6 +344,13 @@ def kind_of(instance: Instance, clock_cells: dict) -> str:
     if LOGIC_NAMES.match(name) or name.startswith("u_"):
         return "logic"
     raise BreakdownError(f"cannot classify {name} ({cell})")
+
+
+def gate_group(name: str):
+    for group, pattern in REGISTER_GATES:
+        if re.fullmatch(pattern, name):
+            return group
+    return None
 
 
 def named_unit(name: str):
@@ -441,32 +482,19 @@ def emit(title: str, header: list, rows: list) -> None:
 
 
 # ==============================================================================
-# Breakdown
+# Analysis
 # ==============================================================================
 
-def main() -> int:
-    parser = argparse.ArgumentParser(description="Print the power of a sign-off run by kind, unit and register "
-                                                 "group as reStructuredText tables.")
-    parser.add_argument("--run", type=Path, default=ROOT / "build/signoff/rseq",
-                        help="sign-off output folder of the block (default build/signoff/rseq)")
-    parser.add_argument("--shares", type=Path, default=ROOT / "build/power/load_shares/sim.log",
-                        help="log of make load-shares")
-    args = parser.parse_args()
-
-    try:
-        instances = read_instances(args.run / "power/instances.tsv")
-        activity = read_activity(args.run / "activity/activity.tcl")
-        netlist = read_netlist(args.run / "layout/final.v")
-        figures = read_report(args.run / "report.json")
-        shares = read_shares(args.shares)
-        report(instances, activity, netlist, figures, shares)
-    except BreakdownError as error:
-        print(f"power_breakdown: {error}", file=sys.stderr)
-        return 1
-    return 0
+def read_run(folder: Path) -> types.SimpleNamespace:
+    return types.SimpleNamespace(instances=read_instances(folder / "power/instances.tsv"),
+                                 activity=read_activity(folder / "activity/activity.tcl"),
+                                 netlist=read_netlist(folder / "layout/final.v"),
+                                 figures=read_report(folder / "report.json"))
 
 
-def report(instances: list, activity: dict, netlist: dict, figures: dict, shares: dict) -> None:
+def analyse(run: types.SimpleNamespace) -> types.SimpleNamespace:
+    """Kinds, units and clock network of a run, with every sum held to the report."""
+    instances, activity, netlist, figures = run.instances, run.activity, run.netlist, run.figures
     by_name = {instance.name: instance for instance in instances}
     logical = {instance.name for instance in instances if not PHYSICAL.match(instance.cell)}
     if logical != set(netlist):
@@ -474,7 +502,7 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
         raise BreakdownError(f"{len(missing)} instances differ between the power table and the netlist, "
                              f"such as {missing[0]}")
 
-    for gate in list(GATE_UNITS) + [REGISTER_GATE]:
+    for gate in list(GATE_UNITS) + [REFERENCE_GATE]:
         if f"{gate}.u_icg" not in by_name:
             raise BreakdownError(f"no instance {gate}.u_icg in the power table")
         for pin in ("CLK", "GCLK"):
@@ -487,16 +515,21 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
     units, methods = assign_units(netlist, drivers, loads)
     kinds = {instance.name: kind_of(instance, clock_cells) for instance in instances}
 
+    # register gates
+    register_gates = {name: gate_group(name) for name, kind in kinds.items() if kind == "register_gate"}
+    for name in register_gates:
+        if domain_of.get(name) not in UNIT_GATES:
+            raise BreakdownError(f"register clock gate {name} is not clocked by a unit gate")
+        for pin in ("CLK", "GCLK"):
+            if f"{name}.{pin}" not in activity:
+                raise BreakdownError(f"no activity on {name}.{pin}")
+
     flops = [instance for instance in instances if kinds[instance.name] == "flop"]
     energy, samples = clock_pin_energy(flops, activity)
     clock_part, capped, borrowed = split_flops(flops, activity, energy)
 
-    core_toggles = activity[CORE_CLOCK][0]
-    apb_toggles = activity[APB_CLOCK][0]
-    frequency = core_toggles / 2
-
     # ------------------------------------------------------------------------
-    # Reading of the total
+    # Totals against the report
     # ------------------------------------------------------------------------
 
     macros = [instance for instance in instances if kinds[instance.name] == "macro"]
@@ -515,22 +548,12 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
 
     # The timer's own groups: clock network cells and sequential cells
     clock_network = sum(instance.total for instance in instances
-                        if kinds[instance.name] in ("clock_tree", "clock_gate"))
+                        if kinds[instance.name] in ("clock_tree", "clock_gate", "register_gate"))
     sequential = sum(instance.total for instance in instances if kinds[instance.name] == "flop")
     for key, value in (("clock_power_mw", clock_network), ("sequential_power_mw", sequential)):
         if key in figures and abs(figures[key] - value * 1e3) > TOLERANCE_MW:
             raise BreakdownError(f"the report's {key} {figures[key]:.3f} differs from the traced "
                                  f"{value * 1e3:.3f} mW")
-
-    rows = []
-    for cell in sorted({instance.cell for instance in macros}):
-        group = [instance for instance in macros if instance.cell == cell]
-        rows.append([f"SRAM models, {cell} x {len(group)}", mw(sum(i.total for i in group), 2)])
-    rows += [["SRAM figures added as power.macro_mw", mw(added, 2)],
-             ["Standard cells", mw(cell_total, 2)],
-             ["power_mw", f"{figures['power_mw']:.2f}"],
-             ["Block at the SRAM figures (standard cells and power.macro_mw)", mw(cell_total + added, 2)]]
-    emit("Reading of power_mw", ["Part", "mW"], rows)
 
     # ------------------------------------------------------------------------
     # By kind
@@ -556,50 +579,20 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
     if abs(kind_sum - cell_total) * 1e3 > TOLERANCE_MW:
         raise BreakdownError(f"the kinds sum to {kind_sum * 1e3:.3f} mW, not {cell_total * 1e3:.3f} mW")
 
-    rows = []
-    for kind, label in KINDS:
-        count, internal, switching, leakage = parts[kind]
-        total = internal + switching + leakage
-        rows.append([label, count if kind != "flop_other" else "", mw(internal), mw(switching), mw(leakage),
-                     mw(total), percent(total / cell_total)])
-    totals = [sum(parts[kind][column] for kind, _ in KINDS) for column in range(1, 4)]
-    rows.append(["Standard cells", sum(parts[kind][0] for kind, _ in KINDS), *(mw(value) for value in totals),
-                 mw(sum(totals)), percent(1)])
-    macro_parts = parts["macro"]
-    rows.append(["SRAM models", macro_parts[0], mw(macro_parts[1]), mw(macro_parts[2]), mw(macro_parts[3]),
-                 mw(sum(macro_parts[1:])), ""])
-    rows.append(["Table total", len(instances), *(mw(sum(getattr(i, column) for i in instances))
-                                                  for column in ("internal", "switching", "leakage")),
-                 mw(table_total), ""])
-    emit("Standard cells by kind", ["Kind", "Cells", "Internal mW", "Switching mW", "Leakage mW", "Total mW",
-                                    "Share"], rows)
-
-    rows = []
-    for cell in sorted({instance.cell for instance in flops}):
-        group = [instance for instance in flops if instance.cell == cell]
-        taken = energy.get(cell)
-        rows.append([cell, len(group), samples.get(cell, 0),
-                     f"{taken * 1e15:.3f}" if taken else "(SDFHx1 RVT)",
-                     mw(sum(clock_part[i.name] for i in group)), mw(sum(i.internal for i in group))])
-    emit(f"Clock pin energy of the flops ({capped} flops capped at their internal power, "
-         f"{sum(borrowed.values())} without a static sample of their own master)",
-         ["Master", "Flops", "Static flops", "fJ per clock toggle", "Clock pin mW", "Internal mW"], rows)
-
     # ------------------------------------------------------------------------
     # By unit
     # ------------------------------------------------------------------------
 
-    # A clock cell is shared out by the sinks below it, and a cell above a gate is the clock root's.
+    # A clock cell is shared out by the sinks below it, and a cell above a unit gate is the clock root's.
     shares_of = {}
     for name in clock_cells:
         reached = below[name]
-        if any(GATE.match(netlist[sink][0]) for sink in reached) or not reached:
+        if any(sink in UNIT_GATES for sink in reached) or not reached:
             shares_of[name] = {"top": 1.0}
             continue
         counts = collections.Counter(units[sink] for sink in reached)
         shares_of[name] = {unit: count / len(reached) for unit, count in counts.items()}
 
-    columns = ("clock_tree", "clock_gate", "flop", "logic", "buffers", "other")
     unit_power = {unit: collections.Counter() for unit in UNITS}
     unit_cells = collections.Counter()
     for instance in instances:
@@ -619,6 +612,203 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
     unit_sum = sum(sum(power.values()) for power in unit_power.values())
     if abs(unit_sum - cell_total) * 1e3 > TOLERANCE_MW:
         raise BreakdownError(f"the units sum to {unit_sum * 1e3:.3f} mW, not {cell_total * 1e3:.3f} mW")
+
+    return types.SimpleNamespace(
+        instances=instances, activity=activity, netlist=netlist, figures=figures, by_name=by_name,
+        drivers=drivers, loads=loads, sinks=sinks, leaves=leaves, clock_cells=clock_cells, units=units,
+        methods=methods, kinds=kinds, register_gates=register_gates, flops=flops, energy=energy,
+        samples=samples, clock_part=clock_part, capped=capped, borrowed=borrowed, macros=macros,
+        macro_total=macro_total, table_total=table_total, cell_total=cell_total, added=added, parts=parts,
+        unit_power=unit_power, unit_cells=unit_cells)
+
+
+# ==============================================================================
+# Summary of a run and comparison of two
+# ==============================================================================
+
+def summarize(analysis: types.SimpleNamespace) -> dict:
+    return {
+        "figure": {"standard_cells": (0, analysis.cell_total), "sram_figures": (0, analysis.added)},
+        "kind": {kind: (analysis.parts[kind][0], sum(analysis.parts[kind][1:])) for kind, _ in KINDS},
+        "unit": {unit: (analysis.unit_cells[unit], sum(analysis.unit_power[unit].values())) for unit in UNITS},
+    }
+
+
+def write_summary(path: Path, summary: dict, command: str) -> None:
+    lines = [f"# Generated by {command}",
+             "# Standard-cell power of one sign-off run by kind and by unit",
+             "section\tname\tcells\twatts"]
+    for section in ("figure", "kind", "unit"):
+        lines += [f"{section}\t{name}\t{cells}\t{watts!r}" for name, (cells, watts) in summary[section].items()]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def read_summary(path: Path) -> dict:
+    if not path.is_file():
+        raise BreakdownError(f"missing summary {path}")
+    summary = {"figure": {}, "kind": {}, "unit": {}}
+    lines = path.read_text().splitlines()
+    if len(lines) < 3 or lines[2] != "section\tname\tcells\twatts":
+        raise BreakdownError(f"{path}: no summary header")
+    for number, line in enumerate(lines[3:], start=4):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 4 or fields[0] not in summary:
+                raise ValueError
+            summary[fields[0]][fields[1]] = (int(fields[2]), float(fields[3]))
+        except ValueError:
+            raise BreakdownError(f"{path}:{number}: unparsed line {line!r}") from None
+    expected = {"figure": {"standard_cells", "sram_figures"}, "kind": {kind for kind, _ in KINDS}, "unit": set(UNITS)}
+    for section, names in expected.items():
+        if set(summary[section]) != names:
+            raise BreakdownError(f"{path}: {section} rows {sorted(names ^ set(summary[section]))} missing or unknown")
+    cell_total = summary["figure"]["standard_cells"][1]
+    for section in ("kind", "unit"):
+        section_sum = sum(watts for _, watts in summary[section].values())
+        if abs(section_sum - cell_total) * 1e3 > TOLERANCE_MW:
+            raise BreakdownError(f"{path}: the {section} rows sum to {section_sum * 1e3:.3f} mW, "
+                                 f"not {cell_total * 1e3:.3f} mW")
+    return summary
+
+
+def compare(old: dict, new: dict, old_name: str, new_name: str) -> None:
+    header = ["Old cells", "New cells", "Old mW", "New mW", "Change mW"]
+
+    def line(label: str, old_entry: tuple, new_entry: tuple, counted: bool = True) -> list:
+        counts = [old_entry[0], new_entry[0]] if counted else ["", ""]
+        change = round((new_entry[1] - old_entry[1]) * 1e3, 3) + 0.0
+        return [label, *counts, mw(old_entry[1]), mw(new_entry[1]), f"{change:+.3f}"]
+
+    def totals(summary: dict, section: str) -> tuple:
+        return (sum(cells for cells, _ in summary[section].values()), summary["figure"]["standard_cells"][1])
+
+    def block(summary: dict) -> tuple:
+        return (0, summary["figure"]["standard_cells"][1] + summary["figure"]["sram_figures"][1])
+
+    rows = []
+    for kind, label in KINDS:
+        if kind in OPTIONAL_KINDS and not old["kind"][kind][0] and not new["kind"][kind][0]:
+            continue
+        rows.append(line(label, old["kind"][kind], new["kind"][kind], kind != "flop_other"))
+    rows.append(line("Standard cells", totals(old, "kind"), totals(new, "kind")))
+    rows.append(line("SRAM figures added as power.macro_mw", old["figure"]["sram_figures"],
+                     new["figure"]["sram_figures"], False))
+    rows.append(line("Block at the SRAM figures", block(old), block(new), False))
+    emit(f"Standard cells by kind, old {old_name}, new {new_name}", ["Kind", *header], rows)
+
+    rows = [line(unit, old["unit"][unit], new["unit"][unit]) for unit in UNITS]
+    rows.append(line("Standard cells", totals(old, "unit"), totals(new, "unit")))
+    emit(f"Standard cells by unit, old {old_name}, new {new_name}", ["Unit", *header], rows)
+
+
+def summary_of(source: Path) -> dict:
+    """Summary of a sign-off folder, or one saved by --summary."""
+    if source.is_dir():
+        return summarize(analyse(read_run(source)))
+    return read_summary(source)
+
+
+# ==============================================================================
+# Breakdown
+# ==============================================================================
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description="Print the power of a sign-off run by kind, unit and register "
+                                                 "group as reStructuredText tables.")
+    parser.add_argument("--run", type=Path, default=ROOT / "build/signoff/rseq",
+                        help="sign-off output folder of the block (default build/signoff/rseq)")
+    parser.add_argument("--shares", type=Path, default=ROOT / "build/power/load_shares/sim.log",
+                        help="log of make load-shares")
+    parser.add_argument("--compare", type=Path, metavar="OLD",
+                        help="print the standard cells of --run by kind and unit beside those of OLD, a sign-off "
+                             "folder or a file written by --summary, instead of the breakdown")
+    parser.add_argument("--summary", type=Path, metavar="FILE",
+                        help="write the kind and unit totals of --run to FILE for a later --compare, and stop")
+    args = parser.parse_args()
+
+    try:
+        if args.summary:
+            write_summary(args.summary, summarize(analyse(read_run(args.run))),
+                          f"scripts/power_breakdown.py --run {args.run} --summary {args.summary}")
+        elif args.compare:
+            compare(summary_of(args.compare), summary_of(args.run), str(args.compare), str(args.run))
+        else:
+            shares = read_shares(args.shares)
+            report(analyse(read_run(args.run)), shares)
+    except BreakdownError as error:
+        print(f"power_breakdown: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+def report(analysis: types.SimpleNamespace, shares: dict) -> None:
+    instances, activity, netlist, figures = (analysis.instances, analysis.activity, analysis.netlist,
+                                             analysis.figures)
+    by_name, kinds, units, flops = analysis.by_name, analysis.kinds, analysis.units, analysis.flops
+    clock_part, sinks, clock_cells = analysis.clock_part, analysis.sinks, analysis.clock_cells
+    cell_total, macros, register_gates = analysis.cell_total, analysis.macros, analysis.register_gates
+
+    core_toggles = activity[CORE_CLOCK][0]
+    apb_toggles = activity[APB_CLOCK][0]
+    frequency = core_toggles / 2
+
+    # ------------------------------------------------------------------------
+    # Reading of the total
+    # ------------------------------------------------------------------------
+
+    rows = []
+    for cell in sorted({instance.cell for instance in macros}):
+        group = [instance for instance in macros if instance.cell == cell]
+        rows.append([f"SRAM models, {cell} x {len(group)}", mw(sum(i.total for i in group), 2)])
+    rows += [["SRAM figures added as power.macro_mw", mw(analysis.added, 2)],
+             ["Standard cells", mw(cell_total, 2)],
+             ["power_mw", f"{figures['power_mw']:.2f}"],
+             ["Block at the SRAM figures (standard cells and power.macro_mw)", mw(cell_total + analysis.added, 2)]]
+    emit("Reading of power_mw", ["Part", "mW"], rows)
+
+    # ------------------------------------------------------------------------
+    # By kind
+    # ------------------------------------------------------------------------
+
+    parts = analysis.parts
+    rows = []
+    for kind, label in KINDS:
+        count, internal, switching, leakage = parts[kind]
+        if kind in OPTIONAL_KINDS and not count:
+            continue
+        total = internal + switching + leakage
+        rows.append([label, count if kind != "flop_other" else "", mw(internal), mw(switching), mw(leakage),
+                     mw(total), percent(total / cell_total)])
+    totals = [sum(parts[kind][column] for kind, _ in KINDS) for column in range(1, 4)]
+    rows.append(["Standard cells", sum(parts[kind][0] for kind, _ in KINDS), *(mw(value) for value in totals),
+                 mw(sum(totals)), percent(1)])
+    macro_parts = parts["macro"]
+    rows.append(["SRAM models", macro_parts[0], mw(macro_parts[1]), mw(macro_parts[2]), mw(macro_parts[3]),
+                 mw(sum(macro_parts[1:])), ""])
+    rows.append(["Table total", len(instances), *(mw(sum(getattr(i, column) for i in instances))
+                                                  for column in ("internal", "switching", "leakage")),
+                 mw(analysis.table_total), ""])
+    emit("Standard cells by kind", ["Kind", "Cells", "Internal mW", "Switching mW", "Leakage mW", "Total mW",
+                                    "Share"], rows)
+
+    rows = []
+    for cell in sorted({instance.cell for instance in flops}):
+        group = [instance for instance in flops if instance.cell == cell]
+        taken = analysis.energy.get(cell)
+        rows.append([cell, len(group), analysis.samples.get(cell, 0),
+                     f"{taken * 1e15:.3f}" if taken else "(SDFHx1 RVT)",
+                     mw(sum(clock_part[i.name] for i in group)), mw(sum(i.internal for i in group))])
+    emit(f"Clock pin energy of the flops ({analysis.capped} flops capped at their internal power, "
+         f"{sum(analysis.borrowed.values())} without a static sample of their own master)",
+         ["Master", "Flops", "Static flops", "fJ per clock toggle", "Clock pin mW", "Internal mW"], rows)
+
+    # ------------------------------------------------------------------------
+    # By unit
+    # ------------------------------------------------------------------------
+
+    unit_power, unit_cells, methods = analysis.unit_power, analysis.unit_cells, analysis.methods
+    columns = [column for column, _ in UNIT_COLUMNS if column != "register_gate" or register_gates]
+    unit_sum = sum(sum(power.values()) for power in unit_power.values())
     rows = [[unit, unit_cells[unit], *(mw(unit_power[unit][column]) for column in columns),
              mw(sum(unit_power[unit].values())), percent(sum(unit_power[unit].values()) / cell_total)]
             for unit in UNITS]
@@ -630,8 +820,7 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
           ["By most of its drivers", methods["by_drivers"]], ["None (counted as top)", methods["unassigned"]],
           ["Clock tree cells, shared out by their sinks instead", len(clock_cells)]])
     emit("Standard cells by unit (cells other than fill, decap and tap)",
-         ["Unit", "Cells", "Clock tree", "Clock gate", "Flops", "Data logic", "Buffers", "Other", "Total mW",
-          "Share"], rows)
+         ["Unit", "Cells", *(dict(UNIT_COLUMNS)[column] for column in columns), "Total mW", "Share"], rows)
 
     # ------------------------------------------------------------------------
     # Register groups
@@ -675,8 +864,11 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
     consumers = collections.Counter()
     for group in members:
         consumers[f"flops of {group}"] = sum(instance.total for instance in members[group])
+    labels = [("clock_tree", "clock tree"), ("logic", "data logic"), ("buffers", "buffers")]
+    if register_gates:
+        labels.append(("register_gate", "register gates"))
     for unit, power in unit_power.items():
-        for column, label in (("clock_tree", "clock tree"), ("logic", "data logic"), ("buffers", "buffers")):
+        for column, label in labels:
             consumers[f"{label} of {unit}"] = power[column]
     rows = [[label, mw(power), percent(power / cell_total)] for label, power in consumers.most_common(12)]
     emit("Largest consumers", ["Consumer", "mW", "Share"], rows)
@@ -696,6 +888,13 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
                      f"{100 * (pin[0] / reference - duty[gate]):+.2f}"])
     emit("Enable duty of the unit gates", ["Gate", "Cycles", "Enabled", "Duty", "Gated clock toggles",
                                            "Difference (points)"], rows)
+
+    # ------------------------------------------------------------------------
+    # Register gates
+    # ------------------------------------------------------------------------
+
+    if register_gates:
+        register_gate_tables(analysis, shares)
 
     # ------------------------------------------------------------------------
     # Load shares
@@ -721,39 +920,42 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
     leaf_power = collections.Counter()
     for name, domain in clock_cells.items():
         tree_power[domain] += by_name[name].total
-        if name in leaves:
+        if name in analysis.leaves:
             leaf_power[domain] += by_name[name].total
     per_sink = {gate: leaf_power[gate] / len(sinks[gate]) for gate in sinks if gate != "root" and sinks[gate]}
 
-    register_gate = by_name[f"{REGISTER_GATE}.u_icg"]
-    gate_energy = register_gate.internal / activity[f"{REGISTER_GATE}.u_icg.CLK"][0]
+    reference_gate = by_name[f"{REFERENCE_GATE}.u_icg"]
+    gate_energy = reference_gate.internal / activity[f"{REFERENCE_GATE}.u_icg.CLK"][0]
+
+    # Once the storage has its register gates, the estimate no longer applies.
+    if not register_gates:
+        rows = []
+        for group, option, share_line, gates, gate, whole in GATING:
+            entries, loads_summed, _ = shares["load"][share_line]
+            share = loads_summed / entries / cycles
+            group_flops = members[group]
+            clock_now = sum(clock_part[instance.name] for instance in group_flops)
+            gate_names = [name for name in GATE_UNITS if re.fullmatch(gate.replace("*", r"\w+"), name)]
+            if not all(f"{name}.u_icg" in per_sink for name in gate_names):
+                raise BreakdownError(f"no clock sink below {gate}")
+            unit_duty = statistics.mean(duty[name] for name in gate_names)
+            tree_sink = statistics.mean(per_sink[f"{name}.u_icg"] for name in gate_names)
+            ratio = share / unit_duty
+            flop_saving = clock_now * (1 - ratio)
+            tree_saving = tree_sink * (len(group_flops) * (1 - ratio) - gates)
+            gate_cost = gates * (gate_energy * 2 * frequency * unit_duty + reference_gate.leakage)
+            holds = (hold_muxes(group_flops, netlist, analysis.drivers, analysis.loads, by_name) if whole
+                     else 0.0)
+            net = flop_saving + tree_saving - gate_cost + holds
+            rows.append([f"{group}, {option}", len(group_flops), gates, percent(share, 2), percent(unit_duty, 1),
+                         mw(clock_now), mw(flop_saving), mw(tree_saving), mw(gate_cost), mw(holds), mw(net)])
+        emit(f"Register gating at the measured load shares (gate: {reference_gate.cell}, "
+             f"{gate_energy * 1e15:.3f} fJ per clock toggle)",
+             ["Option", "Flops", "Gates", "Load share", "Unit duty", "Clock pin now", "Flop saving",
+              "Tree saving", "Gate cost", "Hold muxes", "Net mW"], rows)
 
     rows = []
-    for group, option, share_line, gates, gate, whole in GATING:
-        entries, loads_summed, _ = shares["load"][share_line]
-        share = loads_summed / entries / cycles
-        group_flops = members[group]
-        clock_now = sum(clock_part[instance.name] for instance in group_flops)
-        gate_names = [name for name in GATE_UNITS if re.fullmatch(gate.replace("*", r"\w+"), name)]
-        if not all(f"{name}.u_icg" in per_sink for name in gate_names):
-            raise BreakdownError(f"no clock sink below {gate}")
-        unit_duty = statistics.mean(duty[name] for name in gate_names)
-        tree_sink = statistics.mean(per_sink[f"{name}.u_icg"] for name in gate_names)
-        ratio = share / unit_duty
-        flop_saving = clock_now * (1 - ratio)
-        tree_saving = tree_sink * (len(group_flops) * (1 - ratio) - gates)
-        gate_cost = gates * (gate_energy * 2 * frequency * unit_duty + register_gate.leakage)
-        holds = hold_muxes(group_flops, netlist, drivers, loads, by_name) if whole else 0.0
-        net = flop_saving + tree_saving - gate_cost + holds
-        rows.append([f"{group}, {option}", len(group_flops), gates, percent(share, 2), percent(unit_duty, 1),
-                     mw(clock_now), mw(flop_saving), mw(tree_saving), mw(gate_cost), mw(holds), mw(net)])
-    emit(f"Register gating at the measured load shares (gate: {register_gate.cell}, "
-         f"{gate_energy * 1e15:.3f} fJ per clock toggle)",
-         ["Option", "Flops", "Gates", "Load share", "Unit duty", "Clock pin now", "Flop saving",
-          "Tree saving", "Gate cost", "Hold muxes", "Net mW"], rows)
-
-    rows = []
-    for gate in sorted(per_sink):
+    for gate in sorted(gate for gate in per_sink if gate in UNIT_GATES):
         rows.append([gate.split(".")[0], len(sinks[gate]), mw(tree_power[gate]), mw(leaf_power[gate]),
                      f"{per_sink[gate] * 1e9:.1f}"])
     emit("Clock tree below each unit gate", ["Gate", "Sinks", "Tree mW", "Leaf buffers mW", "Leaf nW per sink"],
@@ -771,6 +973,54 @@ def report(instances: list, activity: dict, netlist: dict, figures: dict, shares
     # ------------------------------------------------------------------------
 
     vt_swap(instances, kinds, activity, netlist)
+
+
+def register_gate_tables(analysis: types.SimpleNamespace, shares: dict) -> None:
+    """Power below the register gates by group, and their enable duty in the bench and the activity."""
+    activity, by_name, clock_cells = analysis.activity, analysis.by_name, analysis.clock_cells
+    core_toggles = activity[CORE_CLOCK][0]
+    groups = collections.defaultdict(list)
+    for name, group in analysis.register_gates.items():
+        groups[group].append(name)
+
+    measured = set(shares["gate"]) - UNIT_GATES
+    if measured != set(analysis.register_gates):
+        differ = sorted(measured ^ set(analysis.register_gates))
+        raise BreakdownError(f"{len(differ)} register gates differ between the load-share log and the netlist, "
+                             f"such as {differ[0]}")
+
+    power_rows = []
+    duty_rows = []
+    for group, _ in REGISTER_GATES:
+        gates = sorted(groups.get(group, ()))
+        if not gates:
+            raise BreakdownError(f"no register gate of group {group}")
+        members = set(gates)
+        gate_power = sum(by_name[name].total for name in gates)
+        tree = sum(by_name[name].total for name, domain in clock_cells.items() if domain in members)
+        group_flops = [by_name[sink] for name in gates for sink in sorted(analysis.sinks[name])]
+        if not group_flops or any(analysis.kinds[flop.name] != "flop" for flop in group_flops):
+            raise BreakdownError(f"the register gates {group} clock no flops or other sinks than flops")
+        clock = sum(analysis.clock_part[flop.name] for flop in group_flops)
+        flop_power = sum(flop.total for flop in group_flops)
+        holds = hold_muxes(group_flops, analysis.netlist, analysis.drivers, analysis.loads, by_name)
+        power_rows.append([group, len(gates), len(group_flops), mw(gate_power), mw(tree), mw(clock),
+                           mw(flop_power), mw(holds), mw(gate_power + tree + flop_power)])
+
+        bench = [shares["gate"][name][0] / shares["core"] for name in gates]
+        toggles = [activity[f"{name}.GCLK"][0] / core_toggles for name in gates]
+        difference = max((toggle - duty for toggle, duty in zip(toggles, bench)), key=abs)
+        duty_rows.append([group, len(gates), percent(statistics.mean(bench), 2), percent(max(bench), 2),
+                          percent(statistics.mean(toggles), 2), percent(max(toggles), 2),
+                          f"{100 * difference:+.2f}"])
+
+    emit("Register gates by group, with the clock tree and flops below them",
+         ["Gate group", "Gates", "Flops", "Gates mW", "Tree mW", "Clock pin mW", "Flops mW", "Hold muxes mW",
+          "Total mW"], power_rows)
+    emit(f"Enable duty of the register gates over {shares['core']} core cycles, beside their gated clock "
+         f"toggles over those of {CORE_CLOCK}",
+         ["Gate group", "Gates", "Mean duty", "Largest duty", "Mean toggles", "Largest toggles",
+          "Largest difference (points)"], duty_rows)
 
 
 def hold_muxes(group_flops: list, netlist: dict, drivers: dict, loads: dict, by_name: dict) -> float:

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -36,6 +37,18 @@ FLOPS = {
 }
 STATIC_FLOP = "u_csr.count_value[0]$_SDFFE_PP0P_"
 
+# The gated design: one register gate of every group behind its unit gate, each with one flop that
+# replaces the storage flop of the same group above
+REGISTER_GATES = {
+    "u_qm.g_attr[0].u_gate": ("u_gate_qm", "u_qm.g_attr[0].entry_attr[0]$_SDFF_PP0_"),
+    "u_egress.g_slot[0].g_word[0].u_gate": ("u_gate_egress", "u_egress.g_slot[0].g_word[0].word_data[0]$_SDFF_PP0_"),
+    "u_egress.g_slot[0].u_attr_gate": ("u_gate_egress", "u_egress.g_slot[0].attr_sop$_SDFF_PP0_"),
+    "u_ctx.u_release_fifo.g_column[0].g_row[0].u_gate":
+        ("u_gate_ctx", "u_ctx.u_release_fifo.g_column[0].g_row[0].entry_cell[0]$_SDFF_PP0_"),
+    "u_rx2.g_even[0].u_gate": ("u_gate_rx2", "u_rx2.g_even[0].half_beat[0]$_SDFF_PP0_"),
+}
+UNGATED_STORAGE = ("u_qm.attr_store", "u_egress.slot_data", "u_ctx.u_release_fifo.store", "u_rx2.even_beat")
+
 LOADS = ("u_qm.attr_store 256 40 30", "u_egress.slot 3 60 50", "u_ctx.u_release_fifo.store 256 40 30",
          "u_ctx.u_release_fifo.store_row 16 30 30", "u_rxN.inq_data 4 400 200", "u_rxN.even_beat 4 200 150",
          "u_rxN.pair_data 4 200 150", "u_egress.eg_data 1 300 300", "u_qm.head 8 50 40",
@@ -43,8 +56,12 @@ LOADS = ("u_qm.attr_store 256 40 30", "u_egress.slot 3 60 50", "u_ctx.u_release_
          "u_ctx.order_cells 1 800 800", "u_alloc.written_map 256 60 50", "u_alloc.free_map 256 60 50")
 
 
-def build(folder: Path) -> Path:
-    """Write a sign-off folder and a load-share log of a small design."""
+def gated_net(gate: str) -> str:
+    return re.sub(r"\W", "_", gate) + "_gclk"
+
+
+def build(folder: Path, gated: bool = False) -> Path:
+    """Write a sign-off folder and a load-share log of a small design, with register gates if gated."""
     cells = []
     activity = {"core_clk": (2e9, 0.5), "pclk": (2e8, 0.5)}
     power = []
@@ -63,12 +80,25 @@ def build(folder: Path) -> Path:
         activity[f"{gate}.u_icg.CLK"] = (2e9 if domain == "core" else 2e8, 0.5)
         activity[f"{gate}.u_icg.GCLK"] = (1e9 if domain == "core" else 1e8, 0.25)
 
+    # register gates, each at 0.5 % of the core clock
+    flops = dict(FLOPS)
+    if gated:
+        flops = {flop: gate for flop, gate in FLOPS.items() if not flop.startswith(UNGATED_STORAGE)}
+        for name, (unit_gate, flop) in REGISTER_GATES.items():
+            add("ICGx2_ASAP7_75t_L", f"{name}.u_icg",
+                {"CLK": f"{unit_gate}_leaf", "ENA": f"{name}_enable", "SE": "scan_en", "GCLK": gated_net(name)},
+                3e-6)
+            activity[f"{name}.u_icg.CLK"] = (1e9, 0.25)
+            activity[f"{name}.u_icg.GCLK"] = (1e7, 0.0025)
+            flops[flop] = name
+
     # flops: the static one gives 0.6 fJ per clock toggle
-    for index, (flop, gate) in enumerate(FLOPS.items()):
-        add("SDFHx1_ASAP7_75t_R", flop, {"CLK": f"{gate}_leaf", "D": f"d{index}", "SE": "scan_en",
+    for index, (flop, gate) in enumerate(flops.items()):
+        clock = gated_net(gate) if gate in REGISTER_GATES else f"{gate}_leaf"
+        add("SDFHx1_ASAP7_75t_R", flop, {"CLK": clock, "D": f"d{index}", "SE": "scan_en",
                                         "SI": "scan_in", "QN": f"q{index}"},
             6e-7 if flop == STATIC_FLOP else 7e-7, 1e-7)
-        rate = 1e9 if gate != "u_gate_regfile" else 1e8
+        rate = {"u_gate_regfile": 1e8, **{name: 1e7 for name in REGISTER_GATES}}.get(gate, 1e9)
         toggles = 0.0 if flop == STATIC_FLOP else 1e7
         activity[f"{flop}.CLK"] = (rate if flop != STATIC_FLOP else 1e9, 0.25)
         activity[f"{flop}.D"] = (toggles, 0.5)
@@ -126,7 +156,7 @@ def build(folder: Path) -> Path:
         "internal_power_mw": sum(row[2] for row in power) * 1e3,
         "switching_power_mw": sum(row[3] for row in power) * 1e3,
         "leakage_power_mw": sum(row[4] for row in power) * 1e3,
-        "clock_power_mw": total(lambda row: row[0].startswith(("clkbuf", "u_gate"))),
+        "clock_power_mw": total(lambda row: row[0].startswith("clkbuf") or row[1].startswith("ICG")),
         "sequential_power_mw": total(lambda row: row[1].startswith("SDFH")),
     }
     (run / "report.json").write_text(json.dumps({"figures": figures}))
@@ -135,19 +165,23 @@ def build(folder: Path) -> Path:
     log += [f"LOADSHARE duty {gate} {500 if domain == 'core' else 50} {1000 if domain == 'core' else 100}"
             for gate, domain in GATES.items()]
     log += [f"LOADSHARE load {line}" for line in LOADS]
+    if gated:
+        log += [f"LOADSHARE gate rseq_tb.dut.{name}.u_duty 5 600" for name in REGISTER_GATES]
     log.append("LOADSHARE end")
     (folder / "sim.log").write_text("\n".join(log) + "\n")
     return run
 
 
-def breakdown(folder: Path):
-    command = [sys.executable, str(SCRIPT), "--run", str(folder / "run"), "--shares", str(folder / "sim.log")]
+def breakdown(folder: Path, *options: str):
+    command = [sys.executable, str(SCRIPT), "--run", str(folder / "run"), "--shares", str(folder / "sim.log"),
+               *options]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
 
-def row(output: str, label: str) -> list:
-    for line in output.splitlines():
+def row(output: str, label: str, table: str = "") -> list:
+    """Fields after the label in the first row that has it, in the table whose title starts with table."""
+    for line in output[output.find(f".. {table}"):].splitlines():
         if line.startswith(label):
             return line[len(label):].split()
     raise AssertionError(f"no row {label!r} in\n{output}")
@@ -188,6 +222,39 @@ def test_units_by_name_and_load(tmp_path):
     # the hold mux and the three inverters feed the attribute store
     assert row(output, "u_qm ")[0] == "11"
     assert row(output, "u_gate_qm")[:4] == ["1000", "500", "50.00", "%"]
+
+
+def test_gated_design(tmp_path):
+    build(tmp_path, gated=True)
+    code, output = breakdown(tmp_path)
+    assert code == 0, output
+    assert row(output, "Unit clock gates")[0] == "11"
+    assert row(output, "Register clock gates")[0] == "5"
+    # the storage is found under its gated names, clocked at 0.5 %
+    assert row(output, "u_qm.attr_store ")[0] == "1"
+    assert row(output, "u_egress.slot_* ")[0] == "2"
+    assert row(output, "u_qm ")[3] == "0.003"
+    assert row(output, "u_qm.g_attr[*].u_gate")[:3] == ["1", "1", "0.003"]
+    assert row(output, "u_rxN.g_even[*].u_gate", "Enable duty of the register gates") == \
+        ["1", "0.50", "%", "0.50", "%", "0.50", "%", "0.50", "%", "+0.00"]
+    assert "Register gating at the measured load shares" not in output
+
+
+def test_compare_with_saved_summary(tmp_path):
+    build(tmp_path / "old")
+    build(tmp_path / "new", gated=True)
+    summary = tmp_path / "old.tsv"
+    code, output = breakdown(tmp_path / "old", "--summary", str(summary))
+    assert code == 0, output
+    assert summary.read_text().startswith("# Generated by scripts/power_breakdown.py")
+    code, from_folder = breakdown(tmp_path / "new", "--compare", str(tmp_path / "old/run"))
+    assert code == 0, from_folder
+    code, from_summary = breakdown(tmp_path / "new", "--compare", str(summary))
+    assert code == 0, from_summary
+    assert from_folder.replace(str(tmp_path / "old/run"), "OLD") == from_summary.replace(str(summary), "OLD")
+    assert row(from_summary, "Register clock gates")[:2] == ["0", "5"]
+    assert row(from_summary, "Unit clock gates")[:2] == ["11", "11"]
+    assert row(from_summary, "SRAM figures added as power.macro_mw") == ["1.500", "1.500", "+0.000"]
 
 
 # ============================================================================
@@ -247,3 +314,55 @@ def test_fails_on_missing_file(tmp_path):
     code, output = breakdown(tmp_path)
     assert code == 1, output
     assert "missing activity file" in output
+
+
+def test_fails_on_unknown_clock_gate(tmp_path):
+    run = build(tmp_path, gated=True)
+    for path in (run / "power/instances.tsv", run / "layout/final.v", run / "activity/activity.tcl"):
+        path.write_text(path.read_text().replace("g_even", "g_odd"))
+    code, output = breakdown(tmp_path)
+    assert code == 1, output
+    assert "cannot classify clock gate u_rx2.g_odd[0].u_gate.u_icg" in output
+
+
+def test_fails_without_register_gate_duty(tmp_path):
+    build(tmp_path, gated=True)
+    log = tmp_path / "sim.log"
+    log.write_text("".join(line for line in log.read_text().splitlines(keepends=True)
+                           if "u_attr_gate" not in line))
+    code, output = breakdown(tmp_path)
+    assert code == 1, output
+    assert "1 register gates differ between the load-share log and the netlist" in output
+
+
+def test_fails_on_unparsed_gate_line(tmp_path):
+    build(tmp_path, gated=True)
+    log = tmp_path / "sim.log"
+    log.write_text(log.read_text().replace("rseq_tb.dut.u_qm", "top.u_qm"))
+    code, output = breakdown(tmp_path)
+    assert code == 1, output
+    assert "unparsed line 'LOADSHARE gate top.u_qm" in output
+
+
+def test_fails_when_summary_does_not_add_up(tmp_path):
+    build(tmp_path / "old")
+    build(tmp_path / "new", gated=True)
+    summary = tmp_path / "old.tsv"
+    breakdown(tmp_path / "old", "--summary", str(summary))
+    lines = [re.sub(r"\t[^\t]+$", "\t0.001", line) if line.startswith("unit\tu_qm\t") else line
+             for line in summary.read_text().splitlines()]
+    summary.write_text("\n".join(lines) + "\n")
+    code, output = breakdown(tmp_path / "new", "--compare", str(summary))
+    assert code == 1, output
+    assert "the unit rows sum to" in output
+
+
+def test_fails_on_cut_summary(tmp_path):
+    build(tmp_path / "old")
+    build(tmp_path / "new", gated=True)
+    summary = tmp_path / "old.tsv"
+    breakdown(tmp_path / "old", "--summary", str(summary))
+    summary.write_text(summary.read_text()[:-12])
+    code, output = breakdown(tmp_path / "new", "--compare", str(summary))
+    assert code == 1, output
+    assert "unparsed line" in output
