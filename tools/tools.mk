@@ -30,8 +30,9 @@ export HOLD_REPAIR_OPTIONS = -hold_missed_only
 SIM_TOOL = poppy
 
 # Enable duty and register load shares over the workload run of the unchanged
-# bench, with the counting module bound into the top. LOAD_SHARES_TREE may
-# name an export of another commit, whose RTL and bench are then compiled.
+# bench, with counting modules bound into the top and into every clock gate.
+# LOAD_SHARES_TREE may name an export of another commit, whose RTL and bench
+# are then compiled.
 LOAD_SHARES_TREE  ?= .
 LOAD_SHARES_DIR   ?= build/power/load_shares
 LOAD_SHARES_RTL    = $(filter-out macros/%,$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(LOAD_SHARES_TREE)/$(RTL_LIST)))
@@ -44,7 +45,7 @@ load-shares:
 	@mkdir -p $(LOAD_SHARES_DIR)
 	$(SIM_TOOL) sim $(addprefix $(LOAD_SHARES_TREE)/,$(LOAD_SHARES_RTL)) $(LOAD_SHARES_MACROS) \
 	    $(addprefix -v ,$(LOAD_SHARES_CELLS)) $(patsubst %,$(LOAD_SHARES_TREE)/tb/%.sv,$(LOAD_SHARES_BENCH)) \
-	    scripts/load_shares.sv --top rseq_tb --seed 1 --threads 2 +test=workload \
+	    scripts/load_shares.sv scripts/gate_duty.sv --top rseq_tb --seed 1 --threads 2 +test=workload \
 	    > $(LOAD_SHARES_DIR)/sim.log 2>&1 || { tail -n 20 $(LOAD_SHARES_DIR)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(LOAD_SHARES_DIR)/sim.log || { echo "load-shares: the bench did not pass"; exit 1; }
 	@grep '^LOADSHARE' $(LOAD_SHARES_DIR)/sim.log
