@@ -56,6 +56,8 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export PIN_LAYER_H        = M4
 export PIN_LAYER_V        = M5
+# Order of the pins along each edge, kept from release 1.0.1
+export PIN_ORDER          = flow/pin_order.tsv
 
 # ==============================================================================
 # Power grid
