@@ -504,7 +504,10 @@ edge next to their pins. The four lanes (12 banks of 16.7 x 21.6 um) stand in
 two columns facing a shared channel, west of centre and close to the receivers.
 Each lane stacks its slot bank 2L, context bank L and slot bank 2L+1. The
 payload banks (16.7 x 84 um) form two rows of four in the east half, flush with
-the east edge. The south row is flush with the south edge. The north row stands
+the east edge. A row of two facing pairs is 99.2 um wide, wider than half of
+the core of release 1.1 (186.8 um), so each bank's centre stands east of the
+centre line and the west pair reaches a few microns past it. The south row is
+flush with the south edge. The north row stands
 4.32 um below the north edge, and that strip holds wires only (no rows, a
 placement blockage). Over a bank only M6 runs east to west, and the write data
 that cross the north row next to the edge need the M2 and M4 tracks of the

@@ -207,8 +207,14 @@ def main():
         want = "MY" if index % 2 == 0 else "R0"
         if orient != want:
             misses.append(f"{name} is {orient}, expected {want}")
-        if box[0] < (core_box[0] + core_box[2]) / 2 - 5.0:
+        # The rows of four are wider than half the core once the die follows
+        # the smaller cell area, so each bank's centre is held to the east half.
+        if (box[0] + box[2]) / 2 < (core_box[0] + core_box[2]) / 2:
             misses.append(f"{name} is not in the east half")
+    for row in (range(0, 4), range(4, 8)):
+        present = [index for index in row if index in payload]
+        if present and abs(core_box[2] - max(payload[index][2][2] for index in present)) > FLUSH:
+            misses.append(f"payload banks {row[0]} to {row[-1]} are not flush with the east edge")
     for pair in range(4):
         if 2 * pair in payload and 2 * pair + 1 in payload:
             west, east = payload[2 * pair][2], payload[2 * pair + 1][2]
