@@ -2,11 +2,63 @@
 .. signoff_release.rst  verdict lines of the release sign-off runs
 .. ------------------------------------------------------------------------------
 
-====================================
-Release sign-off runs, 1.0 and 1.0.1
-====================================
+==========================================
+Release sign-off runs, 1.0, 1.0.1 and 1.1
+==========================================
 
-1 Release 1.0.1 on run 25
+1 Release 1.1 on run 33
+=======================
+
+S9 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` in
+the working folder on layout run 33 (the files of commit c3a6227, whose flow
+is that of d072fd3), which wrote ``runs/signoff.csv``. It took 39 minutes for the
+sign-off command, the mutants alone 36 of them, and the project's checks and
+view checks passed after it. The lines below are copied from its output: the
+check lines and the figures, without the notes.
+
+S9::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 47 s
+    PASS  grid         7 of 7 items passed, 59 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  lvs          7 of 7 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  crossings    8 of 8 items passed, 236 s
+    PASS  coverage     3 of 3 items passed, 408 s
+    PASS  parasitics   3 of 3 items passed, 426 s
+    PASS  electrical   19 of 19 items passed, 427 s
+    PASS  corners      14 of 14 items passed, 429 s
+    PASS  slack        69 of 69 items passed, 430 s
+    PASS  rtl          6 of 6 items passed, 438 s
+    PASS  bench        17 of 17 items passed, 564 s
+    PASS  routing      5 of 5 items passed, 837 s
+    PASS  power        5 of 5 items passed, 909 s
+    PASS  macros       15 of 15 items passed, 1000 s
+    PASS  ir           2 of 2 items passed, 1122 s
+    PASS  gatesim      24 of 24 items passed, 1241 s
+    PASS  drc          3 of 3 items passed, 1329 s
+    PASS  constrained  26 of 26 items passed, 1396 s
+    PASS  clocks       18 of 18 items passed, 1397 s
+    PASS  exceptions   3 of 3 items passed, 1397 s
+    PASS  sdc          34 of 34 items passed, 1399 s
+    PASS  mutants      2 of 2 items passed, 2188 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 124 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_cell=2 synth_cells=45396 die_area_um2=47264 core_area_um2=45389 cell_area_um2=9931.6 wire_length_um=7.3176e+05 power_mw=91.677 period_ns=0.889 setup_slack_ns=0.04215 hold_slack_ns=0.009533 timed_endpoints=1.0256e+05 exceptions=33 excepted_endpoints=190 max_delays_ns=0.7 cell_power_mw=18.685
+    SIGNOFF PASS rseq: 30 passed; not applicable: frozen, antenna, levels, record
+
+The runs from clean checkouts of the release commit are listed in section
+1.1, once they have run.
+
+2 Release 1.0.1 on run 25
 =========================
 
 S6 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` in
@@ -158,7 +210,7 @@ M2      27 of 30              19 of 20            1, 22, 27 and 92
 CI      27 of 30              19 of 20            1, 22, 27 and 92
 ======  ====================  ==================  =====================
 
-2 Release 1.0 on run 19
+3 Release 1.0 on run 19
 =======================
 
 S5 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS="--record -j 14"``
