@@ -44,6 +44,14 @@ Run   Reached   Setup WNS   TNS       Hold WNS SS/FF   Overflow  DRC    Area    
 23    route     \-          \-        \-               \-        \-     \-         (stopped, superseded)
 24    final     \-          \-        \-               \-        \-     \-         payload_write_hold.rst
 25    final     +10.5 ps    0         +20.8 / +10.6    0         0      27708 um2  this table, section 2
+26    final     +22.2 ps    0         +32.2 / +13.2    \-        \-     \-         power_recovery.rst
+27    final     +22.5 ps    0         +39.0 / +10.0    \-        \-     \-         power_recovery.rst
+28    final     \-          \-        \-               \-        \-     \-         power_recovery.rst
+29    final     +28.0 ps    0         +30.4 / +0.2     \-        \-     \-         power_recovery.rst
+30    final     +30.7 ps    0         +32.1 / +3.6     \-        \-     \-         power_recovery.rst
+31    final     \-          \-        \-               \-        \-     \-         power_recovery.rst
+32    final     \-          \-        \-               \-        \-     \-         power_recovery.rst
+33    final     +38.1 ps    0         +29.8 / +8.1     0         0      26069 um2  this table, section 2
 ====  ========  ==========  ========  ===============  ========  =====  =========  =========================
 
 Run 5 is the first detailed route, before the ECO stage existed; runs 6 to
@@ -56,71 +64,75 @@ cells, the capture-mode ECO round and the trimmed skew schedule, and were
 judged by partial sign-off runs (Q22, Q25) and the project's checks. The
 flow's figures of runs 21 and 24 were not kept, and run 23 was stopped when
 run 24's change was ready. From run 20 on, the timing columns give the
-functional ECO round, before the capture round.
+functional ECO round, before the capture round. Runs 26 to 33 take in the
+register clock gates of release 1.1 and were judged by partial sign-off runs
+(Q28 to Q33) and the project's checks, run 33 by the whole sign-off run S9.
+From run 29 on, the ECO reads its extraction back, so its timing columns are
+extracted figures, where earlier runs gave global-route estimates. The
+flow's figures of runs 28, 31 and 32 were not kept, and runs 30 and 31 were
+built in a second checkout. Run 33's global route left 7 edges over their
+adjusted capacity, each with free tracks, and routed without a violation.
 
 2 Last run
 ==========
 
-Run 25 is the flow of commit 3853b70 (release 1.0.1), built twice: once in
-the working folder and once from a clean checkout with an empty build folder
-by ``make signoff`` (S7), which gave the same final DEF and GDS (sha256
-9dffa370... and 27951392...). Beside what run 19 had, it has the spare cells,
-the payload banks at no offset with their write hold made on the data, the
-trimmed skew schedule and three ECO rounds (shift, functional, capture). Its
-stage times in S7 on 8 threads are given below.
+Run 33 is the flow of commit d072fd3 (release 1.1), built in the working
+folder on 8 threads. Beside what run 25 had, it has the register clock gates,
+the scan chains that keep each gate's flops together, smaller leaf buffers in
+the clock tree, the post-route trim of the SRAM groups' trunks and the pins in
+the order of release 1.0.1. Its stage times are given below.
 
 ===========  ======
 Stage        Time
 ===========  ======
-synth        11 s
+synth        12 s
 floorplan    1 s
 grid         1 s
-place        15 s
-cts          12 s
-repair       34 s
-grt          12 s
+place        13 s
+cts          13 s
+repair       33 s
+grt          20 s
 route        14 s
-eco_shift    13 s
-eco          22 s
+eco_shift    16 s
+eco          30 s
 eco_capture  13 s
-final        4 s
+final        3 s
 ===========  ======
 
 The GDS merge, the views and the hand-off set take about four minutes more.
-``make signoff`` from an empty build folder took 46 minutes (flow, views, the
-whole sign-off run S7 of about 36 minutes on 8 jobs, the own checks and the
-view checks). The figures of the whole sign-off run S6 and of the project's
-scripts on run 25 are these, the clock figures with the extracted parasitics
-of the slow corner. S7 gave the same sign-off figures.
+The figures of the whole sign-off run S9 and of the project's scripts on run
+33 are these, beside those of S6 on run 25, the clock figures with the
+extracted parasitics of the slow corner.
 
 =======================================  ================  ================  ==============
-Figure                                   Run 19 (S5)       Run 25 (S6)       Limit
+Figure                                   Run 25 (S6)       Run 33 (S9)       Limit
 =======================================  ================  ================  ==============
-Setup slack (sign-off, all corners)      +21.4 ps          +30.9 ps          0
-Hold slack (sign-off, all corners)       +4.6 ps           +10.7 ps          0
-Hold, payload write pins at FF           +4.6 ps           +10.7 ps          +5 ps
+Standard-cell power, workload at TT      32.35 mW          18.69 mW          24.0 mW
+Setup slack (sign-off, all corners)      +30.9 ps          +42.1 ps          0
+Hold slack (sign-off, all corners)       +10.7 ps          +9.5 ps           0
+Hold, payload write pins at FF           +10.7 ps          +21.4 ps          +5 ps
 Slew, capacitance (sign-off)             0 over            0 over            limits
-Static drop, VDD / VSS (sign-off)        1.58 / 1.63%      1.58 / 1.63%      2%
-Power, workload at TT (sign-off)         105.6 mW          105.6 mW          \-
-Die area (sign-off)                      50,643 um2        50,643 um2        51,000 um2
-Insertion delay                          319.4 ps          313.1 ps          350 ps
-Skew among unscheduled flops             41.6 ps           29.7 ps           80 ps
-Port registers from the mean arrival     14.9 ps           12.9 ps           44.45 ps
-Context bank offset (intended -50 ps)    -53.0 ps          -50.3 ps          within 10 ps
-Payload bank offset (intent -15; 0)      +2.3 ps           +6.1 ps           within 10 ps
-Hold-buffer area of cell area            1.80%             2.01%             10%
-SLVT share of cells                      2.9%              5.1%              35%
-Spare cell groups                        \-                102 (129.4 um2)   about 1%
+Static drop, VDD / VSS (sign-off)        1.58 / 1.63%      1.38 / 1.42%      2%
+Power, workload at TT (sign-off)         105.6 mW          91.7 mW           \-
+Die area (sign-off)                      50,643 um2        47,264 um2        51,000 um2
+Insertion delay                          313.1 ps          333.1 ps          350 ps
+Skew among unscheduled flops             29.7 ps           66.4 ps           80 ps
+Port registers from the mean arrival     12.9 ps           25.3 ps           44.45 ps
+Gated registers after the others, SS     \-                +7.9 ps           10 ps
+Context bank offset (intended -50 ps)    -50.3 ps          -49.7 ps          within 10 ps
+Payload bank offset (intended 0 ps)      +6.1 ps           -5.7 ps           within 10 ps
+Hold-buffer area of cell area            2.01%             1.78%             10%
+SLVT share of cells                      5.1%              2.6%              35%
+Spare cell groups                        102 (129.4 um2)   90 (114.2 um2)    about 1%
 Synchronizer pairs adjacent              8 of 8            8 of 8            8
-Utilization, aspect (placed)             55.9%, 1.300      56.2%, 1.300      56%, 1.3
+Utilization, aspect (placed)             56.2%, 1.300      56.7%, 1.301      56%, 1.3
 Global route overflow                    0                 0                 0
 Router violations after the ECO          0                 0                 0
-Mutants, all modules / control           26 / 18           27 / 19           26 / 14
+Mutants, all modules / control           27 / 19           27 / 18           26 / 14
 =======================================  ================  ================  ==============
 
-The offsets of run 19 were judged against 20 ps, the specification's bound,
-and those of run 25 against 10 ps. S6 ended in SIGNOFF PASS with 30 checks
-passed and the record written, and S7 with 31, the record among them. The
-worst endpoints of all three modes are in ``signoff_timing.rst``, and the
-verdict lines of S6, S7, the release run R2 and the mutant run M2 in
-``signoff_release.rst``.
+S6 and S9 each ended in SIGNOFF PASS with 30 checks passed and the record
+written. The worst endpoints of all three modes in S9 are in
+``signoff_timing.rst``, and the verdict lines of the release runs in
+``signoff_release.rst``. The figures of run 19 and the release 1.0 and 1.0.1
+runs are kept there and in the records named in the table.

@@ -513,7 +513,11 @@ results below.
 ``tests/test_power_breakdown.py`` builds a small design with one flop of
 every group and checks the kinds, the clock pin split and the units, and
 that the script fails on a cut row, a missing instance, an unknown instance
-name, a report that disagrees, a failed bench and a missing file.
+name, a report that disagrees, a failed bench and a missing file. For a
+layout with register clock gates it also stops on a gate outside the five
+gated groups, a register gate that no unit gate clocks, and a load-share log
+whose gates differ from the netlist's, which its tests show as well. The
+breakdown of release 1.1 beside this one is in ``power_recovery.rst``.
 
 10 Not run or not checked
 =========================
