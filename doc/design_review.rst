@@ -16,7 +16,8 @@ clocks and power were recomputed. Only faults that could be shown with a
 failing case were kept. The context engine was changed as a result, and the
 changed engine was reviewed again in the same way. Findings of the first
 review are numbered R1 to R8, those of the second S1 to S4, and a fault found
-while writing the pipeline model M1.
+while writing the pipeline model M1. The register clock gates of release 1.1
+were reviewed in the same way, and their cases are numbered P1 to P5.
 
 2 Findings
 ==========
@@ -174,6 +175,62 @@ in ``tests/cases/`` and run by pytest on the reference model.
        ``sweep_held_by_lane``). The same run with four lanes visits every
        group within 21 cycles (``MODEL_LANES=4``). Assertions of the visit,
        group and parked waits.
+   * - P1
+     - Power recovery review. The sign-off's power figure of release 1.0.1,
+       105.6 mW, was read as 19.7 mW of SRAMs and 85.9 mW of logic. The SRAM
+       models' energy tables already carry 53.6 mW, and the 19.7 mW is added
+       on top, so the logic was 32.3 mW.
+     - Medium
+     - The specification (section 12.8) and the integration notes (section
+       7) say that the figure counts each SRAM twice. The goal
+       ``cell_power_mw`` holds ``power_mw`` less ``macro_power_mw`` at
+       24.0 mW.
+     - ``runs/power_breakdown.rst``, whose generator checks that the kinds
+       add up to the sign-off's totals. Sign-off goal ``cell_power_mw``.
+   * - P2
+     - Two thirds of the core registers sit behind the register gates, one
+       gate deeper than the rest. Were they 15 ps late, the mean arrival from
+       which the skew schedule, the APB balance and the port registers count
+       would move 10 ps, and the schedule would hold against a reference
+       that no free register has.
+     - Medium
+     - The tree builder balances each gate as a sink with its subtree. The
+       skew schedule report holds the gated registers within 10 ps of the
+       other core registers at SS and FF.
+     - Skew schedule report of every layout (section on register clock
+       gates), and its test with the gated registers 15 ps late.
+   * - P3
+     - A port register behind a register gate would arrive with the gate's
+       delay, which the chip does not see in the unit clocks' arrival.
+     - Low
+     - No register at a port, no receiver ``pair_data`` register, no
+       synchronizer and no spare flop has a register gate (specification,
+       section 9.1).
+     - ``check_clock_tree.py``: port registers within 44.45 ps of the mean
+       arrival.
+   * - P4
+     - A gated entry that loads in a cycle in which it should not, or misses
+       one, is seen only when that entry is read after a valid: the release
+       FIFO past its fill, or an attribute store entry whose cell is not yet
+       queued.
+     - Low
+     - No fix needed: such a load is overwritten before any read. The
+       mutants of the load conditions are run by sign-off, and each survivor
+       is answered in the testbench notes.
+     - Sign-off mutants in two runs from clean checkouts of the release
+       commit.
+   * - P5
+     - The die follows the cell area, which falls with the hold
+       multiplexers. The pins move with the edges, and the mean clock
+       arrival and the models' arcs change, so the chip's timing of release
+       1.0.1 no longer holds.
+     - Low
+     - The floorplan derives the outline from the new area by the same rule.
+       The integration notes list the die, the pin spans, the mean clock
+       arrival at each corner beside release 1.0.1's and what changes in the
+       models.
+     - Sign-off goal ``die_area_um2``, ``check_floorplan.py``, view checks
+       and ``make model-check``.
 
 3 Budgets
 =========

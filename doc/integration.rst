@@ -16,11 +16,12 @@ are on an APB port at its south edge, with a clock of its own. The ports and
 protocols are specified in ``doc/interface.rst`` and the floorplan in
 ``doc/plan.rst``.
 
-The hand-off set in ``handoff/`` was made from the final layout of run 25,
-as its manifest states. The whole sign-off run S6 on run 25 ended in SIGNOFF
-PASS, and run 25 was built again from a clean checkout of the release commit
-with the same final DEF and GDS (README, release 1.0.1). The figures in these
-notes are those of run 25 and S6 unless a section names another run.
+The hand-off set in ``handoff/`` was made from the final layout of run 33
+(release 1.1), as its manifest states. The whole sign-off run S9 on run 33
+ended in SIGNOFF PASS and recorded the figures in ``runs/signoff.csv``. The
+figures in these notes are those of run 33 and S9 unless a section names
+another run. What changed for the chip since release 1.0.1 is listed in
+section 14.
 
 2 Hand-off set
 ==============
@@ -62,13 +63,13 @@ chains and schedule) were equal.
 
 ``make view-checks`` compares the set with the final layout, and ``make
 signoff`` runs it after the sign-off command. The checks and their results on
-the set of run 25 are listed below. Each check fails on a small bad input in
+the set of run 33 are listed below. Each check fails on a small bad input in
 ``tests/cases/checks_views``, and a missing or unreadable input fails it.
 
 ======================  ===================================================  ==================================
-Check                   Compares                                             Run 25
+Check                   Compares                                             Run 33
 ======================  ===================================================  ==================================
-``check-view-lef``      Abstract size, pin names, directions, uses and       197.856 x 255.960 um, 1,178 pins
+``check-view-lef``      Abstract size, pin names, directions, uses and       191.106 x 247.320 um, 1,178 pins
                         shapes with the final DEF                            equal
 ``check-view-liberty``  Pins of the nine models with the ports of            1,176 pins in each, equal
                         ``rseq.v``
@@ -81,23 +82,27 @@ Check                   Compares                                             Run
 3 Outline and pins
 ==================
 
-The die is 197.856 um wide and 255.960 um tall (50,643 um2), a rectangle 1.294
-times as tall as wide. The core inside it is 193.536 x 251.640 um (1.300), and
-the block's own cells and macros keep 2.16 um from its edge.
+The die is 191.106 um wide and 247.320 um tall (47,264 um2), a rectangle 1.294
+times as tall as wide. The core inside it is 186.786 x 243.000 um (1.301), and
+the block's own cells and macros keep 2.16 um from its edge. The floorplan
+derives the outline from the synthesized cell area (specification, section
+12.6).
 
 The 1,176 signal pins sit on the die edge as listed below. Each is 0.024 um
 wide and reaches 0.084 um into the block, and neighbouring pins are at least
-0.096 um apart (two tracks). The positions of every pin are in ``rseq.lef``.
+0.096 um apart (two tracks). Along each edge the pins keep the order of
+release 1.0.1 (``flow/pin_order.tsv``). The positions of every pin are in
+``rseq.lef``.
 
 =====  =========================================================  =====  =====  =======================
 Edge   Ports                                                      Pins   Layer  Span (um from the
                                                                                 corner at the origin)
 =====  =========================================================  =====  =====  =======================
-West   ``fabP_valid``, ``fabP_head``, ``fabP_data``,              524    M4     y 38.796 to 253.932
+West   ``fabP_valid``, ``fabP_head``, ``fabP_data``,              524    M4     y 83.532 to 244.428
        ``fabP_credit`` (P = 0 to 3)
-East   ``eg_*``, in the band between the payload rows             532    M4     y 94.572 to 145.548
-South  ``apb_*``, clocks, resets, ``scan_mode``, ``scan_en``      88     M5     x 4.236 to 94.284
-North  ``scan_in``, ``scan_out``                                  32     M5     x 4.236 to 94.284
+East   ``eg_*``, in the band between the payload rows             532    M4     y 88.236 to 139.212
+South  ``apb_*``, clocks, resets, ``scan_mode``, ``scan_en``      88     M5     x 4.236 to 87.660
+North  ``scan_in``, ``scan_out``                                  32     M5     x 4.236 to 87.660
 =====  =========================================================  =====  =====  =======================
 
 Every input is budgeted for a BUFx2_ASAP7_75t_R driver and every output for a
@@ -114,17 +119,21 @@ listed below.
 ============  ==========  =========  ============================  ==========================
 Clock         Period      Pin (M5)   Source                        Relation
 ============  ==========  =========  ============================  ==========================
-core_clk      889 ps      x 78.732   Fabric PLL                    Synchronous to the fabric
+core_clk      889 ps      x 74.124   Fabric PLL                    Synchronous to the fabric
                                                                    planes and the packet
                                                                    editor
-pclk          10 ns       x 78.636   Chip APB clock                Asynchronous to core_clk
-scan_clk      10 ns       x 78.540   Tester, through the chip      Scan shift and capture
+pclk          10 ns       x 74.028   Chip APB clock                Asynchronous to core_clk
+scan_clk      10 ns       x 73.932   Tester, through the chip      Scan shift and capture
 ============  ==========  =========  ============================  ==========================
 
 core_clk and pclk each feed a tree of their own through a clock mux, which
 passes scan_clk to both trees in scan mode. The mean arrival of core_clk at the
-block's registers is 300.4 ps at SS, 232.0 ps at TT and 196.0 ps at FF (skew
-schedule report of run 25), against a limit of 350 ps. The port budgets count
+block's registers is 309.0 ps at SS, 234.3 ps at TT and 194.6 ps at FF (skew
+schedule report of run 33), against 300.4, 232.0 and 196.0 ps in release
+1.0.1, and the latest arrival is 333.1 ps at SS against a limit of 350 ps.
+Two thirds of the registers sit behind a register clock gate (specification,
+section 9.1), and their mean arrival is within 7.9 ps of the others' at SS and
+4.4 ps at FF. The port budgets count
 from that mean arrival, and the timing models carry it in every arc, so the
 chip balances the fabric plane senders and the packet editor against the
 model. The scheduled offsets of the SRAM clocks stay inside the block and do
@@ -183,7 +192,7 @@ synchronizer, and the counter value returns the same way under a synchronized
 acknowledge (Asynchronous Clock Domain Crossings Aware Physical Implementation
 of ASICs, section on data bus crossings with a synchronized qualifier). The
 six synchronizers and the two reset synchronizers are inside, each with its
-two flops next to each other in one row (run 25).
+two flops next to each other in one row (run 33).
 
 The chip must therefore provide only the items below.
 
@@ -211,10 +220,10 @@ the corner at the origin.
 ======  =====  ==========  =====  ============================  ===================
 Net     Layer  Direction   Count  Centres                       Extent
 ======  =====  ==========  =====  ============================  ===================
-VDD     M9     vertical    12     x = 6.16 + 16.2 k             y 2.151 to 253.809
-VSS     M9     vertical    12     x = 9.36 + 16.2 k             y 2.151 to 253.809
-VDD     M8     horizontal  16     y = 6.16 + 16.2 k             x 2.16 to 195.588
-VSS     M8     horizontal  16     y = 9.36 + 16.2 k             x 2.16 to 195.588
+VDD     M9     vertical    12     x = 6.16 + 16.2 k             y 2.151 to 245.169
+VSS     M9     vertical    12     x = 9.36 + 16.2 k             y 2.151 to 245.169
+VDD     M8     horizontal  15     y = 6.16 + 16.2 k             x 2.16 to 188.946
+VSS     M8     horizontal  15     y = 9.36 + 16.2 k             x 2.16 to 188.946
 ======  =====  ==========  =====  ============================  ===================
 
 The chip grid must meet these straps. M9 is the top routing layer, so the chip
@@ -223,14 +232,35 @@ runs its own M9 and M8 straps on the same centres so that they continue onto
 the block's. The abstract obstructs M8 and M9 everywhere else over the block,
 and no chip wire may cross it.
 
+The block's power at the workload of the testbench, at the typical corner,
+is listed below. The sign-off's figure ``power_mw`` counts each SRAM twice:
+once by the energy tables of the kit's SRAM models and once by the
+specification's SRAM figures (section 12.8), which the sign-off adds to each
+instance. The block draws its standard cells' power and the SRAMs' power, so
+with the specification's figures it draws 38.4 mW, and the chip should
+budget that, or the standard cells' figure with its own SRAM figures.
+
+=====================================================  ==================  ================
+Figure                                                 Release 1.0.1 (S6)  Release 1.1 (S9)
+=====================================================  ==================  ================
+``power_mw`` (sign-off, SRAMs counted twice)           105.6 mW            91.7 mW
+SRAM model energy tables                               53.6 mW             53.3 mW
+SRAM figures of the specification                      19.7 mW             19.7 mW
+Standard cells (``power_mw`` less ``macro_power_mw``)  32.4 mW             18.7 mW
+Block with the specification's SRAM figures            52.1 mW             38.4 mW
+=====================================================  ==================  ================
+
+Twelve blocks draw 461 mW with the specification's SRAM figures, against
+625 mW in release 1.0.1. The standard cells' power comes from the workload run
+on the final netlist without cell delays, so glitch power is left out, and all
+SRAM figures are estimates until the chip's power figures replace them.
+
 The block's own static IR drop is at most 2% per rail (14 mV), measured from
-its supply pins. Sign-off run S6 on run 25 read 1.58% on VDD and 1.63% on VSS
-at 105.6 mW (typical corner). Drops at different levels add, so the chip grid
-must hold the drop from the chip supply to the block's pins within the rest of
-the chip's total budget. The SRAM powers used for the analysis, 19.7 mW in all,
-are derived in the specification (section 12.8), and the logic power comes
-from the workload run on the final netlist. Both are estimates until the
-chip's power figures replace them.
+its supply pins. Sign-off run S9 on run 33 read 1.38% on VDD and 1.42% on VSS at 91.7 mW (typical corner).
+The analysis carries the same SRAM power as ``power_mw``, each SRAM counted
+twice, so these drops are pessimistic. Drops at different levels add, so the
+chip grid must hold the drop from the chip supply to the block's pins within
+the rest of the chip's total budget.
 
 8 Keep-outs
 ===========
@@ -246,7 +276,7 @@ block, each SRAM keeps a halo of 1.08 um, which the chip does not see.
 ======
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with
-15,510 scan flops in all. With ``scan_mode`` high the block takes scan_clk in
+15,558 scan flops in all. With ``scan_mode`` high the block takes scan_clk in
 place of core_clk and pclk, and the reset synchronizers are bypassed, so the
 reset pins act directly on the registers. The reset and crossing
 synchronizers are not scanned. ``scan_en`` selects between the two scan modes
@@ -260,10 +290,12 @@ Capture  1            0          Follow their functional enables, with the    Ta
                                  test enable low
 =======  ===========  =========  ===========================================  ==========
 
-In capture, each of the 11 unit clock gates passes a scan_clk pulse only while
-the enable that the loaded state gives its unit is high, as in functional
-mode. The test program must therefore model the gates, since a unit whose
-enable is low keeps its state through the capture pulse. Registers of core_clk
+In capture, each of the 558 clock gates (11 unit gates and 547 register
+gates) passes a scan_clk pulse only while the enable that the loaded state
+gives it is high, as in functional mode. A register gate's enable is its
+entry's or word's load condition, so in a capture pulse most storage entries
+keep their state, and an entry loads only where the loaded state writes it.
+The test program must therefore model the gates. Registers of core_clk
 and pclk capture on the same scan_clk edge, so the paths between the two
 domains are timed as paths of one clock with their hold checks. The chains are
 listed below.
@@ -271,13 +303,14 @@ listed below.
 ========================  ======  ==========================
 Chains                    Length  Output at ``scan_out``
 ========================  ======  ==========================
-0 1 2 4 6 8 9 10 12 14    969     ``scan_in`` inverted
-3 5 7 11 13 15            970     ``scan_in`` true
+0 1 2 4 6 8 9 10 12 14    972     ``scan_in`` true
+3 5 7 11 13 15            973     ``scan_in`` inverted
 ========================  ======  ==========================
 
 Each scan flop passes its inverted output to the next flop, so a chain of odd
-length inverts the data it shifts. Chain 4 holds the 76 APB flops at positions
-446 to 521, and enters and leaves them through the buffers ``scan_joint_0`` and
+length inverts the data it shifts. The flops behind one register clock gate
+follow each other in their chain. Chain 4 holds the 76 APB flops at positions
+448 to 523, and enters and leaves them through the buffers ``scan_joint_0`` and
 ``scan_joint_1``. The order of every chain, as traced through the final
 netlist, is in ``rseq_scan_chains.txt``.
 
@@ -286,7 +319,7 @@ edge to its test controller, and ``scan_clk``, ``scan_mode`` and ``scan_en``
 at the south edge. In both scan modes every port has 30% of the scan_clk
 period for input and output delay (3 ns). Shift is timed by ``rseq_shift.sdc``
 and the shift models, capture by ``rseq_capture.sdc`` and the capture models.
-A full load takes 970 scan_clk cycles.
+A full load takes 973 scan_clk cycles.
 
 10 Timing model
 ===============
@@ -322,11 +355,12 @@ wires, 10% on the SRAMs), while the clock-to-output and clock tree delays do
 not. The chip must therefore apply its own derates to the model's delays, as
 to any cell, and none to its checks.
 
-The model was checked against flat timing of the routed netlist of run 25
+The model was checked against flat timing of the routed netlist of run 33
 with its parasitics, on 24 ports that cover every interface, at every mode and
-corner. The largest difference in slack was 3.63 ps in functional mode (setup
-of ``eg_ready`` at FF), 2.48 ps in shift (setup of ``scan_out[15]`` at SS) and
-4.28 ps in capture (setup of ``eg_ready`` at SS), against a tolerance of 5 ps,
+corner. The largest difference in slack was 1.15 ps in functional mode (setup
+of ``apb_prdata[12]`` at TT), 2.17 ps in shift (setup of ``scan_out[15]`` at
+SS) and 2.17 ps in capture (setup of ``scan_out[15]`` at SS), against a
+tolerance of 5 ps,
 and in functional mode the scan outputs had no path in either timing, as
 required. In capture the test top holds the block's resets
 inactive. A reset that switches beside the data slows the block's reset
@@ -531,8 +565,9 @@ exception with its reason and every one matching paths. Rows 19 to 21 bring
 the count to 33 exceptions over the same endpoints. The partial sign-off run
 C2 on run 19 with the capture mode (``runs/capture_mode.rst``) counted
 ``exceptions=33 excepted_endpoints=190 max_delays_ns=0.7``, and so did the
-whole sign-off run S6 on run 25, which read +30.9 ps of setup (func, SS) and
-+10.7 ps of hold at FF in all three modes.
+whole sign-off runs S6 on run 25 and S9 on run 33, which read +30.9 and
++42.1 ps of setup (func, SS) and +10.7 and +9.5 ps of hold at FF in all three
+modes.
 
 The settings below also depart from the defaults but are not exceptions.
 
@@ -560,8 +595,10 @@ taken.
 12 Spare cells
 ==============
 
-The block carries 102 spare groups for metal-only changes after tape-out,
-1.2% of the standard-cell area at placement. Each group holds the cells
+The block carries 90 spare groups for metal-only changes after tape-out,
+114.2 um2 or 1.3% of the standard-cell area at placement. The flow sizes them
+from the cell area, so they follow the smaller area of release 1.1 (102
+groups in release 1.0.1). Each group holds the cells
 below, all RVT, with its own tie cells. Every input is tied low, except the
 flop's set pin, which is tied high, so that the flop is held in reset. Every
 output is left open.
@@ -585,7 +622,31 @@ The groups stand on a grid of 20 um tiles over the standard-cell area, one
 in each tile that holds logic, and two in each tile whose registers belong
 mostly to the context engine, the queue manager or the register files. They
 are named ``spare_gNNN_ROLE`` (for example ``spare_g017_nand2_0``), and the
-hand-off set lists every cell with its place (``rseq_spare_cells.txt``). They
+hand-off set lists every cell with its place (``rseq_spare_cells.txt``). The
+list also names, for each group's flop, its clock domain (that of the nearest
+scan flop) and the nearest ungated leaf net of that domain: a net of the
+domain's tree that no clock gate stops, with its driver and the distance in
+um. In run 33, 88 spare flops are in core_clk and 2 in pclk. The ungated
+part of each tree ends at the unit clock gates, so those leaves lie 3.1 to
+117.7 um from the spare flops, and a flop put to use may need a buffer on its
+clock wire, timed with the change. The leaves named for the groups' flops in
+run 33 are listed below, with the groups that each serves.
+
+==========================================  ========  ======  =================================================
+Ungated leaf net                            Domain    Groups  Spare groups (``spare_gNNN``)
+==========================================  ========  ======  =================================================
+``clknet_leaf_0_u_core_clock_mux_clk_out``  core_clk  10      006-007, 020, 022-025, 041, 043-044
+``clknet_leaf_2_u_core_clock_mux_clk_out``  core_clk  30      026-032, 045-052, 055-056, 065-073, 080-081, 085,
+                                                              089
+``clknet_leaf_3_u_core_clock_mux_clk_out``  core_clk  16      003-005, 010-011, 017-019, 021, 037-040, 057-059
+``clknet_leaf_4_u_core_clock_mux_clk_out``  core_clk  20      042, 053-054, 060-064, 074-079, 082-084, 086-088
+``clknet_leaf_5_u_core_clock_mux_clk_out``  core_clk  10      000-002, 008-009, 014-016, 035-036
+``clknet_leaf_6_u_core_clock_mux_clk_out``  core_clk  2       012-013
+``clknet_leaf_1_u_apb_clock_mux_clk_out``   pclk      2       033-034
+==========================================  ========  ======  =================================================
+
+Each leaf net is driven by the buffer of the same name with ``clkbuf``
+in place of ``clknet``. They
 were added after the scan chains were stitched, so none is in a chain. The
 gates and tie cells are marked dont_touch, so that repair, the ECO rounds
 and the final fill leave them where they are. The flops are not, because the
@@ -595,8 +656,12 @@ no tree reaches them and no constraint times them.
 A metal-only change uses a group near the logic that it mends. The inputs
 that the change needs are cut from the tie net and joined to the new
 drivers, the outputs are joined to their loads, and unused inputs stay
-tied. A spare flop takes its clock from the nearest leaf net of its domain,
-and its reset pin is moved from the tie-low net to the domain's reset. The
+tied. A spare flop takes its clock from the ungated leaf net that the list
+names for it, and its reset pin is moved from the tie-low net to the domain's
+reset. A net behind a unit or register clock gate must not be used, since
+the gate stops the clock whenever its unit or entry is idle. A leaf named
+``skew_tap_*`` carries a scheduled offset and should be avoided, although no
+spare flop is given one in run 33. The
 change is then routed again on the changed nets only and timed in every mode
 and corner like the block.
 
@@ -606,12 +671,69 @@ and corner like the block.
 The items below stand open for the chip. The block's own open items are kept
 in ``signoff/pending``.
 
-* Hold at FF is +10.7 ps in S6, on scan shift paths and the payload write
-  pins, which leaves about 10 ps for a chip-level derate on the block's own
-  paths.
+* Hold at FF is +9.5 ps in S9, on a scan shift path into a release FIFO
+  entry, with the receivers' input registers at +10.4 ps, which leaves about
+  9 ps for a chip-level derate on the block's own paths. The payload write
+  pins keep +21.4 ps.
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
 * The timeout bound of the specification (section 4.4.1) stays inside the
   age range only while at most 115 other contexts time out in the same span,
   or ``TIMEOUT`` is at most 144 ticks. Beyond that a timeout can come one age
   range (16,384 counted cycles) late.
+
+14 Changes from release 1.0.1
+=============================
+
+Release 1.1 adds register clock gates to the storage that loads rarely
+(specification, section 9.1) and gives the chip a smaller block of the same
+function, pins and protocols. The chip must place and time it again. The
+changes are listed below.
+
+==========================  ======================================  ======================================
+Item                        Release 1.0.1 (run 25)                  Release 1.1 (run 33)
+==========================  ======================================  ======================================
+Die                         197.856 x 255.960 um (50,643 um2)       191.106 x 247.320 um (47,264 um2)
+West pins (524, M4)         y 38.796 to 253.932                     y 83.532 to 244.428
+East pins (532, M4)         y 94.572 to 145.548                     y 88.236 to 139.212
+South pins (88, M5)         x 4.236 to 94.284                       x 4.236 to 87.660
+North pins (32, M5)         x 4.236 to 94.284                       x 4.236 to 87.660
+Clock pins (M5)             core_clk, pclk, scan_clk at x 78.732,   at x 74.124, 74.028, 73.932
+                            78.636, 78.540
+Supply straps               M8: 16 of each net                      M8: 15 of each net, M9 shorter
+Mean core_clk arrival       300.4 / 232.0 / 196.0 ps                309.0 / 234.3 / 194.6 ps
+at SS / TT / FF
+Scan                        15,510 flops, chains of 969 and 970     15,558 flops, chains of 972 and 973
+Spare groups                102                                     90
+==========================  ======================================  ======================================
+
+Each edge keeps its pins and their order, so only the places along the edges
+move. The models' arcs move with the new placement and clock arrival. The
+changes of the functional models at SS and FF are listed below, as the range
+over each interface's pins of the arc at the smallest transition and load
+(``scripts/model_arc_diff.py`` on the models of release 1.0.1 and of run 33).
+A positive change is a later clock-to-output or a larger setup or hold
+requirement.
+
+=====================  ================  ===================  ===================
+Interface              Arc               Change at SS (ps)    Change at FF (ps)
+=====================  ================  ===================  ===================
+``fabP_data``          setup             -60.2 to +5.6        -38.1 to -3.4
+``fabP_data``          hold              -16.1 to +31.6       -14.0 to +5.1
+``fabP_valid``         setup / hold      -31.6 to +14.9 /     -10.5 to +13.0 /
+                                         -55.0 to +24.2       -34.7 to +7.2
+``fabP_head``          setup / hold      -63.0 to +28.4 /     -28.2 to +10.3 /
+                                         -16.8 to +56.5       -5.3 to +29.6
+``fabP_credit``        clock-to-output   -82.9 to +26.2       -58.4 to +16.0
+``eg_ready``           setup / hold      +11.2 to +16.3 /     +2.9 to +9.7 /
+                                         -22.1 to -17.7       -17.4 to -15.6
+``eg_*`` outputs       clock-to-output   -81.0 to -14.7       -41.1 to -17.8
+``apb_*`` inputs       setup / hold      -51.9 to +102.2 /    -21.5 to +47.0 /
+                                         -20.2 to +21.8       -13.8 to +11.8
+``apb_*`` outputs      clock-to-output   -10.3 to +6.3        -2.8 to +3.7
+core_clk tree          earliest, latest  +9.5 to +19.4        -9.8 to +5.0
+pclk tree              earliest, latest  +6.6 to +19.3        +4.0 to +12.2
+=====================  ================  ===================  ===================
+
+The shift and capture models change in the same way, and every model was
+checked again against flat timing (section 10).

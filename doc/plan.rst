@@ -20,10 +20,12 @@ whole cells to the packet editor on a 512-bit valid/ready stream. Unicast and
 multicast cells are merged without head-of-line blocking.
 
 The block is built in ASAP7 at 1.125 GHz (889 ps) and hardened flat as one level
-with the top module ``rseq``. It holds about 64,000 synthesized cells and 21
-SRAM macros. The first estimate of 50,000 left out storage that the window does
-not size (the attribute store, the egress cell slots and the 256-entry release
-FIFO), which holds about 10,000 flops.
+with the top module ``rseq``. It holds 21 SRAM macros and about 45,400
+synthesized cells. The first estimate of 50,000 cells left out storage that
+the window does not size (the attribute store, the egress cell slots and the
+256-entry release FIFO), which holds about 10,000 flops, and with it the
+design reached about 64,000 cells. The register clock gates of release 1.1
+(section 9.1) took the storage's hold multiplexers out.
 A parameter ``WINDOW`` (8 to 16, default 16) sets the reorder window of a
 context. It sets how much skew between the planes a context absorbs, not the
 throughput.

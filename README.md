@@ -4,87 +4,114 @@
 one copy per 400GbE egress port. It takes 128-byte cells out of order from four
 fabric planes, drops duplicates, restores sequence within each of 512 source
 contexts and sends whole cells to the packet editor on a 512-bit stream. It is
-built in ASAP7 at 1.125 GHz (889 ps), about 64,600 synthesized cells and 21 SRAM macros,
+built in ASAP7 at 1.125 GHz (889 ps), about 45,400 synthesized cells and 21 SRAM macros,
 hardened flat as the level `rseq`.
 
 ![Routed layout of rseq](doc/layout.png)
 
-The picture shows the final layout of run 25 (193.5 x 251.6 um core, drawn
+The picture shows the final layout of run 33 (186.8 x 243.0 um core, drawn
 from its final DEF by `make final`, flow/picture.tcl and flow/picture_marks.py)
 as the density of standard cells in 3 um squares: the twelve context and slot
 banks in two columns at the west, the descriptor RAM in the middle, the eight
 payload banks in two rows at the east with the routing channel above the
 north row, and the plane receivers thinly spread along the west edge. The
-cyan rings mark the 102 spare cell groups.
+cyan rings mark the 90 spare cell groups.
 
 ## Status
 
-The block is **signed off** as release 1.0.1 at commit 3853b70. From a clean
-checkout of that commit with an empty build folder, `make signoff` as
-committed (run S7: every stage to GDS, the views, the sign-off command on 8
-jobs, the own checks and the view checks) ended in **SIGNOFF PASS** with 31
-checks passed, the record among them (frozen, antenna and levels not
-applicable). The release run R2 (`signoff run signoff/rseq.toml --release
--j 8`) on the same build also ended in SIGNOFF PASS with 31 checks. The figures
-below were recorded by the whole sign-off run S6 (`make signoff
-SIGNOFF_FLAGS=--record`) on layout run 25 in the working folder, whose final
-DEF and GDS S7 rebuilt with equal checksums, and by the project's checks in
-the same run. Layout runs are listed in `runs/README.rst`.
+Release 1.1 is layout run 33. It adds register
+clock gates to the storage that loads rarely, which brings the standard
+cells' power at the workload from 32.35 mW to 18.69 mW, below the 24.0 mW
+target, with every other figure of release 1.0.1 held. The whole sign-off
+run S9 (`make signoff SIGNOFF_FLAGS=--record` in the working folder) on run 33
+ended in **SIGNOFF PASS** and recorded the figures below in
+`runs/signoff.csv`, and the project's checks passed in the same run. The
+release runs from a clean checkout are listed under release 1.1 below.
+Release 1.0.1 (commit 3853b70) stays buildable from its commit. Layout runs
+are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | >= 0 | +30.9 / +151.9 / +206.6 ps | S6 |
-| Hold slack, func, SS / TT / FF | >= 0 | +19.5 / +17.8 / +10.7 ps | S6 |
-| Setup and hold slack, shift, SS / TT / FF | >= 0 | setup +6,029 / +6,314 / +6,465 ps, hold +19.5 / +17.8 / +10.7 ps | S6 |
-| Setup and hold slack, capture, SS / TT / FF | >= 0 | setup +6,029 / +6,314 / +6,465 ps, hold +19.5 / +17.8 / +10.7 ps | S6 |
-| Hold on the payload write pins at FF | >= +5 ps | +10.7 ps | S6 |
-| Slew, capacitance, fanout, port buffers | within limits | 0 violations in all three modes at SS, TT, FF (worst slew 256 ps for 320 ps) | S6 |
-| Throughput (`bench_cycles_per_cell`) | <= 2.0 | 2.00 | S6 bench |
-| Header to keep-or-drop decision | <= 6 cycles uncontended | held by the RTL assertions in every run | S6 bench |
-| Same-context bypass into the next compare | 1 cycle | 1 (RTL assertion) | S6 bench |
-| Timeout release under lane traffic (`test=sweep_starve`) | 3,357 + 42 per other timeout cycles | pass, sixteen last-visit timeouts released after 1,055 to 1,298 cycles | S6 bench |
-| Insertion delay at SS | <= 350 ps | 313.1 ps | S6 check_clock_tree.py |
-| Skew among unscheduled flops | <= 80 ps | 29.7 ps | S6 check_clock_tree.py |
-| Port registers from the mean arrival | <= 44.45 ps | 12.9 ps | S6 check_clock_tree.py |
-| Scheduled offsets at SS (context -50 ps, payload 0 ps) | within 10 ps of the intent (specification 20 ps), none beyond 150 ps | -50.3 ps, +6.1 ps | S6 check_offsets.py |
-| Hold-buffer area of cell area | <= 10% | 2.01% | S6 check_hold_buffers.py |
-| SLVT share of cells | <= 35% | 5.1% | S6 check_vt_share.py |
-| Spare cells | about 1% of the cell area | 102 groups, 129.4 um2, 1.12% of the final cell area (1.22% at placement) | run 25 place log, S6 cell area |
-| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | S6 check_sync_adjacent.py |
-| No unknown control output after reset | 0 | 0 (RTL and final netlist) | S6 fourstate |
-| Scan shift through all 16 chains | 0 mismatches | 0 | S6 scan_shift_sim.py |
-| Utilization, aspect | 56%, 1.3 | 56.2% placed, 1.300 | run 25 check_floorplan.py |
-| Die area | <= 51,000 um2 | 50,643 um2 | S6 goals |
-| Static IR drop per rail | <= 2% | 1.58% VDD, 1.63% VSS (105.6 mW, typical corner) | S6 ir |
-| DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S6 |
-| Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S6 |
-| Coverage of lines and branches | >= 90% | 100% | S6 coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 in each run | S6, S7, R2, M2 mutants |
-| Faults planted in a copy (three broken held buses) | each caught | 3 of 3, each by its RTL assertion | S6 faults |
-| Timing model against flat timing, func / shift / capture | within 5 ps | 3.63 / 2.48 / 4.28 ps worst | run 25 model-check |
-| Hand-off views against the layout | equal | pass (LEF, nine Liberty models, GDS, netlists, outline) | S6 view-checks |
-| Exceptions | each with a reason, none a blanket | 33 exceptions over 190 endpoints | S6 exceptions |
-| Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 64,638 | S6 size |
+| Standard-cell power at the workload, typical corner (`power_mw` less `macro_power_mw`) | <= 24.0 mW | 18.69 mW (32.35 mW in release 1.0.1) | S9 goals |
+| Setup slack, func, SS / TT / FF | >= 0 | +42.1 / +157.7 / +212.4 ps | S9 |
+| Hold slack, func, SS / TT / FF | >= 0 | +25.7 / +16.8 / +9.5 ps | S9 |
+| Setup and hold slack, shift, SS / TT / FF | >= 0 | setup +6,039 / +6,342 / +6,483 ps, hold +25.7 / +16.8 / +9.5 ps | S9 |
+| Setup and hold slack, capture, SS / TT / FF | >= 0 | setup +6,039 / +6,342 / +6,483 ps, hold +25.7 / +16.8 / +9.5 ps | S9 |
+| Hold on the payload write pins at FF | >= +5 ps | +21.4 ps | S9 |
+| Slew, capacitance, fanout, port buffers | within limits | 0 violations in all three modes at SS, TT, FF (worst slew 232 ps for 320 ps) | S9 |
+| Throughput (`bench_cycles_per_cell`) | <= 2.0 | 2.00 | S9 bench |
+| Header to keep-or-drop decision | <= 6 cycles uncontended | held by the RTL assertions in every run | S9 bench |
+| Same-context bypass into the next compare | 1 cycle | 1 (RTL assertion) | S9 bench |
+| Timeout release under lane traffic (`test=sweep_starve`) | 3,357 + 42 per other timeout cycles | pass | S9 bench |
+| Insertion delay at SS | <= 350 ps | 333.1 ps | S9 check_clock_tree.py |
+| Skew among unscheduled flops | <= 80 ps | 66.4 ps | S9 check_clock_tree.py |
+| Port registers from the mean arrival | <= 44.45 ps | 25.3 ps | S9 check_clock_tree.py |
+| Scheduled offsets at SS (context -50 ps, payload 0 ps) | within 10 ps of the intent (specification 20 ps), none beyond 150 ps | -49.7 ps, -5.7 ps | S9 check_offsets.py |
+| Gated registers' mean arrival against the other core registers, SS / FF | within 10 ps | +7.9 / +4.4 ps | run 33 skew schedule report |
+| Hold-buffer area of cell area | <= 10% | 1.78% | S9 check_hold_buffers.py |
+| SLVT share of cells | <= 35% | 2.6% | S9 check_vt_share.py |
+| Spare cells | about 1% of the cell area | 90 groups, 114.2 um2, 1.15% of the final cell area (1.26% at placement) | run 33 place log, S9 cell area |
+| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | S9 check_sync_adjacent.py |
+| No unknown control output after reset | 0 | 0 (RTL and final netlist) | S9 fourstate |
+| Scan shift through all 16 chains | 0 mismatches | 0 | S9 scan_shift_sim.py |
+| Utilization, aspect | 56%, 1.3 | 56.7% placed, 1.301 | run 33 check_floorplan.py |
+| Die area | <= 51,000 um2 | 47,264 um2 | S9 goals |
+| Static IR drop per rail | <= 2% | 1.38% VDD, 1.42% VSS (91.7 mW with each SRAM counted twice, typical corner) | S9 ir |
+| DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S9 |
+| Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S9 |
+| Coverage of lines and branches | >= 90% | 100% (984 lines, 338 branches) | S9 coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | S8, S9 mutants |
+| Faults planted in a copy (three broken held buses) | each caught | 3 of 3, each by its RTL assertion | S9 faults |
+| Timing model against flat timing, func / shift / capture | within 5 ps | 1.15 / 2.17 / 2.17 ps worst | run 33 model-check |
+| Hand-off views against the layout | equal | pass (LEF, nine Liberty models, GDS, netlists, outline) | S9 view-checks |
+| Exceptions | each with a reason, none a blanket | 33 exceptions over 190 endpoints | S9 exceptions |
+| Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 45,396 | S9 size |
 
-The planned size is about 64,000 synthesized cells. The first estimate of
-50,000 left out storage that the window does not size, and WINDOW stays 16,
-because the 16-slot bitmap and the eight 128 x 64 pointer banks of the core list
-are sized for it and a window of 8 would leave half of those banks empty for a
-4.5% saving (runs/size_window.rst).
+The standard cells' power by kind is listed below for release 1.0.1 (sign-off
+run S6 on run 25) and release 1.1 (S9 on run 33), at the workload and the
+typical corner, as `scripts/power_breakdown.py` gives it. The sign-off's
+`power_mw` also counts each SRAM twice, by its model's energy tables and by
+the specification's figure (doc/plan.rst, section 12.8), so the block's power
+is given with the specification's SRAM figures (19.7 mW).
+
+| Kind | Release 1.0.1, mW | Release 1.1, mW |
+|---|---|---|
+| Flop clock pins (estimate) | 15.89 | 4.97 |
+| Flops, data and output | 0.92 | 1.53 |
+| Clock tree buffers | 7.28 | 3.99 |
+| Unit and register clock gates | 0.03 | 0.36 |
+| Data logic | 3.85 | 3.93 |
+| Repair, hold and port buffers | 4.38 | 3.92 |
+| Standard cells | 32.35 | 18.69 |
+| Block with the specification's SRAM figures | 52.05 | 38.39 |
+| `power_mw` of the sign-off (SRAMs counted twice) | 105.61 | 91.68 |
+
+The planned size was about 64,000 synthesized cells. The register clock
+gates of release 1.1 take out the hold multiplexers of 10,812 storage flops,
+and 45,396 cells remain. WINDOW stays 16, because the 16-slot bitmap and the
+eight 128 x 64 pointer banks of the core list are sized for it and a window
+of 8 would leave half of those banks empty for a 4.5% saving
+(runs/size_window.rst).
 
 Flat timing across a hierarchy does not apply: the block is hardened flat, so
 its own timing is the flat timing.
 
 ### Open items and weaknesses
 
-- Mutant survivors 1, 22 and 27 (all modules) and 92 (control logic) are
-  answered by argument only (tb/README.rst). Mutants 15 and 101 only keep a
-  clock running and are replaced when the sign-off's proof finishes within
-  its fixed CPU limit of 135 s. They took 58 to 104 s of CPU, the more the
-  busier the machine. The sign-off's `patience` does not lengthen that limit,
-  although its help says that it multiplies every time-out. With both as
-  survivors the counts would be 26 of 30 and 18 of 20, still at or above the
-  bars, so the verdict no longer rests on them.
+- Mutant survivors 1, 21 and 27 (all modules) and 92 and 113 (control logic)
+  are answered by argument only (tb/README.rst). Mutant 113 keeps one
+  release FIFO entry through a core reset, which no read can see, and a test
+  that looks at the entries' reset values would need a look inside the FIFO.
+  The bench is frozen for this release, so no test was added.
+- The gated registers arrive 7.9 ps after the other core registers at SS,
+  against 10 ps, and the skew among unscheduled flops grew from 29.7 to
+  66.4 ps with the gated branches, against 80 ps.
+- The flop clock-pin share of the breakdown is an estimate, since the power
+  table does not split a flop's internal power by pin. The activity comes
+  from a run without cell delays, so glitch power is left out, and the SRAM
+  powers are those of the kit's abstract models.
+- Power recovery of the data cells in the ECO saved 0.05 mW (run 30) and was
+  left out. Data logic is 3.9 mW, and SLVT cells are 2.6% of the cells.
 - The bench measures a timeout's release up to 15 cycles leniently, since
   the sweep's phase is not visible at the ports.
 - The crossing assertions check the configuration bus while its request is
@@ -93,14 +120,14 @@ its own timing is the flat timing.
 - The pipeline model checks the M1 group bound with four lanes (21 cycles
   against 26), but with one context in each of lanes 1 to 3, so a header
   there is never held off by its lane's write (doc/model_checking.rst).
-- The scheduled offsets move by a few picoseconds between the tree's
-  estimate and the routed layout (-3.2 to +5.4 ps in runs 22 to 25), and
-  nothing corrects them after routing.
-- The capture mode's timing model differs from flat timing by up to 4.28 ps,
-  close to the 5 ps tolerance. No capture pulse was simulated, so the
-  capture case analysis rests on the values that the tester holds.
+- The ECO now trims each SRAM group's trunk on the extracted routes, but the
+  trim moves a group in steps of a few picoseconds, and the payload banks
+  stand at -5.7 ps in run 33.
+- No capture pulse was simulated, so the capture case analysis rests on the
+  values that the tester holds.
 - No metal-only change was tried on a spare group, and the spare flops are
-  not timed, since their clock pins are tied.
+  not timed, since their clock pins are tied. Their ungated clock leaves lie
+  3.1 to 117.7 um away, since the ungated trees end at the unit gates.
 
 ### RTL changes after the freeze
 
@@ -122,6 +149,19 @@ hold most cycles but take the clock in every cycle drew half of the standard
 cells' power. Each gate's enable is its register's load condition with the
 reset, and it replaces the register's hold multiplexer. The specification
 describes the gates in section 9.1.
+
+## Release 1.1
+
+Release 1.1 is the layout of run 33. Against
+release 1.0.1 it adds the register clock gates (doc/plan.rst, section 9.1),
+scan chains that keep each gate's flops together, a clock tree with smaller
+leaf buffers, a post-route trim of the SRAM groups' trunks in the ECO, a die
+that follows the smaller cell area with the pins in their 1.0.1 order, and a
+goal on the standard cells' power. The breakdown behind it is in
+runs/power_breakdown.rst and the runs in runs/power_recovery.rst. What
+changes for the chip is listed in doc/integration.rst, section 14. The
+release runs from a clean checkout of the release commit are recorded in
+runs/signoff_release.rst.
 
 ## Release 1.0.1
 
@@ -158,7 +198,7 @@ sha256, maker and the layout run and commit.
 | `rseq_func.sdc`, `rseq_shift.sdc`, `rseq_capture.sdc` | constraints by mode | flow/views_mode.tcl |
 | `rseq_skew_schedule.rpt` | intended and achieved clock offsets | scripts/skew_schedule_report.py |
 | `rseq_scan_chains.txt` | scan chains: count, lengths, order | flow/scan_chains.py |
-| `rseq_spare_cells.txt` | spare cells: group, instance, cell, place | flow/spare_list.py |
+| `rseq_spare_cells.txt` | spare cells: group, instance, cell, place, and each spare flop's domain and ungated clock leaf | flow/spare_list.py |
 | `manifest.txt` | the list above with checksums | flow/manifest.py |
 
 Their use at the chip level, the exceptions with their reasons, the spare
