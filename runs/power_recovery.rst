@@ -141,6 +141,29 @@ the rest drive one to four leaf buffers. In Q29 the 547 register gates took
 0.29 mW and the tree's 553 buffers 4.47 mW, so the whole tree drew 4.81 mW
 against 7.31 mW in S6.
 
+The gates stand beside their flops, where the placer put them with their
+enables and loads. The table below gives, for run 33, each group's flops per
+gate, how many gates drive their flops with no buffer, and the mean and
+largest Manhattan distance from a gate to its flops.
+
+=================================  =====  ==========  =========  ===========  ===========
+Gate group                         Gates  Flops each  No buffer  Mean (um)    Largest (um)
+=================================  =====  ==========  =========  ===========  ===========
+Release FIFO entries               256    8           256        1.5          4.6
+Attribute store entries            256    20          231        6.8          31.3
+Egress slot attributes             3      20          3          3.3          6.6
+Egress slot words                  24     128         0          16.6         93.8
+Receiver even beat halves          8      64          0          25.2         75.2
+=================================  =====  ==========  =========  ===========  ===========
+
+An egress word's flops spread along the band between the payload rows, next
+to the gearbox that reads them, and a receiver's even beat spreads along the
+west strip beside its input register, so those gates drive two to five leaf
+buffers each. The clock wires keep to M5
+to M7 as in release 1.0.1 (``CLOCK_ROUTING_LAYERS``), estimated on M5 in the
+tree step. The APB tree was balanced to 325.2 ps against 319.3 ps for the core
+registers in the tree step of run 33, with 7 delay buffers.
+
 Hold repair put no buffer on a D pin of the gated storage. Of the 2,399 hold
 buffers of run 29, 241 sit in shift paths into the gated storage's SI pins
 (0.002 mW in Q29, since they switch only with the stored data), and all
@@ -182,9 +205,29 @@ register gates cost 0.32 mW and the flops' data and output power rose by
 0.6 mW. By unit, the queue manager fell from 8.88 to 2.36 mW, the egress from
 7.08 to 3.52 mW and the release FIFO from 3.50 to 0.70 mW. The breakdown's
 estimate of 14.6 mW assumed the tree's leaf buffers would go with the gated
-sinks. The tables by kind, unit and register group are printed by
-``python3 scripts/power_breakdown.py --run build/signoff/rseq --compare
-runs/power_run25.tsv``.
+sinks. The standard cells by unit are listed below, as printed by ``python3
+scripts/power_breakdown.py --run build/signoff/rseq --compare
+runs/power_run25.tsv`` (the same figures in Q33 and S9).
+
+====================  ===========  ===========  =========
+Unit                  Run 25, mW   Run 33, mW   Change mW
+====================  ===========  ===========  =========
+u_rx0                 1.311        1.133        -0.178
+u_rx1                 1.397        1.200        -0.197
+u_rx2                 1.354        1.118        -0.236
+u_rx3                 1.328        1.134        -0.195
+u_ctx                 3.074        3.105        +0.031
+u_ctx.u_release_fifo  3.498        0.698        -2.800
+u_buf                 3.297        3.376        +0.079
+u_alloc               0.869        0.837        -0.031
+u_qm                  8.880        2.364        -6.515
+u_egress              7.080        3.519        -3.561
+u_csr                 0.054        0.042        -0.013
+u_regfile             0.004        0.005        +0.002
+top                   0.204        0.154        -0.050
+Standard cells        32.351       18.685       -13.665
+====================  ===========  ===========  =========
+
 
 Not checked: the flop clock-pin split is an estimate, the activity has no
 glitches, and the SRAM powers are those of the abstract models.
