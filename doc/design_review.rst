@@ -217,8 +217,10 @@ in ``tests/cases/`` and run by pytest on the reference model.
      - No fix needed: such a load is overwritten before any read. The
        mutants of the load conditions are run by sign-off, and each survivor
        is answered in the testbench notes.
-     - Sign-off mutants in two runs from clean checkouts of the release
-       commit.
+     - Sign-off mutants of release 1.1 in S9, in S10 and R3 from a clean
+       checkout of the release commit, in M3 and in CI from two more: 27 of
+       30 and 18 of 20 in each, and survivor 113 on a FIFO entry's reset
+       is answered in ``tb/README.rst``.
    * - P5
      - The die follows the cell area, which falls with the hold
        multiplexers. The pins move with the edges, and the mean clock

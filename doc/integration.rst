@@ -18,7 +18,10 @@ protocols are specified in ``doc/interface.rst`` and the floorplan in
 
 The hand-off set in ``handoff/`` was made from the final layout of run 33
 (release 1.1), as its manifest states. The whole sign-off run S9 on run 33
-ended in SIGNOFF PASS and recorded the figures in ``runs/signoff.csv``. The
+ended in SIGNOFF PASS and recorded the figures in ``runs/signoff.csv``, and
+run 33 was built again from a clean checkout of the release commit ef5f968
+with the same final DEF and GDS, whose sign-off (S10) and release run (R3)
+passed as well. The
 figures in these notes are those of run 33 and S9 unless a section names
 another run. What changed for the chip since release 1.0.1 is listed in
 section 14.

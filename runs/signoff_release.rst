@@ -55,8 +55,117 @@ S9::
     figures: bench_cycles_per_cell=2 synth_cells=45396 die_area_um2=47264 core_area_um2=45389 cell_area_um2=9931.6 wire_length_um=7.3176e+05 power_mw=91.677 period_ns=0.889 setup_slack_ns=0.04215 hold_slack_ns=0.009533 timed_endpoints=1.0256e+05 exceptions=33 excepted_endpoints=190 max_delays_ns=0.7 cell_power_mw=18.685
     SIGNOFF PASS rseq: 30 passed; not applicable: frozen, antenna, levels, record
 
-The runs from clean checkouts of the release commit are listed in section
-1.1, once they have run.
+1.1 Runs from clean checkouts
+-----------------------------
+
+The release commit is ef5f968. S10 is ``make signoff`` as committed, from a
+clean checkout of ef5f968 with an empty build folder (8 jobs, 44 minutes 44
+seconds with the flow, views, own checks and view checks). It rebuilt run 33
+with the same final DEF and GDS (sha256 59543fea... and 17eba2d3...), and its
+record check compared every figure with S9's record. R3 is the release run
+(``signoff run signoff/rseq.toml --release -j 8``) on S10's build. The
+sign-off command does not take ``--record`` together with ``--release``, so
+the record is S9's. M3 is a mutant run (``signoff run signoff/rseq.toml
+--only mutants -j 6``, 18 minutes 37 seconds) from a second clean checkout,
+run beside S10. CI is ``.ci/run`` with an empty HOME from a third clean
+checkout, run beside S10 and passed in 20 minutes 48 seconds. Each mutant run
+caught 27 of 30 and 18 of 20, with survivors 1, 21, 27, 92 and 113.
+
+S10::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  lvs          7 of 7 items passed, 231 s
+    PASS  crossings    8 of 8 items passed, 248 s
+    PASS  coverage     3 of 3 items passed, 421 s
+    PASS  parasitics   3 of 3 items passed, 428 s
+    PASS  electrical   19 of 19 items passed, 429 s
+    PASS  slack        69 of 69 items passed, 432 s
+    PASS  corners      14 of 14 items passed, 432 s
+    PASS  bench        17 of 17 items passed, 463 s
+    PASS  macros       15 of 15 items passed, 594 s
+    PASS  rtl          6 of 6 items passed, 661 s
+    PASS  routing      5 of 5 items passed, 755 s
+    PASS  power        5 of 5 items passed, 831 s
+    PASS  ir           2 of 2 items passed, 948 s
+    PASS  gatesim      24 of 24 items passed, 1152 s
+    PASS  drc          3 of 3 items passed, 1228 s
+    PASS  constrained  26 of 26 items passed, 1614 s
+    PASS  exceptions   3 of 3 items passed, 1614 s
+    PASS  clocks       18 of 18 items passed, 1614 s
+    PASS  sdc          34 of 34 items passed, 1616 s
+    PASS  mutants      2 of 2 items passed, 2129 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 106 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_cycles_per_cell=2 synth_cells=45396 die_area_um2=47264 core_area_um2=45389 cell_area_um2=9931.6 wire_length_um=7.3176e+05 power_mw=91.677 period_ns=0.889 setup_slack_ns=0.04215 hold_slack_ns=0.009533 timed_endpoints=1.0256e+05 exceptions=33 excepted_endpoints=190 max_delays_ns=0.7 cell_power_mw=18.685
+    SIGNOFF PASS rseq: 31 passed; not applicable: frozen, antenna, levels
+
+R3 (36 minutes 40 seconds; for its first 20 minutes it shared the machine
+with a second CI run, started by mistake in the working folder, whose
+result was not kept)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  lvs          7 of 7 items passed, 170 s
+    PASS  equiv        6 of 6 items passed, 233 s
+    PASS  crossings    8 of 8 items passed, 248 s
+    PASS  coverage     3 of 3 items passed, 476 s
+    PASS  bench        17 of 17 items passed, 509 s
+    PASS  macros       15 of 15 items passed, 525 s
+    PASS  parasitics   3 of 3 items passed, 636 s
+    PASS  electrical   19 of 19 items passed, 637 s
+    PASS  slack        69 of 69 items passed, 639 s
+    PASS  corners      14 of 14 items passed, 639 s
+    PASS  routing      5 of 5 items passed, 677 s
+    PASS  power        5 of 5 items passed, 714 s
+    PASS  rtl          6 of 6 items passed, 764 s
+    PASS  ir           2 of 2 items passed, 860 s
+    PASS  gatesim      24 of 24 items passed, 878 s
+    PASS  drc          3 of 3 items passed, 1132 s
+    PASS  constrained  26 of 26 items passed, 1628 s
+    PASS  exceptions   3 of 3 items passed, 1629 s
+    PASS  clocks       18 of 18 items passed, 1629 s
+    PASS  sdc          34 of 34 items passed, 1631 s
+    PASS  mutants      2 of 2 items passed, 2082 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 108 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_cycles_per_cell=2 synth_cells=45396 die_area_um2=47264 core_area_um2=45389 cell_area_um2=9931.6 wire_length_um=7.3176e+05 power_mw=91.677 period_ns=0.889 setup_slack_ns=0.04215 hold_slack_ns=0.009533 timed_endpoints=1.0256e+05 exceptions=33 excepted_endpoints=190 max_delays_ns=0.7 cell_power_mw=18.685
+    SIGNOFF PASS rseq: 31 passed; not applicable: frozen, antenna, levels
+
+M3::
+
+    PASS  mutants      2 of 2 items passed, 1115 s
+    SIGNOFF PARTIAL rseq (not signed off): 1 passed; not run: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+CI, the sign-off command's part::
+
+    signoff 1.6d: rseq (block, asap7); logs in build/signoff/bench
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        17 of 17 items passed, 35 s
+    PASS  coverage     3 of 3 items passed, 37 s
+    PASS  mutants      2 of 2 items passed, 996 s
+    figures: bench_cycles_per_cell=2
+    SIGNOFF PARTIAL rseq (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 2 Release 1.0.1 on run 25
 =========================

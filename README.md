@@ -19,14 +19,18 @@ cyan rings mark the 90 spare cell groups.
 
 ## Status
 
-Release 1.1 is layout run 33. It adds register
-clock gates to the storage that loads rarely, which brings the standard
-cells' power at the workload from 32.35 mW to 18.69 mW, below the 24.0 mW
-target, with every other figure of release 1.0.1 held. The whole sign-off
-run S9 (`make signoff SIGNOFF_FLAGS=--record` in the working folder) on run 33
-ended in **SIGNOFF PASS** and recorded the figures below in
-`runs/signoff.csv`, and the project's checks passed in the same run. The
-release runs from a clean checkout are listed under release 1.1 below.
+The block is **signed off** as release 1.1 at commit ef5f968 (layout run 33).
+Release 1.1 adds register clock gates to the storage that loads rarely, which
+brings the standard cells' power at the workload from 32.35 mW to 18.69 mW,
+below the 24.0 mW target, with every other target of release 1.0.1 met. From
+a clean checkout of ef5f968 with an empty build folder, `make signoff` as
+committed (S10) ended in **SIGNOFF PASS** with 31 checks passed, the record
+among them, and the release run R3 on its build in SIGNOFF PASS with 31
+checks. The figures
+below were recorded by the whole sign-off run S9 (`make signoff
+SIGNOFF_FLAGS=--record`) on run 33 in the working folder, whose final DEF and
+GDS S10 rebuilt with equal checksums, and by the project's checks in the same
+run.
 Release 1.0.1 (commit 3853b70) stays buildable from its commit. Layout runs
 are listed in `runs/README.rst`.
 
@@ -60,7 +64,7 @@ are listed in `runs/README.rst`.
 | DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S9 |
 | Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S9 |
 | Coverage of lines and branches | >= 90% | 100% (984 lines, 338 branches) | S9 coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | S8, S9 mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 in each run | S8, S9, S10, M3, CI mutants |
 | Faults planted in a copy (three broken held buses) | each caught | 3 of 3, each by its RTL assertion | S9 faults |
 | Timing model against flat timing, func / shift / capture | within 5 ps | 1.15 / 2.17 / 2.17 ps worst | run 33 model-check |
 | Hand-off views against the layout | equal | pass (LEF, nine Liberty models, GDS, netlists, outline) | S9 view-checks |
@@ -159,9 +163,20 @@ leaf buffers, a post-route trim of the SRAM groups' trunks in the ECO, a die
 that follows the smaller cell area with the pins in their 1.0.1 order, and a
 goal on the standard cells' power. The breakdown behind it is in
 runs/power_breakdown.rst and the runs in runs/power_recovery.rst. What
-changes for the chip is listed in doc/integration.rst, section 14. The
-release runs from a clean checkout of the release commit are recorded in
-runs/signoff_release.rst.
+changes for the chip is listed in doc/integration.rst, section 14. It was
+run as follows, each from a clean checkout of commit ef5f968 with an empty
+build folder.
+
+| Run | Command | Result |
+|---|---|---|
+| S10 | `make signoff` as committed (8 jobs) | SIGNOFF PASS, 31 checks passed (record included), own checks and view checks pass; 44 minutes 44 seconds; final DEF and GDS equal to run 33 |
+| R3 | `signoff run signoff/rseq.toml --release -j 8` on S10's build | SIGNOFF PASS, 31 checks passed (record included), mutants 27 of 30 and 18 of 20; 36 minutes 40 seconds |
+| M3 | `signoff run signoff/rseq.toml --only mutants -j 6`, second checkout, beside S10 | mutants pass, 27 of 30 and 18 of 20; 18 minutes 37 seconds |
+| CI | `.ci/run` with an empty HOME, third checkout, beside S10 | pass in 20 minutes 48 seconds (mutants 27 of 30 and 18 of 20 in 17 minutes) |
+
+The figures were recorded by S9 in `runs/signoff.csv`, since the sign-off
+command takes no `--record` in a release run, and S10 found every one of
+them within 2%. The verdict lines are in `runs/signoff_release.rst`.
 
 ## Release 1.0.1
 
@@ -240,8 +255,9 @@ tests, `signoff run --only lock,design,bench,coverage,mutants` on the 8 jobs
 of `make signoff`, the flow through placement with its checks, `signoff run
 --early` on the placed DEF and the equivalence proof of the placed netlist.
 `.ci/run` installs what it needs and calls it. From a clean checkout of commit
-3853b70 with an empty HOME it passed in 16 minutes 6 seconds on this
-machine's 15 cores, the mutants taking about 11 minutes of it.
+ef5f968 with an empty HOME it passed in 20 minutes 48 seconds on this
+machine's 15 cores, beside a whole sign-off run, the mutants taking about 17
+minutes of it. At commit 3853b70 it took 16 minutes 6 seconds.
 
 ## Tools
 
