@@ -25,13 +25,11 @@ brings the standard cells' power at the workload from 32.35 mW to 18.69 mW,
 below the 24.0 mW target, with every other target of release 1.0.1 met. From
 a clean checkout of ef5f968 with an empty build folder, `make signoff` as
 committed (S10) ended in **SIGNOFF PASS** with 31 checks passed, the record
-among them, and the release run R3 on its build in SIGNOFF PASS with 31
-checks. The figures
-below were recorded by the whole sign-off run S9 (`make signoff
+among them, and so did the release run R3 on its build. The figures below
+were recorded by the whole sign-off run S9 (`make signoff
 SIGNOFF_FLAGS=--record`) on run 33 in the working folder, whose final DEF and
 GDS S10 rebuilt with equal checksums, and by the project's checks in the same
-run.
-Release 1.0.1 (commit 3853b70) stays buildable from its commit. Layout runs
+run. Release 1.0.1 (commit 3853b70) stays buildable from its commit. Layout runs
 are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
@@ -156,7 +154,7 @@ describes the gates in section 9.1.
 
 ## Release 1.1
 
-Release 1.1 is the layout of run 33. Against
+Release 1.1 is the layout of run 33, built from commit ef5f968. Against
 release 1.0.1 it adds the register clock gates (doc/plan.rst, section 9.1),
 scan chains that keep each gate's flops together, a clock tree with smaller
 leaf buffers, a post-route trim of the SRAM groups' trunks in the ECO, a die
@@ -195,8 +193,8 @@ build folder.
 | M2 | `signoff run signoff/rseq.toml --only mutants -j 8`, second checkout | mutants pass, 27 of 30 and 19 of 20, with 15 and 101 proved; 10 minutes |
 | CI | `.ci/run` with an empty HOME | pass in 16 minutes 6 seconds on this machine's 15 cores (mutants 27 of 30 and 19 of 20 in 11 minutes) |
 
-The figures of the table above were recorded by S6 in `runs/signoff.csv`,
-and S7 and R2 found them within 2%. The verdict lines are in
+The figures of release 1.0.1 were recorded by S6 in `runs/signoff.csv` at
+that commit, and S7 and R2 found them within 2%. The verdict lines are in
 `runs/signoff_release.rst`.
 
 The hand-off set is built by `make handoff` from the final layout, and its
