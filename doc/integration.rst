@@ -370,8 +370,9 @@ inactive. A reset that switches beside the data slows the block's reset
 gates by up to 5.3 ps, which the model does not show, so the model is the
 more pessimistic of the two for hold there (``runs/capture_mode.rst``).
 The flow moves every port buffer to within 6 um of its pin, so the port wire
-that the model lumps onto the pin is short. The comparison, port by port, is
-recorded in ``runs/model_validation.rst``.
+that the model lumps onto the pin is short. The method and the comparison of
+run 19, port by port, are recorded in ``runs/model_validation.rst``, with
+run 33's largest differences in its section 6.
 
 The model leaves out the block's path exceptions that name a ``-through`` or
 ``-to`` point, which only the scan joints and the crossings inside have, and

@@ -180,3 +180,25 @@ timing table is not reported. The pin to buffer distances of run 19 were not
 measured again. Every flat session warns that 55 loads on 29 nets of the
 parasitics are not joined to their drivers by resistors, and these nets were
 not traced.
+
+6 Release 1.1 (run 33)
+======================
+
+The models of run 33, the layout of release 1.1 with the register clock
+gates and the smaller die, were checked in the same way with ``make
+model-check`` on the build of S10, the clean checkout of commit ef5f968, in
+all three modes and at SS, TT and FF. Every timed port had its pin and arcs,
+and the largest differences in slack are listed below.
+
+=======  ==================  ==========================  ==========
+Mode     Largest difference  Port and check              Corner
+=======  ==================  ==========================  ==========
+func     1.15 ps             ``apb_prdata[12]``, setup   TT
+shift    2.17 ps             ``scan_out[15]``, setup     SS
+capture  2.17 ps             ``scan_out[15]``, setup     SS
+=======  ==================  ==========================  ==========
+
+Against run 25 (3.63, 2.48 and 4.28 ps) the capture model comes closest to
+flat timing. The port-by-port report is ``build/flow/views/model/check_model.rpt``
+of that build, which is not kept.
+

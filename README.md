@@ -64,7 +64,7 @@ are listed in `runs/README.rst`.
 | Coverage of lines and branches | >= 90% | 100% (984 lines, 338 branches) | S9 coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 in each run | S8, S9, S10, M3, CI mutants |
 | Faults planted in a copy (three broken held buses) | each caught | 3 of 3, each by its RTL assertion | S9 faults |
-| Timing model against flat timing, func / shift / capture | within 5 ps | 1.15 / 2.17 / 2.17 ps worst | run 33 model-check |
+| Timing model against flat timing, func / shift / capture | within 5 ps | 1.15 / 2.17 / 2.17 ps worst | run 33 model-check (working folder and S10 build) |
 | Hand-off views against the layout | equal | pass (LEF, nine Liberty models, GDS, netlists, outline) | S9 view-checks |
 | Exceptions | each with a reason, none a blanket | 33 exceptions over 190 endpoints | S9 exceptions |
 | Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 45,396 | S9 size |
