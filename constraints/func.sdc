@@ -22,7 +22,7 @@ set_case_analysis 0 [get_ports scan_clk]
 # core_clk
 # ==============================================================================
 
-set core_period 889
+set core_period 800
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # ==============================================================================

@@ -28,7 +28,7 @@ a flop, so no path runs from an input to an output within one cycle.
 ==========================  ====  =====  ===========  ================================================
 Port                        Dir   Width  Clock        Function
 ==========================  ====  =====  ===========  ================================================
-``core_clk``                in    1                   Core clock, 1.125 GHz
+``core_clk``                in    1                   Core clock, 1.25 GHz
 ``core_rst_n``              in    1      (async)      Core reset, active low
 ``pclk``                    in    1                   APB clock, 100 MHz
 ``presetn``                 in    1      (async)      APB reset, active low

@@ -19,7 +19,8 @@ several planes), restores sequence within each of 512 source contexts, and hands
 whole cells to the packet editor on a 512-bit valid/ready stream. Unicast and
 multicast cells are merged without head-of-line blocking.
 
-The block is built in ASAP7 at 1.125 GHz (889 ps) and hardened flat as one level
+The block is built in ASAP7 for core_clk at 1.25 GHz (800 ps), which also serves
+chips that run it at 1.125 GHz (889 ps), and is hardened flat as one level
 with the top module ``rseq``. It holds 21 SRAM macros and about 45,400
 synthesized cells. The first estimate of 50,000 cells left out storage that
 the window does not size (the attribute store, the egress cell slots and the
@@ -440,7 +441,7 @@ The block has three clocks, listed below.
 ============  ==========  ===========================================
 Clock         Period      Source
 ============  ==========  ===========================================
-core_clk      889 ps      Fabric PLL outside the block
+core_clk      800 ps      Fabric PLL outside the block
 pclk          10 ns       APB clock, asynchronous to core_clk
 scan_clk      10 ns       Own pin, scan shift only
 ============  ==========  ===========================================
@@ -556,6 +557,13 @@ that spend one beat in nine on the header carry 4 x 128 x 8/9 x f, which is
 512 Gb/s at f = 1.125 GHz (889 ps). The egress side reads one 1,024-bit cell
 every second cycle, 576 Gb/s, which is 12.5% above the arrival rate.
 
+The block is timed at 1.25 GHz (800 ps), one speed grade faster. There the
+planes carry up to 569 Gb/s of arrivals, a fabric speedup of up to 1.42, and
+the egress side sends 640 Gb/s. Every cycle count of this specification
+stays the same at either clock. The port budgets of the interface
+specification are absolute times, since the chip's wires and the neighbouring
+blocks do not follow the block's clock.
+
 12.2 Bank bandwidth
 -------------------
 
@@ -657,7 +665,8 @@ Descriptor RAM               0            Next head registered one cycle later
 
 The SRAM access time is 218 ps in the typical-only macro models, so the figures
 here are estimates. At SS with 27 ps uncertainty and a 10% SRAM derate, about
-620 ps remain after the context read data for compare, mark and bypass. An
+530 ps remain at 800 ps after the context read data for compare, mark and
+bypass, and about 580 ps with the -50 ps offset. An
 early SRAM clock moves its read data earlier and gives its inputs hold margin
 against the 50 ps SRAM hold, while the paths into the SRAM lose the same amount
 of setup time. Every offset costs hold margin at FF on the paths beside it.

@@ -28,7 +28,7 @@ def main() -> int:
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--skip-ports", default="core_rst_n presetn scan_mode scan_en scan_clk",
                         help="ports that start or end no port path")
-    parser.add_argument("--period", type=float, default=889.0, help="ps")
+    parser.add_argument("--period", type=float, required=True, help="core_clk period in ps")
     parser.add_argument("--max-insertion", type=float, default=350.0, help="ps")
     parser.add_argument("--max-skew", type=float, default=80.0, help="ps, among unscheduled flops")
     parser.add_argument("--port-pct", type=float, default=5.0, help="percent of the period from the mean")

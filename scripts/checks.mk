@@ -9,6 +9,7 @@ CHECK_SPEF     ?=
 CHECK_CHAINS   ?= $(FLOW_BUILD)/place/scan_chains.txt
 CHECK_SCHEDULE ?= flow/skew_schedule.tsv
 CHECK_SDC      ?= constraints/func.sdc
+CHECK_PERIOD   ?= $(shell awk '/^set core_period / {print $$3}' $(CHECK_SDC))
 CHECK_CELL_LEF  = $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_RUN       = python3
 
@@ -36,11 +37,11 @@ check-sync:
 # ==============================================================================
 
 $(CHECK_DIR)/clock/arrivals.tsv: $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SDC) scripts/clock_report.tcl
-	$(CHECK_RUN) scripts/check_clock_tree.py --report-only --layout $(CHECK_DEF) --sdc $(CHECK_SDC) \
+	$(CHECK_RUN) scripts/check_clock_tree.py --report-only --period $(CHECK_PERIOD) --layout $(CHECK_DEF) --sdc $(CHECK_SDC) \
 	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECK_DIR)/clock
 
 check-clock: $(CHECK_DIR)/clock/arrivals.tsv
-	$(CHECK_RUN) scripts/check_clock_tree.py --arrivals $< \
+	$(CHECK_RUN) scripts/check_clock_tree.py --arrivals $< --period $(CHECK_PERIOD) \
 	    --port-registers $(CHECK_DIR)/clock/port_registers.tsv --schedule $(CHECK_SCHEDULE)
 
 check-offsets: $(CHECK_DIR)/clock/arrivals.tsv

@@ -158,3 +158,9 @@ built     = "build/flow/handoff/rseq_spare_cells.txt"
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 24.0
+
+# The 1.25 GHz speed grade. The locked period is the ceiling for the
+# 1.125 GHz grade, and the port budgets stay in absolute time.
+[[goal]]
+figure = "period_ns"
+max    = 0.800

@@ -156,8 +156,8 @@ CLOCK = CASES / "checks_clock"
 KIT = LEF.parent
 
 
-def clock_tables(arrivals):
-    return run("scripts/check_clock_tree.py", "--arrivals", CLOCK / arrivals,
+def clock_tables(arrivals, period="800"):
+    return run("scripts/check_clock_tree.py", "--arrivals", CLOCK / arrivals, "--period", period,
                "--port-registers", CLOCK / "port_registers.tsv", "--schedule", CLOCK / "schedule.tsv")
 
 
@@ -170,6 +170,18 @@ def test_clock_tree_skew_fails():
     code, output = clock_tables("arrivals_skewed.tsv")
     assert code == 1, output
     assert "102.0" in output
+
+
+def test_clock_tree_port_limit_follows_period():
+    code, output = clock_tables("arrivals_good.tsv", period="200")
+    assert code == 1, output
+    assert re.search(r"port registers from mean arrival \(ps\) +12.0 +10.00 +FAIL", output)
+
+
+def test_clock_tree_without_period_fails():
+    code, output = run("scripts/check_clock_tree.py", "--arrivals", CLOCK / "arrivals_good.tsv",
+                       "--port-registers", CLOCK / "port_registers.tsv", "--schedule", CLOCK / "schedule.tsv")
+    assert code != 0, output
 
 
 def test_clock_tree_sink_without_arrival_fails():
@@ -185,7 +197,7 @@ def test_clock_tree_from_tiny_layout(tmp_path):
              "--lib", KIT / "lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
              "--lib", KIT / "lib/NLDM/fakeram7_256x32.lib"]
     code, output = run("scripts/check_clock_tree.py", "--layout", CLOCK / "tiny.def", "--sdc", CLOCK / "tiny.sdc",
-                       "--schedule", CLOCK / "schedule.tsv", "--out", tmp_path, *views)
+                       "--schedule", CLOCK / "schedule.tsv", "--period", "800", "--out", tmp_path, *views)
     assert code == 1, output
     assert re.search(r"port registers from mean arrival \(ps\) +47.8", output)
     ports = (tmp_path / "port_registers.tsv").read_text()

@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
 # ==============================================================================
 
 # The scan port registers run on core_clk in this mode, from a pin of their own.
-create_clock -name core_clk -period 889 [get_ports {core_clk scan_side_clk}]
+create_clock -name core_clk -period 800 [get_ports {core_clk scan_side_clk}]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 
