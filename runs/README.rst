@@ -52,6 +52,9 @@ Run   Reached   Setup WNS   TNS       Hold WNS SS/FF   Overflow  DRC    Area    
 31    final     \-          \-        \-               \-        \-     \-         power_recovery.rst
 32    final     \-          \-        \-               \-        \-     \-         power_recovery.rst
 33    final     +38.1 ps    0         +29.8 / +8.1     0         0      26069 um2  this table, section 2
+34    final     +25.8 ps    0         +26.5 / +4.6     0         0      26228 um2  speed_grade_start.rst
+35    final     +8.1 ps     0         +26.8 / +6.5     0         0      26294 um2  speed_grade.rst
+36    final     +8.1 ps     0         +23.0 / +8.3     0         0      26226 um2  speed_grade.rst
 ====  ========  ==========  ========  ===============  ========  =====  =========  =========================
 
 Run 5 is the first detailed route, before the ECO stage existed; runs 6 to
@@ -72,6 +75,11 @@ extracted figures, where earlier runs gave global-route estimates. The
 flow's figures of runs 28, 31 and 32 were not kept, and runs 30 and 31 were
 built in a second checkout. Run 33's global route left 7 edges over their
 adjusted capacity, each with free tracks, and routed without a violation.
+Runs 34 to 36 are timed at 800 ps (core_clk at 1.25 GHz). Run 34 is
+release 1.1 with only the period changed, and runs 35 and 36 try the port
+register and context compare changes, each in a checkout of its own. Runs
+34 and 35 were judged by partial sign-off runs (Q34, Q35), run 36 by the
+flow's figures and the project's threshold-voltage and hold-buffer checks.
 
 2 Last run
 ==========
