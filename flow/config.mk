@@ -193,6 +193,9 @@ export ECO_HOLD_MARGIN            = 15
 # write hold sign-off reads up to 16 ps below this flow's extraction at FF
 export ECO_WRITE_HOLD_PINS        = u_buf.u_pay_bank*.u_ram/clk
 export ECO_WRITE_HOLD_UNCERTAINTY = 30
+# The clock's 10 ps and 15 ps more at the fabric input registers' clock pins
+export ECO_PORT_HOLD_PINS         = u_rx*.inq_*/CLK
+export ECO_PORT_HOLD_UNCERTAINTY  = 25
 # Decaps take the wide gaps, which keeps the filler count near the cell count.
 # SRAM powers for the drop estimate, in mW
 export SRAM_POWER_MW      = fakeram_256x128 1.5 fakeram7_128x64 0.6 fakeram7_256x32 0.5

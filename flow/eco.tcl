@@ -81,6 +81,14 @@ estimate_parasitics -global_routing
 if {$mode ne "shift"} {
     set_clock_uncertainty -hold $::env(ECO_WRITE_HOLD_UNCERTAINTY) [get_pins $::env(ECO_WRITE_HOLD_PINS)]
 }
+
+# The fabric input registers sit on the ungated root behind only their input
+# buffer. Their hold counts from the port delay's reference register, which
+# this session picks before extraction, and sign-off read it up to 14 ps
+# below what the repair saw (run 38), so their clock pins carry more hold
+# uncertainty here.
+set_clock_uncertainty -hold $::env(ECO_PORT_HOLD_UNCERTAINTY) [get_pins $::env(ECO_PORT_HOLD_PINS)]
+
 if {$mode eq "func"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap

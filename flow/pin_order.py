@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--source", required=True, help="name of the abstract's release, for the header")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--middle", nargs="*", default=[], help="pins moved to the middle of their edge")
     arguments = parser.parse_args()
 
     width = height = None
@@ -48,6 +49,9 @@ def main():
         sys.exit(f"Error: {arguments.lef} has no SIZE")
     if not pins:
         sys.exit(f"Error: {arguments.lef} has no signal pin")
+    for pin in arguments.middle:
+        if pin not in pins:
+            sys.exit(f"Error: {pin} is not a pin of {arguments.lef}")
 
     edges = {"left": [], "right": [], "bottom": [], "top": []}
     for pin, (x, y) in pins.items():
@@ -57,10 +61,17 @@ def main():
             sys.exit(f"Error: pin {pin} at ({x}, {y}) is not on an edge")
         edges[edge].append((y if edge in ("left", "right") else x, pin))
 
-    lines = [f"# Signal pins by edge, in order of position, written by flow/pin_order.py from the abstract of {arguments.source}",
-             "edge\tindex\tpin"]
+    header = f"# Signal pins by edge, in order of position, written by flow/pin_order.py from the abstract of {arguments.source}"
+    if arguments.middle:
+        header += ", with " + ", ".join(arguments.middle) + " moved to the middle of the edge"
+    lines = [header, "edge\tindex\tpin"]
     for edge, entries in edges.items():
-        for index, (_, pin) in enumerate(sorted(entries)):
+        order = [pin for _, pin in sorted(entries)]
+        for pin in arguments.middle:
+            if pin in order:
+                order.remove(pin)
+                order.insert(len(order) // 2, pin)
+        for index, pin in enumerate(order):
             lines.append(f"{edge}\t{index}\t{pin}")
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")

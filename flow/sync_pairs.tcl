@@ -49,24 +49,30 @@ dict for {prefix first} $firsts {
     set height [[$first getMaster] getHeight]
     lassign [$first getLocation] x y
 
-    # Right of the first flop, else left of it, else both a few sites along
+    # Right of the first flop, else left of it, else both a few sites along.
+    # A first flop hemmed in by taps or a macro halo takes the next row.
     set placed 0
-    foreach shift {0 -1 1 -2 2 -4 4 -8 8} {
-        set x0 [expr {$x + $shift * 4 * $site_width}]
-        foreach side {right left} {
-            if {$side eq "right"} {
-                set first_x $x0
-                set second_x [expr {$x0 + $first_width}]
-            } else {
-                set second_x $x0
-                set first_x [expr {$x0 + $second_width}]
+    set first_y $y
+    foreach row {0 1 -1 2 -2} {
+        set y [expr {$first_y + $row * $height}]
+        foreach shift {0 -1 1 -2 2 -4 4 -8 8} {
+            set x0 [expr {$x + $shift * 4 * $site_width}]
+            foreach side {right left} {
+                if {$side eq "right"} {
+                    set first_x $x0
+                    set second_x [expr {$x0 + $first_width}]
+                } else {
+                    set second_x $x0
+                    set first_x [expr {$x0 + $second_width}]
+                }
+                set left  [expr {min($first_x, $second_x)}]
+                set right [expr {$left + $first_width + $second_width}]
+                if {![sync_pair_blocked $block $left $y $right [expr {$y + $height}]]} {
+                    set placed 1
+                    break
+                }
             }
-            set left  [expr {min($first_x, $second_x)}]
-            set right [expr {$left + $first_width + $second_width}]
-            if {![sync_pair_blocked $block $left $y $right [expr {$y + $height}]]} {
-                set placed 1
-                break
-            }
+            if {$placed} { break }
         }
         if {$placed} { break }
     }
@@ -74,6 +80,11 @@ dict for {prefix first} $firsts {
         error "sync pairs: no free stretch of row for $prefix"
     }
 
+    if {$y != $first_y} {
+        foreach row [$block getRows] {
+            if {[lindex [$row getOrigin] 1] == $y} { $first setOrient [$row getOrient] }
+        }
+    }
     $first setLocation $first_x $y
     $second setOrient [$first getOrient]
     $second setLocation $second_x $y
