@@ -387,6 +387,35 @@ back into beat order and places the cell in a small output FIFO of whole cells.
 The gearbox sends each cell as two 512-bit beats, payload beats 0 to 3 and then
 4 to 7. All stream outputs are driven from flops.
 
+A beat stays on the outputs until it transfers, so every bit of the output
+register depends on ``eg_ready`` in the cycle before, and a registered ready
+cannot hold that rule. Because ``eg_ready`` arrives late in the cycle, it is
+the last select in front of every flop that it reaches, which are listed
+below. Each of these flops has two next values, one for ``eg_ready`` = 1 and
+one for ``eg_ready`` = 0, made from flops alone with the synchronous reset
+folded into both. The next values are kept nets in the RTL, because synthesis
+otherwise turns ``eg_ready`` back into a load enable ahead of the fanout to the
+data flops. The path from the pin is then a buffer tree and one AND-OR cell.
+
+=================  =====  =======================================
+Register           Flops  Next value while held
+=================  =====  =======================================
+``eg_valid``       1      1
+``eg_data``        512    Own value
+``eg_sop``         1      Own value
+``eg_eop``         1      Own value
+``eg_len``         7      Own value
+``eg_ctx``         9      Own value
+``beat``           1      Own value
+``read_slot``      2      Own value
+``used``           3      Own value plus an arriving cell
+``room_return``    1      0
+=================  =====  =======================================
+
+The age tick of the context engine (section 4.4) also follows the stall. It
+takes ``eg_valid`` and the inverted ``eg_ready`` into its flop through one
+gate.
+
 8 Control, crossings and resets
 ===============================
 
@@ -459,7 +488,16 @@ on-chip variation.
 ---------------
 
 Each unit has a clock gate on the core or APB root, which stops the unit's
-clock while the unit is idle. The storage that loads rarely has a second level
+clock while the unit is idle. The receivers' input registers (``inq_valid``,
+``inq_head`` and ``inq_data``, 130 flops per plane) are the exception. They
+sit on the core root and load in every cycle, without a load multiplexer, so
+that the fabric inputs reach nothing but these flops within their input delay.
+A receiver's gate opens on ``inq_valid``, which is set in the cycle after a
+beat arrives. The first edge that uses the registered beat is therefore
+passed, also by a receiver that was idle until its header arrived. The cost is
+the clock power of the 520 input flops in idle cycles.
+
+The storage that loads rarely has a second level
 of gates behind its unit's gate, one for each entry or word, as listed below.
 A register behind such a gate has no hold multiplexer. It loads in every cycle
 in which its gate passes the clock, and the gate's enable is the register's
@@ -477,11 +515,12 @@ Plane receiver (x4)       ``even_beat``, one half          8      64          A 
 ========================  ===============================  =====  ==========  ===========================================
 
 A gate costs about as much clock power as a few flop clock pins, so registers
-that load in most cycles keep their unit's clock. The port registers
-(``inq_data``, ``eg_data`` and every other register at a port), the receivers'
-``pair_data`` registers, which launch into the payload banks' write pins, the
-synchronizers and the spare cells stay off the second level, so that the chip
-times the ports against the unit clocks' arrival.
+that load in most cycles keep their unit's clock. The port registers, the
+receivers' ``pair_data`` registers, which launch into the payload banks' write
+pins, the synchronizers and the spare cells stay off the second level, so that
+the chip times the ports against the unit clocks' arrival. The receivers' input
+registers are on the core root, and ``eg_data`` and every other egress output
+register are on the egress unit's clock.
 
 The tree builder balances the gated branches against the unit branches. The
 mean arrival of the gated registers is held within 10 ps of that of the other
@@ -536,8 +575,10 @@ North  ``scan_in``, ``scan_out``                        32
 =====  ===============================================  ====
 
 Edge pins use M4 on the west and east edges and M5 on the north and south
-edges. The egress pins stay within the band between the payload rows, and the
-south and north pins stay west of the payload banks. At 524 pins on a 235 um
+edges. The egress pins stay within the band between the payload rows, with
+``eg_ready`` in the middle of them, so that its buffer tree to the 539 egress
+output flops is short. The south and north pins stay west of the payload
+banks. At 524 pins on a 235 um
 edge the pitch is about 0.45 um, nine times the M4 pitch. All SRAM pins are on
 M4. Macros sit flush with the core edge, leave a channel wide enough for
 taps, or (the north payload row) leave a strip of wires only.

@@ -237,6 +237,7 @@ module rseq
   rseq_plane_rx #(
     .PLANE (0)
   ) u_rx0 (
+    .free_clk        (core_root),
     .clk             (rx_clk[0]),
     .rst_n           (core_rst_sync_n),
     .test_enable     (scan_en),
@@ -278,6 +279,7 @@ module rseq
   rseq_plane_rx #(
     .PLANE (1)
   ) u_rx1 (
+    .free_clk        (core_root),
     .clk             (rx_clk[1]),
     .rst_n           (core_rst_sync_n),
     .test_enable     (scan_en),
@@ -319,6 +321,7 @@ module rseq
   rseq_plane_rx #(
     .PLANE (2)
   ) u_rx2 (
+    .free_clk        (core_root),
     .clk             (rx_clk[2]),
     .rst_n           (core_rst_sync_n),
     .test_enable     (scan_en),
@@ -360,6 +363,7 @@ module rseq
   rseq_plane_rx #(
     .PLANE (3)
   ) u_rx3 (
+    .free_clk        (core_root),
     .clk             (rx_clk[3]),
     .rst_n           (core_rst_sync_n),
     .test_enable     (scan_en),

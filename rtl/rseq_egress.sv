@@ -52,7 +52,6 @@ module rseq_egress
   logic [SLOT_W-1:0]  read_slot;
   logic [USED_W-1:0]  used;
   logic               beat;
-  logic               release_slot;
 
   // Each word of a slot and its attributes have a clock gate of their own,
   // which passes the clock only in the cycle that loads the slot.
@@ -120,17 +119,10 @@ module rseq_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       write_slot <= '0;
-      read_slot  <= '0;
-      used       <= '0;
-    end else begin
-      if (cell_valid)
-        write_slot <= (write_slot == SLOT_W'(OUT_CELLS - 1)) ? '0 : write_slot + SLOT_W'(1);
-      if (release_slot)
-        read_slot <= (read_slot == SLOT_W'(OUT_CELLS - 1)) ? '0 : read_slot + SLOT_W'(1);
-      used <= used + USED_W'(cell_valid) - USED_W'(release_slot);
-    end
+    else if (cell_valid)
+      write_slot <= (write_slot == SLOT_W'(OUT_CELLS - 1)) ? '0 : write_slot + SLOT_W'(1);
   end
 
   // ---------------------------------------------------------------------------
@@ -177,38 +169,84 @@ module rseq_egress
   // Output register
   // ---------------------------------------------------------------------------
 
-  logic head_ready;
-  logic out_load;
-  logic advance;
+  // eg_ready arrives late, so it is the last select in front of every flop
+  // that it reaches. Each of these flops has two next values, one for each
+  // value of eg_ready, made from flops alone with the reset folded in. The
+  // next values are kept nets, because synthesis otherwise turns eg_ready
+  // back into a load enable ahead of the fanout to the 512 data flops.
+  logic              head_ready;
+  logic [1:0]        out_load;
+  logic [1:0]        advance;
+  logic [1:0]        release_slot;
 
-  assign head_ready   = used != '0 && core_ready;
-  assign out_load     = !eg_valid || eg_ready;
-  assign advance      = out_load && head_ready;
-  assign release_slot = advance && beat;
+  (* keep *) logic              valid_next     [2];
+  (* keep *) logic [511:0]      data_next      [2];
+  (* keep *) logic              sop_next       [2];
+  (* keep *) logic              eop_next       [2];
+  (* keep *) logic [6:0]        len_next       [2];
+  (* keep *) logic [CTX_W-1:0]  ctx_next       [2];
+  (* keep *) logic              beat_next      [2];
+  (* keep *) logic              room_next      [2];
+  (* keep *) logic [SLOT_W-1:0] read_slot_next [2];
+  (* keep *) logic [USED_W-1:0] used_next      [2];
+
+  assign head_ready = used != '0 && core_ready;
+
+  for (genvar ready = 0; ready < 2; ready++) begin : g_next
+    assign out_load[ready]     = ready == 1 || !eg_valid;
+    assign advance[ready]      = out_load[ready] && head_ready;
+    assign release_slot[ready] = advance[ready] && beat;
+
+    always_comb begin
+      valid_next[ready]     = out_load[ready] ? head_ready : eg_valid;
+      data_next[ready]      = eg_data;
+      sop_next[ready]       = eg_sop;
+      eop_next[ready]       = eg_eop;
+      len_next[ready]       = eg_len;
+      ctx_next[ready]       = eg_ctx;
+      beat_next[ready]      = beat;
+      room_next[ready]      = release_slot[ready];
+      read_slot_next[ready] = read_slot;
+      used_next[ready]      = used + USED_W'(cell_valid) - USED_W'(release_slot[ready]);
+
+      if (advance[ready]) begin
+        data_next[ready] = next_beat;
+        sop_next[ready]  = head_sop && !beat;
+        eop_next[ready]  = head_eop && beat;
+        len_next[ready]  = head_len;
+        ctx_next[ready]  = head_ctx;
+        beat_next[ready] = !beat;
+      end
+
+      if (release_slot[ready])
+        read_slot_next[ready] = (read_slot == SLOT_W'(OUT_CELLS - 1)) ? '0 : read_slot + SLOT_W'(1);
+
+      if (!rst_n) begin
+        valid_next[ready]     = 1'b0;
+        data_next[ready]      = '0;
+        sop_next[ready]       = 1'b0;
+        eop_next[ready]       = 1'b0;
+        len_next[ready]       = '0;
+        ctx_next[ready]       = '0;
+        beat_next[ready]      = 1'b0;
+        room_next[ready]      = 1'b0;
+        read_slot_next[ready] = '0;
+        used_next[ready]      = '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eg_valid    <= 1'b0;
-      eg_data     <= '0;
-      eg_sop      <= 1'b0;
-      eg_eop      <= 1'b0;
-      eg_len      <= '0;
-      eg_ctx      <= '0;
-      beat        <= 1'b0;
-      room_return <= 1'b0;
-    end else begin
-      if (out_load)
-        eg_valid <= head_ready;
-      if (advance) begin
-        eg_data <= next_beat;
-        eg_sop  <= head_sop && !beat;
-        eg_eop  <= head_eop && beat;
-        eg_len  <= head_len;
-        eg_ctx  <= head_ctx;
-        beat    <= !beat;
-      end
-      room_return <= release_slot;
-    end
+    eg_valid    <= valid_next[eg_ready];
+    eg_data     <= data_next[eg_ready];
+    eg_sop      <= sop_next[eg_ready];
+    eg_eop      <= eop_next[eg_ready];
+    eg_len      <= len_next[eg_ready];
+    eg_ctx      <= ctx_next[eg_ready];
+    beat        <= beat_next[eg_ready];
+    room_return <= room_next[eg_ready];
+    read_slot   <= read_slot_next[eg_ready];
+    used        <= used_next[eg_ready];
   end
 
   // ---------------------------------------------------------------------------

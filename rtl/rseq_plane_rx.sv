@@ -7,6 +7,7 @@ module rseq_plane_rx
 #(
   parameter int PLANE = 0
 ) (
+  input  logic                free_clk,
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_enable,
@@ -63,17 +64,19 @@ module rseq_plane_rx
   logic                inq_head;
   logic [127:0]        inq_data;
 
-  always_ff @(posedge clk) begin
+  // The input register runs on the ungated root and loads in every cycle, so
+  // that fab_valid reaches neither a load multiplexer nor the unit gate. The
+  // unit gate opens on inq_valid instead, in time for the first edge that
+  // uses the registered beat.
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       inq_valid <= 1'b0;
       inq_head  <= 1'b0;
       inq_data  <= '0;
     end else begin
       inq_valid <= fab_valid & core_ready;
-      if (fab_valid && core_ready) begin
-        inq_head <= fab_head;
-        inq_data <= fab_data;
-      end
+      inq_head  <= fab_head;
+      inq_data  <= fab_data;
     end
   end
 
@@ -324,7 +327,6 @@ module rseq_plane_rx
   // ---------------------------------------------------------------------------
 
   assign clk_en = ~rst_n
-                | (fab_valid & core_ready)
                 | inq_valid
                 | in_cell
                 | pair_full

@@ -14,10 +14,11 @@ CHECK_CELL_LEF  = $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asa
 CHECK_RUN       = python3
 
 .PHONY: checks check-vt check-hold check-clock check-offsets check-sync check-fourstate \
-        check-fourstate-gate check-scan
+        check-fourstate-gate check-scan check-port-cones
 
 # Run with -k to see every figure in one pass.
-checks: check-vt check-hold check-clock check-offsets check-sync check-fourstate check-fourstate-gate check-scan
+checks: check-vt check-hold check-clock check-offsets check-sync check-fourstate check-fourstate-gate check-scan \
+        check-port-cones
 
 # ==============================================================================
 # Cells
@@ -28,6 +29,11 @@ check-vt:
 
 check-hold:
 	$(CHECK_RUN) scripts/check_hold_buffers.py $(CHECK_DEF) $(CHECK_CELL_LEF)
+
+# eg_ready and the fabric valids reach their registers through buffers and one
+# select, and no clock gate's enable.
+check-port-cones:
+	$(CHECK_RUN) scripts/check_port_cones.py $(CHECK_NETLIST) --port eg_ready --port 'fab*_valid'
 
 check-sync:
 	$(CHECK_RUN) scripts/check_sync_adjacent.py $(CHECK_DEF) $(CHECK_CELL_LEF)

@@ -152,6 +152,20 @@ cells' power. Each gate's enable is its register's load condition with the
 reset, and it replaces the register's hold multiplexer. The specification
 describes the gates in section 9.1.
 
+Release 1.2 changes the port registers of the receivers and the egress. The
+reason is the starting record of the 1.25 GHz grade
+(runs/speed_grade_start.rst), in which release 1.1 laid out at 800 ps met
+timing only with 12.6% SLVT cells and its two worst classes were the fabric
+and egress port registers (+27.6 and +27.3 ps), both bound by a load enable
+on a late input. The receivers' input registers (`inq_valid`, `inq_head`,
+`inq_data`) now sit on the ungated core root and load in every cycle, and
+each receiver's unit gate opens on `inq_valid` (specification, section 9.1).
+`eg_ready` is the last 2:1 select in front of every egress output flop, with
+both select inputs made from flops (section 7). Both units are proven equal
+to those of release 1.1, cycle for cycle from reset (`make equiv-ports`),
+and the bench passes unchanged. The runs that decided it are in
+runs/speed_grade.rst.
+
 ## Release 1.1
 
 Release 1.1 is the layout of run 33, built from commit ef5f968. Against
