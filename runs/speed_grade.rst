@@ -1,0 +1,90 @@
+.. ------------------------------------------------------------------------------
+.. speed_grade.rst  port registers and context compare at 800 ps, runs 35 to 39
+.. ------------------------------------------------------------------------------
+
+=====================================================
+Speed grade 1.25 GHz: runs 35 to 39
+=====================================================
+
+1 Starting point
+================
+
+Run 34 (``runs/speed_grade_start.rst``) met 800 ps with the RTL of release
+1.1, but only after the repair had swapped 11,408 cells' threshold voltage,
+and its two worst classes were the fabric and egress port registers at
++27.6 and +27.3 ps. Both are bound by structure rather than by distance.
+``fab*_valid`` reaches the load enable of 130 input flops per receiver and
+the receiver's unit gate, and the hold buffers that ``fab*_data`` needs sit
+on the same D pins. ``eg_ready`` reaches the load enable of the 539 egress
+output flops and then their hold multiplexers and reset gates. The port
+budgets are absolute, so margin on these paths is what the chip sees. The
+context read side (+45.6 ps) and the queue manager (+52.8 ps) met with room.
+
+2 RTL changes tried
+===================
+
+The changes are listed below. Each was proven equal to the units of release
+1.1 (commit ef5f968) at their ports, cycle for cycle from reset, and the
+unchanged bench passed all twelve runs on each.
+
+==================  ================================================  ============================================
+Unit                Change                                            Proof
+==================  ================================================  ============================================
+Plane receiver      ``inq_valid``, ``inq_head`` and ``inq_data`` on   ``make equiv-ports`` (Yosys and ABC, every
+                    the ungated core root, loaded in every cycle      input free after reset, the unit gate as a
+                    without a load multiplexer. The unit gate opens   latch). Removing ``inq_valid`` from the
+                    on ``inq_valid`` instead of ``fab_valid``         enable fails at frame 3
+Egress              ``eg_ready`` is the last 2:1 select in front of   ``make equiv-ports``, and
+                    every flop it reaches. Both select inputs come    ``make equiv-ports-test`` on a unit that
+                    from flops, with the reset folded in, and are     ends a cell one beat early (fails at frame
+                    kept nets, since synthesis otherwise made         3). ``make check-port-cones`` on the final
+                    ``eg_ready`` a load enable again (10 cells deep)  netlist
+Context engine      The compare without the 12-bit subtraction: the   Yosys SAT proof of the new compare against
+                    distance classified by equality compares on       the old for every input, WINDOW 16 and 8
+                    precomputed forms of the number, the four cases
+                    in parallel
+==================  ================================================  ============================================
+
+3 Runs
+======
+
+The runs are listed below. Each was built from synthesis in a checkout of
+its own, on 6 or 8 threads, and timed by a partial sign-off run (Q35, Q37 to
+Q39, ``--only slack,electrical,power``) except run 36. Slacks are the
+sign-off's, in ps, and standard-cell power is at the workload at TT.
+
+====  ====================================  =======  ======  ======  =====  =========  ============================================
+Run   RTL and flow                          Setup    Hold    ``eg``  SLVT   Cells mW   What it showed
+====  ====================================  =======  ======  ======  =====  =========  ============================================
+34    Release 1.1 at 800 ps                 +27.3    +9.0    +27.3   12.6%  21.65      Starting point
+35    Receiver and egress changes           -2.8     +9.6    -2.8    5.3%   21.87      Fabric class from +27.6 to +79.0. Hold
+                                                                                       repair put two buffers on the ``eg_ready``
+                                                                                       trunk, which runs from one end of the east
+                                                                                       edge, and its egress paths failed
+36    Context compare change alone          \-       \-      \-      12.5%  \-         The flow's setup and SLVT share as in run
+                                                                                       34: the compare was not what drove the
+                                                                                       threshold swaps
+37    Receiver change, ``eg_ready`` in the  +14.3    +4.6    +36.9   10.9%  22.05      The pin in the middle alone gave the egress
+      middle of its edge                                                               class +9.6 ps. The worst path moved to the
+                                                                                       payload bank select (layout variation)
+38    Receiver and egress changes,          +27.3    +1.3    +36.8   4.7%   21.83      Threshold swaps cut to 4.7%. Hold of
+      ``eg_ready`` in the middle                                                       ``fab*_data`` into ``inq_data`` at FF in
+                                                                                       shift mode at +1.3 ps
+39    Run 38 with 15 ps more hold           (Q39)    (Q39)   (Q39)   4.6%   (Q39)      (Q39)
+      uncertainty on the input registers'
+      clock pins in the ECO rounds
+====  ====================================  =======  ======  ======  =====  =========  ============================================
+
+4 Decisions
+===========
+
+The receiver and egress changes are taken into release 1.2, with
+``eg_ready`` in the middle of the east edge. Together they take the worst
+port class from +27.3 to +36.8 ps and the SLVT share from 12.6% to 4.7%.
+
+The context compare change is left out. Run 34 met the read side at
++45.6 ps with the -50 ps intent, run 36 showed no saving in threshold swaps,
+and the change made the same-context bypass loop 13 ps longer in synthesis.
+The queue manager and release FIFO classes (+52.8 and +88.1 ps) and the
+payload bank select (+60.7 ps in run 34) stay as they are for the same
+reason.
