@@ -70,17 +70,27 @@ Run   RTL and flow                          Setup    Hold    ``eg``  SLVT   Cell
 38    Receiver and egress changes,          +27.3    +1.3    +36.8   4.7%   21.83      Threshold swaps cut to 4.7%. Hold of
       ``eg_ready`` in the middle                                                       ``fab*_data`` into ``inq_data`` at FF in
                                                                                        shift mode at +1.3 ps
-39    Run 38 with 15 ps more hold           (Q39)    (Q39)   (Q39)   4.6%   (Q39)      (Q39)
-      uncertainty on the input registers'
-      clock pins in the ECO rounds
+39    Run 38 with 15 ps more hold           +20.4    +11.3   +32.9   4.6%   22.09      ``fab*_data`` hold at FF +23.2 ps in shift
+      uncertainty on the input registers'                                              mode and fabric setup +62.9 ps. The worst
+      clock pins in the ECO rounds                                                     path is now the context read into
+                                                                                       ``wb_expected``, with the banks at -44.9 ps
 ====  ====================================  =======  ======  ======  =====  =========  ============================================
 
 4 Decisions
 ===========
 
 The receiver and egress changes are taken into release 1.2, with
-``eg_ready`` in the middle of the east edge. Together they take the worst
-port class from +27.3 to +36.8 ps and the SLVT share from 12.6% to 4.7%.
+``eg_ready`` in the middle of the east edge and the ECO's hold uncertainty
+on the input registers. In run 39 they take the egress class from +27.3 to
++32.9 ps, the fabric class from +27.6 to +62.9 ps and the SLVT share from
+12.6% to 4.6%, for 0.44 mW more in the standard cells, most of it the 520
+input flops that now take the clock in every cycle. Hold buffers are 2.96%
+of the cell area (3.07% in run 34), the 15 ps on the input registers taking
+800 more in the shift round. The project's checks on run 39 gave an
+insertion delay of 339.7 ps, 35.4 ps of skew among unscheduled flops, port
+registers within 10.3 ps of the mean arrival, the context and payload banks
+at -44.9 and +2.4 ps, and the gated registers +2.1 ps (SS) and -1.2 ps (FF)
+from the others.
 
 The context compare change is left out. Run 34 met the read side at
 +45.6 ps with the -50 ps intent, run 36 showed no saving in threshold swaps,
