@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/config.mk
 include tools/tools.mk
 include tools/equiv.mk
+include tools/equiv_ports.mk
 include tests/tests.mk
 include model/model.mk
 

@@ -18,27 +18,31 @@ bench-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(BENCH_JOBS)
 
 # ==============================================================================
-# Port register units against release 1.1
+# Receivers and egress against release 1.1, with the unit gates modelled
 # ==============================================================================
 
-.PHONY: equiv-ports equiv-ports-test
+.PHONY: equiv-gated equiv-gated-test
 
-EQUIV_PORTS_REFERENCE = ef5f968
-EQUIV_PORTS_DIR       = build/equiv_ports
+EQUIV_GATED_REFERENCE = ef5f968
+EQUIV_GATED_DIR       = build/equiv_gated
 
 # Sequential equivalence of the receiver and egress units with those of the
-# reference commit, from reset, with every input free
-equiv-ports:
-	bash scripts/equiv_ports/run.sh $(EQUIV_PORTS_REFERENCE)
+# reference commit, from reset, with every input free and each clock gate
+# modelled as a latch, so that the cycles with a receiver's gate closed are
+# covered. The equivalence tool's own job (make equiv-ports) holds the
+# receivers' clocks on one root and ended without an answer with the gate in
+# place (tools/equiv/README.rst, section 5.3).
+equiv-gated:
+	bash scripts/equiv_ports/run.sh $(EQUIV_GATED_REFERENCE)
 
-# The same proof must fail on an egress unit that ends a cell one beat early.
-equiv-ports-test:
-	mkdir -p $(EQUIV_PORTS_DIR)
-	sed 's/eop_next\[ready\]  = head_eop \&\& beat;/eop_next[ready]  = head_eop \&\& !beat;/' rtl/rseq_egress.sv \
-	    > $(EQUIV_PORTS_DIR)/egress_broken.sv
-	! cmp -s rtl/rseq_egress.sv $(EQUIV_PORTS_DIR)/egress_broken.sv
-	if EGRESS_RTL=$(EQUIV_PORTS_DIR)/egress_broken.sv bash scripts/equiv_ports/run.sh $(EQUIV_PORTS_REFERENCE); then \
-	    echo "equiv-ports-test: the broken egress unit passed"; exit 1; \
+# The same proof must fail on a receiver whose gate misses the cycle after a
+# beat arrives.
+equiv-gated-test:
+	mkdir -p $(EQUIV_GATED_DIR)
+	sed '/^  assign clk_en = ~rst_n$$/{n;/^ *| inq_valid$$/d}' rtl/rseq_plane_rx.sv > $(EQUIV_GATED_DIR)/plane_rx_broken.sv
+	! cmp -s rtl/rseq_plane_rx.sv $(EQUIV_GATED_DIR)/plane_rx_broken.sv
+	if RECEIVER_RTL=$(EQUIV_GATED_DIR)/plane_rx_broken.sv bash scripts/equiv_ports/run.sh $(EQUIV_GATED_REFERENCE); then \
+	    echo "equiv-gated-test: the broken receiver passed"; exit 1; \
 	else \
-	    echo "equiv-ports-test: the broken egress unit was found"; \
+	    echo "equiv-gated-test: the broken receiver was found"; \
 	fi
