@@ -20,7 +20,9 @@ foreach bterm [$block getBTerms] {
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} continue
     set inst [[lindex $iterms 0] getInst]
-    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    # The scan outputs keep the buffer that drove their tie in the netlist,
+    # which goes to its pin the same way.
+    if {![regexp {^(input|output)\d+$} [$inst getName]] && ![regexp {^BUF} [[$inst getMaster] getName]]} continue
     if {[$inst getPlacementStatus] ni {PLACED}} continue
 
     set master [$inst getMaster]
