@@ -17,7 +17,9 @@ failing case were kept. The context engine was changed as a result, and the
 changed engine was reviewed again in the same way. Findings of the first
 review are numbered R1 to R8, those of the second S1 to S4, and a fault found
 while writing the pipeline model M1. The register clock gates of release 1.1
-were reviewed in the same way, and their cases are numbered P1 to P5.
+were reviewed in the same way, and their cases are numbered P1 to P5. The
+1.25 GHz grade of release 1.2 was reviewed against the starting record of
+release 1.1 laid out at 800 ps, and its cases are numbered G1 to G6.
 
 2 Findings
 ==========
@@ -206,8 +208,8 @@ in ``tests/cases/`` and run by pytest on the reference model.
      - No register at a port, no receiver ``pair_data`` register, no
        synchronizer and no spare flop has a register gate (specification,
        section 9.1).
-     - ``check_clock_tree.py``: port registers within 44.45 ps of the mean
-       arrival.
+     - ``check_clock_tree.py``: port registers within 5% of the period of
+       the mean arrival (44.45 ps at 889 ps, 40.0 ps at 800 ps).
    * - P4
      - A gated entry that loads in a cycle in which it should not, or misses
        one, is seen only when that entry is read after a valid: the release
@@ -233,6 +235,74 @@ in ``tests/cases/`` and run by pytest on the reference model.
        models.
      - Sign-off goal ``die_area_um2``, ``check_floorplan.py``, view checks
        and ``make model-check``.
+   * - G1
+     - At 800 ps the context read side (bank read, compare and mark into the
+       write-back registers) must close inside c2. A second compare stage
+       would break the one-cycle bypass, and a later write-back would let
+       four contexts of one lane (section 12.3) decide after the cell's
+       fourth pair is written in c9, so the cell is never freed.
+     - High
+     - The cycle table of section 4.1 is kept. Run 34 met the read side at
+       +45.6 ps and release 1.2 at +31.7 ps (run 40) with the -50 ps intent.
+       A compare without the 12-bit subtraction was built and proven, but
+       left out (runs/speed_grade.rst, run 36).
+     - Sign-off slack at SS (S12). Assertions ``a_bypass_next_cycle`` and
+       ``a_decision_slot`` in every bench run, ``test=lane_burst``.
+   * - G2
+     - The context and slot banks share one clock, so the group's offset
+       trades the read side against the write side (issue and write-back
+       into the bank pins), and at FF the write side's hold.
+     - Medium
+     - The -50 ps intent is kept. In run 34 it left +45.6 ps on the read
+       side and +89.6 ps on the write side at SS, and +9.0 ps of write hold
+       at FF; a deeper offset that balanced setup would take about 12 ps of
+       that hold (runs/speed_grade_start.rst, section 3). In S12 the banks
+       stand at -46.1 ps, with +31.7 ps on the read side, +67.2 ps on the
+       write side and +10.4 ps of write hold at FF.
+     - Sign-off slack at SS and FF (S12), ``check_offsets.py``.
+   * - G3
+     - With the receivers' input registers on the ungated root and the unit
+       gate opening on ``inq_valid``, an idle receiver must still take a
+       header, and ``fab*_data`` into ``inq_data`` loses its load
+       multiplexer and with it hold at FF.
+     - High
+     - The header lands in ``inq_*`` on the root at edge k, and ``inq_valid``
+       opens the gate for edge k+1, the first that reads it. The ECO rounds
+       hold the input registers with 15 ps more hold uncertainty. Hold of
+       ``fab*_data`` is +21.7 ps at FF in shift mode (S12).
+     - ``make equiv-gated`` (the unit gate modelled, a gate enable without
+       ``inq_valid`` fails at frame 3) and ``make equiv-ports``. Every bench
+       run starts from idle receivers. Sign-off hold at FF.
+   * - G4
+     - ``eg_ready`` must be the last select in front of the egress output
+       flops without breaking the held beat (interface section 5.2), and its
+       budget counts from the late arrival of the port delay's reference
+       register while the output flops capture on their early arrival.
+     - High
+     - Both select inputs come from flops and are kept nets, and ``eg_ready``
+       sits in the middle of the egress pins. The egress class met at
+       +33.7 ps in S12 (run 40), against +27.3 ps in run 34.
+     - ``make check-port-cones``, ``make equiv-ports`` (and
+       ``equiv-ports-test``), assertion ``a_beat_held`` in
+       ``test=backpressure``, sign-off slack at SS.
+   * - G5
+     - The payload write pins are held from both sides: setup at SS from the
+       bank select and the write data, and the +5 ps hold bar at FF that the
+       write data's delay makes.
+     - Medium
+     - Unchanged. The payload group stays at 0 ps, and the write data keeps
+       its hold delay. In S12 the bank select into the write pins has
+       +79.6 ps at SS, and the write pins' hold at FF is +31.7 ps (+32.7 ps
+       on the write data).
+     - Sign-off slack at SS and hold at FF on ``u_buf.u_pay_bank*`` (S12).
+   * - G6
+     - A chip that runs the block at 1.125 GHz takes release 1.2 as it is.
+     - Low
+     - Hold does not depend on the period, and setup gains 89 ps. The
+       layout of release 1.2 timed at 889 ps has +120.7 ps of setup and
+       +10.4 ps of hold.
+     - Partial sign-off run Q889 (``--only slack``) of run 40 with core_clk
+       at 889 ps, in a checkout of its own.
 
 3 Budgets
 =========

@@ -16,15 +16,13 @@ are on an APB port at its south edge, with a clock of its own. The ports and
 protocols are specified in ``doc/interface.rst`` and the floorplan in
 ``doc/plan.rst``.
 
-The hand-off set in ``handoff/`` was made from the final layout of run 33
-(release 1.1), as its manifest states. The whole sign-off run S9 on run 33
-ended in SIGNOFF PASS and recorded the figures in ``runs/signoff.csv``, and
-run 33 was built again from a clean checkout of the release commit ef5f968
-with the same final DEF and GDS, whose sign-off (S10) and release run (R3)
-passed as well. The
-figures in these notes are those of run 33 and S9 unless a section names
-another run. What changed for the chip since release 1.0.1 is listed in
-section 14.
+The hand-off set in ``handoff/`` was made from the final layout of run 40
+(release 1.2, core_clk at 1.25 GHz), as its manifest states. The whole
+sign-off run S12 on run 40 ended in SIGNOFF PASS and recorded the figures in
+``runs/signoff.csv``. The figures in these notes are those of run 40 and S12
+unless a section names another run. What changed for the chip since release
+1.1 is listed in section 14, and what changed from release 1.0.1 to 1.1 in
+section 15.
 
 2 Hand-off set
 ==============
@@ -66,18 +64,18 @@ chains and schedule) were equal.
 
 ``make view-checks`` compares the set with the final layout, and ``make
 signoff`` runs it after the sign-off command. The checks and their results on
-the set of run 33 are listed below. Each check fails on a small bad input in
+the set of run 40 are listed below. Each check fails on a small bad input in
 ``tests/cases/checks_views``, and a missing or unreadable input fails it.
 
 ======================  ===================================================  ==================================
-Check                   Compares                                             Run 33
+Check                   Compares                                             Run 40
 ======================  ===================================================  ==================================
-``check-view-lef``      Abstract size, pin names, directions, uses and       191.106 x 247.320 um, 1,178 pins
+``check-view-lef``      Abstract size, pin names, directions, uses and       192.132 x 248.670 um, 1,178 pins
                         shapes with the final DEF                            equal
 ``check-view-liberty``  Pins of the nine models with the ports of            1,176 pins in each, equal
                         ``rseq.v``
 ``check-view-gds``      GDS top cell and box with the abstract               ``rseq``, box equal
-``check-view-netlist``  Both netlists with the DEF's instances and pins      201,998 and 75,360 instances,
+``check-view-netlist``  Both netlists with the DEF's instances and pins      164,652 and 56,873 instances,
                                                                              equal
 ``check-view-outline``  Die height over width against 1.3, within 0.01       1.294
 ======================  ===================================================  ==================================
@@ -85,8 +83,8 @@ Check                   Compares                                             Run
 3 Outline and pins
 ==================
 
-The die is 191.106 um wide and 247.320 um tall (47,264 um2), a rectangle 1.294
-times as tall as wide. The core inside it is 186.786 x 243.000 um (1.301), and
+The die is 192.132 um wide and 248.670 um tall (47,777 um2), a rectangle 1.294
+times as tall as wide. The core inside it is 187.812 x 244.350 um (1.301), and
 the block's own cells and macros keep 2.16 um from its edge. The floorplan
 derives the outline from the synthesized cell area (specification, section
 12.6).
@@ -94,24 +92,52 @@ derives the outline from the synthesized cell area (specification, section
 The 1,176 signal pins sit on the die edge as listed below. Each is 0.024 um
 wide and reaches 0.084 um into the block, and neighbouring pins are at least
 0.096 um apart (two tracks). Along each edge the pins keep the order of
-release 1.0.1 (``flow/pin_order.tsv``). The positions of every pin are in
+release 1.0.1 (``flow/pin_order.tsv``), except ``eg_ready``, which stands in
+the middle of the egress pins (y 113.676) so that its buffer tree to the 539
+egress output flops is short. The positions of every pin are in
 ``rseq.lef``.
 
 =====  =========================================================  =====  =====  =======================
 Edge   Ports                                                      Pins   Layer  Span (um from the
                                                                                 corner at the origin)
 =====  =========================================================  =====  =====  =======================
-West   ``fabP_valid``, ``fabP_head``, ``fabP_data``,              524    M4     y 83.532 to 244.428
+West   ``fabP_valid``, ``fabP_head``, ``fabP_data``,              524    M4     y 64.236 to 246.636
        ``fabP_credit`` (P = 0 to 3)
 East   ``eg_*``, in the band between the payload rows             532    M4     y 88.236 to 139.212
-South  ``apb_*``, clocks, resets, ``scan_mode``, ``scan_en``      88     M5     x 4.236 to 87.660
-North  ``scan_in``, ``scan_out``                                  32     M5     x 4.236 to 87.660
+South  ``apb_*``, clocks, resets, ``scan_mode``, ``scan_en``      88     M5     x 4.236 to 85.932
+North  ``scan_in``, ``scan_out``                                  32     M5     x 4.236 to 58.956
 =====  =========================================================  =====  =====  =======================
 
 Every input is budgeted for a BUFx2_ASAP7_75t_R driver and every output for a
 5 fF load, and the port budgets are given in the interface specification
 (section 9). Every output is driven from a flop, and no path runs from an input
 to an output in one cycle.
+
+The port budgets are absolute times and stay as they were at 889 ps, since
+the chip's wires and the neighbouring blocks do not follow the block's
+clock. Each input delay counts from the late arrival of the reference
+register, the one nearest the mean core arrival, while the input registers
+capture on their own early arrival, which takes about 50 ps more from each
+input budget. The worst slacks of each interface at 800 ps in S12 are listed
+below.
+
+====================  ======  ======  ============  ============
+Ports                 Input   Output  Setup at SS   Hold at FF
+                      delay   delay
+====================  ======  ======  ============  ============
+``fabP_valid``,       400 ps  \-      +70.3 ps      +22.3 ps
+``fabP_head``,
+``fabP_data``
+``fabP_credit``       \-      400 ps  +138.9 ps     +84.1 ps
+``eg_ready``          445 ps  \-      +33.7 ps      +23.3 ps
+``eg_*`` outputs      \-      355 ps  +137.3 ps     +62.0 ps
+``apb_*`` inputs      5 ns    \-      +4,102 ps     +15.9 ps
+``apb_*`` outputs     \-      5 ns    +4,729 ps     +68.9 ps
+====================  ======  ======  ============  ============
+
+The receivers' input registers take every beat on the ungated root and load
+in every cycle, and ``eg_ready`` reaches the egress output flops through a
+buffer tree and one select (specification, sections 7 and 9.1).
 
 4 Clocks
 ========
@@ -122,21 +148,26 @@ listed below.
 ============  ==========  =========  ============================  ==========================
 Clock         Period      Pin (M5)   Source                        Relation
 ============  ==========  =========  ============================  ==========================
-core_clk      889 ps      x 74.124   Fabric PLL                    Synchronous to the fabric
+core_clk      800 ps      x 69.708   Fabric PLL                    Synchronous to the fabric
                                                                    planes and the packet
                                                                    editor
-pclk          10 ns       x 74.028   Chip APB clock                Asynchronous to core_clk
-scan_clk      10 ns       x 73.932   Tester, through the chip      Scan shift and capture
+pclk          10 ns       x 69.612   Chip APB clock                Asynchronous to core_clk
+scan_clk      10 ns       x 69.420   Tester, through the chip      Scan shift and capture
 ============  ==========  =========  ============================  ==========================
+
+The block is timed with core_clk at 800 ps (1.25 GHz). A chip that runs it
+at 1.125 GHz (889 ps) takes the same layout and models: hold does not depend
+on the period, and setup gains 89 ps (+120.7 ps at SS in the partial
+sign-off run Q889 of run 40, against +31.7 ps at 800 ps in S12).
 
 core_clk and pclk each feed a tree of their own through a clock mux, which
 passes scan_clk to both trees in scan mode. The mean arrival of core_clk at the
-block's registers is 309.0 ps at SS, 234.3 ps at TT and 194.6 ps at FF (skew
-schedule report of run 33), against 300.4, 232.0 and 196.0 ps in release
-1.0.1, and the latest arrival is 333.1 ps at SS against a limit of 350 ps.
+block's registers is 325.2 ps at SS, 247.7 ps at TT and 206.4 ps at FF (skew
+schedule report of run 40), against 309.0, 234.3 and 194.6 ps in release
+1.1, and the latest arrival is 337.8 ps at SS against a limit of 350 ps.
 Two thirds of the registers sit behind a register clock gate (specification,
-section 9.1), and their mean arrival is within 7.9 ps of the others' at SS and
-4.4 ps at FF. The port budgets count
+section 9.1), and their mean arrival is within 1.3 ps of the others' at SS and
+1.8 ps at FF. The receivers' input registers sit on the ungated root. The port budgets count
 from that mean arrival, and the timing models carry it in every arc, so the
 chip balances the fabric plane senders and the packet editor against the
 model. The scheduled offsets of the SRAM clocks stay inside the block and do
@@ -195,7 +226,7 @@ synchronizer, and the counter value returns the same way under a synchronized
 acknowledge (Asynchronous Clock Domain Crossings Aware Physical Implementation
 of ASICs, section on data bus crossings with a synchronized qualifier). The
 six synchronizers and the two reset synchronizers are inside, each with its
-two flops next to each other in one row (run 33).
+two flops next to each other in one row (run 40).
 
 The chip must therefore provide only the items below.
 
@@ -240,26 +271,31 @@ is listed below. The sign-off's figure ``power_mw`` counts each SRAM twice:
 once by the energy tables of the kit's SRAM models and once by the
 specification's SRAM figures (section 12.8), which the sign-off adds to each
 instance. The block draws its standard cells' power and the SRAMs' power, so
-with the specification's figures it draws 38.4 mW, and the chip should
-budget that, or the standard cells' figure with its own SRAM figures.
+with the specification's figures it draws 41.8 mW at 1.25 GHz, and the chip
+should budget that, or the standard cells' figure with its own SRAM figures.
+Release 1.2 is timed at 1.25 GHz and release 1.1 was at 1.125 GHz, and the
+power follows the clock: at 1.125 GHz the standard cells of release 1.2
+would draw about 20 mW, scaling all but their 2.8 mW of leakage with the
+clock (an estimate, not a sign-off run).
 
-=====================================================  ==================  ================
-Figure                                                 Release 1.0.1 (S6)  Release 1.1 (S9)
-=====================================================  ==================  ================
-``power_mw`` (sign-off, SRAMs counted twice)           105.6 mW            91.7 mW
-SRAM model energy tables                               53.6 mW             53.3 mW
-SRAM figures of the specification                      19.7 mW             19.7 mW
-Standard cells (``power_mw`` less ``macro_power_mw``)  32.4 mW             18.7 mW
-Block with the specification's SRAM figures            52.1 mW             38.4 mW
-=====================================================  ==================  ================
+=====================================================  ==================  ================  =================
+Figure                                                 Release 1.0.1 (S6)  Release 1.1 (S9)  Release 1.2 (S12)
+=====================================================  ==================  ================  =================
+core_clk                                               1.125 GHz           1.125 GHz         1.25 GHz
+``power_mw`` (sign-off, SRAMs counted twice)           105.6 mW            91.7 mW           100.5 mW
+SRAM model energy tables                               53.6 mW             53.3 mW           58.6 mW
+SRAM figures of the specification                      19.7 mW             19.7 mW           19.7 mW
+Standard cells (``power_mw`` less ``macro_power_mw``)  32.4 mW             18.7 mW           22.1 mW
+Block with the specification's SRAM figures            52.1 mW             38.4 mW           41.8 mW
+=====================================================  ==================  ================  =================
 
-Twelve blocks draw 461 mW with the specification's SRAM figures, against
-625 mW in release 1.0.1. The standard cells' power comes from the workload run
+Twelve blocks draw 502 mW at 1.25 GHz with the specification's SRAM figures,
+against 461 mW for release 1.1 at 1.125 GHz and 625 mW for release 1.0.1. The standard cells' power comes from the workload run
 on the final netlist without cell delays, so glitch power is left out, and all
 SRAM figures are estimates until the chip's power figures replace them.
 
 The block's own static IR drop is at most 2% per rail (14 mV), measured from
-its supply pins. Sign-off run S9 on run 33 read 1.38% on VDD and 1.42% on VSS at 91.7 mW (typical corner).
+its supply pins. Sign-off run S12 on run 40 read 1.50% on VDD and 1.53% on VSS at 100.5 mW (typical corner).
 The analysis carries the same SRAM power as ``power_mw``, each SRAM counted
 twice, so these drops are pessimistic. Drops at different levels add, so the
 chip grid must hold the drop from the chip supply to the block's pins within
@@ -312,9 +348,10 @@ Chains                    Length  Output at ``scan_out``
 
 Each scan flop passes its inverted output to the next flop, so a chain of odd
 length inverts the data it shifts. The flops behind one register clock gate
-follow each other in their chain. Chain 4 holds the 76 APB flops at positions
-448 to 523, and enters and leaves them through the buffers ``scan_joint_0`` and
-``scan_joint_1``. The order of every chain, as traced through the final
+follow each other in their chain. The 76 APB flops are in chain 0 (8 flops at
+positions 482 to 489) and chain 4 (68 flops at positions 452 to 519), and
+each chain enters and leaves them through a pair of buffers
+(``scan_joint_0`` to ``scan_joint_3``). The order of every chain, as traced through the final
 netlist, is in ``rseq_scan_chains.txt``.
 
 The chip connects each ``scan_in[i]`` and ``scan_out[i]`` pin at the north
@@ -358,21 +395,23 @@ wires, 10% on the SRAMs), while the clock-to-output and clock tree delays do
 not. The chip must therefore apply its own derates to the model's delays, as
 to any cell, and none to its checks.
 
-The model was checked against flat timing of the routed netlist of run 33
+The model was checked against flat timing of the routed netlist of run 40
 with its parasitics, on 24 ports that cover every interface, at every mode and
-corner. The largest difference in slack was 1.15 ps in functional mode (setup
-of ``apb_prdata[12]`` at TT), 2.17 ps in shift (setup of ``scan_out[15]`` at
-SS) and 2.17 ps in capture (setup of ``scan_out[15]`` at SS), against a
+corner. The largest difference in slack was 1.09 ps in functional mode (setup
+of ``eg_data[414]`` at TT), 1.61 ps in shift (setup of ``scan_out[15]`` at
+SS) and 1.61 ps in capture (setup of ``scan_out[15]`` at SS), against a
 tolerance of 5 ps,
 and in functional mode the scan outputs had no path in either timing, as
 required. In capture the test top holds the block's resets
 inactive. A reset that switches beside the data slows the block's reset
 gates by up to 5.3 ps, which the model does not show, so the model is the
 more pessimistic of the two for hold there (``runs/capture_mode.rst``).
-The flow moves every port buffer to within 6 um of its pin, so the port wire
-that the model lumps onto the pin is short. The method and the comparison of
+The flow moves every buffer that alone drives a port to within 6 um of its
+pin, so the port wire that the model lumps onto the pin is short. In run 39
+the scan outputs' buffers had stayed up to 79 um away, and the model missed
+flat timing on ``scan_out[15]`` by 8.2 ps. The method and the comparison of
 run 19, port by port, are recorded in ``runs/model_validation.rst``, with
-run 33's largest differences in its section 6.
+the largest differences of runs 33, 39 and 40 in its sections 6 and 7.
 
 The model leaves out the block's path exceptions that name a ``-through`` or
 ``-to`` point, which only the scan joints and the crossings inside have, and
@@ -571,7 +610,10 @@ C2 on run 19 with the capture mode (``runs/capture_mode.rst``) counted
 ``exceptions=33 excepted_endpoints=190 max_delays_ns=0.7``, and so did the
 whole sign-off runs S6 on run 25 and S9 on run 33, which read +30.9 and
 +42.1 ps of setup (func, SS) and +10.7 and +9.5 ps of hold at FF in all three
-modes.
+modes. S12 on run 40 at 800 ps counted ``exceptions=33
+excepted_endpoints=194``, four endpoints more than in release 1.1 under the
+same 33 commands (which four was not traced), and read +31.7 ps of setup and
++10.4 ps of hold.
 
 The settings below also depart from the defaults but are not exceptions.
 
@@ -599,10 +641,10 @@ taken.
 12 Spare cells
 ==============
 
-The block carries 90 spare groups for metal-only changes after tape-out,
-114.2 um2 or 1.3% of the standard-cell area at placement. The flow sizes them
-from the cell area, so they follow the smaller area of release 1.1 (102
-groups in release 1.0.1). Each group holds the cells
+The block carries 74 spare groups for metal-only changes after tape-out,
+93.9 um2 or 1.0% of the standard-cell area at placement. The flow sizes them
+from the cell area and the tiles that hold logic (90 groups in release 1.1,
+102 in release 1.0.1). Each group holds the cells
 below, all RVT, with its own tie cells. Every input is tied low, except the
 flop's set pin, which is tied high, so that the flop is held in reset. Every
 output is left open.
@@ -630,24 +672,34 @@ hand-off set lists every cell with its place (``rseq_spare_cells.txt``). The
 list also names, for each group's flop, its clock domain (that of the nearest
 scan flop) and the nearest ungated leaf net of that domain: a net of the
 domain's tree that no clock gate stops, with its driver and the distance in
-um. In run 33, 88 spare flops are in core_clk and 2 in pclk. The ungated
-part of each tree ends at the unit clock gates, so those leaves lie 3.1 to
-117.7 um from the spare flops, and a flop put to use may need a buffer on its
-clock wire, timed with the change. The leaves named for the groups' flops in
-run 33 are listed below, with the groups that each serves.
+um. In run 40 all 74 spare flops are in core_clk. The ungated part of each
+tree ends at the unit clock gates and, since release 1.2, at the receivers'
+input registers, so those leaves lie 1.2 to 84.1 um from the spare flops, and
+a flop put to use may need a buffer on its clock wire, timed with the
+change. The leaves named for the groups' flops in run 40 are listed below,
+with the groups that each serves.
 
-==========================================  ========  ======  =================================================
-Ungated leaf net                            Domain    Groups  Spare groups (``spare_gNNN``)
-==========================================  ========  ======  =================================================
-``clknet_leaf_0_u_core_clock_mux_clk_out``  core_clk  10      006-007, 020, 022-025, 041, 043-044
-``clknet_leaf_2_u_core_clock_mux_clk_out``  core_clk  30      026-032, 045-052, 055-056, 065-073, 080-081, 085,
-                                                              089
-``clknet_leaf_3_u_core_clock_mux_clk_out``  core_clk  16      003-005, 010-011, 017-019, 021, 037-040, 057-059
-``clknet_leaf_4_u_core_clock_mux_clk_out``  core_clk  20      042, 053-054, 060-064, 074-079, 082-084, 086-088
-``clknet_leaf_5_u_core_clock_mux_clk_out``  core_clk  10      000-002, 008-009, 014-016, 035-036
-``clknet_leaf_6_u_core_clock_mux_clk_out``  core_clk  2       012-013
-``clknet_leaf_1_u_apb_clock_mux_clk_out``   pclk      2       033-034
-==========================================  ========  ======  =================================================
+============================================  ========  ======  =================================================
+Ungated leaf net                              Domain    Groups  Spare groups (``spare_gNNN``)
+============================================  ========  ======  =================================================
+``clknet_leaf_3_u_core_clock_mux_clk_out``    core_clk  12      061-062, 064-073
+``clknet_leaf_6_u_core_clock_mux_clk_out``    core_clk  1       037
+``clknet_leaf_10_u_core_clock_mux_clk_out``   core_clk  1       034
+``clknet_leaf_12_u_core_clock_mux_clk_out``   core_clk  1       036
+``clknet_leaf_13_u_core_clock_mux_clk_out``   core_clk  7       039, 041, 056-060
+``clknet_leaf_14_u_core_clock_mux_clk_out``   core_clk  4       010-011, 019, 038
+``clknet_leaf_16_u_core_clock_mux_clk_out``   core_clk  2       020, 040
+``clknet_leaf_17_u_core_clock_mux_clk_out``   core_clk  1       042
+``clknet_leaf_19_u_core_clock_mux_clk_out``   core_clk  15      000-001, 004-007, 013-016, 023-026, 046
+``clknet_leaf_20_u_core_clock_mux_clk_out``   core_clk  14      002-003, 008-009, 017-018, 027-030, 047-050
+``clknet_leaf_21_u_core_clock_mux_clk_out``   core_clk  3       031-033
+``clknet_leaf_28_u_core_clock_mux_clk_out``   core_clk  2       035, 044
+``clknet_leaf_29_u_core_clock_mux_clk_out``   core_clk  7       045, 051-055, 063
+``clknet_leaf_32_u_core_clock_mux_clk_out``   core_clk  1       021
+``clknet_leaf_45_u_core_clock_mux_clk_out``   core_clk  1       043
+``clknet_leaf_46_u_core_clock_mux_clk_out``   core_clk  1       012
+``clknet_leaf_49_u_core_clock_mux_clk_out``   core_clk  1       022
+============================================  ========  ======  =================================================
 
 Each leaf net is driven by the buffer of the same name with ``clkbuf``
 in place of ``clknet``. They
@@ -665,7 +717,7 @@ names for it, and its reset pin is moved from the tie-low net to the domain's
 reset. A net behind a unit or register clock gate must not be used, since
 the gate stops the clock whenever its unit or entry is idle. A leaf named
 ``skew_tap_*`` carries a scheduled offset and should be avoided, although no
-spare flop is given one in run 33. The
+spare flop is given one in run 40. The
 change is then routed again on the changed nets only and timed in every mode
 and corner like the block.
 
@@ -675,10 +727,15 @@ and corner like the block.
 The items below stand open for the chip. The block's own open items are kept
 in ``signoff/pending``.
 
-* Hold at FF is +9.5 ps in S9, on a scan shift path into a release FIFO
-  entry, with the receivers' input registers at +10.4 ps, which leaves about
-  9 ps for a chip-level derate on the block's own paths. The payload write
-  pins keep +21.4 ps.
+* Hold at FF is +10.4 ps in S12, from the write-back registers into the
+  slot banks' write pins, with the receivers' input registers at +21.7 ps,
+  which leaves about 10 ps for a chip-level derate on the block's own paths.
+  The payload write pins keep +31.7 ps.
+* Setup at SS is +31.7 ps at 800 ps, on the context read into the
+  write-back registers, with ``eg_ready`` into the egress output registers
+  at +33.7 ps. The ``eg_ready`` budget counts from the reference register's
+  late arrival, so a packet editor that launches ``eg_ready`` later than
+  445 ps after the block's mean clock arrival eats into that margin.
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
 * The timeout bound of the specification (section 4.4.1) stays inside the
@@ -686,8 +743,73 @@ in ``signoff/pending``.
   or ``TIMEOUT`` is at most 144 ticks. Beyond that a timeout can come one age
   range (16,384 counted cycles) late.
 
-14 Changes from release 1.0.1
-=============================
+14 Changes from release 1.1
+===========================
+
+Release 1.2 is the same block timed at 1.25 GHz (800 ps). Its function,
+ports, protocols and cycle counts are those of release 1.1. The receivers'
+input registers and the egress output registers are built differently
+(specification, sections 7 and 9.1), and the place and route is new, so the
+chip must place and time it again. A chip at 1.125 GHz takes release 1.2 as
+it is, with the same hold and 89 ps more setup. The changes are listed below.
+
+==========================  ======================================  ======================================
+Item                        Release 1.1 (run 33)                    Release 1.2 (run 40)
+==========================  ======================================  ======================================
+core_clk                    1.125 GHz (889 ps)                      1.25 GHz (800 ps), also at 889 ps
+Die                         191.106 x 247.320 um (47,264 um2)       192.132 x 248.670 um (47,777 um2)
+West pins (524, M4)         y 83.532 to 244.428                     y 64.236 to 246.636
+East pins (532, M4)         y 88.236 to 139.212                     y 88.236 to 139.212, ``eg_ready``
+                            (``eg_ready`` at y 88.428)              at y 113.676 in the middle
+South pins (88, M5)         x 4.236 to 87.660                       x 4.236 to 85.932
+North pins (32, M5)         x 4.236 to 87.660                       x 4.236 to 58.956
+Clock pins (M5)             core_clk, pclk, scan_clk at x 74.124,   at x 69.708, 69.612, 69.420
+                            74.028, 73.932
+Mean core_clk arrival       309.0 / 234.3 / 194.6 ps                325.2 / 247.7 / 206.4 ps
+at SS / TT / FF
+Standard cells at the       18.7 mW at 1.125 GHz                    22.1 mW at 1.25 GHz
+workload, TT
+Scan                        15,558 flops, chains of 972 and 973,    15,558 flops, chains of 972 and 973,
+                            APB flops in chain 4                    APB flops in chains 0 and 4
+Spare groups                90                                      74
+==========================  ======================================  ======================================
+
+Each edge keeps its pins and their order, except ``eg_ready``, which moved
+to the middle of the egress pins. The models' arcs move with the new
+placement, the clock arrival and the port registers' new structure. The
+changes of the functional models at SS and FF are listed below, as the
+range over each interface's pins of the arc at the smallest transition and
+load (``scripts/model_arc_diff.py`` on the models of release 1.1 and of run
+40). A positive change is a later clock-to-output or a larger setup or hold
+requirement.
+
+=====================  ================  ===================  ===================
+Interface              Arc               Change at SS (ps)    Change at FF (ps)
+=====================  ================  ===================  ===================
+``fabP_data``          setup             -67.8 to -38.7       -45.1 to -21.3
+``fabP_data``          hold              -25.0 to +22.4       -10.9 to +9.4
+``fabP_valid``         setup / hold      -152.1 to -109.6 /   -104.2 to -78.0 /
+                                         -55.7 to +13.2       -12.1 to +27.4
+``fabP_head``          setup / hold      -29.1 to +12.2 /     -10.1 to -0.2 /
+                                         -27.6 to +14.7       -6.5 to +9.9
+``fabP_credit``        clock-to-output   -19.5 to +42.7       -5.7 to +28.1
+``eg_ready``           setup / hold      -94.0 to -84.1 /     -58.8 to -54.7 /
+                                         +3.8 to +23.0        +14.3 to +16.9
+``eg_*`` outputs       clock-to-output   -25.6 to +65.5       +3.8 to +37.7
+``apb_*`` inputs       setup / hold      -37.3 to +76.7 /     -13.0 to +34.5 /
+                                         -16.9 to +23.0       -7.3 to +9.8
+``apb_*`` outputs      clock-to-output   +15.1 to +25.4       +7.3 to +11.0
+core_clk tree          earliest, latest  +4.6 to +18.6        +8.0 to +19.7
+pclk tree              earliest, latest  -2.6 to -2.2         -1.4 to -1.1
+=====================  ================  ===================  ===================
+
+The setup requirements of ``fabP_valid`` and ``eg_ready`` fall by 55 to
+152 ps, since neither reaches a load enable any longer. The shift and
+capture models change in the same way, and every model was checked again
+against flat timing (section 10).
+
+15 Changes from release 1.0.1 to 1.1
+====================================
 
 Release 1.1 adds register clock gates to the storage that loads rarely
 (specification, section 9.1) and gives the chip a smaller block of the same

@@ -21,12 +21,14 @@ multicast cells are merged without head-of-line blocking.
 
 The block is built in ASAP7 for core_clk at 1.25 GHz (800 ps), which also serves
 chips that run it at 1.125 GHz (889 ps), and is hardened flat as one level
-with the top module ``rseq``. It holds 21 SRAM macros and about 45,400
+with the top module ``rseq``. It holds 21 SRAM macros and about 46,700
 synthesized cells. The first estimate of 50,000 cells left out storage that
 the window does not size (the attribute store, the egress cell slots and the
 256-entry release FIFO), which holds about 10,000 flops, and with it the
 design reached about 64,000 cells. The register clock gates of release 1.1
-(section 9.1) took the storage's hold multiplexers out.
+(section 9.1) took the storage's hold multiplexers out. Synthesis at
+800 ps adds about 700 cells, and the egress output select of release 1.2
+(section 7) about 600 more.
 A parameter ``WINDOW`` (8 to 16, default 16) sets the reorder window of a
 context. It sets how much skew between the planes a context absorbs, not the
 throughput.

@@ -55,6 +55,10 @@ Run   Reached   Setup WNS   TNS       Hold WNS SS/FF   Overflow  DRC    Area    
 34    final     +25.8 ps    0         +26.5 / +4.6     0         0      26228 um2  speed_grade_start.rst
 35    final     +8.1 ps     0         +26.8 / +6.5     0         0      26294 um2  speed_grade.rst
 36    final     +8.1 ps     0         +23.0 / +8.3     0         0      26226 um2  speed_grade.rst
+37    final     +8.2 ps     0         +18.3 / +6.6     0         0      26155 um2  speed_grade.rst
+38    final     +16.1 ps    0         +15.2 / +2.5     0         0      \-         speed_grade.rst
+39    final     +13.7 ps    0         +13.4 / +4.5     0         0      26342 um2  speed_grade.rst
+40    final     +27.6 ps    0         +16.5 / +3.9     0         0      26359 um2  this table, section 2
 ====  ========  ==========  ========  ===============  ========  =====  =========  =========================
 
 Run 5 is the first detailed route, before the ECO stage existed; runs 6 to
@@ -80,67 +84,78 @@ release 1.1 with only the period changed, and runs 35 and 36 try the port
 register and context compare changes, each in a checkout of its own. Runs
 34 and 35 were judged by partial sign-off runs (Q34, Q35), run 36 by the
 flow's figures and the project's threshold-voltage and hold-buffer checks.
+Runs 37 to 39 were judged by partial sign-off runs (Q37 to Q39) and run 39
+also by the project's checks and the whole sign-off run S11. Run 39 was
+built in a checkout of its own and again in the working folder with an equal
+final DEF. Run 40 moves the scan outputs' buffers to their pins, which run
+39's timing models needed, and it is the layout of release 1.2, judged by
+the whole sign-off run S12. Run 38's area was not kept,
+and its global route, like that of run 39, left a few edges over their
+adjusted capacity with free tracks and routed without a violation.
 
 2 Last run
 ==========
 
-Run 33 is the flow of commit d072fd3 (release 1.1), built in the working
-folder on 8 threads. Beside what run 25 had, it has the register clock gates,
-the scan chains that keep each gate's flops together, smaller leaf buffers in
-the clock tree, the post-route trim of the SRAM groups' trunks and the pins in
-the order of release 1.0.1. Its stage times are given below.
+Run 40 is the flow of commit 5817b0a (release 1.2, core_clk at 800 ps),
+built in the working folder on 8 threads. Beside what run 33 had, it has
+the receivers' input registers on the ungated root, ``eg_ready`` as the last
+select of the egress output flops and in the middle of its edge, more hold
+uncertainty on the input registers in the ECO rounds, and every buffer that
+alone drives a port next to its pin. Its stage times are given below.
 
 ===========  ======
 Stage        Time
 ===========  ======
-synth        12 s
-floorplan    1 s
+synth        16 s
+floorplan    2 s
 grid         1 s
 place        13 s
-cts          13 s
-repair       33 s
-grt          20 s
+cts          12 s
+repair       29 s
+grt          16 s
 route        14 s
-eco_shift    16 s
-eco          30 s
-eco_capture  13 s
-final        3 s
+eco_shift    15 s
+eco          28 s
+eco_capture  14 s
+final        4 s
 ===========  ======
 
 The GDS merge, the views and the hand-off set take about four minutes more.
-The figures of the whole sign-off run S9 and of the project's scripts on run
-33 are these, beside those of S6 on run 25, the clock figures with the
-extracted parasitics of the slow corner.
+The figures of the whole sign-off run S12 and of the project's scripts on
+run 40 are these, beside those of S9 on run 33 (release 1.1 at 889 ps), the
+clock figures with the extracted parasitics of the slow corner.
 
 =======================================  ================  ================  ==============
-Figure                                   Run 25 (S6)       Run 33 (S9)       Limit
+Figure                                   Run 33 (S9)       Run 40 (S12)      Limit
 =======================================  ================  ================  ==============
-Standard-cell power, workload at TT      32.35 mW          18.69 mW          24.0 mW
-Setup slack (sign-off, all corners)      +30.9 ps          +42.1 ps          0
-Hold slack (sign-off, all corners)       +10.7 ps          +9.5 ps           0
-Hold, payload write pins at FF           +10.7 ps          +21.4 ps          +5 ps
+Period of core_clk                       889 ps            800 ps            \-
+Standard-cell power, workload at TT      18.69 mW          22.12 mW          24.0 mW
+Setup slack (sign-off, all corners)      +42.1 ps          +31.7 ps          0
+Hold slack (sign-off, all corners)       +9.5 ps           +10.4 ps          0
+Hold, payload write pins at FF           +21.4 ps          +31.7 ps          +5 ps
 Slew, capacitance (sign-off)             0 over            0 over            limits
-Static drop, VDD / VSS (sign-off)        1.58 / 1.63%      1.38 / 1.42%      2%
-Power, workload at TT (sign-off)         105.6 mW          91.7 mW           \-
-Die area (sign-off)                      50,643 um2        47,264 um2        51,000 um2
-Insertion delay                          313.1 ps          333.1 ps          350 ps
-Skew among unscheduled flops             29.7 ps           66.4 ps           80 ps
-Port registers from the mean arrival     12.9 ps           25.3 ps           44.45 ps
-Gated registers after the others, SS     \-                +7.9 ps           10 ps
-Context bank offset (intended -50 ps)    -50.3 ps          -49.7 ps          within 10 ps
-Payload bank offset (intended 0 ps)      +6.1 ps           -5.7 ps           within 10 ps
-Hold-buffer area of cell area            2.01%             1.78%             10%
-SLVT share of cells                      5.1%              2.6%              35%
-Spare cell groups                        102 (129.4 um2)   90 (114.2 um2)    about 1%
+Static drop, VDD / VSS (sign-off)        1.38 / 1.42%      1.50 / 1.53%      2%
+Power, workload at TT (sign-off)         91.7 mW           100.5 mW          \-
+Die area (sign-off)                      47,264 um2        47,777 um2        51,000 um2
+Insertion delay                          333.1 ps          337.8 ps          350 ps
+Skew among unscheduled flops             66.4 ps           33.0 ps           80 ps
+Port registers from the mean arrival     25.3 ps           10.1 ps           5% of the period
+Gated registers after the others, SS     +7.9 ps           +1.3 ps           10 ps
+Context bank offset (intended -50 ps)    -49.7 ps          -46.1 ps          within 10 ps
+Payload bank offset (intended 0 ps)      -5.7 ps           -0.1 ps           within 10 ps
+Hold-buffer area of cell area            1.78%             3.05%             10%
+SLVT share of cells                      2.6%              5.9%              35%
+Spare cell groups                        90 (114.2 um2)    74 (93.9 um2)     about 1%
 Synchronizer pairs adjacent              8 of 8            8 of 8            8
-Utilization, aspect (placed)             56.2%, 1.300      56.7%, 1.301      56%, 1.3
+Utilization, aspect (placed)             56.7%, 1.301      56.4%, 1.301      56%, 1.3
 Global route overflow                    0                 0                 0
 Router violations after the ECO          0                 0                 0
-Mutants, all modules / control           27 / 19           27 / 18           26 / 14
+Mutants, all modules / control           27 / 18           27 / 18           26 / 14
 =======================================  ================  ================  ==============
 
-S6 and S9 each ended in SIGNOFF PASS with 30 checks passed and the record
-written. The worst endpoints of all three modes in S9 are in
+S9 and S12 each ended in SIGNOFF PASS with 30 checks passed and the record
+written. The worst endpoints of all three modes in S12 are in
 ``signoff_timing.rst``, and the verdict lines of the release runs in
-``signoff_release.rst``. The figures of run 19 and the release 1.0 and 1.0.1
-runs are kept there and in the records named in the table.
+``signoff_release.rst``. The figures of runs 19 and 25 and of the releases
+before 1.1 are kept there, in the history of this file and in the records
+named in the table.

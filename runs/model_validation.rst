@@ -202,3 +202,33 @@ Against run 25 (3.63, 2.48 and 4.28 ps) the capture model comes closest to
 flat timing. The port-by-port report is ``build/flow/views/model/check_model.rpt``
 of that build, which is not kept.
 
+
+7 Release 1.2 (runs 39 and 40)
+==============================
+
+The models of run 39, the first layout of release 1.2 at 800 ps, failed
+``make model-check`` in shift and capture on one port. ``scan_out[15]``
+differed from flat timing by 6.3 to 8.2 ps at every corner, against 5 ps,
+while every other port stayed within 1.4 ps. Flat timing showed the cause:
+the buffer that drives each scan output, the one that drove its tie in the
+synthesized netlist, had stayed beside the chain's output gate, up to 79 um
+from its pin, because the flow moved only the buffers that the layout tool
+names as port buffers. The model lumps that wire onto the pin as 11.3 fF of
+pin capacitance and gives the arc a delay by load, where flat timing sees a
+distributed wire behind a weak buffer. The arc came out 7 ps slow.
+
+Run 40 moves every buffer that alone drives a port next to its pin
+(``flow/port_buffers.tcl``, commit 5817b0a). Its models were checked on the
+working build in all three modes and at SS, TT and FF. Every timed port had
+its pin and arcs, and the largest differences in slack are listed below.
+
+=======  ==================  ==========================  ==========
+Mode     Largest difference  Port and check              Corner
+=======  ==================  ==========================  ==========
+func     1.09 ps             ``eg_data[414]``, setup     TT
+shift    1.61 ps             ``scan_out[15]``, setup     SS
+capture  1.61 ps             ``scan_out[15]``, setup     SS
+=======  ==================  ==========================  ==========
+
+Each model was written in a session of its own for its mode and corner, so
+the fast models carry no slow clock-to-output delay.

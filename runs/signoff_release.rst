@@ -2,11 +2,60 @@
 .. signoff_release.rst  verdict lines of the release sign-off runs
 .. ------------------------------------------------------------------------------
 
-==========================================
-Release sign-off runs, 1.0, 1.0.1 and 1.1
-==========================================
+==================================================
+Release sign-off runs, 1.0, 1.0.1, 1.1 and 1.2
+==================================================
 
-1 Release 1.1 on run 33
+1 Release 1.2 on run 40
+=======================
+
+S12 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` in
+the working folder on layout run 40 (commit 559ca95, whose flow is that of
+5817b0a), with core_clk at 800 ps, which wrote ``runs/signoff.csv``. It took
+35 minutes for the sign-off command, the mutants alone 30 of them, and the
+project's checks and view checks passed after it. The lines below are copied
+from its output: the check lines and the figures, without the notes.
+
+S12::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 38 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  equiv        6 of 6 items passed, 217 s
+    PASS  lvs          7 of 7 items passed, 220 s
+    PASS  crossings    8 of 8 items passed, 292 s
+    PASS  macros       15 of 15 items passed, 394 s
+    PASS  rtl          6 of 6 items passed, 422 s
+    PASS  coverage     3 of 3 items passed, 431 s
+    PASS  bench        17 of 17 items passed, 496 s
+    PASS  parasitics   3 of 3 items passed, 536 s
+    PASS  electrical   19 of 19 items passed, 537 s
+    PASS  slack        69 of 69 items passed, 539 s
+    PASS  corners      14 of 14 items passed, 539 s
+    PASS  power        5 of 5 items passed, 560 s
+    PASS  routing      5 of 5 items passed, 689 s
+    PASS  ir           2 of 2 items passed, 762 s
+    PASS  gatesim      24 of 24 items passed, 844 s
+    PASS  drc          3 of 3 items passed, 1177 s
+    PASS  constrained  26 of 26 items passed, 1395 s
+    PASS  exceptions   3 of 3 items passed, 1396 s
+    PASS  clocks       18 of 18 items passed, 1396 s
+    PASS  sdc          34 of 34 items passed, 1397 s
+    PASS  mutants      2 of 2 items passed, 1798 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 119 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_cell=2 synth_cells=46710 die_area_um2=47777 core_area_um2=45892 cell_area_um2=10219 wire_length_um=7.3079e+05 power_mw=100.46 period_ns=0.8 setup_slack_ns=0.031743 hold_slack_ns=0.01037 timed_endpoints=1.0256e+05 exceptions=33 excepted_endpoints=194 max_delays_ns=0.7 cell_power_mw=22.121
+    SIGNOFF PASS rseq: 30 passed; not applicable: frozen, antenna, levels, record
+
+2 Release 1.1 on run 33
 =======================
 
 S9 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` in
@@ -167,7 +216,7 @@ CI, the sign-off command's part::
     figures: bench_cycles_per_cell=2
     SIGNOFF PARTIAL rseq (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-2 Release 1.0.1 on run 25
+3 Release 1.0.1 on run 25
 =========================
 
 S6 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` in
@@ -319,7 +368,7 @@ M2      27 of 30              19 of 20            1, 22, 27 and 92
 CI      27 of 30              19 of 20            1, 22, 27 and 92
 ======  ====================  ==================  =====================
 
-3 Release 1.0 on run 19
+4 Release 1.0 on run 19
 =======================
 
 S5 is the whole sign-off run of ``make signoff SIGNOFF_FLAGS="--record -j 14"``

@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------------------
-.. speed_grade.rst  port registers and context compare at 800 ps, runs 35 to 39
+.. speed_grade.rst  port registers and context compare at 800 ps, runs 35 to 40
 .. ------------------------------------------------------------------------------
 
 =====================================================
-Speed grade 1.25 GHz: runs 35 to 39
+Speed grade 1.25 GHz: runs 35 to 40
 =====================================================
 
 1 Starting point
@@ -30,14 +30,16 @@ unchanged bench passed all twelve runs on each.
 ==================  ================================================  ============================================
 Unit                Change                                            Proof
 ==================  ================================================  ============================================
-Plane receiver      ``inq_valid``, ``inq_head`` and ``inq_data`` on   ``make equiv-ports`` (Yosys and ABC, every
-                    the ungated core root, loaded in every cycle      input free after reset, the unit gate as a
-                    without a load multiplexer. The unit gate opens   latch). Removing ``inq_valid`` from the
-                    on ``inq_valid`` instead of ``fab_valid``         enable fails at frame 3
-Egress              ``eg_ready`` is the last 2:1 select in front of   ``make equiv-ports``, and
-                    every flop it reaches. Both select inputs come    ``make equiv-ports-test`` on a unit that
-                    from flops, with the reset folded in, and are     ends a cell one beat early (fails at frame
-                    kept nets, since synthesis otherwise made         3). ``make check-port-cones`` on the final
+Plane receiver      ``inq_valid``, ``inq_head`` and ``inq_data`` on   ``make equiv-ports`` (the equivalence tool,
+                    the ungated core root, loaded in every cycle      both clock pins on one root) and
+                    without a load multiplexer. The unit gate opens   ``make equiv-gated`` (Yosys and ABC, the
+                    on ``inq_valid`` instead of ``fab_valid``         unit gate as a latch, every input free
+                                                                      after reset). Removing ``inq_valid`` from
+                                                                      the enable fails the second at frame 3
+Egress              ``eg_ready`` is the last 2:1 select in front of   ``make equiv-ports`` and
+                    every flop it reaches. Both select inputs come    ``make equiv-gated``, each with a test on a
+                    from flops, with the reset folded in, and are     unit that ends a cell one beat early.
+                    kept nets, since synthesis otherwise made         ``make check-port-cones`` on the final
                     ``eg_ready`` a load enable again (10 cells deep)  netlist
 Context engine      The compare without the 12-bit subtraction: the   Yosys SAT proof of the new compare against
                     distance classified by equality compares on       the old for every input, WINDOW 16 and 8
@@ -50,7 +52,9 @@ Context engine      The compare without the 12-bit subtraction: the   Yosys SAT 
 
 The runs are listed below. Each was built from synthesis in a checkout of
 its own, on 6 or 8 threads, and timed by a partial sign-off run (Q35, Q37 to
-Q39, ``--only slack,electrical,power``) except run 36. Slacks are the
+Q39, ``--only slack,electrical,power``) except run 36. Runs 39 and 40 were
+built again in the working folder and timed by the whole sign-off runs S11
+and S12. Slacks are the
 sign-off's, in ps, and standard-cell power is at the workload at TT.
 
 ====  ====================================  =======  ======  ======  =====  =========  ============================================
@@ -74,6 +78,10 @@ Run   RTL and flow                          Setup    Hold    ``eg``  SLVT   Cell
       uncertainty on the input registers'                                              mode and fabric setup +62.9 ps. The worst
       clock pins in the ECO rounds                                                     path is now the context read into
                                                                                        ``wb_expected``, with the banks at -44.9 ps
+40    Run 39 with every buffer that alone   +31.7    +10.4   +33.7   5.9%   22.12      Release 1.2, timed by the whole sign-off
+      drives a port next to its pin                                                    run S12. The scan output buffers come to
+                                                                                       their pins, and the models match flat
+                                                                                       timing again (section 4)
 ====  ====================================  =======  ======  ======  =====  =========  ============================================
 
 4 Decisions
@@ -91,6 +99,18 @@ insertion delay of 339.7 ps, 35.4 ps of skew among unscheduled flops, port
 registers within 10.3 ps of the mean arrival, the context and payload banks
 at -44.9 and +2.4 ps, and the gated registers +2.1 ps (SS) and -1.2 ps (FF)
 from the others.
+
+Run 39's timing models missed flat timing by up to 8.2 ps on
+``scan_out[15]`` in shift and capture, against 5 ps. The buffer that drives
+each scan output had stayed beside its chain's output gate, up to 79 um from
+its pin, since the flow moved only the buffers that the layout tool names as
+port buffers, and the model lumps that wire onto the pin. Run 40 moves every
+buffer that alone drives a port next to its pin, and its models match flat
+timing within 1.61 ps (``runs/model_validation.rst``, section 7). Run 40 is
+the layout of release 1.2. The whole sign-off run S12 on it ended in SIGNOFF
+PASS, with setup +31.7 ps and hold +10.4 ps, the egress class at +33.7 ps
+and the fabric class at +70.3 ps, 5.9% SLVT and 22.12 mW in the standard
+cells.
 
 The context compare change is left out. Run 34 met the read side at
 +45.6 ps with the -50 ps intent, run 36 showed no saving in threshold swaps,

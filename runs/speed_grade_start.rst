@@ -96,21 +96,21 @@ the read side stays inside c2.
 
 The other figures of run 34 are listed beside those of run 33 at 889 ps.
 
-=======================================  ===========  ===========  ==========
-Figure                                   Run 33       Run 34       Limit
-=======================================  ===========  ===========  ==========
-Standard-cell power, workload at TT      18.69 mW     21.65 mW     24.0 mW
-Power, workload at TT                    91.68 mW     99.99 mW     \-
-Hold, payload write pins at FF           +21.4 ps     +22.2 ps     +5 ps
-Insertion delay (checks)                 333.1 ps     344.1 ps     350 ps
-Skew among unscheduled flops (checks)    66.4 ps      59.7 ps      80 ps
-Port registers from the mean arrival     25.3 ps      23.0 ps      40.0 ps
-Gated after free registers, SS / FF      +7.9 / +4.4  +5.6 / +2.3  10 ps
-Context / payload offset (checks)        -49.7 / -5.7 -53.8 / +2.5 10 ps
-Hold-buffer area of cell area            1.78%        3.07%        10%
-SLVT share of cells                      2.6%         12.6%        35%
-Standard cells, final                    9,931.6 um2  10,088.6 um2 \-
-=======================================  ===========  ===========  ==========
+=====================================  ============  ============  =======
+Figure                                 Run 33        Run 34        Limit
+=====================================  ============  ============  =======
+Standard-cell power, workload at TT    18.69 mW      21.65 mW      24.0 mW
+Power, workload at TT                  91.68 mW      99.99 mW      \-
+Hold, payload write pins at FF         +21.4 ps      +22.2 ps      +5 ps
+Insertion delay (checks)               333.1 ps      344.1 ps      350 ps
+Skew among unscheduled flops (checks)  66.4 ps       59.7 ps       80 ps
+Port registers from the mean arrival   25.3 ps       23.0 ps       40.0 ps
+Gated after free registers, SS / FF    +7.9 / +4.4   +5.6 / +2.3   10 ps
+Context / payload offset (checks)      -49.7 / -5.7  -53.8 / +2.5  10 ps
+Hold-buffer area of cell area          1.78%         3.07%         10%
+SLVT share of cells                    2.6%          12.6%         35%
+Standard cells, final                  9,931.6 um2   10,088.6 um2  \-
+=====================================  ============  ============  =======
 
 Run 33's power is at 1.125 GHz and run 34's at 1.25 GHz. Run 33's figures
 are from S9 and its checks. Run 34's checks are ``make -k checks`` and the

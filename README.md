@@ -4,93 +4,105 @@
 one copy per 400GbE egress port. It takes 128-byte cells out of order from four
 fabric planes, drops duplicates, restores sequence within each of 512 source
 contexts and sends whole cells to the packet editor on a 512-bit stream. It is
-built in ASAP7 at 1.125 GHz (889 ps), about 45,400 synthesized cells and 21 SRAM macros,
-hardened flat as the level `rseq`.
+built in ASAP7 with core_clk at 1.25 GHz (800 ps), about 46,700 synthesized
+cells and 21 SRAM macros, hardened flat as the level `rseq`. The same layout
+serves chips that run it at 1.125 GHz (889 ps).
 
 ![Routed layout of rseq](doc/layout.png)
 
-The picture shows the final layout of run 33 (186.8 x 243.0 um core, drawn
+The picture shows the final layout of run 40 (187.8 x 244.4 um core, drawn
 from its final DEF by `make final`, flow/picture.tcl and flow/picture_marks.py)
 as the density of standard cells in 3 um squares: the twelve context and slot
 banks in two columns at the west, the descriptor RAM in the middle, the eight
 payload banks in two rows at the east with the routing channel above the
 north row, and the plane receivers thinly spread along the west edge. The
-cyan rings mark the 90 spare cell groups.
+cyan rings mark the 74 spare cell groups.
 
 ## Status
 
-The block is **signed off** as release 1.1 at commit ef5f968 (layout run 33).
-Release 1.1 adds register clock gates to the storage that loads rarely, which
-brings the standard cells' power at the workload from 32.35 mW to 18.69 mW,
-below the 24.0 mW target, with every other target of release 1.0.1 met. From
-a clean checkout of ef5f968 with an empty build folder, `make signoff` as
-committed (S10) ended in **SIGNOFF PASS** with 31 checks passed, the record
-among them, and so did the release run R3 on its build. The figures below
-were recorded by the whole sign-off run S9 (`make signoff
-SIGNOFF_FLAGS=--record`) on run 33 in the working folder, whose final DEF and
-GDS S10 rebuilt with equal checksums, and by the project's checks in the same
-run. Release 1.0.1 (commit 3853b70) stays buildable from its commit. Layout runs
+Release 1.2 is the block at the faster speed grade, core_clk at 1.25 GHz
+(800 ps) against 1.125 GHz for release 1.1, with every other target of
+release 1.1 held. Laid out at 800 ps as it was, release 1.1 met timing only
+after 11,408 threshold-voltage swaps (runs/speed_grade_start.rst), and its
+worst paths were the fabric and egress port registers. Release 1.2 takes the
+fabric inputs' registers onto the ungated root and makes `eg_ready` the last
+select of the egress output flops (runs/speed_grade.rst). The whole sign-off
+run S12 (`make signoff SIGNOFF_FLAGS=--record`) on layout run 40 in the
+working folder ended in **SIGNOFF PASS** with 30 checks passed and recorded
+the figures below, with the project's checks in the same run. The runs from
+a clean checkout of the release commit are listed under Release 1.2 below.
+Release 1.1 (commit ef5f968) stays buildable from its commit. Layout runs
 are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Standard-cell power at the workload, typical corner (`power_mw` less `macro_power_mw`) | <= 24.0 mW | 18.69 mW (32.35 mW in release 1.0.1) | S9 goals |
-| Setup slack, func, SS / TT / FF | >= 0 | +42.1 / +157.7 / +212.4 ps | S9 |
-| Hold slack, func, SS / TT / FF | >= 0 | +25.7 / +16.8 / +9.5 ps | S9 |
-| Setup and hold slack, shift, SS / TT / FF | >= 0 | setup +6,039 / +6,342 / +6,483 ps, hold +25.7 / +16.8 / +9.5 ps | S9 |
-| Setup and hold slack, capture, SS / TT / FF | >= 0 | setup +6,039 / +6,342 / +6,483 ps, hold +25.7 / +16.8 / +9.5 ps | S9 |
-| Hold on the payload write pins at FF | >= +5 ps | +21.4 ps | S9 |
-| Slew, capacitance, fanout, port buffers | within limits | 0 violations in all three modes at SS, TT, FF (worst slew 232 ps for 320 ps) | S9 |
-| Throughput (`bench_cycles_per_cell`) | <= 2.0 | 2.00 | S9 bench |
-| Header to keep-or-drop decision | <= 6 cycles uncontended | held by the RTL assertions in every run | S9 bench |
-| Same-context bypass into the next compare | 1 cycle | 1 (RTL assertion) | S9 bench |
-| Timeout release under lane traffic (`test=sweep_starve`) | 3,357 + 42 per other timeout cycles | pass | S9 bench |
-| Insertion delay at SS | <= 350 ps | 333.1 ps | S9 check_clock_tree.py |
-| Skew among unscheduled flops | <= 80 ps | 66.4 ps | S9 check_clock_tree.py |
-| Port registers from the mean arrival | <= 44.45 ps | 25.3 ps | S9 check_clock_tree.py |
-| Scheduled offsets at SS (context -50 ps, payload 0 ps) | within 10 ps of the intent (specification 20 ps), none beyond 150 ps | -49.7 ps, -5.7 ps | S9 check_offsets.py |
-| Gated registers' mean arrival against the other core registers, SS / FF | within 10 ps | +7.9 / +4.4 ps | run 33 skew schedule report |
-| Hold-buffer area of cell area | <= 10% | 1.78% | S9 check_hold_buffers.py |
-| SLVT share of cells | <= 35% | 2.6% | S9 check_vt_share.py |
-| Spare cells | about 1% of the cell area | 90 groups, 114.2 um2, 1.15% of the final cell area (1.26% at placement) | run 33 place log, S9 cell area |
-| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | S9 check_sync_adjacent.py |
-| No unknown control output after reset | 0 | 0 (RTL and final netlist) | S9 fourstate |
-| Scan shift through all 16 chains | 0 mismatches | 0 | S9 scan_shift_sim.py |
-| Utilization, aspect | 56%, 1.3 | 56.7% placed, 1.301 | run 33 check_floorplan.py |
-| Die area | <= 51,000 um2 | 47,264 um2 | S9 goals |
-| Static IR drop per rail | <= 2% | 1.38% VDD, 1.42% VSS (91.7 mW with each SRAM counted twice, typical corner) | S9 ir |
-| DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S9 |
-| Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S9 |
-| Coverage of lines and branches | >= 90% | 100% (984 lines, 338 branches) | S9 coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 in each run | S8, S9, S10, M3, CI mutants |
-| Faults planted in a copy (three broken held buses) | each caught | 3 of 3, each by its RTL assertion | S9 faults |
-| Timing model against flat timing, func / shift / capture | within 5 ps | 1.15 / 2.17 / 2.17 ps worst | run 33 model-check (working folder and S10 build) |
-| Hand-off views against the layout | equal | pass (LEF, nine Liberty models, GDS, netlists, outline) | S9 view-checks |
-| Exceptions | each with a reason, none a blanket | 33 exceptions over 190 endpoints | S9 exceptions |
-| Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 45,396 | S9 size |
+| Period of core_clk (goal `period_ns`) | <= 0.800 ns | 0.800 ns | S12 goals |
+| Standard-cell power at the workload, typical corner (`power_mw` less `macro_power_mw`) | <= 24.0 mW | 22.12 mW at 1.25 GHz (18.69 mW in release 1.1 at 1.125 GHz) | S12 goals |
+| Setup slack, func, SS / TT / FF | >= 0 | +31.7 / +122.2 / +165.6 ps | S12 |
+| Hold slack, func, SS / TT / FF | >= 0 | +16.0 / +17.6 / +10.4 ps | S12 |
+| Setup and hold slack, shift, SS / TT / FF | >= 0 | setup +6,097 / +6,363 / +6,503 ps, hold +16.0 / +17.6 / +10.4 ps | S12 |
+| Setup and hold slack, capture, SS / TT / FF | >= 0 | setup +6,097 / +6,363 / +6,503 ps, hold +16.0 / +17.6 / +10.4 ps | S12 |
+| Setup and hold at 889 ps, same layout | >= 0 | +120.7 ps, +10.4 ps | Q889 (`--only slack`) |
+| Hold on the payload write pins at FF | >= +5 ps | +31.7 ps | S12 |
+| Slew, capacitance, fanout, port buffers | within limits | 0 violations in all three modes at SS, TT, FF (worst slew 275 ps for 320 ps) | S12 |
+| Throughput (`bench_cycles_per_cell`) | <= 2.0 | 2.00 | S12 bench |
+| Header to keep-or-drop decision | <= 6 cycles uncontended | held by the RTL assertions in every run | S12 bench |
+| Same-context bypass into the next compare | 1 cycle | 1 (RTL assertion) | S12 bench |
+| Timeout release under lane traffic (`test=sweep_starve`) | 3,357 + 42 per other timeout cycles | pass | S12 bench |
+| Insertion delay at SS | <= 350 ps | 337.8 ps | S12 check_clock_tree.py |
+| Skew among unscheduled flops | <= 80 ps | 33.0 ps | S12 check_clock_tree.py |
+| Port registers from the mean arrival | <= 40.0 ps (5% of the period) | 10.1 ps | S12 check_clock_tree.py |
+| Scheduled offsets at SS (context -50 ps, payload 0 ps) | within 10 ps of the intent (specification 20 ps), none beyond 150 ps | -46.1 ps, -0.1 ps | S12 check_offsets.py |
+| Gated registers' mean arrival against the other core registers, SS / FF | within 10 ps | +1.3 / -1.8 ps | run 40 skew schedule report |
+| `eg_ready` and `fab*_valid` into their registers | buffers and one select, no gate enable | 1 logic cell, no gate enable | S12 check_port_cones.py |
+| Hold-buffer area of cell area | <= 10% | 3.05% | S12 check_hold_buffers.py |
+| SLVT share of cells | <= 35% | 5.9% | S12 check_vt_share.py |
+| Spare cells | about 1% of the cell area | 74 groups, 93.9 um2, 0.92% of the final cell area (1.01% at placement) | run 40 place log, S12 cell area |
+| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | S12 check_sync_adjacent.py |
+| No unknown control output after reset | 0 | 0 (RTL and final netlist) | S12 fourstate |
+| Scan shift through all 16 chains | 0 mismatches | 0 | S12 scan_shift_sim.py |
+| Utilization, aspect | 56%, 1.3 | 56.4% placed, 1.301 | run 40 check_floorplan.py |
+| Die area | <= 51,000 um2 | 47,777 um2 | S12 goals |
+| Static IR drop per rail | <= 2% | 1.50% VDD, 1.53% VSS (100.5 mW with each SRAM counted twice, typical corner) | S12 ir |
+| DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S12 |
+| Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S12 |
+| Receiver and egress units against release 1.1 | equal from reset | equal (`make equiv-ports`, `make equiv-gated`), each failing on its broken copy | working folder, commit 8b11cf8 |
+| Coverage of lines and branches | >= 90% | 100% (999 lines, 335 branches) | S12 coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | S11, S12 mutants |
+| Faults planted in a copy (three broken held buses) | each caught | 3 of 3, each by its RTL assertion | S12 faults |
+| Timing model against flat timing, func / shift / capture | within 5 ps | 1.09 / 1.61 / 1.61 ps worst | run 40 model-check |
+| Hand-off views against the layout | equal | pass (LEF, nine Liberty models, GDS, netlists, outline) | S12 view-checks |
+| Exceptions | each with a reason, none a blanket | 33 exceptions over 194 endpoints | S12 exceptions |
+| Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 46,710 | S12 size |
 
 The standard cells' power by kind is listed below for release 1.0.1 (sign-off
-run S6 on run 25) and release 1.1 (S9 on run 33), at the workload and the
-typical corner, as `scripts/power_breakdown.py` gives it. The sign-off's
-`power_mw` also counts each SRAM twice, by its model's energy tables and by
-the specification's figure (doc/plan.rst, section 12.8), so the block's power
-is given with the specification's SRAM figures (19.7 mW).
+run S6 on run 25, 1.125 GHz), release 1.1 (S9 on run 33, 1.125 GHz) and
+release 1.2 (S12 on run 40, 1.25 GHz), at the workload and the typical
+corner, as `scripts/power_breakdown.py` gives it. The sign-off's `power_mw`
+also counts each SRAM twice, by its model's energy tables and by the
+specification's figure (doc/plan.rst, section 12.8), so the block's power is
+given with the specification's SRAM figures (19.7 mW). Of the 3.44 mW that
+release 1.2 adds, about 2.1 mW is what the cells of release 1.1 would draw
+more at the faster clock, and the rest is spread over the clock tree, the
+data logic and the hold buffers, as the table shows. It was not split
+further.
 
-| Kind | Release 1.0.1, mW | Release 1.1, mW |
-|---|---|---|
-| Flop clock pins (estimate) | 15.89 | 4.97 |
-| Flops, data and output | 0.92 | 1.53 |
-| Clock tree buffers | 7.28 | 3.99 |
-| Unit and register clock gates | 0.03 | 0.36 |
-| Data logic | 3.85 | 3.93 |
-| Repair, hold and port buffers | 4.38 | 3.92 |
-| Standard cells | 32.35 | 18.69 |
-| Block with the specification's SRAM figures | 52.05 | 38.39 |
-| `power_mw` of the sign-off (SRAMs counted twice) | 105.61 | 91.68 |
+| Kind | Release 1.0.1, mW | Release 1.1, mW | Release 1.2, mW |
+|---|---|---|---|
+| Flop clock pins (estimate) | 15.89 | 4.97 | 5.81 |
+| Flops, data and output | 0.92 | 1.53 | 1.80 |
+| Clock tree buffers | 7.28 | 3.99 | 5.04 |
+| Unit and register clock gates | 0.03 | 0.36 | 0.38 |
+| Data logic | 3.85 | 3.93 | 4.63 |
+| Repair, hold and port buffers | 4.38 | 3.92 | 4.46 |
+| Standard cells | 32.35 | 18.69 | 22.12 |
+| Block with the specification's SRAM figures | 52.05 | 38.39 | 41.82 |
+| `power_mw` of the sign-off (SRAMs counted twice) | 105.61 | 91.68 | 100.46 |
 
 The planned size was about 64,000 synthesized cells. The register clock
 gates of release 1.1 take out the hold multiplexers of 10,812 storage flops,
-and 45,396 cells remain. WINDOW stays 16, because the 16-slot bitmap and the
+and 45,396 cells remained. Synthesis at 800 ps and the egress select of
+release 1.2 bring them to 46,710. WINDOW stays 16, because the 16-slot bitmap and the
 eight 128 x 64 pointer banks of the core list are sized for it and a window
 of 8 would leave half of those banks empty for a 4.5% saving
 (runs/size_window.rst).
@@ -100,20 +112,28 @@ its own timing is the flat timing.
 
 ### Open items and weaknesses
 
-- Mutant survivors 1, 21 and 27 (all modules) and 92 and 113 (control logic)
-  are answered by argument only (tb/README.rst). Mutant 113 keeps one
-  release FIFO entry through a core reset, which no read can see, and a test
-  that looks at the entries' reset values would need a look inside the FIFO.
-  The bench is frozen for this release, so no test was added.
-- The gated registers arrive 7.9 ps after the other core registers at SS,
-  against 10 ps, and the skew among unscheduled flops grew from 29.7 to
-  66.4 ps with the gated branches, against 80 ps.
+- Mutant survivors 1, 20 and 26 (all modules) and 92 and 101 (control logic)
+  are answered by argument only (tb/README.rst). Mutant 101 opens one
+  receiver's even-beat gates in every cycle, which changes only the power.
+  The bench is locked, so no test was added.
+- The receivers' cycles with the unit gate closed are proven equal to
+  release 1.1 only by the Yosys and ABC proof (`make equiv-gated`); the
+  equivalence tool's job with the gate in place ended without an answer, so
+  its own proof holds both receiver clocks on one root.
+- The context read side is the worst setup path at +31.7 ps. A compare
+  without the 12-bit subtraction was built and proven equal to the old one,
+  and shortened the read side by 33 to 58 ps in synthesis, but it made the
+  same-context bypass 13 ps longer and was left out (runs/speed_grade.rst).
+  The queue manager changes of the same study were left out as well, since
+  their equivalence proofs ended without an answer.
+- The `eg_ready` margin (+33.7 ps) counts from the port delay's reference
+  register. A packet editor that launches `eg_ready` later than 445 ps after
+  the block's mean clock arrival eats into it.
 - The flop clock-pin share of the breakdown is an estimate, since the power
   table does not split a flop's internal power by pin. The activity comes
   from a run without cell delays, so glitch power is left out, and the SRAM
-  powers are those of the kit's abstract models.
-- Power recovery of the data cells in the ECO saved 0.05 mW (run 30) and was
-  left out. Data logic is 3.9 mW, and SLVT cells are 2.6% of the cells.
+  powers are those of the kit's abstract models. The power at 1.125 GHz of
+  release 1.2 is scaled, not signed off.
 - The bench measures a timeout's release up to 15 cycles leniently, since
   the sweep's phase is not visible at the ports.
 - The crossing assertions check the configuration bus while its request is
@@ -122,14 +142,13 @@ its own timing is the flat timing.
 - The pipeline model checks the M1 group bound with four lanes (21 cycles
   against 26), but with one context in each of lanes 1 to 3, so a header
   there is never held off by its lane's write (doc/model_checking.rst).
-- The ECO now trims each SRAM group's trunk on the extracted routes, but the
-  trim moves a group in steps of a few picoseconds, and the payload banks
-  stand at -5.7 ps in run 33.
+- The ECO trims each SRAM group's trunk on the extracted routes in steps of
+  a few picoseconds, and the context banks stand at -46.1 ps in run 40.
 - No capture pulse was simulated, so the capture case analysis rests on the
   values that the tester holds.
 - No metal-only change was tried on a spare group, and the spare flops are
   not timed, since their clock pins are tied. Their ungated clock leaves lie
-  3.1 to 117.7 um away, since the ungated trees end at the unit gates.
+  1.2 to 84.1 um away.
 
 ### RTL changes after the freeze
 
@@ -162,9 +181,26 @@ on a late input. The receivers' input registers (`inq_valid`, `inq_head`,
 each receiver's unit gate opens on `inq_valid` (specification, section 9.1).
 `eg_ready` is the last 2:1 select in front of every egress output flop, with
 both select inputs made from flops (section 7). Both units are proven equal
-to those of release 1.1, cycle for cycle from reset (`make equiv-ports`),
-and the bench passes unchanged. The runs that decided it are in
+to those of release 1.1, cycle for cycle from reset (`make equiv-ports` with
+the equivalence tool, and `make equiv-gated` with the receivers' unit gates
+modelled), and the bench passes unchanged. The runs that decided it are in
 runs/speed_grade.rst.
+
+## Release 1.2
+
+Release 1.2 is the layout of run 40 at 800 ps. Against release 1.1 it moves
+the receivers' input registers onto the ungated core root, makes `eg_ready`
+the last select of the egress output flops and places it in the middle of
+the egress pins, gives the fabric input registers more hold margin in the
+ECO rounds, and brings every buffer that alone drives a port next to its
+pin. The starting record is in runs/speed_grade_start.rst and the runs in
+runs/speed_grade.rst. What changes for the chip is listed in
+doc/integration.rst, section 14. The runs are listed below.
+
+| Run | Command | Result |
+|---|---|---|
+| S12 | `make signoff SIGNOFF_FLAGS=--record` in the working folder (8 jobs) on run 40 | SIGNOFF PASS, 30 checks passed, figures recorded; own checks and view checks pass; 35 minutes for the sign-off command |
+| Q889 | `signoff run --only slack` of run 40 with core_clk at 889 ps, in a checkout of its own | setup +120.7 ps, hold +10.4 ps |
 
 ## Release 1.1
 
@@ -258,6 +294,8 @@ inputs changes.
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make handoff` | the hand-off set from a final layout folder, with its manifest (`flow/handoff.mk`); `make handoff-publish` copies its text views to `handoff/` |
 | `make view-checks` | the hand-off set against the final layout: abstract, models, GDS, netlists, outline |
+| `make checks` | the project's checks of the final layout: threshold voltages, hold buffers, clock tree, offsets, synchronizers, four-state, scan shift, port cones |
+| `make equiv-ports`, `make equiv-gated` | the receiver and egress units against release 1.1, by the equivalence tool and with the unit gates modelled; each has a `-test` target that must fail on a broken copy |
 | `make signoff` | every level from a clean checkout to GDS, the views, the `signoff` command, the own checks and the view checks |
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the test command of continuous integration |
