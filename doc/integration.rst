@@ -19,7 +19,9 @@ protocols are specified in ``doc/interface.rst`` and the floorplan in
 The hand-off set in ``handoff/`` was made from the final layout of run 40
 (release 1.2, core_clk at 1.25 GHz), as its manifest states. The whole
 sign-off run S12 on run 40 ended in SIGNOFF PASS and recorded the figures in
-``runs/signoff.csv``. The figures in these notes are those of run 40 and S12
+``runs/signoff.csv``, and run 40 was built again from a clean checkout of the
+release commit eee6f1c with the same final DEF and GDS, whose sign-off (S13)
+and release run (R4) passed as well. The figures in these notes are those of run 40 and S12
 unless a section names another run. What changed for the chip since release
 1.1 is listed in section 14, and what changed from release 1.0.1 to 1.1 in
 section 15.

@@ -219,7 +219,9 @@ distributed wire behind a weak buffer. The arc came out 7 ps slow.
 
 Run 40 moves every buffer that alone drives a port next to its pin
 (``flow/port_buffers.tcl``, commit 5817b0a). Its models were checked on the
-working build in all three modes and at SS, TT and FF. Every timed port had
+working build and again on the build of S13, the clean checkout of the
+release commit eee6f1c, in all three modes and at SS, TT and FF, with the
+same figures. Every timed port had
 its pin and arcs, and the largest differences in slack are listed below.
 
 =======  ==================  ==========================  ==========

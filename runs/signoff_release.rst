@@ -55,6 +55,100 @@ S12::
     figures: bench_cycles_per_cell=2 synth_cells=46710 die_area_um2=47777 core_area_um2=45892 cell_area_um2=10219 wire_length_um=7.3079e+05 power_mw=100.46 period_ns=0.8 setup_slack_ns=0.031743 hold_slack_ns=0.01037 timed_endpoints=1.0256e+05 exceptions=33 excepted_endpoints=194 max_delays_ns=0.7 cell_power_mw=22.121
     SIGNOFF PASS rseq: 30 passed; not applicable: frozen, antenna, levels, record
 
+S13 is ``make signoff`` as committed, from a clean checkout of commit
+eee6f1c with an empty build folder, on 8 jobs. It rebuilt run 40 with the
+same final DEF and GDS (sha256 38dc8756... and 6683a665..., as the hand-off
+manifest records), ended in SIGNOFF PASS with 31 checks passed, the record
+among them, and the project's checks and view checks passed after it. make
+ended with status 0 after 38 minutes 26 seconds.
+
+S13::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  grid         7 of 7 items passed, 50 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  crossings    8 of 8 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 186 s
+    PASS  lvs          7 of 7 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 387 s
+    PASS  parasitics   3 of 3 items passed, 435 s
+    PASS  electrical   19 of 19 items passed, 436 s
+    PASS  slack        69 of 69 items passed, 444 s
+    PASS  corners      14 of 14 items passed, 444 s
+    PASS  bench        17 of 17 items passed, 473 s
+    PASS  rtl          6 of 6 items passed, 574 s
+    PASS  power        5 of 5 items passed, 601 s
+    PASS  macros       15 of 15 items passed, 681 s
+    PASS  ir           2 of 2 items passed, 761 s
+    PASS  routing      5 of 5 items passed, 984 s
+    PASS  gatesim      24 of 24 items passed, 1121 s
+    PASS  drc          3 of 3 items passed, 1210 s
+    PASS  clocks       18 of 18 items passed, 1320 s
+    PASS  constrained  26 of 26 items passed, 1320 s
+    PASS  exceptions   3 of 3 items passed, 1320 s
+    PASS  sdc          34 of 34 items passed, 1321 s
+    PASS  mutants      2 of 2 items passed, 1786 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 108 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_cycles_per_cell=2 synth_cells=46710 die_area_um2=47777 core_area_um2=45892 cell_area_um2=10219 wire_length_um=7.3079e+05 power_mw=100.46 period_ns=0.8 setup_slack_ns=0.031743 hold_slack_ns=0.01037 timed_endpoints=1.0256e+05 exceptions=33 excepted_endpoints=194 max_delays_ns=0.7 cell_power_mw=22.121
+    SIGNOFF PASS rseq: 31 passed; not applicable: frozen, antenna, levels
+
+R4 is ``signoff run signoff/rseq.toml --release -j 8`` on S13's build, with
+its own output folder. It ended in SIGNOFF PASS with 31 checks passed after
+31 minutes 30 seconds, the mutants 27 of 30 and 18 of 20 with the survivors
+of S12.
+
+R4::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  lvs          7 of 7 items passed, 158 s
+    PASS  equiv        6 of 6 items passed, 279 s
+    PASS  rtl          6 of 6 items passed, 395 s
+    PASS  parasitics   3 of 3 items passed, 409 s
+    PASS  electrical   19 of 19 items passed, 410 s
+    PASS  slack        69 of 69 items passed, 414 s
+    PASS  corners      14 of 14 items passed, 414 s
+    PASS  crossings    8 of 8 items passed, 416 s
+    PASS  coverage     3 of 3 items passed, 452 s
+    PASS  bench        17 of 17 items passed, 507 s
+    PASS  routing      5 of 5 items passed, 676 s
+    PASS  macros       15 of 15 items passed, 733 s
+    PASS  power        5 of 5 items passed, 867 s
+    PASS  gatesim      24 of 24 items passed, 1007 s
+    PASS  ir           2 of 2 items passed, 1096 s
+    PASS  drc          3 of 3 items passed, 1138 s
+    PASS  constrained  26 of 26 items passed, 1196 s
+    PASS  clocks       18 of 18 items passed, 1196 s
+    PASS  exceptions   3 of 3 items passed, 1196 s
+    PASS  sdc          34 of 34 items passed, 1197 s
+    PASS  mutants      2 of 2 items passed, 1742 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 139 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_cycles_per_cell=2 synth_cells=46710 die_area_um2=47777 core_area_um2=45892 cell_area_um2=10219 wire_length_um=7.3079e+05 power_mw=100.46 period_ns=0.8 setup_slack_ns=0.031743 hold_slack_ns=0.01037 timed_endpoints=1.0256e+05 exceptions=33 excepted_endpoints=194 max_delays_ns=0.7 cell_power_mw=22.121
+    SIGNOFF PASS rseq: 31 passed; not applicable: frozen, antenna, levels
+
+CI is ``.ci/run`` with an empty HOME from a second clean checkout of eee6f1c,
+started beside S13. It passed in 15 minutes 22 seconds, the mutants 27 of 30
+and 18 of 20 with the survivors of S12.
+
 2 Release 1.1 on run 33
 =======================
 

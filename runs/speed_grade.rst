@@ -117,4 +117,8 @@ The context compare change is left out. Run 34 met the read side at
 and the change made the same-context bypass loop 13 ps longer in synthesis.
 The queue manager and release FIFO classes (+52.8 and +88.1 ps) and the
 payload bank select (+60.7 ps in run 34) stay as they are for the same
-reason.
+reason. A rework of the queue manager, the release FIFO, the payload bank
+select and the allocator was written and passed the bench, but it added
+7.3% to the cells and only the allocator's part was proven equal, the other
+proofs ending without an answer. Neither that rework nor the compare change
+is kept in the repository.

@@ -20,18 +20,22 @@ cyan rings mark the 74 spare cell groups.
 
 ## Status
 
-Release 1.2 is the block at the faster speed grade, core_clk at 1.25 GHz
-(800 ps) against 1.125 GHz for release 1.1, with every other target of
-release 1.1 held. Laid out at 800 ps as it was, release 1.1 met timing only
+The block is **signed off** as release 1.2 at commit eee6f1c (layout run
+40), the block at the faster speed grade, core_clk at 1.25 GHz (800 ps)
+against 1.125 GHz for release 1.1, with every other target of release 1.1
+held. From a clean checkout of eee6f1c with an empty build folder, `make
+signoff` as committed (S13) ended in **SIGNOFF PASS** with 31 checks passed,
+the record among them, and rebuilt run 40 with equal DEF and GDS, and the
+release run R4 on its build passed as well. Laid out at 800 ps as it was, release 1.1 met timing only
 after 11,408 threshold-voltage swaps (runs/speed_grade_start.rst), and its
 worst paths were the fabric and egress port registers. Release 1.2 takes the
 fabric inputs' registers onto the ungated root and makes `eg_ready` the last
 select of the egress output flops (runs/speed_grade.rst). The whole sign-off
 run S12 (`make signoff SIGNOFF_FLAGS=--record`) on layout run 40 in the
-working folder ended in **SIGNOFF PASS** with 30 checks passed and recorded
-the figures below, with the project's checks in the same run. The runs from
-a clean checkout of the release commit are listed under Release 1.2 below.
-Release 1.1 (commit ef5f968) stays buildable from its commit. Layout runs
+working folder ended in SIGNOFF PASS with 30 checks passed and recorded the
+figures below, with the project's checks in the same run. Release 1.2
+supersedes release 1.1 (commit ef5f968), which stays buildable from its
+commit. Layout runs
 are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
@@ -66,11 +70,11 @@ are listed in `runs/README.rst`.
 | Static IR drop per rail | <= 2% | 1.50% VDD, 1.53% VSS (100.5 mW with each SRAM counted twice, typical corner) | S12 ir |
 | DRC, LVS, routing | clean | pass (ASAP7 has no antenna rules) | S12 |
 | Equivalence, crossings, structure, RTL, gate-level simulation | pass | pass | S12 |
-| Receiver and egress units against release 1.1 | equal from reset | equal (`make equiv-ports`, `make equiv-gated`), each failing on its broken copy | working folder, commit 8b11cf8 |
+| Receiver and egress units against release 1.1 | equal from reset | equal (`make equiv-ports`, `make equiv-gated`), each failing on its broken copy | working folder and the CI checkout of eee6f1c |
 | Coverage of lines and branches | >= 90% | 100% (999 lines, 335 branches) | S12 coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | S11, S12 mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 in each run | S11, S12, S13, R4, CI mutants |
 | Faults planted in a copy (three broken held buses) | each caught | 3 of 3, each by its RTL assertion | S12 faults |
-| Timing model against flat timing, func / shift / capture | within 5 ps | 1.09 / 1.61 / 1.61 ps worst | run 40 model-check |
+| Timing model against flat timing, func / shift / capture | within 5 ps | 1.09 / 1.61 / 1.61 ps worst | run 40 model-check (working folder and S13 build) |
 | Hand-off views against the layout | equal | pass (LEF, nine Liberty models, GDS, netlists, outline) | S12 view-checks |
 | Exceptions | each with a reason, none a blanket | 33 exceptions over 194 endpoints | S12 exceptions |
 | Cells (synthesized, at most 1.5 x 100,000) | 150,000 | 46,710 | S12 size |
@@ -201,6 +205,13 @@ doc/integration.rst, section 14. The runs are listed below.
 |---|---|---|
 | S12 | `make signoff SIGNOFF_FLAGS=--record` in the working folder (8 jobs) on run 40 | SIGNOFF PASS, 30 checks passed, figures recorded; own checks and view checks pass; 35 minutes for the sign-off command |
 | Q889 | `signoff run --only slack` of run 40 with core_clk at 889 ps, in a checkout of its own | setup +120.7 ps, hold +10.4 ps |
+| S13 | `make signoff` as committed (8 jobs), clean checkout of eee6f1c, empty build folder | SIGNOFF PASS, 31 checks passed (record included), own checks and view checks pass; 38 minutes 26 seconds; final DEF and GDS equal to run 40 |
+| R4 | `signoff run signoff/rseq.toml --release -j 8` on S13's build | SIGNOFF PASS, 31 checks passed (record included), mutants 27 of 30 and 18 of 20; 31 minutes 30 seconds |
+| CI | `.ci/run` with an empty HOME, second clean checkout, beside S13 | pass in 15 minutes 22 seconds (mutants 27 of 30 and 18 of 20 in 11 minutes) |
+
+The figures were recorded by S12 in `runs/signoff.csv`, since the sign-off
+command takes no `--record` in a release run, and S13 and R4 found every one
+of them within 2%. The verdict lines are in `runs/signoff_release.rst`.
 
 ## Release 1.1
 
@@ -305,9 +316,9 @@ tests, `signoff run --only lock,design,bench,coverage,mutants` on the 8 jobs
 of `make signoff`, the flow through placement with its checks, `signoff run
 --early` on the placed DEF and the equivalence proof of the placed netlist.
 `.ci/run` installs what it needs and calls it. From a clean checkout of commit
-ef5f968 with an empty HOME it passed in 20 minutes 48 seconds on this
-machine's 15 cores, beside a whole sign-off run, the mutants taking about 17
-minutes of it. At commit 3853b70 it took 16 minutes 6 seconds.
+eee6f1c with an empty HOME it passed in 15 minutes 22 seconds on this
+machine's 15 cores, beside a whole sign-off run, the mutants taking about 11
+minutes of it. At commit ef5f968 it took 20 minutes 48 seconds.
 
 ## Tools
 
