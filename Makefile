@@ -3,7 +3,15 @@
 # ------------------------------------------------------------------------------
 
 export FLOW_HOME ?= /opt/orfs/flow
+
+# VARIANT names a derivative of the block: flow/config_$(VARIANT).mk changes
+# the outline, pins and layout settings, and the build goes to a folder of its
+# own. Without it, the flow builds rseq.
+VARIANT ?=
 include flow/config.mk
+ifneq ($(VARIANT),)
+include flow/config_$(VARIANT).mk
+endif
 include tools/tools.mk
 include tools/equiv.mk
 include tools/equiv_ports.mk
@@ -11,11 +19,12 @@ include tests/tests.mk
 include model/model.mk
 
 export FLOW_DIR   = flow
-export FLOW_BUILD = build/flow
+export FLOW_BUILD = $(BUILD_ROOT)/flow
 STAMP = python3 flow/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid place cts repair grt route eco final views signoff signoff-quick picture check check-test early ci clean-flow FORCE
+.PHONY: all synth floorplan grid place cts repair grt route eco final views signoff signoff-quick picture check check-test \
+        check-wide check-wide-test check-release check-release-test early ci clean-flow FORCE
 
 all: final views
 
@@ -61,9 +70,10 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.stamp
 FLOORPLAN_VARS = DESIGN VT_LIST MACRO_NAMES CORE_UTILIZATION CORE_ASPECT_RATIO CELL_AREA_GROWTH \
                  CORE_SPACE PLACE_SITE MACRO_HALO MACRO_STACK_GAP MIN_TAP_ROW LANE_WEST_STRIP LANE_CHANNEL \
                  PAYLOAD_CHANNEL PAYLOAD_NORTH_CHANNEL TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                 PIN_LAYER_H PIN_LAYER_V PIN_ORDER SCAN_EXCLUDE SCAN_EN_PORT CLOCK_ROUTING_LAYERS
+                 PIN_LAYER_H PIN_LAYER_V PIN_ORDER SCAN_EXCLUDE SCAN_EN_PORT CLOCK_ROUTING_LAYERS MACRO_SCRIPT PIN_SCRIPT \
+                 $(VARIANT_FLOORPLAN_VARS)
 GRID_VARS      = GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_TOP_PITCH GRID_MACRO_M5_PITCH
-PLACE_VARS     = SCAN_CHAINS SCAN_CLUSTER_MAX SCAN_JOINT_CELL SCAN_OUT_GATE_CELL SPARE_AREA_PCT SPARE_MAX_PITCH SPARE_MIN_TILE_CELLS MACRO_HALO PLACE_DENSITY LAYOUT_DONT_USE PLACE_WNS_TARGET PORT_BUFFER_REACH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+PLACE_VARS     = CLOCK_MUX_REACH SCAN_CHAINS SCAN_CLUSTER_MAX SCAN_JOINT_CELL SCAN_OUT_GATE_CELL SPARE_AREA_PCT SPARE_MAX_PITCH SPARE_MIN_TILE_CELLS MACRO_HALO PLACE_DENSITY LAYOUT_DONT_USE PLACE_WNS_TARGET PORT_BUFFER_REACH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                  CLOCK_ROUTING_LAYERS
 
 floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
@@ -71,8 +81,8 @@ grid:      $(FLOW_BUILD)/grid/$(DESIGN).odb
 place:     $(FLOW_BUILD)/place/$(DESIGN).odb
 
 $(FLOW_BUILD)/floorplan/inputs.stamp: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FILE) flow/common.tcl flow/floorplan.tcl flow/macros.tcl \
-	    flow/pins.tcl $(PIN_ORDER) flow/scan_swap.tcl --vars $(FLOORPLAN_VARS)
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FILE) flow/common.tcl flow/floorplan.tcl $(MACRO_SCRIPT) \
+	    $(PIN_SCRIPT) $(PIN_ORDER) flow/scan_swap.tcl --vars $(FLOORPLAN_VARS)
 
 $(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan/inputs.stamp
 	$(call run_stage,floorplan,$(LAYOUT_RUN) flow/floorplan.tcl)
@@ -85,7 +95,8 @@ $(FLOW_BUILD)/grid/$(DESIGN).odb: $(FLOW_BUILD)/grid/inputs.stamp
 
 $(FLOW_BUILD)/place/inputs.stamp: $(FLOW_BUILD)/grid/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/grid/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/place.tcl \
-	    flow/scan_stitch.tcl flow/spare_cells.tcl flow/sync_pairs.tcl flow/port_buffers.tcl --vars $(PLACE_VARS)
+	    flow/scan_stitch.tcl flow/spare_cells.tcl flow/sync_pairs.tcl flow/port_buffers.tcl flow/clock_mux_place.tcl \
+	    --vars $(PLACE_VARS)
 
 $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.stamp
 	$(call run_stage,place,$(LAYOUT_RUN) flow/place.tcl)
@@ -272,12 +283,12 @@ SIGNOFF_JOBS   = 8
 
 signoff: final views handoff-views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks view-checks || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks view-checks check-release || status=1; \
 	exit $$status
 
 signoff-quick: final
-	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(FLOW_BUILD)/signoff_quick
+	signoff run signoff/$(SIGNOFF_NAME).toml --only slack,electrical,clocks --out $(FLOW_BUILD)/signoff_quick
 
 # ==============================================================================
 # Picture and checks
@@ -289,8 +300,11 @@ $(FLOW_BUILD)/place/$(DESIGN).png: $(FLOW_BUILD)/place/$(DESIGN).odb flow/pictur
 	PICTURE_DEF=$(FLOW_BUILD)/place/$(DESIGN).def PICTURE_FILE=$(abspath $@) $(PICTURE_RUN) flow/picture.tcl \
 	    > $(FLOW_BUILD)/place/picture.log 2>&1 || (tail -n 20 $(FLOW_BUILD)/place/picture.log; exit 1)
 
+FLOORPLAN_CONFIG = --config flow/config.mk $(if $(VARIANT),--config flow/config_$(VARIANT).mk)
+
 check: $(FLOW_BUILD)/place/$(DESIGN).odb
-	python3 flow/check_floorplan.py $(FLOW_BUILD)/place/$(DESIGN).def --chains $(FLOW_BUILD)/place/scan_chains.txt
+	python3 flow/check_floorplan.py $(FLOW_BUILD)/place/$(DESIGN).def --chains $(FLOW_BUILD)/place/scan_chains.txt \
+	    $(FLOORPLAN_CONFIG)
 
 # The check must fail on a floorplan that misses its targets.
 check-test:
@@ -300,10 +314,40 @@ check-test:
 	    echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan.py fails on the bad floorplan, as it must"; fi
 
-early: $(FLOW_BUILD)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early -j $(THREADS)
+# The derivative's placed layout against its own targets
+check-wide:
+	$(MAKE) VARIANT=wide check
 
-ci: test-scripts bench-signoff place check check-test early equiv
+# The derivative's placed layout must miss rseq's targets: outline, macro
+# plan and pin edges.
+check-wide-test:
+	$(MAKE) VARIANT=wide place
+	@mkdir -p build/wide/flow
+	@if python3 flow/check_floorplan.py build/wide/flow/place/$(DESIGN).def \
+	    --chains build/wide/flow/place/scan_chains.txt --config flow/config.mk > build/wide/flow/check_wide_test.log 2>&1; \
+	then echo "check_floorplan.py passed rseq_wide against rseq's targets"; exit 1; \
+	else grep -c '^miss:' build/wide/flow/check_wide_test.log | sed 's/$$/ misses against rseq'"'"'s targets, as there must be/'; fi
+
+early: $(FLOW_BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(FLOW_BUILD)/early -j $(THREADS)
+
+# The final layout must equal the one of the committed hand-off set.
+RELEASE_MANIFEST = $(HANDOFF_PUBLISH)/manifest.txt
+RELEASE_TEST_DIR = $(BUILD_ROOT)/checks/release_test
+
+check-release: $(FINAL)/$(DESIGN).gds
+	python3 flow/check_release.py --manifest $(RELEASE_MANIFEST) --def $(FINAL)/$(DESIGN).def --gds $(FINAL)/$(DESIGN).gds
+
+# A DEF with one cell moved must fail it.
+check-release-test: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(RELEASE_TEST_DIR)
+	sed -E '0,/PLACED \( [0-9]+/s/PLACED \( ([0-9]+)/PLACED ( \10/' $(FINAL)/$(DESIGN).def > $(RELEASE_TEST_DIR)/$(DESIGN).def
+	@python3 flow/check_release.py --manifest $(RELEASE_MANIFEST) --def $(RELEASE_TEST_DIR)/$(DESIGN).def \
+	    --gds $(FINAL)/$(DESIGN).gds > $(RELEASE_TEST_DIR)/check.log 2>&1; status=$$?; cat $(RELEASE_TEST_DIR)/check.log; \
+	if [ $$status -eq 1 ]; then echo "check_release.py finds the changed DEF, as it must"; \
+	else echo "check_release.py did not find the changed DEF (exit $$status)"; exit 1; fi
+
+ci: test-scripts bench-signoff place check check-test check-wide check-wide-test early equiv
 
 FORCE:
 

@@ -15,6 +15,9 @@ export CAPTURE_SDC_FILE = constraints/capture.sdc
 export MACRO_NAMES     = fakeram7_128x64 fakeram_256x128 fakeram7_256x32
 export VT_LIST         = LVT RVT SLVT
 export THREADS         = 8
+# Build folder and sign-off configuration; a variant names its own
+export BUILD_ROOT      = build
+export SIGNOFF_NAME    = rseq
 
 # ==============================================================================
 # Synthesis
@@ -58,6 +61,15 @@ export PIN_LAYER_H        = M4
 export PIN_LAYER_V        = M5
 # Order of the pins along each edge, kept from release 1.0.1
 export PIN_ORDER          = flow/pin_order.tsv
+# Macro and pin placement of the outline
+export MACRO_SCRIPT       = flow/macros.tcl
+export PIN_SCRIPT         = flow/pins.tcl
+
+# Floorplan targets, read by flow/check_floorplan.py: the macro plan and the
+# edge of each port, the first pattern that matches counting
+export FLOORPLAN_PLAN     = columns
+export PIN_SIDES          = fab*:west eg_*:east apb_*:south core_clk:south pclk:south scan_clk:south \
+                            core_rst_n:south presetn:south scan_mode:south scan_en:south scan_in*:north scan_out*:north
 
 # ==============================================================================
 # Power grid
@@ -108,6 +120,8 @@ export LAYOUT_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* FAx1_AS
 export PLACE_WNS_TARGET   = -45
 # Port buffers stand at most this far from their pins, in um
 export PORT_BUFFER_REACH  = 6
+# Clock muxes are fixed beside the clock pins when this is set, in um.
+export CLOCK_MUX_REACH    =
 export PICTURE_WIDTH      = 900
 export FINAL_PICTURE_WIDTH = 700
 

@@ -54,8 +54,8 @@ set_layers
 # Macros, pins and taps
 # ==============================================================================
 
-source $::env(FLOW_DIR)/macros.tcl
-source $::env(FLOW_DIR)/pins.tcl
+source $::env(MACRO_SCRIPT)
+source $::env(PIN_SCRIPT)
 
 set halo $::env(MACRO_HALO)
 tapcell -distance $::env(TAP_DISTANCE) \

@@ -15,6 +15,9 @@ set faults {}
 # Global placement and scan chains
 # ==============================================================================
 
+if {[info exists ::env(CLOCK_MUX_REACH)] && $::env(CLOCK_MUX_REACH) ne ""} {
+    source $::env(FLOW_DIR)/clock_mux_place.tcl
+}
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/spare_cells.tcl

@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# config_wide.mk  settings of the derivative rseq_wide, over flow/config.mk
+# ------------------------------------------------------------------------------
+
+# rseq_wide is the same netlist in an outline 1.3 times as wide as tall, for a
+# chip that places its blocks side by side in one row: the fabric planes on
+# the north edge, the egress stream on the south edge, APB and clocks on the
+# west edge and scan on the east edge. make VARIANT=wide reads these settings
+# after flow/config.mk; rseq's settings stay as they are.
+
+export BUILD_ROOT      = build/wide
+export SIGNOFF_NAME    = rseq_wide
+CHECK_DIR              = build/wide/checks
+EQUIV_BUILD            = build/wide/equiv
+HANDOFF_PUBLISH        = handoff/rseq_wide
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# Height over width, as in rseq
+export CORE_ASPECT_RATIO  = 0.7692
+export MACRO_SCRIPT       = flow/macros_wide.tcl
+export PIN_SCRIPT         = flow/pins_wide.tcl
+# The pins are placed by rule in flow/pins_wide.tcl, not from a list.
+export PIN_ORDER          =
+
+# Strips from north to south: the receivers under the fabric pins, the two
+# rows of lane banks, the queue manager band, and the payload banks flush
+# with the south edge. Channels between facing banks hold a tapped row and
+# both halos.
+export WIDE_RECEIVER_STRIP = 16.2
+export WIDE_LANE_CHANNEL   = 16.2
+export PAYLOAD_CHANNEL     = 16.2
+export PAYLOAD_NORTH_CHANNEL = 0
+
+# Pin pitch in tracks: fabric on M5 along the north edge, egress on M5 along
+# the south edge, APB, clocks and scan on M4
+export WIDE_FABRIC_PIN_TRACKS = 3
+export WIDE_EGRESS_PIN_TRACKS = 2
+export WIDE_SIDE_PIN_TRACKS   = 3
+# Edge of the clock pins, scan_mode and both clock muxes, west or north. From
+# the middle of the west edge the tree reached 362.5 ps of insertion and the
+# context banks missed their offset by 76 ps (runs/wide_floorplan.rst).
+export WIDE_CLOCK_EDGE        = north
+
+VARIANT_FLOORPLAN_VARS = WIDE_RECEIVER_STRIP WIDE_LANE_CHANNEL WIDE_FABRIC_PIN_TRACKS WIDE_EGRESS_PIN_TRACKS \
+                         WIDE_SIDE_PIN_TRACKS WIDE_CLOCK_EDGE
+
+# ==============================================================================
+# Floorplan targets, read by flow/check_floorplan.py
+# ==============================================================================
+
+export FLOORPLAN_PLAN     = rows
+export DIE_AREA_MAX       = 51000
+export PIN_SIDES          = fab*:north eg_*:south apb_*:west core_clk:$(WIDE_CLOCK_EDGE) pclk:$(WIDE_CLOCK_EDGE) \
+                            scan_clk:$(WIDE_CLOCK_EDGE) scan_mode:$(WIDE_CLOCK_EDGE) core_rst_n:west presetn:west \
+                            scan_en:west scan_in*:east scan_out*:east
+# Clock muxes are fixed beside the clock pins, and stand within this many um
+# of them.
+export CLOCK_MUX_REACH    = 10
+
+# ==============================================================================
+# Skew schedule
+# ==============================================================================
+
+export SKEW_SCHEDULE      = flow/skew_schedule_wide.tsv
