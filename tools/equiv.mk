@@ -5,7 +5,7 @@
 .PHONY: equiv equiv-inputs equiv-test
 
 EQUIV_TOOL         = eqcheck
-EQUIV_BUILD        = build/equiv
+EQUIV_BUILD        ?= build/equiv
 EQUIV_THREADS      = 4
 EQUIV_SCAN_OUTPUTS = scan_out
 
