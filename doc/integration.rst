@@ -740,10 +740,21 @@ in ``signoff/pending``.
   445 ps after the block's mean clock arrival eats into that margin.
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
-* The timeout bound of the specification (section 4.4.1) stays inside the
-  age range only while at most 115 other contexts time out in the same span,
-  or ``TIMEOUT`` is at most 144 ticks. Beyond that a timeout can come one age
-  range (16,384 counted cycles) late.
+* A context's timeout release comes at most 3,357 + 42 x E cycles after its
+  age reaches ``TIMEOUT``, where E is the number of other contexts timed out
+  meanwhile (specification, section 4.4.1). The bound holds only while E is
+  at most the integer part of ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42, which
+  is 294 at a ``TIMEOUT`` of 40 and 115 at 511, and that is met whenever no
+  more contexts than that time out within any (1024 − ``TIMEOUT``) x 16
+  cycles. At most 115 timeouts within any 8,208 cycles meets it for every
+  ``TIMEOUT``. E can reach 514 within one pass of the sweep, because cells
+  given up early in the pass are taken again by contexts visited later in it,
+  so no ``TIMEOUT`` removes the limit, and a plane that fails in mid-traffic
+  can exceed it. Beyond it a context whose age has wrapped is timed out one
+  age range (16,384 counted cycles) late. No cell is lost or reordered, but
+  its cells and their credits are held for that time. A 12-bit age stamp in
+  the unused bits 63:39 of the context entry removes the limit and is left to
+  a later base-layer revision.
 
 14 Changes from release 1.1
 ===========================

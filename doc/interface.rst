@@ -175,9 +175,16 @@ and takes only cycles that no header can use. A context is never timed out
 before it has waited (``TIMEOUT`` − 1) x 16 counted cycles. With no header
 traffic it is timed out within ``TIMEOUT`` x 16 counted cycles plus 512
 cycles, and 3 cycles more for every other context timed out meanwhile. Under
-any traffic its release comes at most 3,357 cycles after its age has reached
-``TIMEOUT``, and 42 cycles more for every other context timed out meanwhile,
-as long as that stays below (1024 − ``TIMEOUT``) x 16 cycles.
+any traffic its release comes at most 3,357 + 42 x E cycles after its age has
+reached ``TIMEOUT``, where E is the number of other contexts timed out
+meanwhile, which is at most 514. This holds while 3,357 + 42 x E stays below
+(1024 − ``TIMEOUT``) x 16 cycles, that is while E is at most the integer part
+of ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42 (294 at a ``TIMEOUT`` of 40, 115
+at 511). It is so whenever no more than that many contexts time out within
+any (1024 − ``TIMEOUT``) x 16 cycles. Otherwise a context can be visited after
+its age has wrapped from 1023 to below ``TIMEOUT``, and it is then not timed
+out at that visit. Its age reaches ``TIMEOUT`` again 16,384 counted cycles
+after it first did, and the bound applies from then.
 
 A released cell is passed to its egress queue within 512 cycles, because the
 release FIFO holds 256 cells and passes one every second cycle.

@@ -262,12 +262,72 @@ is frozen. The age reaches ``TIMEOUT`` at most 16 x ``TIMEOUT`` counted cycles
 after the stamp is loaded, and a released cell reaches its egress queue
 within 512 cycles (interface specification, section 4.3).
 
+E is limited by the visits in the span, not by the buffer. Between two
+visits of X the sweep visits every other context once, except that the three
+other contexts of X's group can be visited both after X in the group in
+progress and before X in X's next visit. E is therefore at most
+511 + 3 = 514, and N at most 3,357 + 42 x 514 = 24,945 cycles. Only those
+three contexts can be timed out twice in one span, and only when it lasts
+longer than (``TIMEOUT`` − 1) x 16 counted cycles, which it does whenever N
+comes near the age range.
+
+The figure given here before, E at most 255 and N at most 14,067 cycles, was
+wrong, because the cells that the early visits of a pass give up drain
+within 512 cycles and are taken again by contexts that are visited later in
+the same pass. The buffer bounds only the contexts that wait at one time.
+The contexts timed out within any 16 x (``TIMEOUT`` − 1) counted cycles were
+all waiting when that interval began, so at most 255 of them besides X. A
+span that leaves the age range is longer than one such interval for every
+``TIMEOUT`` up to 511, so the buffer allows at least 2 x 255 = 510 timeouts
+in it and gives no useful bound.
+
 The bound holds while N stays below the rest of the age range,
-(1024 − ``TIMEOUT``) x 16 cycles. That is so for every ``TIMEOUT`` up to 511
-while E is at most 115. Every waiting context holds a buffer cell, so E is
-at most 255 and N at most 14,067 cycles, which is inside the range for a
-``TIMEOUT`` up to 144. Beyond that a context visited after its age has wrapped
-is timed out one age range (16,384 counted cycles) later.
+(1024 − ``TIMEOUT``) x 16 cycles, which is 15,744 cycles at the minimum
+``TIMEOUT`` of 40 and 8,208 cycles at 511. The largest E that keeps N below it
+is the integer part of ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42. No
+``TIMEOUT`` covers the worst E of 514, since 24,945 cycles exceed even 15,744.
+The table below gives the largest E for some values of ``TIMEOUT``.
+
+===========  ==============  =========
+``TIMEOUT``  Age range       Largest E
+===========  ==============  =========
+40           15,744 cycles   294
+64           15,360 cycles   285
+128          14,336 cycles   261
+256          12,288 cycles   212
+384          10,240 cycles   163
+511          8,208 cycles    115
+===========  ==============  =========
+
+The condition is met when at most that many contexts time out within any
+(1024 − ``TIMEOUT``) x 16 cycles, because the sweep has then reached X
+before that time is up. At most 115 timeouts within any 8,208 cycles meets
+it for every ``TIMEOUT``. A timeout gives up at least one number, so a
+``TIMEOUT_COUNT`` that rises by no more than the largest E in that time is
+sufficient. The four planes carry at most 3,648 cells in 8,208 cycles, so
+115 timeouts in that time need about one cell in 32 to be lost. Scattered cell
+loss stays far below this. A plane that fails in mid-traffic can exceed it,
+because every context that lost a cell on that plane times out at about the
+same time.
+
+Beyond the condition a context can be visited after its age has wrapped from
+1023 to below ``TIMEOUT``. That visit writes nothing, and the age reaches
+``TIMEOUT`` again one age range (1,024 ticks, 16,384 counted cycles) after
+T. The bound of this section then applies from that cycle, so the release
+comes at most 16,384 counted cycles plus 3,357 + 42 x E cycles after T, with
+E counted in the new span. Every further span that breaks the condition adds
+another 16,384 counted cycles. No cell is lost or reordered, but the
+context's cells stay in the buffer for that time, and the credits for them
+are not returned.
+
+No RTL change is made in this release. A wider age stamp is the remedy for a
+later base-layer revision. Bits 63:39 of the context entry are unused and
+written as zero (section 3), so the stamp and the tick counter can grow to
+12 bits within the entry. The age range is then (4096 − ``TIMEOUT``) x 16
+cycles, at least 57,360 cycles, which is above the worst N of 24,945 cycles
+for every ``TIMEOUT`` up to 511, so the bound then holds under any traffic. An 11-bit stamp
+gives only (2048 − 511) x 16 = 24,592 cycles at a ``TIMEOUT`` of 511 and
+covers the worst E only up to a ``TIMEOUT`` of 488.
 
 4.5 Initialization
 ------------------
@@ -588,6 +648,86 @@ taps, or (the north payload row) leave a strip of wires only.
 Signals route on M1 to M7. M8 and M9 carry power from the top and hold the
 block's supply pins. The grid has M1 and M2 rails, M5 to M7 straps and an M8
 and M9 mesh, with M5 straps over each SRAM's M4 supply rails.
+
+11.1 Derivative rseq_wide
+-------------------------
+
+``rseq_wide`` is the same netlist in an outline 1.3 times as wide as tall, for
+a chip that places its blocks side by side in one row, with the fabric
+interface above the row and the packet editors below it. Data flows from north
+to south. The macros keep their orientations (N and FN), the rows stay
+horizontal and the SRAM pins stay on M4, so the floorplan is drawn again
+rather than turned. Its settings are ``flow/config_wide.mk`` over those of
+``rseq``, and ``make VARIANT=wide`` builds it. The targets below are the
+derivative's own, beside the locked limits, which it shares with ``rseq``.
+
+=====================  ===========================================================
+Item                   Target
+=====================  ===========================================================
+Outline                1.3 times as wide as tall, 56% utilization, die under 51,000 um2
+Fabric planes          North edge, plane 0 to plane 3 from west to east, each
+                       plane's pins together
+Egress stream          South edge, as close as the pin pitch allows, ``eg_ready``
+                       in the middle of the egress pins
+APB and resets         West edge, with ``scan_en``
+Scan data              East edge (``scan_in``, ``scan_out``)
+Clock pins             ``core_clk``, ``pclk`` and ``scan_clk`` together with both
+                       clock muxes and ``scan_mode``
+Layers                 Signals on M1 to M7, M8 and M9 power from the top
+=====================  ===========================================================
+
+At the core area of ``rseq`` the core is 244.134 um wide and 187.920 um tall,
+in a die of 248.454 x 192.240 um (47,763 um2). The strips from north to south
+add up to the core height as listed below.
+
+========================  ==========  ====================================================
+Strip, north to south     Height      Contents
+========================  ==========  ====================================================
+Receivers                 16.22 um    The four plane receivers under their pins
+Lane banks                43.49 um    Twelve banks in two rows of six, with the
+                                      descriptor RAM at their east end
+Queue manager band        44.21 um    Queue manager, attribute store, release FIFO,
+                                      allocator
+Payload banks             84.00 um    Two groups of four, flush with the south edge,
+                                      with the egress unit between them
+========================  ==========  ====================================================
+
+Each lane row is three mirrored pairs facing 16.2 um channels, 148.92 um, and
+the descriptor RAM (8.36 x 42 um) stands back to back with the last bank, so
+the rows and the RAM are 157.28 um wide and centred on the core. Row 0, the
+north row, holds lanes 0 and 1, and each lane's slot bank 2L, context bank L
+and slot bank 2L+1 stand side by side, so that a lane's banks face the
+channels that its logic fills. Each payload group is two facing pairs, back to
+back, 99.28 um wide, the west group flush with the west edge and the east
+group with the east edge. The 45.57 um between them holds the egress unit, and
+the egress output registers are held in a region 12 um deep along the egress
+pins. Write data cross the queue manager band on M5 and M7 over the lane banks
+and the band, and read data leave the payload channels towards the egress unit
+on M6 over the banks.
+
+The pins are placed by rule, every one on a track of its layer (M5 on the
+north and south edges, M4 on the west and east edges), as listed below.
+
+=====  ===========================================================  ====  =====================
+Edge   Ports                                                        Pins  Pitch and span
+=====  ===========================================================  ====  =====================
+North  ``fabP_*`` (P = 0 to 3, west to east), each plane centred     524   0.144 um, 18.72 um
+       on its quarter of the edge                                              a plane
+North  ``scan_mode``, ``core_clk``, ``pclk``, ``scan_clk`` at the    4     0.144 um
+       middle, between planes 1 and 2
+South  ``eg_*``, centred on the egress unit, ``eg_ready`` 267th      532   0.096 um, 50.98 um
+       of 532
+West   ``apb_*``, ``presetn``, ``core_rst_n``, ``scan_en``           84    0.144 um
+East   ``scan_in``, ``scan_out``                                     32    0.144 um
+=====  ===========================================================  ====  =====================
+
+The clock pins were placed on the west edge first, in the middle of the APB
+group. The tree from there reached 362.5 ps of insertion at SS, over the
+350 ps target, and the context banks could not be brought to their offset, so
+the clock pins moved to the middle of the north edge, above the lane rows
+(``runs/wide_floorplan.rst``). Both clock muxes are fixed next to the clock
+pins before placement, since the receivers' input registers on the ungated
+root would pull the core clock mux towards the fabric pins.
 
 12 Sizes and margins
 ====================
