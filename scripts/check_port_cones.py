@@ -16,7 +16,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 ENDPOINT = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG|fakeram)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7")
-BUFFER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
+BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7")
 CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ALIAS = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)

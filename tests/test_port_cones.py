@@ -42,3 +42,8 @@ def test_unknown_port_cannot_run():
 def test_missing_netlist_cannot_run(tmp_path):
     code, output = run(tmp_path / "none.v", "--port", "ready")
     assert code == 2, output
+
+
+def test_clock_inverter_counts_as_inverter():
+    code, output = run(CASES / "clock_inverter.v", "--port", "ready")
+    assert code == 0, output
