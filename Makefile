@@ -107,7 +107,7 @@ $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.stamp
 
 CTS_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS CTS_WIRE_LAYER \
            CTS_BUFFERS CTS_ROOT_BUFFER CTS_PORTS CTS_PORT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SKEW_SCHEDULE \
-           SKEW_TRUNK_BUFFER SKEW_BUFFER SKEW_TAP_BUFFER SKEW_TAP_DELAY SKEW_CLUSTER_SPAN SKEW_DELAY_BUFFER SKEW_TRIM_TRUNKS SKEW_TRIM_BUFFERS SKEW_TOLERANCE SKEW_MAX_DELAYS SKEW_MAX_OFFSET \
+           SKEW_TRUNK_BUFFER SKEW_BUFFER SKEW_TAP_BUFFER SKEW_TAP_DELAY SKEW_CLUSTER_SPAN SKEW_GROUP_SPANS SKEW_DELAY_BUFFER SKEW_TRIM_TRUNKS SKEW_TRIM_BUFFERS SKEW_TOLERANCE SKEW_MAX_DELAYS SKEW_MAX_OFFSET \
            BALANCE_CLOCKS BALANCE_ROOT_NET BALANCE_MAX_DELAYS
 
 cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
@@ -166,9 +166,9 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.stamp
 
 ECO_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS SKEW_TRIM_TRUNKS \
            ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_WRITE_HOLD_PINS ECO_WRITE_HOLD_UNCERTAINTY ECO_PORT_HOLD_PINS ECO_PORT_HOLD_UNCERTAINTY \
-           HOLD_MAX_BUFFER_PCT HOLD_REPAIR_OPTIONS DROUTE_END_ITER FILL_CELLS
+           HOLD_MAX_BUFFER_PCT HOLD_REPAIR_OPTIONS DROUTE_END_ITER FILL_CELLS ECO_LONG_WIRE ECO_LONG_WIRE_BUFFER
 
-eco: $(FLOW_BUILD)/eco_capture/$(DESIGN).odb
+eco: $(FLOW_BUILD)/$(ECO_LAST_STAGE)/$(DESIGN).odb
 
 $(FLOW_BUILD)/eco_shift/inputs.stamp: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/route/$(DESIGN).def $(SHIFT_SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
@@ -191,6 +191,17 @@ $(FLOW_BUILD)/eco_capture/inputs.stamp: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
 $(FLOW_BUILD)/eco_capture/$(DESIGN).odb: $(FLOW_BUILD)/eco_capture/inputs.stamp
 	$(call run_stage,eco_capture,ECO_MODE=capture $(LAYOUT_RUN) flow/eco.tcl)
 
+# A last functional round for setup alone, where a layout's first rounds
+# leave a few endpoints that the extracted routes show short
+export ECO_LAST_STAGE = $(if $(ECO_SETUP_ROUND),eco_setup,eco_capture)
+
+$(FLOW_BUILD)/eco_setup/inputs.stamp: $(FLOW_BUILD)/eco_capture/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/eco_capture/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
+	    --vars $(ECO_VARS)
+
+$(FLOW_BUILD)/eco_setup/$(DESIGN).odb: $(FLOW_BUILD)/eco_setup/inputs.stamp
+	$(call run_stage,eco_setup,ECO_MODE=setup $(LAYOUT_RUN) flow/eco.tcl)
+
 # ==============================================================================
 # Final layout, netlist and GDS
 # ==============================================================================
@@ -203,8 +214,8 @@ KIT_GDS     = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst
 
 final: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 
-$(FINAL)/inputs.stamp: $(FLOW_BUILD)/eco_capture/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/eco_capture/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/final.tcl \
+$(FINAL)/inputs.stamp: $(FLOW_BUILD)/$(ECO_LAST_STAGE)/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/$(ECO_LAST_STAGE)/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/final.tcl \
 	    --vars FILL_CELLS SRAM_POWER_MW
 
 $(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.stamp
@@ -352,4 +363,4 @@ ci: test-scripts bench-signoff place check check-test check-wide check-wide-test
 FORCE:
 
 clean-flow:
-	rm -rf $(foreach stage,synth floorplan grid place cts repair grt route eco_shift eco eco_capture final views,$(FLOW_BUILD)/$(stage))
+	rm -rf $(foreach stage,synth floorplan grid place cts repair grt route eco_shift eco eco_capture eco_setup final views,$(FLOW_BUILD)/$(stage))

@@ -159,6 +159,8 @@ export SKEW_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_SL
 export SKEW_BUFFER        = BUFx16f_ASAP7_75t_SL
 export SKEW_TAP_BUFFER    = BUFx16f_ASAP7_75t_SL
 export SKEW_CLUSTER_SPAN  = 70
+# Spans of single groups, in pairs of group and um
+export SKEW_GROUP_SPANS   =
 export SKEW_TAP_DELAY     = 40
 export SKEW_DELAY_BUFFER  = BUFx2_ASAP7_75t_R
 # Trim of each group: a trunk buffer of these, with or without one of the
@@ -210,6 +212,12 @@ export ECO_WRITE_HOLD_UNCERTAINTY = 30
 # The clock's 10 ps and 15 ps more at the fabric input registers' clock pins
 export ECO_PORT_HOLD_PINS         = u_rx*.inq_*/CLK
 export ECO_PORT_HOLD_UNCERTAINTY  = 25
+# A last functional round for setup alone after the capture round, when set
+export ECO_SETUP_ROUND            =
+# In that round, a gate on a failing path whose wire reaches further than
+# this, in um, gets a buffer beside it, when set
+export ECO_LONG_WIRE              =
+export ECO_LONG_WIRE_BUFFER       = BUFx12f_ASAP7_75t_SL
 # Decaps take the wide gaps, which keeps the filler count near the cell count.
 # SRAM powers for the drop estimate, in mW
 export SRAM_POWER_MW      = fakeram_256x128 1.5 fakeram7_128x64 0.6 fakeram7_256x32 0.5

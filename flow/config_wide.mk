@@ -65,3 +65,25 @@ export CLOCK_MUX_REACH    = 10
 # ==============================================================================
 
 export SKEW_SCHEDULE      = flow/skew_schedule_wide.tsv
+# The context banks' branches stand in the channels between facing banks,
+# one for each channel. With the span of rseq, one branch buffer stood on
+# the row above the banks, where VSS dropped by 2.27% (runs/wide_ir.rst).
+export SKEW_GROUP_SPANS   = context 30
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Leaves of BUFx6f and up: with BUFx4f leaves the egress slot registers in
+# the payload channels reached 354.8 ps of insertion (runs/wide_ir.rst).
+export CTS_BUFFERS        = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+# A fourth, functional round, for setup alone. A gate of the egress read
+# select in the east payload channel drove 70 um of wire at its largest size
+# and left eg_data[148] short by a few picoseconds (runs/wide_ir.rst).
+export ECO_SETUP_ROUND    = 1
+export ECO_LONG_WIRE      = 30

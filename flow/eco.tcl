@@ -7,11 +7,13 @@ source $::env(FLOW_DIR)/common.tcl
 # Three rounds: hold in shift mode first, whose scan paths on scan_clk the
 # functional round does not see, then every repair in functional mode, and
 # last hold in capture mode, where the paths between the two trees have a
-# hold check that the functional mode removes.
+# hold check that the functional mode removes. A layout may add a fourth,
+# functional round (ECO_SETUP_ROUND) for what the rounds' own routing left.
 set mode   $::env(ECO_MODE)
-set stage  [dict get {shift eco_shift func eco capture eco_capture} $mode]
-set source [dict get {shift route func eco_shift capture eco} $mode]
-set sdc    [dict get [list shift $::env(SHIFT_SDC_FILE) func $::env(SDC_FILE) capture $::env(CAPTURE_SDC_FILE)] $mode]
+set stage  [dict get {shift eco_shift func eco capture eco_capture setup eco_setup} $mode]
+set source [dict get {shift route func eco_shift capture eco setup eco_capture} $mode]
+set sdc    [dict get [list shift $::env(SHIFT_SDC_FILE) func $::env(SDC_FILE) capture $::env(CAPTURE_SDC_FILE) \
+                        setup $::env(SDC_FILE)] $mode]
 
 load_stage $source $::env(CORNERS)
 set_layers
@@ -89,7 +91,47 @@ if {$mode ne "shift"} {
 # uncertainty here.
 set_clock_uncertainty -hold $::env(ECO_PORT_HOLD_UNCERTAINTY) [get_pins $::env(ECO_PORT_HOLD_PINS)]
 
-if {$mode eq "func"} {
+# Setup round: a gate on a failing path that drives a long wire gets a
+# buffer beside it, since the repair leaves the gate at its largest size
+# with the whole wire on its output.
+if {$mode eq "setup" && $::env(ECO_LONG_WIRE) ne ""} {
+    set reach [ord::microns_to_dbu $::env(ECO_LONG_WIRE)]
+    set long_nets {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -sort_by_slack \
+                          -slack_max [expr {$::env(ECO_SETUP_MARGIN) / 1000.0}]] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} break
+            set driver [$iterm getInst]
+            set net [$iterm getNet]
+            if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+                lassign [$driver getLocation] x y
+                set farthest 0
+                foreach load [$net getITerms] {
+                    lassign [[$load getInst] getLocation] u v
+                    set farthest [expr {max($farthest, abs($u - $x) + abs($v - $y))}]
+                }
+                if {$farthest > $reach && [$net getName] ni $long_nets} { lappend long_nets [$net getName] }
+            }
+            if {[[$driver getMaster] isSequential]} break
+        }
+    }
+    set index 0
+    foreach name $long_nets {
+        set net [[ord::get_db_block] findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set buffer [insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+            -buffer_cell $::env(ECO_LONG_WIRE_BUFFER) -buffer_name eco_wire_buffer_$index -net_name eco_wire_net_$index]
+        set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+        $inst setLocation {*}[$driver getLocation]
+        $inst setPlacementStatus PLACED
+        puts "ECO: buffer beside [$driver getName] on $name"
+        incr index
+    }
+}
+
+if {$mode in {func setup}} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 }

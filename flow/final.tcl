@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage eco_capture
+load_stage $::env(ECO_LAST_STAGE)
 
 # The rows were filled before routing; this only confirms it.
 filler_placement $::env(FILL_CELLS)

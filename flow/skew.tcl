@@ -230,9 +230,14 @@ dict for {group names} $group_macros {
 # Clock pins that lie close together form a cluster with a branch buffer
 # at its centre, so that the trunk drives a few single wires and no
 # leaf hangs at the end of a long shared one.
-proc clusters_of {names} {
+# SKEW_GROUP_SPANS may give a group a span of its own.
+proc clusters_of {names group} {
     global block
-    set span [ord::microns_to_dbu $::env(SKEW_CLUSTER_SPAN)]
+    set span $::env(SKEW_CLUSTER_SPAN)
+    if {[info exists ::env(SKEW_GROUP_SPANS)] && [dict exists $::env(SKEW_GROUP_SPANS) $group]} {
+        set span [dict get $::env(SKEW_GROUP_SPANS) $group]
+    }
+    set span [ord::microns_to_dbu $span]
     set placed {}
     foreach name $names {
         lassign [iterm_location [[$block findInst $name] findITerm clk]] x y
@@ -270,7 +275,7 @@ dict for {group entry} $groups {
     }
     lassign [iterm_location [$gate findITerm GCLK]] x y
     set trunk [new_buffer $trunk_master skew_trunk $gated $x $y]
-    foreach cluster [clusters_of [dict get $entry macros]] {
+    foreach cluster [clusters_of [dict get $entry macros] $group] {
         set xs [lmap member $cluster { lindex $member 1 }]
         set ys [lmap member $cluster { lindex $member 2 }]
         set branch [new_buffer $trunk_master skew_branch [output_net $trunk] \
