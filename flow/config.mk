@@ -185,6 +185,8 @@ export BALANCE_MAX_DELAYS = 16
 # ==============================================================================
 
 export SETUP_MARGIN        = 15
+# More options of the setup repairs after the tree and at global route
+export SETUP_REPAIR_OPTIONS =
 export HOLD_MARGIN         = 8
 export HOLD_MAX_BUFFER_PCT = 10
 

@@ -79,6 +79,15 @@ export SKEW_GROUP_SPANS   = context 30
 export CTS_BUFFERS        = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # ==============================================================================
+# Repair
+# ==============================================================================
+
+# No cone of logic is rebuilt: at global route the repair had merged the
+# eg_ready select of 33 egress output flops into the gate before it, so that
+# eg_ready reached them through two gates (check_port_cones.py).
+export SETUP_REPAIR_OPTIONS = -skip_remap
+
+# ==============================================================================
 # ECO
 # ==============================================================================
 
@@ -87,3 +96,7 @@ export CTS_BUFFERS        = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7
 # and left eg_data[148] short by a few picoseconds (runs/wide_ir.rst).
 export ECO_SETUP_ROUND    = 1
 export ECO_LONG_WIRE      = 30
+# The ECO rounds repair on global-route estimates, which read the egress
+# select paths from the payload channels 10 to 30 ps faster than the
+# extraction that follows, so they aim further than in rseq.
+export ECO_SETUP_MARGIN   = 25

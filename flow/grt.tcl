@@ -33,9 +33,9 @@ write_reports $reports/before
 unset_case_analysis [get_ports $::env(SCAN_EN_PORT)]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_OPTIONS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_OPTIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 set_case_analysis 0 [get_ports $::env(SCAN_EN_PORT)]

@@ -159,3 +159,46 @@ written. The worst endpoints of all three modes in S12 are in
 ``signoff_release.rst``. The figures of runs 19 and 25 and of the releases
 before 1.1 are kept there, in the history of this file and in the records
 named in the table.
+
+3 Runs of rseq_wide
+===================
+
+The derivative ``rseq_wide`` is built by ``make VARIANT=wide`` in
+``build/wide`` from the synthesized netlist of release 1.2. Its runs are
+numbered on their own, W1 to W8, with the columns of section 1 from the
+functional ECO round. Each was judged by the project's clock check on its
+final layout, W3 also by the partial sign-off run Q1 (``--only
+slack,electrical``), and W8 by the whole sign-off run SW1. W5 stopped at
+global routing, and W6 and W7 were built in folders of their own on 4
+threads. The flow's areas of the runs other than W8 were not kept.
+
+====  ========  ==========  ========  ===============  ========  =====  =========  ====================
+Run   Reached   Setup WNS   TNS       Hold WNS SS/FF   Overflow  DRC    Area       Record
+====  ========  ==========  ========  ===============  ========  =====  =========  ====================
+W1    final     -13.6 ps    -32.9 ps  +22.2 / +10.8    0         0      \-         wide_floorplan.rst
+W2    final     +22.4 ps    0         +25.7 / +9.3     0         0      \-         wide_floorplan.rst
+W3    final     +6.7 ps     0         +29.7 / +11.2    0         0      \-         wide_floorplan.rst
+W4    final     -24.8 ps    -24.8 ps  +28.7 / +5.2     0         0      \-         wide_floorplan.rst
+W5    grt       \-          \-        \-               failed    \-     \-         wide_floorplan.rst
+W6    final     +28.7 ps    0         +30.6 / +7.3     0         0      \-         wide_floorplan.rst
+W7    final     +6.7 ps     0         +29.7 / +11.2    0         0      \-         wide_floorplan.rst
+W8    final     +6.7 ps     0         +29.7 / +11.2    0         0      26317 um2  wide_ir.rst
+W9    final     -44.1 ps    -1494 ps  +21.6 / +6.6     0         0      \-         wide_ir.rst
+W10   final     -70.0 ps    -133.9    +17.6 / +7.4     0         0      \-         wide_ir.rst
+W11   final     +25.0 ps    0         +20.8 / +6.0     0         0      \-         wide_ir.rst
+W12   final     +13.6 ps    0         +25.9 / +4.6     0         0      \-         wide_ir.rst
+W13   final     -29.4 ps    -62.1 ps  +29.1 / +5.4     0         0      \-         wide_ir.rst
+W14   final     -11.5 ps    -15.0 ps  +30.1 / +5.9     0         0      \-         wide_ir.rst
+W15   final     +1.5 ps     0         +29.8 / +5.7     0         0      \-         wide_ir.rst
+W16   final     -11.1 ps    -11.1 ps  +27.7 / +5.7     0         0      \-         wide_ir.rst
+W17   final     +14.4 ps    0         +28.2 / +2.2     0         0      \-         signoff_wide.rst
+====  ========  ==========  ========  ===============  ========  =====  =========  ====================
+
+W8 was judged by the whole sign-off run SW1, which failed static drop
+alone, and W9 to W17 by the project's clock check and partial sign-off runs
+(``runs/wide_ir.rst``). From W14 on, the timing columns give the fourth, setup
+round of the ECO. W9 to W13 were built in folders of their own, W14 and W15
+in one, and W16 and W17 in ``build/wide``. W17 is the layout of
+``rseq_wide``, judged by the whole sign-off run SW2. Their global routes left 2 to 74
+edges over their adjusted capacity (67 in W17), each with free tracks, and
+every run that reached the final layout routed without a violation.

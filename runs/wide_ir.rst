@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------------------
-.. wide_ir.rst  rseq_wide static drop, insertion and last setup, runs W9 to W15
+.. wide_ir.rst  rseq_wide static drop, insertion and last setup, runs W9 to W17
 .. ------------------------------------------------------------------------------
 
 =========================================================
-rseq_wide: static drop, insertion and last setup, W9 to W15
+rseq_wide: static drop, insertion and last setup, W9 to W17
 =========================================================
 
 1 Cause
@@ -44,13 +44,16 @@ W12    30 um for the context banks alone               1.756%      354.8 ps   +1
 W13    W12, clock tree leaves of BUFx6f and up         6.30 mV     340.2 ps   -16.8 ps
                                                        (flow)
 W14    W13, a fourth ECO round for setup alone         \-          341.5 ps   -0.008 ps
-W15    W14, a buffer beside a gate on a failing path   see 3       341.6 ps   see 3
+W15    W14, a buffer beside a gate on a failing path   1.757%      341.6 ps   +6.7 ps
        that drives more than 30 um of wire
+W16    W15, no cone of logic rebuilt by the setup      \-          \-         -11.1 ps (flow)
+       repairs after the tree and at global route
+W17    W16, the ECO rounds aim 25 ps, not 5 ps         see 3       337.5 ps   see 3
 =====  ==============================================  ==========  =========  =================
 
-The drop of W8, W9 and W12 and the setup of W8, W13 and W14 are those of
-sign-off runs (SW1 and partial runs with ``--only ir`` or ``--only slack``);
-the others are the flow's figures. The flow reads about 60% of the sign-off's
+The drop of W8, W9, W12 and W15 and the setup of W8, W13, W14 and W15 are
+those of sign-off runs (SW1 and partial runs with ``--only ir``, ``--only
+slack`` or both); the others are the flow's figures. The flow reads about 60% of the sign-off's
 drop, so its 9.92 mV for W8 stands for 2.265%.
 
 A denser grid (W9, W10) changed the drop at the branch buffer little and put
@@ -77,11 +80,23 @@ setup margin whose wire reaches more than 30 um gets a BUFx12f beside it
 before the repair. It placed one buffer and ended the round at +1.5 ps in
 the flow's view.
 
+W15 passed drop (1.757%), setup (+6.7 ps) and hold in a partial sign-off
+run, but its netlist failed the port-cone check: the setup repair at global
+route had rebuilt the ``eg_ready`` select of 33 egress output flops into the
+gate before it, so that ``eg_ready`` reached them through two gates, against
+the specification's last select (section 7). W16 turns off that rebuilding
+in the repairs after the tree and at global route (the ECO rounds never
+rebuild logic). The check passed, but the fourth round ended at -11.1 ps on
+``eg_data[149]``, again a select path from a payload channel, whose last
+buffer drove 29.5 fF at 165 ps of slew. The ECO rounds repair on global-route
+estimates, which read these paths 10 to 30 ps faster than the extraction
+that follows each round, so W17 lets them aim at 25 ps instead of 5 ps.
+
 3 Result
 ========
 
-W15 is built in ``build/wide`` as the layout of ``rseq_wide``, with the
-context span, the leaves and the fourth ECO round in
+W17 is built in ``build/wide`` as the layout of ``rseq_wide``, with the
+context span, the leaves, the repair options and the fourth ECO round in
 ``flow/config_wide.mk``. Its sign-off run and the project's checks are in
 ``runs/signoff_wide.rst``. None of these settings reaches ``rseq``: its
 final DEF and GDS were rebuilt after each change of the shared scripts and
