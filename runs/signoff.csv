@@ -14,3 +14,18 @@ rseq,setup_slack_ns,0.031743
 rseq,synth_cells,46710
 rseq,timed_endpoints,102562
 rseq,wire_length_um,730795
+rseq_wide,bench_cycles_per_cell,2
+rseq_wide,cell_area_um2,10194.3
+rseq_wide,cell_power_mw,22.8359
+rseq_wide,core_area_um2,45877.7
+rseq_wide,die_area_um2,47762.8
+rseq_wide,excepted_endpoints,190
+rseq_wide,exceptions,33
+rseq_wide,hold_slack_ns,0.011959
+rseq_wide,max_delays_ns,0.7
+rseq_wide,period_ns,0.8
+rseq_wide,power_mw,101.332
+rseq_wide,setup_slack_ns,0.0303
+rseq_wide,synth_cells,46710
+rseq_wide,timed_endpoints,102562
+rseq_wide,wire_length_um,811378
