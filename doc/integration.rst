@@ -26,6 +26,11 @@ unless a section names another run. What changed for the chip since release
 1.1 is listed in section 14, and what changed from release 1.0.1 to 1.1 in
 section 15.
 
+The derivative ``rseq_wide``, the same netlist in an outline 1.3 times as
+wide as tall with the fabric on the north edge and the egress stream on the
+south edge, has a hand-off set of its own in ``handoff/rseq_wide/``, and
+section 16 gives what differs for the chip.
+
 2 Hand-off set
 ==============
 
@@ -876,3 +881,124 @@ pclk tree              earliest, latest  +6.6 to +19.3        +4.0 to +12.2
 
 The shift and capture models change in the same way, and every model was
 checked again against flat timing (section 10).
+
+16 Derivative rseq_wide
+=======================
+
+``rseq_wide`` is the same netlist as release 1.2 in an outline 1.3 times as
+wide as tall, for a chip that places its blocks side by side in one row,
+with the fabric interface above the row and the packet editors below it. Its
+function, ports, protocols, constraints and port budgets are those of
+``rseq`` at 800 ps, and only the outline, the pins and the layout differ
+(specification, section 11.1). ``make VARIANT=wide handoff`` builds its
+hand-off set from ``build/wide/flow/final``, and ``handoff/rseq_wide/`` keeps
+its text views and manifest, from layout run W17. The files keep the cell name
+``rseq``. The figures of this section are those of W17 and of its whole
+sign-off run SW2 (``signoff/rseq_wide.toml``), unless a line names another.
+
+16.1 Outline and pins
+---------------------
+
+The die is 248.454 um wide and 192.240 um tall (47,763 um2), and the core is
+244.134 x 187.920 um. Every pin sits on a track of its layer as listed below,
+0.024 um wide and 0.084 um deep as in ``rseq``.
+
+=====  ===========================================================  =====  =====  ==========================
+Edge   Ports                                                        Pins   Layer  Span (um from the corner
+                                                                                  at the origin)
+=====  ===========================================================  =====  =====  ==========================
+North  ``fab0_*``                                                   131    M5     x 23.292 to 42.012
+North  ``fab1_*``                                                   131    M5     x 84.348 to 103.068
+North  ``scan_mode``, ``core_clk``, ``pclk``, ``scan_clk``           4      M5     x 123.996 to 124.428
+North  ``fab2_*``                                                   131    M5     x 145.356 to 164.076
+North  ``fab3_*``                                                   131    M5     x 206.412 to 225.132
+South  ``eg_*``, ``eg_ready`` at x 124.236 (267th of 532)           532    M5     x 98.700 to 149.676
+West   ``apb_*``, ``presetn``, ``core_rst_n``, ``scan_en``          84     M4     y 90.108 to 102.060
+East   ``scan_in``, ``scan_out``                                    32     M4     y 93.852 to 98.316
+=====  ===========================================================  =====  =====  ==========================
+
+Within a plane the order is ``data[0]`` to ``data[63]``, ``valid``,
+``head``, ``credit`` and ``data[64]`` to ``data[127]``, 0.144 um apart. The
+egress pins are 0.096 um apart in the order ``eg_data[0]`` to
+``eg_data[255]``, ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_len``,
+``eg_ready``, ``eg_ctx`` and ``eg_data[256]`` to ``eg_data[511]``. The clock
+pins stand in the middle of the north edge, not on the west edge with the
+APB pins, because the tree from the west edge missed the 350 ps insertion
+target (``runs/wide_floorplan.rst``). pclk therefore enters at the middle of
+the north edge, away from the APB pins on the west edge. The register file
+stands at about (165, 136) um, where the core's counters are, so the APB
+paths cross the block, which their 5 ns budgets absorb.
+
+16.2 Clocks and port timing
+---------------------------
+
+The core tree's insertion is 337.5 ps at SS, with 41.7 ps of skew among the
+unscheduled flops and the port registers within 19.4 ps of the mean
+arrival. The mean core_clk arrival is 319.8, 237.6 and 193.8 ps at SS, TT
+and FF, 5.4, 10.1 and 12.6 ps earlier than that of ``rseq``, which the
+chip's tree balances as it does for ``rseq``. The context banks stand at
+-49.3 ps and the payload banks at -3.7 ps (skew schedule report). The worst
+slacks of each interface in SW2 are listed below.
+
+====================  ======  ======  ============  ============
+Ports                 Input   Output  Setup at SS   Hold at FF
+                      delay   delay
+====================  ======  ======  ============  ============
+``fabP_valid``,       400 ps  \-      +80.4 ps      +15.8 ps
+``fabP_head``,
+``fabP_data``
+``fabP_credit``       \-      400 ps  +78.7 ps      +77.4 ps
+``eg_ready``          445 ps  \-      +32.6 ps      +25.2 ps
+``eg_*`` outputs      \-      355 ps  +47.4 ps      +69.5 ps
+``apb_*`` inputs      5 ns    \-      +3,874 ps     \-
+``apb_*`` outputs     \-      5 ns    +4,437 ps     +126.8 ps
+====================  ======  ======  ============  ============
+
+The hold entry of the APB inputs is not listed, because the worst hold path
+of every register that they reach starts at its scan input. As in ``rseq``,
+a packet editor that launches ``eg_ready`` later than 445 ps after the
+block's mean clock arrival eats into its margin.
+
+The functional models' arcs differ from those of ``rseq`` as listed below,
+as the range over each interface's pins of the arc at the smallest
+transition and load (``scripts/model_arc_diff.py`` on the models of run 40
+and of W17). A positive change is a later clock-to-output or a larger setup
+or hold requirement. The APB arcs grow with the distance from the west edge
+to the register file.
+
+=====================  ================  ===================  ===================
+Interface              Arc               Change at SS (ps)    Change at FF (ps)
+=====================  ================  ===================  ===================
+``fabP_data``          setup / hold      -18.9 to +0.5 /      +7.0 to +62.2 /
+                                         -9.3 to +53.0        -21.2 to +14.1
+``fabP_valid``         setup / hold      -44.0 to +18.7 /     +0.3 to +9.8 /
+                                         -15.0 to +39.1       -14.7 to -5.8
+``fabP_head``          setup / hold      -39.7 to -14.6 /     -5.9 to +9.3 /
+                                         +14.3 to +34.4       -17.7 to -0.7
+``fabP_credit``        clock-to-output   -41.9 to +53.2       -31.1 to +7.8
+``eg_ready``           setup / hold      +6.3 to +9.0 /       +34.0 to +38.5 /
+                                         +1.4 to +5.2         -18.1 to -14.5
+``eg_*`` outputs       clock-to-output   -21.1 to +66.8       -1.9 to +38.1
+``apb_*`` inputs       setup / hold      +182.5 to +280.6 /   +88.1 to +132.2 /
+                                         -240.9 to -58.8      -110.1 to -35.8
+``apb_*`` outputs      clock-to-output   +120.1 to +301.7     +63.4 to +138.8
+core_clk tree          earliest, latest  -25.2 to -0.9        -25.9 to -10.5
+pclk tree              earliest, latest  -15.5 to +0.1        +0.6 to +5.0
+=====================  ================  ===================  ===================
+
+Every model of the set was checked against flat timing, within 1.11 ps in
+func, 1.06 ps in shift and 2.04 ps in capture (limit 5 ps).
+
+16.3 Power and scan
+-------------------
+
+The power grid is that of ``rseq``, with the supply pins on the M9 straps
+(positions in ``rseq.lef``). The standard cells draw 22.84 mW at the
+workload and the typical corner at 1.25 GHz, against 22.12 mW in ``rseq``,
+and the block 42.54 mW with the specification's SRAM figures (19.7 mW). The
+static drop is 1.76% on VDD and 1.74% on VSS, with the supplies on the M9
+pins. The scan chains are those of ``rseq``, 16 chains of 972 and 973 flops,
+with their ports on the east edge, ``scan_en`` on the west edge and
+``scan_mode`` beside the clock pins, and ``rseq_scan_chains.txt`` of the set lists their
+order, which the placement decides. There are 98 spare cell groups
+(``rseq_spare_cells.txt``), 1.22% of the final cell area.

@@ -729,6 +729,16 @@ the clock pins moved to the middle of the north edge, above the lane rows
 pins before placement, since the receivers' input registers on the ungated
 root would pull the core clock mux towards the fabric pins.
 
+The schedule keeps the intents of ``rseq`` (context -50 ps, payload 0 ps),
+since the sign-off's timer gives the context banks +34.4 ps on the read side
+and +69.0 ps on the write side with them, and the payload write hold at FF
++26.3 ps. The context banks take one clock branch in each of the three
+channels between facing banks: with one branch for 70 um of clock pins, as
+in ``rseq``, a branch buffer stood on the first row above the banks and VSS
+dropped 2.27% there. The tree's leaves are BUFx6f and up, which keeps the
+egress slot registers in the payload channels within the 350 ps insertion
+target (``runs/wide_ir.rst``).
+
 12 Sizes and margins
 ====================
 

@@ -30,7 +30,7 @@ W4    W3, egress output registers in a region     372.9 ps   56.4    17.5       
 W5    W4, selects and slot registers held too     \-         \-      \-         global route failed
 W6    W4 with selects, tree slew limit 55 ps      369.2 ps   46.4    21.1       +28.7, +30.6 / +7.3
 W7    W3 again, 4 threads                         344.7 ps   27.6    15.2       +6.7, +29.7 / +11.2
-W8    W3 settings, the layout of rseq_wide        see 4      \-      \-         \-
+W8    W3 settings in build/wide                   344.7 ps   27.6    15.2       +6.7, +29.7 / +11.2
 ====  ==========================================  =========  ======  =========  ====================
 
 The limits are 350 ps of insertion and 80 ps of skew at SS, and 40 ps for the
@@ -97,13 +97,15 @@ the tree's slew limit to 55 ps. Its slacks improved (+28.7 ps), but the
 insertion stayed at 369.2 ps.
 
 No region was kept: each one moved the egress gate and lengthened its
-branch past the insertion limit. The W3 arrangement stands, with ``eg_ready``
-positive in every mode and corner, and its margin is listed among the open
-items of the README.
+branch past the insertion limit. The W3 arrangement stands. In W17, whose ECO
+rounds aim at 25 ps of setup (``runs/wide_ir.rst``), ``eg_ready`` into the
+egress output registers has +32.6 ps at SS, against +33.7 ps in ``rseq``.
 
 4 Run W8
 ========
 
 W8 is W3's arrangement built in ``build/wide`` with the committed settings
 at 8 threads. W7 had shown that W3's layout repeats exactly at 4 threads.
-Its sign-off and the project's checks are in ``runs/signoff_wide.rst``.
+The whole sign-off run SW1 on W8 passed every check but static drop on VSS
+(2.265%). The runs that mended it, W9 to W17, are in ``runs/wide_ir.rst``,
+and W17 is the layout of ``rseq_wide``.

@@ -2,9 +2,9 @@
 .. wide_ir.rst  rseq_wide static drop, insertion and last setup, runs W9 to W17
 .. ------------------------------------------------------------------------------
 
-=========================================================
+===========================================================
 rseq_wide: static drop, insertion and last setup, W9 to W17
-=========================================================
+===========================================================
 
 1 Cause
 =======

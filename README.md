@@ -20,6 +20,13 @@ cyan rings mark the 74 spare cell groups.
 
 ## Status
 
+Release 1.3 adds the derivative `rseq_wide`, the same netlist in an outline
+1.3 times as wide as tall with the fabric on the north edge and the egress
+stream on the south edge. It is **signed off** at commit dd5305c (layout run
+W17): its whole sign-off run SW2 ended in **SIGNOFF PASS** with 30 checks
+passed, and its figures are in the section Release 1.3 below. `rseq` itself
+stays as released in 1.2 and rebuilds the same final DEF and GDS.
+
 The block is **signed off** as release 1.2 at commit eee6f1c (layout run
 40), the block at the faster speed grade, core_clk at 1.25 GHz (800 ps)
 against 1.125 GHz for release 1.1, with every other target of release 1.1
@@ -153,6 +160,26 @@ its own timing is the flat timing.
 - No metal-only change was tried on a spare group, and the spare flops are
   not timed, since their clock pins are tied. Their ungated clock leaves lie
   1.2 to 84.1 um away.
+- The timeout release bound (doc/plan.rst, section 4.4.1), 3,357 cycles plus
+  42 for each other context timed out meanwhile, stays inside the age range
+  only while at most ((1024 - TIMEOUT) x 16 - 3,358) / 42 other contexts time
+  out in that span (115 at a TIMEOUT of 511, 294 at 40), and up to 514 can,
+  since cells given up early in a sweep pass are taken again by contexts
+  visited later in it. Beyond that a context is timed out one age range
+  (16,384 counted cycles) late, with no cell lost or reordered. The earlier
+  figure (at most 255, 14,067 cycles) was wrong. No RTL change is made: a
+  12-bit age stamp in the unused bits 63:39 of the context entry removes the
+  limit in a later base-layer revision.
+- `rseq_wide` meets its targets with settings of its own (the context banks'
+  clock branches in the channels, BUFx6f leaves, no logic rebuilt by the
+  setup repairs, a fourth ECO round aiming at 25 ps), and its layout moved by
+  tens of picoseconds on the egress paths with every change of the grid or
+  the tree (runs/wide_ir.rst). Its gated registers come 9.2 ps after the free
+  ones at SS, against a 10 ps limit.
+- `rseq_wide`'s clock pins stand in the middle of the north edge, not on the
+  west edge with the APB pins, since the tree from the west edge missed the
+  350 ps insertion target. pclk is routed there by the chip, and the register
+  file stands about 165 um from the APB pins, which the 5 ns budgets absorb.
 
 ### RTL changes after the freeze
 
@@ -189,6 +216,89 @@ to those of release 1.1, cycle for cycle from reset (`make equiv-ports` with
 the equivalence tool, and `make equiv-gated` with the receivers' unit gates
 modelled), and the bench passes unchanged. The runs that decided it are in
 runs/speed_grade.rst.
+
+## Release 1.3: the derivative rseq_wide
+
+`rseq_wide` is the same netlist as release 1.2 in an outline 1.3 times as
+wide as tall, for a chip that places its blocks side by side in one row: the
+fabric planes on the north edge, the egress stream on the south edge, APB and
+resets on the west edge, scan data on the east edge, and the clock pins with
+both clock muxes in the middle of the north edge. The RTL, the synthesized
+netlist (the same file, byte for byte), the constraints, the bench and the
+locked limits are those of release 1.2 at 800 ps. `make VARIANT=wide` builds
+it in `build/wide` from `flow/config_wide.mk`, its sign-off configuration is
+`signoff/rseq_wide.toml`, which includes the locked limits unchanged, and
+its hand-off set is in `handoff/rseq_wide/`. The floorplan, its strips and
+its pins are in doc/plan.rst, section 11.1, and what the chip needs in
+doc/integration.rst, section 16.
+
+![Routed layout of rseq_wide](doc/layout_wide.png)
+
+The picture shows the final layout of run W17 (244.1 x 187.9 um core, drawn
+from its final DEF by `make VARIANT=wide final`) as the density of standard
+cells: the twelve lane banks in two rows of six under the receiver strip, the
+descriptor RAM at their east end, the queue manager band across the middle,
+and the payload banks in two groups of four along the south edge with the
+egress unit between them. The cyan rings mark the spare cell groups.
+
+`rseq_wide` is **signed off** at commit dd5305c (layout run W17, flow of
+commit 94ff748). The whole sign-off run SW2 (`make VARIANT=wide signoff
+SIGNOFF_FLAGS=--record`) in the working folder ended in **SIGNOFF PASS** with
+30 checks passed and recorded its figures under its own name in
+`runs/signoff.csv`, with the project's checks, the view checks and the
+comparison with its hand-off manifest passing in the same run. The first
+whole run, SW1 on run W8, failed static drop on VSS (2.265%) and nothing
+else. The runs that decided the floorplan, the clock pins and the drop are in
+`runs/wide_floorplan.rst` and `runs/wide_ir.rst`, and the sign-off record in
+`runs/signoff_wide.rst`. The figures below are SW2's unless a row names
+another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Outline (`check_floorplan.py` with `flow/config_wide.mk`) | 1.3 times as wide as tall, 56%, die under 51,000 um2 | core 244.13 x 187.92 um (aspect 0.770 as height over width), 57.3% utilization, die 47,763 um2 | W17 check, SW2 |
+| Pin edges and order | fabric north, plane 0 to 3 west to east; egress south, compact, `eg_ready` in the middle; APB west; scan data east | met; egress pins 0.096 um apart over 50.98 um, `eg_ready` 267th of 532 | W17 check |
+| Clock pins | with both clock muxes, west edge first | middle of the north edge, muxes 2.6 um from the pins; from the west edge the tree reached 362.5 ps (runs/wide_floorplan.rst) | W2, W17 check |
+| Setup slack, func, SS / TT / FF | >= 0 | +30.3 / +107.4 / +141.9 ps | SW2 |
+| Hold slack, func, SS / TT / FF | >= 0 | +32.8 / +22.1 / +12.0 ps | SW2 |
+| Setup and hold slack, shift and capture, SS / TT / FF | >= 0 | setup +5,877 / +6,227 / +6,417 ps, hold +32.8 / +22.1 / +12.0 ps | SW2 |
+| `eg_ready` into the egress output registers, SS | >= 0 | +32.6 ps (rseq +33.7 ps) | SW2 |
+| Fabric inputs into the receivers' input registers, SS / FF hold | >= 0 | +80.4 / +15.8 ps (rseq +70.3 / +21.7 ps) | SW2 |
+| Hold on the payload write pins at FF | >= +5 ps | +26.3 ps | W17 skew schedule report |
+| Context banks, read and write side at SS | >= +10 ps each | +34.4 / +69.0 ps | W17 skew schedule report |
+| Standard-cell power at the workload, typical corner (`power_mw` less `macro_power_mw`) | <= 24.0 mW | 22.84 mW at 1.25 GHz (rseq 22.12 mW); `power_mw` 101.33 mW with each SRAM counted twice mW | SW2 goals |
+| Period of core_clk (goal `period_ns`) | <= 0.800 ns | 0.800 ns | SW2 goals |
+| Static IR drop per rail | <= 2% | 1.76% VDD, 1.74% VSS (2.27% VSS in SW1 on W8) | SW2 ir |
+| Slew, capacitance, fanout; DRC, LVS, routing | within limits, clean | 0 violations in all three modes at SS, TT and FF; DRC, LVS and routing pass | SW2 |
+| Insertion delay at SS | <= 350 ps | 337.5 ps | W17 check_clock_tree.py |
+| Skew among unscheduled flops | <= 80 ps | 41.7 ps | W17 check_clock_tree.py |
+| Port registers from the mean arrival | <= 40.0 ps | 19.4 ps | W17 check_clock_tree.py |
+| Scheduled offsets at SS (context -50 ps, payload 0 ps) | within 10 ps of the intent, none beyond 150 ps | -49.3 ps, -3.7 ps | W17 check_offsets.py |
+| Gated registers' mean arrival against the free ones, SS / FF | within 10 ps | +9.2 / +4.5 ps | W17 skew schedule report |
+| APB tree against the core tree in func, shift and capture | balanced | pclk registers at 296.1 ps against core_clk at 288.5 ps (SS); shift and capture hold pass | SW2 clocks, slack |
+| Hold-buffer area of cell area | <= 10% | 1.96% | W17 check_hold_buffers.py |
+| SLVT share of cells | <= 35% | 12.2% | W17 check_vt_share.py |
+| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | W17 check_sync_adjacent.py |
+| Spare cells | about 1% of the cell area | 98 groups, 124.3 um2, 1.22% of the final cell area (1.34% at placement) | W17 place log |
+| Scan shift through all 16 chains; four-state run of the netlist | 0 mismatches; 0 unknown | 0; 0 | W17 checks |
+| Equivalence of the netlist | equal | equal (`make VARIANT=wide equiv`), failing on a changed gate | W17 |
+| Timing models against flat timing, func / shift / capture | within 5 ps | 1.11 / 1.06 / 2.04 ps | W17 model-check |
+| Hand-off views against the layout | equal | pass | SW2 view-checks |
+| Throughput, coverage, mutants | 2.0, 90%, 26 of 30 and 14 of 20 | 2.00, 100% of lines and branches, 27 of 30 and 18 of 20 with the survivors of rseq (1, 20, 26, 92, 101) | SW2 |
+
+The runs of release 1.3 are listed below.
+
+| Run | Command | Result |
+|---|---|---|
+| SW1 | `make VARIANT=wide signoff SIGNOFF_FLAGS=--record` on W8 | SIGNOFF FAIL on static drop alone (VSS 2.265%), 29 checks passed; 34 minutes |
+| Q1, Q15, Q17 | `signoff run signoff/rseq_wide.toml --only slack,electrical` on W3, with `ir` on W15 and W17 | pass; drop 1.76% in W15 and W17 (the partial runs of W9, W12, W13 and W14 are in runs/wide_ir.rst) |
+| SW2 | `make VARIANT=wide signoff SIGNOFF_FLAGS=--record` on W17 | SIGNOFF PASS, 30 checks passed, figures recorded; own checks, view checks and manifest comparison pass; 36 minutes |
+| S14 | `make signoff` (rseq) as committed, clean checkout of 4bd8730, empty build folder | @S14@ |
+| CI | `.ci/run` with an empty HOME, second clean checkout of 4bd8730, beside S14 | @CI@ |
+
+`rseq` stays as released: the shared scripts gained settings that are empty
+for it, and after each change its final DEF and GDS were rebuilt equal to the
+checksums of its hand-off manifest (`make check-release`, which fails on a
+DEF with one cell moved, `make check-release-test`).
 
 ## Release 1.2
 
@@ -309,12 +419,17 @@ inputs changes.
 | `make equiv-ports`, `make equiv-gated` | the receiver and egress units against release 1.1, by the equivalence tool and with the unit gates modelled; each has a `-test` target that must fail on a broken copy |
 | `make signoff` | every level from a clean checkout to GDS, the views, the `signoff` command, the own checks and the view checks |
 | `make model` | the Murphi models (outside CI) |
+| `make VARIANT=wide <target>` | the same targets for the derivative `rseq_wide` (settings `flow/config_wide.mk`, build folder `build/wide`, sign-off `signoff/rseq_wide.toml`, hand-off set `handoff/rseq_wide/`) |
+| `make check-wide`, `make check-wide-test` | `rseq_wide`'s placed layout against its own floorplan targets, and against `rseq`'s, which it must miss |
+| `make check-release`, `make check-release-test` | the final DEF and GDS against the checksums of the committed hand-off manifest, and a DEF with one cell moved, which must fail; `make signoff` runs the first |
 | `make ci` | the test command of continuous integration |
 
 The test command is `make ci`. It runs the reference-model and check-script
 tests, `signoff run --only lock,design,bench,coverage,mutants` on the 8 jobs
-of `make signoff`, the flow through placement with its checks, `signoff run
---early` on the placed DEF and the equivalence proof of the placed netlist.
+of `make signoff`, the flow through placement with its checks, the same for
+`rseq_wide` with its floorplan check and the check that must fail on it with
+`rseq`'s targets, `signoff run --early` on the placed DEF and the
+equivalence proof of the placed netlist.
 `.ci/run` installs what it needs and calls it. From a clean checkout of commit
 eee6f1c with an empty HOME it passed in 15 minutes 22 seconds on this
 machine's 15 cores, beside a whole sign-off run, the mutants taking about 11
@@ -323,8 +438,9 @@ minutes of it. At commit ef5f968 it took 20 minutes 48 seconds.
 ## Tools
 
 The `signoff` command installed on the machine is a required tool: it is the
-project's sign-off, configured in `signoff/rseq.toml` with the specification's
-limits in `signoff/rseq.limits.toml`. Only SIGNOFF PASS counts as signed off.
+project's sign-off, configured in `signoff/rseq.toml` and, for the derivative,
+`signoff/rseq_wide.toml`, both with the specification's limits in
+`signoff/rseq.limits.toml`. Only SIGNOFF PASS counts as signed off.
 The tools that run each flow step, with their versions, are listed in
 `tools/README.rst`.
 
