@@ -257,7 +257,7 @@ another run.
 |---|---|---|---|
 | Outline (`check_floorplan.py` with `flow/config_wide.mk`) | 1.3 times as wide as tall, 56%, die under 51,000 um2 | core 244.13 x 187.92 um (aspect 0.770 as height over width), 57.3% utilization, die 47,763 um2 | W17 check, SW2 |
 | Pin edges and order | fabric north, plane 0 to 3 west to east; egress south, compact, `eg_ready` in the middle; APB west; scan data east | met; egress pins 0.096 um apart over 50.98 um, `eg_ready` 267th of 532 | W17 check |
-| Clock pins | with both clock muxes, west edge first | middle of the north edge, muxes 2.6 um from the pins; from the west edge the tree reached 362.5 ps (runs/wide_floorplan.rst) | W2, W17 check |
+| Clock pins | with both clock muxes, west edge first | middle of the north edge, the muxes 2.5 and 2.7 um from them; from the west edge the tree reached 362.5 ps (runs/wide_floorplan.rst) | W2, W17 check |
 | Setup slack, func, SS / TT / FF | >= 0 | +30.3 / +107.4 / +141.9 ps | SW2 |
 | Hold slack, func, SS / TT / FF | >= 0 | +32.8 / +22.1 / +12.0 ps | SW2 |
 | Setup and hold slack, shift and capture, SS / TT / FF | >= 0 | setup +5,877 / +6,227 / +6,417 ps, hold +32.8 / +22.1 / +12.0 ps | SW2 |
@@ -265,7 +265,7 @@ another run.
 | Fabric inputs into the receivers' input registers, SS / FF hold | >= 0 | +80.4 / +15.8 ps (rseq +70.3 / +21.7 ps) | SW2 |
 | Hold on the payload write pins at FF | >= +5 ps | +26.3 ps | W17 skew schedule report |
 | Context banks, read and write side at SS | >= +10 ps each | +34.4 / +69.0 ps | W17 skew schedule report |
-| Standard-cell power at the workload, typical corner (`power_mw` less `macro_power_mw`) | <= 24.0 mW | 22.84 mW at 1.25 GHz (rseq 22.12 mW); `power_mw` 101.33 mW with each SRAM counted twice mW | SW2 goals |
+| Standard-cell power at the workload, typical corner (`power_mw` less `macro_power_mw`) | <= 24.0 mW | 22.84 mW at 1.25 GHz (rseq 22.12 mW); `power_mw` 101.33 mW with each SRAM counted twice | SW2 goals |
 | Period of core_clk (goal `period_ns`) | <= 0.800 ns | 0.800 ns | SW2 goals |
 | Static IR drop per rail | <= 2% | 1.76% VDD, 1.74% VSS (2.27% VSS in SW1 on W8) | SW2 ir |
 | Slew, capacitance, fanout; DRC, LVS, routing | within limits, clean | 0 violations in all three modes at SS, TT and FF; DRC, LVS and routing pass | SW2 |
