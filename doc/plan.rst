@@ -699,9 +699,11 @@ north row, holds lanes 0 and 1, and each lane's slot bank 2L, context bank L
 and slot bank 2L+1 stand side by side, so that a lane's banks face the
 channels that its logic fills. Each payload group is two facing pairs, back to
 back, 99.28 um wide, the west group flush with the west edge and the east
-group with the east edge. The 45.57 um between them holds the egress unit, and
-the egress output registers are held in a region 12 um deep along the egress
-pins. Write data cross the queue manager band on M5 and M7 over the lane banks
+group with the east edge. The 45.57 um between them holds the egress unit,
+whose slot registers the placer keeps in the payload channels next to the
+banks' read pins. Holding them, or the output registers, between the groups
+lengthened the egress clock branch past the insertion target or overflowed
+global routing (``runs/wide_floorplan.rst``). Write data cross the queue manager band on M5 and M7 over the lane banks
 and the band, and read data leave the payload channels towards the egress unit
 on M6 over the banks.
 
