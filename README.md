@@ -293,7 +293,7 @@ The runs of release 1.3 are listed below.
 | Q1, Q15, Q17 | `signoff run signoff/rseq_wide.toml --only slack,electrical` on W3, with `ir` on W15 and W17 | pass; drop 1.76% in W15 and W17 (the partial runs of W9, W12, W13 and W14 are in runs/wide_ir.rst) |
 | SW2 | `make VARIANT=wide signoff SIGNOFF_FLAGS=--record` on W17 | SIGNOFF PASS, 30 checks passed, figures recorded; own checks, view checks and manifest comparison pass; 36 minutes |
 | S14 | `make signoff` (rseq) as committed, clean checkout of 4bd8730, empty build folder | @S14@ |
-| CI | `.ci/run` with an empty HOME, second clean checkout of 4bd8730, beside S14 | @CI@ |
+| CI | `.ci/run` with an empty HOME, second clean checkout of 4bd8730, beside S14 | pass in 20 minutes 12 seconds, with `rseq_wide`'s floorplan check and its check against `rseq`'s targets (1,189 misses, as there must be); mutants 27 of 30 and 18 of 20 with the same survivors |
 
 `rseq` stays as released: the shared scripts gained settings that are empty
 for it, and after each change its final DEF and GDS were rebuilt equal to the
@@ -431,9 +431,9 @@ of `make signoff`, the flow through placement with its checks, the same for
 `rseq`'s targets, `signoff run --early` on the placed DEF and the
 equivalence proof of the placed netlist.
 `.ci/run` installs what it needs and calls it. From a clean checkout of commit
-eee6f1c with an empty HOME it passed in 15 minutes 22 seconds on this
-machine's 15 cores, beside a whole sign-off run, the mutants taking about 11
-minutes of it. At commit ef5f968 it took 20 minutes 48 seconds.
+4bd8730 with an empty HOME it passed in 20 minutes 12 seconds on this
+machine's 15 cores, beside a whole sign-off run, the mutants taking about 13
+minutes of it. At commit eee6f1c it took 15 minutes 22 seconds.
 
 ## Tools
 
