@@ -292,7 +292,7 @@ The runs of release 1.3 are listed below.
 | SW1 | `make VARIANT=wide signoff SIGNOFF_FLAGS=--record` on W8 | SIGNOFF FAIL on static drop alone (VSS 2.265%), 29 checks passed; 34 minutes |
 | Q1, Q15, Q17 | `signoff run signoff/rseq_wide.toml --only slack,electrical` on W3, with `ir` on W15 and W17 | pass; drop 1.76% in W15 and W17 (the partial runs of W9, W12, W13 and W14 are in runs/wide_ir.rst) |
 | SW2 | `make VARIANT=wide signoff SIGNOFF_FLAGS=--record` on W17 | SIGNOFF PASS, 30 checks passed, figures recorded; own checks, view checks and manifest comparison pass; 36 minutes |
-| S14 | `make signoff` (rseq) as committed, clean checkout of 4bd8730, empty build folder | @S14@ |
+| S14 | `make signoff` (rseq) as committed, clean checkout of 4bd8730, empty build folder | SIGNOFF PASS, 31 checks passed (record 17 of 17), own checks and view checks pass, final DEF and GDS equal to run 40 and its manifest (`check-release`); make ended with status 0 after 50 minutes 34 seconds, beside CI |
 | CI | `.ci/run` with an empty HOME, second clean checkout of 4bd8730, beside S14 | pass in 20 minutes 12 seconds, with `rseq_wide`'s floorplan check and its check against `rseq`'s targets (1,189 misses, as there must be); mutants 27 of 30 and 18 of 20 with the same survivors |
 
 `rseq` stays as released: the shared scripts gained settings that are empty
