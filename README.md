@@ -25,7 +25,9 @@ Release 1.3 adds the derivative `rseq_wide`, the same netlist in an outline
 stream on the south edge. It is **signed off** at commit dd5305c (layout run
 W17): its whole sign-off run SW2 ended in **SIGNOFF PASS** with 30 checks
 passed, and its figures are in the section Release 1.3 below. `rseq` itself
-stays as released in 1.2 and rebuilds the same final DEF and GDS.
+stays as released in 1.2: `make signoff` from a clean checkout of 4bd8730
+(S14) ended in SIGNOFF PASS with 31 checks and rebuilt its final DEF and GDS
+with the checksums of its hand-off manifest.
 
 The block is **signed off** as release 1.2 at commit eee6f1c (layout run
 40), the block at the faster speed grade, core_clk at 1.25 GHz (800 ps)
