@@ -8,6 +8,8 @@ EQUIV_TOOL         = eqcheck
 EQUIV_BUILD        ?= build/equiv
 EQUIV_THREADS      = 4
 EQUIV_SCAN_OUTPUTS = scan_out
+# Layout stage whose netlist is proved; a functional ECO proves its final one.
+EQUIV_STAGE       ?= place
 
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
@@ -36,7 +38,7 @@ EQUIV_BAD_TO       = OR2x2_ASAP7_75t_R
 
 # Reference from the RTL, without the scan outputs, which the RTL ties low and
 # the flow drives from the stitched chains.
-equiv-inputs: place
+equiv-inputs: $(EQUIV_STAGE)
 	@test -d $(FLOW_BUILD)/synth/stages || (echo "equiv: no synthesis stages in $(FLOW_BUILD)/synth"; exit 1)
 	@rm -rf $(EQUIV_INPUTS)
 	@mkdir -p $(EQUIV_INPUTS)
@@ -44,7 +46,7 @@ equiv-inputs: place
 	    $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --threads $(EQUIV_THREADS) \
 	    --findings $(EQUIV_BUILD)/ref_findings.txt -o $(EQUIV_INPUTS)/ref.v $(RTL_FILES) \
 	    > $(EQUIV_BUILD)/ref.log 2>&1 || (tail -n 20 $(EQUIV_BUILD)/ref.log; exit 1)
-	EQUIV_DB=$(FLOW_BUILD)/place/$(DESIGN).odb EQUIV_NETLIST=$(EQUIV_BUILD)/placed.v \
+	EQUIV_DB=$(FLOW_BUILD)/$(EQUIV_STAGE)/$(DESIGN).odb EQUIV_NETLIST=$(EQUIV_BUILD)/placed.v \
 	    $(LAYOUT_TOOL) -threads $(EQUIV_THREADS) -no_init -no_splash -exit tools/equiv/write_netlist.tcl \
 	    > $(EQUIV_BUILD)/netlist.log 2>&1 || (tail -n 20 $(EQUIV_BUILD)/netlist.log; exit 1)
 	python3 tools/equiv/remove_ports.py $(EQUIV_BUILD)/placed.v $(EQUIV_INPUTS)/netlist.v \
