@@ -17,13 +17,16 @@ include tools/equiv.mk
 include tools/equiv_ports.mk
 include tests/tests.mk
 include model/model.mk
+include eco/eco.mk
+include tools/eco_wrap.mk
 
 export FLOW_DIR   = flow
 export FLOW_BUILD = $(BUILD_ROOT)/flow
 STAMP = python3 flow/stamp.py
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid place cts repair grt route eco final views signoff signoff-quick picture check check-test \
+.PHONY: all synth floorplan grid place cts repair grt route eco final views signoff signoff-level signoff-quick picture \
+        check check-test early-wide bench-eco1 eco-wrap-ci \
         check-wide check-wide-test check-release check-release-test early ci clean-flow FORCE
 
 all: final views
@@ -33,7 +36,7 @@ all: final views
 # ==============================================================================
 
 # The macros are black boxes from their Liberty, so their models stay out.
-export RTL_FILES = $(filter-out macros/%,$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(RTL_LIST)))
+export RTL_FILES = $(addprefix $(RTL_ROOT),$(filter-out macros/%,$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(RTL_LIST) 2>/dev/null)))
 export SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(DESIGN).v
 
 # A stage is redone when the content of its inputs or settings changes.
@@ -161,6 +164,48 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.stamp
 	$(call run_stage,route,$(LAYOUT_RUN) flow/route.tcl)
 
 # ==============================================================================
+# Functional ECO on a final layout
+# ==============================================================================
+
+# A functional ECO (flow/config_eco1.mk) starts from another level's final
+# database: the patch is found between its netlist and the resynthesized one,
+# placed in free sites and routed, and the timing rounds follow.
+ifneq ($(ECO_START_DB),)
+ECO_PATCH_VARS = ECO_PREFIX ECO_SIBLINGS ECO_IGNORE_PORTS FILL_CELLS DROUTE_END_ITER MIN_ROUTING_LAYER LAYOUT_DONT_USE \
+                 ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_ISOLATE_DISTANCE ECO_ISOLATE_BUFFER ECO_PATCH_SETUP_MARGIN ECO_SETUP_MARGIN \
+                 MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS VT_LIST MACRO_NAMES
+ECO_PATCH      = $(FLOW_BUILD)/eco_patch
+ECO_LIBERTY    = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                     AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+                 $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+eco-patch: $(ECO_PATCH)/$(DESIGN).odb
+
+$(ECO_START_DB):
+	$(MAKE) VARIANT= final
+
+$(ECO_PATCH)/inputs.stamp: $(ECO_START_DB) $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(ECO_PATCH)
+	@$(STAMP) $@ $(ECO_START_DEF) $(ECO_START_NETLIST) $(ECO_START_CHAINS) $(SYNTH_NETLIST) flow/common.tcl \
+	    flow/eco_netlist.py flow/eco_chains.py flow/eco_frozen.py flow/tcl_data.py flow/eco_patch.tcl \
+	    signoff/$(SIGNOFF_NAME).toml --vars $(ECO_PATCH_VARS)
+
+$(ECO_PATCH)/$(DESIGN).odb: $(ECO_PATCH)/inputs.stamp
+	python3 flow/eco_netlist.py --routed $(ECO_START_NETLIST) --patched $(SYNTH_NETLIST) \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --ignore ,$(ECO_IGNORE_PORTS)) --prefix $(ECO_PREFIX) \
+	    --out $(ECO_PATCH)/patch.json > $(ECO_PATCH)/patch.log
+	python3 flow/eco_frozen.py --patch $(ECO_PATCH)/patch.json --config signoff/$(SIGNOFF_NAME).toml >> $(ECO_PATCH)/patch.log
+	python3 flow/eco_chains.py --patch $(ECO_PATCH)/patch.json --chains $(ECO_START_CHAINS) \
+	    $(addprefix --sibling ,$(ECO_SIBLINGS)) --plan $(ECO_PATCH)/chain_plan.json --out $(ECO_PATCH)/scan_chains.txt \
+	    >> $(ECO_PATCH)/patch.log
+	python3 flow/tcl_data.py $(ECO_PATCH)/patch.json $(ECO_PATCH)/patch.tcl
+	python3 flow/tcl_data.py $(ECO_PATCH)/chain_plan.json $(ECO_PATCH)/chain_plan.tcl
+	$(call run_stage,eco_patch,ECO_PATCH_FILE=$(ECO_PATCH)/patch.tcl ECO_CHAIN_PLAN=$(ECO_PATCH)/chain_plan.tcl \
+	    $(LAYOUT_RUN) flow/eco_patch.tcl)
+endif
+
+# ==============================================================================
 # ECO on the routed database
 # ==============================================================================
 
@@ -170,8 +215,8 @@ ECO_VARS = CORNERS VT_LIST MACRO_NAMES LAYOUT_DONT_USE MIN_ROUTING_LAYER MAX_ROU
 
 eco: $(FLOW_BUILD)/$(ECO_LAST_STAGE)/$(DESIGN).odb
 
-$(FLOW_BUILD)/eco_shift/inputs.stamp: $(FLOW_BUILD)/route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/route/$(DESIGN).def $(SHIFT_SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
+$(FLOW_BUILD)/eco_shift/inputs.stamp: $(FLOW_BUILD)/$(ECO_ROUTE_STAGE)/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/$(ECO_ROUTE_STAGE)/$(DESIGN).def $(SHIFT_SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
 	    --vars $(ECO_VARS)
 
 $(FLOW_BUILD)/eco_shift/$(DESIGN).odb: $(FLOW_BUILD)/eco_shift/inputs.stamp
@@ -193,7 +238,10 @@ $(FLOW_BUILD)/eco_capture/$(DESIGN).odb: $(FLOW_BUILD)/eco_capture/inputs.stamp
 
 # A last functional round for setup alone, where a layout's first rounds
 # leave a few endpoints that the extracted routes show short
-export ECO_LAST_STAGE = $(if $(ECO_SETUP_ROUND),eco_setup,eco_capture)
+# A level's settings may name another last stage (ECO_FINAL_STAGE). The value
+# is set here on every make, so that a level made from another level's make
+# does not inherit that level's.
+export ECO_LAST_STAGE = $(or $(ECO_FINAL_STAGE),$(if $(ECO_SETUP_ROUND),eco_setup,eco_capture))
 
 $(FLOW_BUILD)/eco_setup/inputs.stamp: $(FLOW_BUILD)/eco_capture/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/eco_capture/$(DESIGN).def $(SDC_FILE) flow/common.tcl flow/eco.tcl flow/report.tcl \
@@ -231,7 +279,8 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
 $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/picture.tcl flow/picture_marks.py
 	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) PICTURE_ROUTED=1 \
 	    $(PICTURE_RUN) flow/picture.tcl > $(FINAL)/picture.log 2>&1 || (tail -n 20 $(FINAL)/picture.log; exit 1)
-	$(GDS_RUN) flow/picture_marks.py --def $(FINAL)/$(DESIGN).def --picture $@ >> $(FINAL)/picture.log 2>&1 \
+	$(GDS_RUN) flow/picture_marks.py --def $(FINAL)/$(DESIGN).def --picture $@ $(if $(PICTURE_CELLS),--cells $(PICTURE_CELLS)) \
+	    >> $(FINAL)/picture.log 2>&1 \
 	    || (tail -n 20 $(FINAL)/picture.log; exit 1)
 
 # ==============================================================================
@@ -280,7 +329,7 @@ include flow/handoff.mk
 CHECK_DEF      = $(FINAL)/$(DESIGN).def
 CHECK_NETLIST  = $(FINAL)/$(DESIGN).v
 CHECK_SPEF     = $(VIEWS)/$(DESIGN)_slow.spef
-CHECK_CHAINS   = $(FLOW_BUILD)/place/scan_chains.txt
+CHECK_CHAINS  ?= $(FLOW_BUILD)/place/scan_chains.txt
 CHECK_SCHEDULE = $(SKEW_SCHEDULE)
 CHECK_SDC      = $(SDC_FILE)
 include scripts/checks.mk
@@ -292,10 +341,29 @@ include scripts/checks.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS   = 8
 
-signoff: final views handoff-views
+# make signoff builds and signs off every level, one whole run at a time:
+# rseq, then each variant of SIGNOFF_VARIANTS. With VARIANT set, it takes that
+# level alone. A level's failure does not stop the next one.
+SIGNOFF_VARIANTS = wide eco1
+
+signoff:
 	@status=0; \
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks view-checks check-release || status=1; \
+	for variant in $(if $(VARIANT),$(VARIANT),"" $(SIGNOFF_VARIANTS)); do \
+	    echo "== sign-off of level $${variant:-rseq}"; \
+	    $(MAKE) VARIANT=$$variant signoff-level || status=1; \
+	done; \
+	exit $$status
+
+# A level's own checks beyond the common ones, and its own sign-off flags,
+# from its settings
+LEVEL_CHECKS        ?=
+LEVEL_SIGNOFF_FLAGS ?=
+
+signoff-level: final views handoff-views
+	@status=0; \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS) \
+	    $(LEVEL_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks view-checks check-release $(LEVEL_CHECKS) || status=1; \
 	exit $$status
 
 signoff-quick: final
@@ -358,7 +426,20 @@ check-release-test: $(FINAL)/$(DESIGN).gds
 	if [ $$status -eq 1 ]; then echo "check_release.py finds the changed DEF, as it must"; \
 	else echo "check_release.py did not find the changed DEF (exit $$status)"; exit 1; fi
 
-ci: test-scripts bench-signoff place check check-test check-wide check-wide-test early equiv
+# rseq_wide's early run reads its placed DEF, and rseq_eco1's patched copy
+# goes through the lock, design and bench checks and the forced wrap.
+ci: test-scripts bench-signoff place check check-test check-wide check-wide-test early equiv early-wide \
+    bench-eco1 eco-wrap-ci
+
+early-wide:
+	$(MAKE) VARIANT=wide early
+
+bench-eco1:
+	$(MAKE) VARIANT=eco1 eco-tree
+	signoff run signoff/rseq_eco1.toml --only lock,design,bench --out build/signoff/bench_eco1 -j $(BENCH_JOBS)
+
+eco-wrap-ci:
+	$(MAKE) VARIANT=eco1 eco-wrap eco-proof eco-proof-test
 
 FORCE:
 

@@ -8,7 +8,9 @@
 
 export DESIGN          = rseq
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
-export RTL_LIST        = rtl/files.f
+# A functional ECO builds from a patched copy of the tree (RTL_ROOT).
+export RTL_ROOT        =
+export RTL_LIST        = $(RTL_ROOT)rtl/files.f
 export SDC_FILE        = constraints/func.sdc
 export SHIFT_SDC_FILE  = constraints/shift.sdc
 export CAPTURE_SDC_FILE = constraints/capture.sdc
@@ -215,6 +217,8 @@ export ECO_WRITE_HOLD_UNCERTAINTY = 30
 export ECO_PORT_HOLD_PINS         = u_rx*.inq_*/CLK
 export ECO_PORT_HOLD_UNCERTAINTY  = 25
 # A last functional round for setup alone after the capture round, when set
+# Stage whose routed layout the timing rounds start from
+export ECO_ROUTE_STAGE            = route
 export ECO_SETUP_ROUND            =
 # In that round, a gate on a failing path whose wire reaches further than
 # this, in um, gets a buffer beside it, when set

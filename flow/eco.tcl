@@ -11,7 +11,7 @@ source $::env(FLOW_DIR)/common.tcl
 # functional round (ECO_SETUP_ROUND) for what the rounds' own routing left.
 set mode   $::env(ECO_MODE)
 set stage  [dict get {shift eco_shift func eco capture eco_capture setup eco_setup} $mode]
-set source [dict get {shift route func eco_shift capture eco setup eco_capture} $mode]
+set source [dict get [list shift $::env(ECO_ROUTE_STAGE) func eco_shift capture eco setup eco_capture] $mode]
 set sdc    [dict get [list shift $::env(SHIFT_SDC_FILE) func $::env(SDC_FILE) capture $::env(CAPTURE_SDC_FILE) \
                         setup $::env(SDC_FILE)] $mode]
 

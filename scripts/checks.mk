@@ -57,8 +57,10 @@ check-offsets: $(CHECK_DIR)/clock/arrivals.tsv
 # Simulation
 # ==============================================================================
 
+# A level built from a patched copy of the tree runs that copy's RTL.
 check-fourstate:
-	$(CHECK_RUN) tools/sim/fourstate.py --build $(CHECK_DIR)/fourstate
+	$(CHECK_RUN) tools/sim/fourstate.py --build $(CHECK_DIR)/fourstate \
+	    $(if $(RTL_ROOT),--rtl-list $(RTL_LIST) --root $(RTL_ROOT))
 
 check-fourstate-gate:
 	$(CHECK_RUN) tools/sim/fourstate.py --netlist $(CHECK_NETLIST) --build $(CHECK_DIR)/fourstate
