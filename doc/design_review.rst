@@ -19,7 +19,12 @@ review are numbered R1 to R8, those of the second S1 to S4, and a fault found
 while writing the pipeline model M1. The register clock gates of release 1.1
 were reviewed in the same way, and their cases are numbered P1 to P5. The
 1.25 GHz grade of release 1.2 was reviewed against the starting record of
-release 1.1 laid out at 800 ps, and its cases are numbered G1 to G6.
+release 1.1 laid out at 800 ps, and its cases are numbered G1 to G6. The
+cases of release 1.3 are numbered W1 to W4 for the derivative ``rseq_wide``,
+whose layout runs showed them (``runs/wide_floorplan.rst`` and
+``runs/wide_ir.rst``, where the runs are also named W1 to W17 and are called
+runs below), and T1 for the timeout bound. The cases of the functional ECO
+``rseq_eco1`` are numbered E1 to E5.
 
 2 Findings
 ==========
@@ -303,6 +308,168 @@ in ``tests/cases/`` and run by pytest on the reference model.
        +10.4 ps of hold.
      - Partial sign-off run Q889 (``--only slack``) of run 40 with core_clk
        at 889 ps, in a checkout of its own.
+   * - W1
+     - ``rseq_wide`` with its clock pins in the middle of the west edge,
+       among the APB pins. The placer pulled both clock muxes 188 um towards
+       the receivers' input registers on the ungated root (run W1, 368.2 ps
+       of insertion). With the muxes fixed beside the pins, the context
+       banks 120 to 200 um from the west edge still came 76.3 ps after their
+       aim, and the insertion reached 362.5 ps against 350 ps (run W2).
+     - High
+     - The clock pins and ``scan_mode`` move to the middle of the north
+       edge, between planes 1 and 2, and both clock muxes are fixed beside
+       them before global placement (``flow/clock_mux_place.tcl``). Run W3
+       reached 344.7 ps and run W17 337.5 ps, with the muxes 2.5 and 2.7 um
+       from the pins. pclk enters on the north edge, and the 5 ns APB
+       budgets absorb the 165 um to the register file.
+     - ``check_clock_tree.py`` on every layout, the floorplan check with
+       ``flow/config_wide.mk`` (pin edges, mux distances) on run W17, and
+       sign-off SW2.
+   * - W2
+     - The egress output registers of ``rseq_wide`` spread over 123 x 88 um
+       above the south edge, towards the slot registers in the payload
+       channels that drive their selects, and ``eg_ready`` into them had
+       +6.8 ps at SS in the partial sign-off run Q1 on run W3, against
+       +33.7 ps in ``rseq``. Holding them in a region by the pins raised the
+       insertion to 372.9 and 369.2 ps (runs W4 and W6), and holding the
+       selects and the slot registers as well failed global routing (run
+       W5).
+     - Medium
+     - No region is kept, and the arrangement of run W3 stands. The ECO
+       rounds aim at 25 ps of setup (case W4), and ``eg_ready`` has +32.6 ps at
+       SS in SW2.
+     - Sign-off slack at SS (SW2), ``check_clock_tree.py``.
+   * - W3
+     - Static drop on VSS of 2.265% in the whole sign-off run SW1 on run W8,
+       at the context banks' clock branch buffer ``skew_branch_12`` on the
+       first row above the lane banks. Denser straps (runs W9 and W10)
+       changed that drop little, and moved the placement so far that the
+       egress timing failed.
+     - High
+     - The context banks' clock pins are clustered within 30 um, so one
+       branch buffer stands in each of the three channels between facing
+       banks (run W12, 1.756%). Clock tree leaves of BUFx6f and up bring the
+       egress slot registers back under the insertion limit (run W13,
+       340.2 ps).
+     - Sign-off ``ir`` in SW2 (1.76% on VDD, 1.74% on VSS),
+       ``check_clock_tree.py`` (337.5 ps in run W17).
+   * - W4
+     - The setup repair at global route rebuilt the ``eg_ready`` select of
+       33 egress output flops into the gate before it, so that ``eg_ready``
+       reached them through two gates against the last select of the
+       specification, section 7 (run W15). Without that rebuilding the
+       fourth ECO round ended at -11.1 ps on ``eg_data[149]`` (run W16),
+       since the rounds repair on global-route estimates that read these
+       paths 10 to 30 ps faster than extraction.
+     - High
+     - The repairs after the tree and at global route rebuild no logic, as
+       the ECO rounds never do. A gate on a failing path that drives more
+       than 30 um of wire gets a BUFx12f beside it, and the fourth,
+       functional ECO round aims at 25 ps instead of 5 ps. Run W17 has
+       +30.3 ps of setup at SS and +32.6 ps on ``eg_ready``.
+     - ``check_port_cones.py`` on run W17 (pass), sign-off slack at SS
+       (SW2).
+   * - T1
+     - The timeout bound stated up to release 1.2 took E, the other contexts timed
+       out before X, as at most 255, the contexts that the buffer's cells
+       can hold, and N as at most 14,067 cycles. Cells given up early in a
+       sweep pass drain within 512 cycles and are taken again by contexts
+       visited later in the same pass, so E reaches 514 and N 24,945
+       cycles, beyond the rest of the age range at every ``TIMEOUT``
+       (15,744 cycles at 40, 8,208 at 511). A context visited after its age
+       has wrapped is timed out one age range (16,384 counted cycles) late,
+       with its cells and credits held for that time.
+     - Medium
+     - The specification (section 4.4.1) counts E by the visits of one pass
+       and states the condition under which the bound holds, at most
+       ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42 timeouts within any
+       (1024 − ``TIMEOUT``) x 16 cycles (115 at 511). ``rseq`` and
+       ``rseq_wide`` keep that bound, and ``rseq_eco1`` removes the
+       condition (E1 to E4).
+     - ``test=sweep_starve`` (3,357 cycles plus 42 for each other timeout),
+       and the forced-wrap bench ``make VARIANT=eco1 eco-wrap``, which
+       fails on the RTL of release 1.2 (E2).
+   * - E1
+     - A 12-bit age compare on the expiry lengthens the worst path of
+       release 1.2, from the stamp through the age compare and the expiry
+       into ``wb_stamp`` (+31.7 ps at SS in S12), by the borrow of the low
+       ten bits. A compare that takes the upper stamp bits without that
+       borrow is wrong both ways. It flags a young context whose stamp and
+       tick lie on either side of a multiple of 1,024 ticks, which would
+       then be timed out early, and it misses some old ones.
+     - High
+     - The expiry keeps the ten-bit compare. A second test marks an age of
+       1,024 ticks or more with a ten-bit age below ``TIMEOUT`` as overdue
+       and drives only the registers ``wb_overdue`` and ``wb_expire``. An
+       overdue entry is parked with a stamp of tick − 512 and the context
+       is visited again (specification, section 4.4).
+     - ``make VARIANT=eco1 eco-proof``, which proves the 12-bit age rule and
+       the tick − 512 stamp for every stamp, tick and ``TIMEOUT`` from 40 to
+       511, and ``eco-proof-test``, which fails on the compare without the
+       borrow. Assertion ``a_age_rule`` in every bench run. The sign-off
+       slack of the context read side at SS is +28.9 ps in SE2 (bank 3 into
+       ``wb_stamp[2]`` +31.8 ps, against +31.7 ps in release 1.2).
+   * - E2
+     - Release 1.2 under a forced wrap. With the sweep held until the 12-bit
+       age of a waiting context has passed one age range, the context is
+       released 16,628 counted cycles after its age reached ``TIMEOUT``,
+       8,387 cycles after the hold, against 3,357 + 122 cycles plus the
+       egress time of its own cell. Stamps written back by one and two age
+       ranges give 8,301 and 8,385 cycles.
+     - Medium
+     - In ``rseq_eco1`` the tick and every stamp copy are 12 bits, with the
+       visit made again of E1. Its bound of 3,479 + 42 x E cycles, at most
+       46,655, holds under any traffic (specification, section 4.4.2).
+     - ``make VARIANT=eco1 eco-wrap``, in which release 1.2 is late in the
+       hold run and in two of the three stamp cases, and ``rseq_eco1``
+       releases 199 cycles after the hold and 113, 197 and 197 cycles after
+       the stamp writes. Assertions ``a_overdue_revisit`` and ``a_overdue_parked``.
+   * - E3
+     - A metal-only change on the spare groups. Each group holds one flop, a
+       DFFASRHQNx1 that is not a scan flop, with its clock pin tied and its
+       nearest ungated clock leaf 1.2 to 84.1 um away. The change needs 14
+       registers beside those of the context engine, clocked like them and
+       in the scan chains, and the gates of the second age test.
+     - Medium
+     - A placed ECO on run 40. ``flow/eco_netlist.py`` finds the gates of
+       the resynthesized netlist that the changed endpoints need, and
+       ``flow/eco_patch.tcl`` places them in free sites near the cells on
+       their nets with every other cell held, makes each added register a
+       scan flop with its sibling's clock, scan enable and place in the
+       chain, removes the gates that then drive nothing, and routes only the
+       touched nets. The spare groups are untouched and stay for a later
+       metal-only change.
+     - Sign-off frozen check against run 40 (E4), equivalence of the final
+       netlist with the patched RTL, and the scan shift simulation through
+       every chain: all pass in SE2 (frozen 10 of 10 items, ``equiv`` and
+       ``rtl`` on 15,591 registers, no shift mismatch in 16 chains).
+   * - E4
+     - The sign-off's frozen check holds ``rseq_eco1`` to the final DEF of
+       run 40: ports, pins and their order, outline, placement, clock tree
+       and the M8 and M9 straps. With an empty exception list it fails on
+       the placement for every gate that the patch removes and on the clock
+       tree for every added register, as a partial sign-off run on an
+       earlier version of the patch showed.
+     - Low
+     - The ``[frozen]`` table of ``signoff/rseq_eco1.toml`` names the added
+       flops and the removed gates under ``except``, with its reason, so any
+       other change still fails.
+     - Sign-off ``frozen`` of ``rseq_eco1`` in SE2: 276 cells added, 19
+       removed, none resized or moved, 702 nets routed again.
+   * - E5
+     - The ECO changes shared flow files. The Makefile gains the patch stage
+       and the wrap targets, and ``flow/eco.tcl`` takes the start of its
+       first round from a setting. A change that reached ``rseq`` or
+       ``rseq_wide`` would alter their released layouts.
+     - Medium
+     - The settings keep the earlier behaviour in ``flow/config.mk``
+       (``ECO_ROUTE_STAGE`` is ``route``, and the patch stage runs only with
+       a start database), and only ``flow/config_eco1.mk`` changes them.
+     - ``make check-release`` and ``make VARIANT=wide check-release``: the
+       final DEF and GDS of ``rseq`` and ``rseq_wide`` rebuilt equal to the
+       checksums of their hand-off manifests, each check failing on a DEF
+       with one cell moved (``check-release-test``): equal after every change of
+       a shared script in this release (DEF 38dc8756... and 63078933...).
 
 3 Budgets
 =========

@@ -29,7 +29,11 @@ section 15.
 The derivative ``rseq_wide``, the same netlist in an outline 1.3 times as
 wide as tall with the fabric on the north edge and the egress stream on the
 south edge, has a hand-off set of its own in ``handoff/rseq_wide/``, and
-section 16 gives what differs for the chip.
+section 16 gives what differs for the chip. The functional ECO
+``rseq_eco1`` is the routed layout of release 1.2 with a 12-bit age stamp,
+which removes the condition on the timeout bound. It keeps the ports, pins
+and outline of ``rseq``, has a hand-off set of its own in
+``handoff/rseq_eco1/``, and section 17 gives what differs for the chip.
 
 2 Hand-off set
 ==============
@@ -745,9 +749,10 @@ in ``signoff/pending``.
   445 ps after the block's mean clock arrival eats into that margin.
 * The die is 1.294 times as tall as wide, within 0.01 of the specification's
   1.3, because the 2.16 um core margin is the same on every side.
-* A context's timeout release comes at most 3,357 + 42 x E cycles after its
-  age reaches ``TIMEOUT``, where E is the number of other contexts timed out
-  meanwhile (specification, section 4.4.1). The bound holds only while E is
+* In ``rseq`` and ``rseq_wide`` a context's timeout release comes at most
+  3,357 + 42 x E cycles after its age reaches ``TIMEOUT``, where E is the
+  number of other contexts timed out meanwhile (specification, section
+  4.4.1). The bound holds only while E is
   at most the integer part of ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42, which
   is 294 at a ``TIMEOUT`` of 40 and 115 at 511, and that is met whenever no
   more contexts than that time out within any (1024 − ``TIMEOUT``) x 16
@@ -757,9 +762,8 @@ in ``signoff/pending``.
   so no ``TIMEOUT`` removes the limit, and a plane that fails in mid-traffic
   can exceed it. Beyond it a context whose age has wrapped is timed out one
   age range (16,384 counted cycles) late. No cell is lost or reordered, but
-  its cells and their credits are held for that time. A 12-bit age stamp in
-  the unused bits 63:39 of the context entry removes the limit and is left to
-  a later base-layer revision.
+  its cells and their credits are held for that time. ``rseq_eco1`` keeps
+  the age in 12 bits, and its bound holds without the limit (section 17.1).
 
 14 Changes from release 1.1
 ===========================
@@ -1002,3 +1006,190 @@ with their ports on the east edge, ``scan_en`` on the west edge and
 ``scan_mode`` beside the clock pins, and ``rseq_scan_chains.txt`` of the set lists their
 order, which the placement decides. There are 98 spare cell groups
 (``rseq_spare_cells.txt``), 1.22% of the final cell area.
+
+17 Functional ECO rseq_eco1
+===========================
+
+``rseq_eco1`` is the routed layout of release 1.2 (run 40) with the 12-bit
+age stamp of the specification, section 4.4, added as a placed ECO. The RTL
+change is ``eco/rtl.patch``, which ``make VARIANT=eco1`` applies to a copy of
+the tree. The patch stage (``flow/eco_patch.tcl``) places the added cells in
+free sites of run 40, removes the gates that the change replaces and routes
+only the nets that it touches, and the ECO rounds of the flow then run on
+the patched layout. Its function, ports, protocols, constraints and port
+budgets are those of ``rseq`` at 800 ps, and only the timeout bound differs.
+``make VARIANT=eco1 handoff`` builds its hand-off set from
+``build/eco1/flow/final``, and ``handoff/rseq_eco1/`` keeps its text views
+and manifest. The files keep the cell name ``rseq``. Its sign-off
+configuration is ``signoff/rseq_eco1.toml``, with the limits of ``rseq`` and
+a ``[frozen]`` table that holds the layout to run 40. The result of its
+whole sign-off run S16, against the release bars, ended in SIGNOFF PASS
+with 32 checks.
+
+17.1 Timeout bound
+------------------
+
+The timeout bound of each level is listed below (specification, sections
+4.4.1 and 4.4.2, and interface specification, section 4.3). E counts the
+other contexts timed out meanwhile, and in ``rseq_eco1`` also the second
+visits of other contexts whose age had passed 1,023 ticks.
+
+================================  ===================================  ===================================
+Figure                            ``rseq``, ``rseq_wide``              ``rseq_eco1``
+================================  ===================================  ===================================
+Age stamp                         10 bits                              12 bits
+Release after the age reaches     3,357 + 42 x E cycles,               3,479 + 42 x E cycles,
+``TIMEOUT``                       E at most 514                        E at most 1,028
+Condition                         E within the limit of section 13,    None
+                                  met at every ``TIMEOUT`` by at most
+                                  115 timeouts within any 8,208
+                                  cycles
+Worst release                     One age range (16,384 counted        46,655 cycles, inside the 57,360
+                                  cycles) late for each span that      cycles of the age range at
+                                  breaks the condition                 ``TIMEOUT`` 511
+No other context timed out        3,357 cycles                         3,357 cycles
+================================  ===================================  ===================================
+
+In ``rseq_eco1`` the bound holds under any traffic and at every ``TIMEOUT``,
+also when a plane fails in mid-traffic and many contexts time out at about the
+same time. A context whose age has passed 1,023 ticks when the sweep reaches
+it is timed out at that visit or at a second visit at most 122 cycles later,
+where ``rseq``, reading its low ten bits below ``TIMEOUT``, times it out one
+age range late. The forced-wrap bench (``make VARIANT=eco1 eco-wrap``) holds
+the sweep off until the age has passed one range. Release 1.2 then released
+the context 8,387 cycles after the hold ended, and ``rseq_eco1`` 199 cycles
+after it.
+
+17.2 What changes for the chip
+------------------------------
+
+Nothing changes at the pins. The change is internal to the context engine,
+which gains 14 registers (specification, section 4.4) and the logic of the
+second age test, placed next to the cells that they connect to. What the chip
+sees is listed below against run 40, with the part of the sign-off's frozen
+check that holds it to run 40's final DEF.
+
+==============================  ========================================  ==========================
+Item                            ``rseq_eco1``                             Held by
+==============================  ========================================  ==========================
+Ports                           Those of ``rseq``, 1,176 signal pins      ``ports``
+Pin shapes, layers and order    Those of run 40 (section 3), in the       ``pins``, ``pin_order``
+                                abstract as in ``rseq.lef``
+Die and core                    192.132 x 248.670 um, core                ``outline``
+                                187.812 x 244.350 um
+Supply straps, M8 and M9        Those of run 40 (section 7)               ``layers``
+Cells of run 40                 In their places, except the removed       ``placement``
+                                gates
+Clock tree                      That of run 40, with the added            ``clock_tree``
+                                registers on the context unit's leaves
+Spare cells                     Those of run 40, none used                ``placement``
+==============================  ========================================  ==========================
+
+The added registers and the removed gates are the exceptions that the
+frozen check allows, each by name. The sign-off run SE2 counted 276 cells
+added, 19 removed, none resized or moved and 702 nets routed again, and the
+abstract ``handoff/rseq_eco1/rseq.lef`` equals ``handoff/rseq.lef`` byte for
+byte. The chip places the block as it placed ``rseq``, and must time
+it again with the models of its own set and load its scan chains
+(section 17.5).
+
+17.3 Timing models
+------------------
+
+The added logic sits between registers of the context engine, and no port
+path passes through it, so the models' arcs move only with the changes that
+the patch and the ECO rounds make around it. The changes of the functional
+models at SS and FF are listed below, as the range over each interface's
+pins of the arc at the smallest transition and load
+(``scripts/model_arc_diff.py`` on the models of run 40 and of
+``rseq_eco1``). A positive change is a later clock-to-output or a larger
+setup or hold requirement.
+
+=====================  ================  ===================  ===================
+Interface              Arc               Change at SS (ps)    Change at FF (ps)
+=====================  ================  ===================  ===================
+``fabP_data``          setup / hold      -0.6 to +1.1         -0.2 to +0.4
+``fabP_valid``         setup / hold      -0.6 to +0.7         -0.3 to +0.3
+``fabP_head``          setup / hold      -0.5 to +0.5         -0.3 to +0.3
+``fabP_credit``        clock-to-output   -0.1 to +2.6         -0.1 to +1.8
+``eg_ready``           setup / hold      -0.1 to +0.1         -0.4 to +0.1
+``eg_*`` outputs       clock-to-output   +0.1                 0.0 to +0.1
+``apb_*`` inputs       setup / hold      0.0                  0.0
+``apb_*`` outputs      clock-to-output   0.0                  0.0
+core_clk tree          earliest, latest  +0.1 to +3.5         -0.4 to +1.0
+pclk tree              earliest, latest  0.0                  0.0
+=====================  ================  ===================  ===================
+
+Every model of the set was checked against flat timing, within 1.1, 1.6 and
+1.6 ps in func, shift and capture (limit 5 ps, ``make VARIANT=eco1
+model-check`` on run E4).
+
+17.4 Power
+----------
+
+The power grid and the supply pins are those of run 40. The 14 added
+registers and the logic of the second test add to the standard cells'
+power. The figures at the workload of the testbench and the typical corner
+are listed below.
+
+=====================================================  =================  =================
+Figure                                                 ``rseq`` (S12)     ``rseq_eco1``
+=====================================================  =================  =================
+``power_mw`` (sign-off, SRAMs counted twice)           100.5 mW           100.6 mW
+Standard cells (``power_mw`` less ``macro_power_mw``)  22.1 mW            22.2 mW
+Block with the specification's SRAM figures            41.8 mW            41.9 mW
+Static drop, VDD / VSS                                 1.50 / 1.53%       1.50 / 1.53%
+=====================================================  =================  =================
+
+17.5 Scan
+---------
+
+Every added register is a scan flop, so the block has 15,572 scan flops,
+14 more than ``rseq``, in the same 16 chains. Each added register takes the
+clock and scan enable of its sibling and stands after it in its chain. The
+sibling is the register of the same bus with the next lower index, and for
+the registers without one it is named in the flow's settings, so that
+``wb_overdue`` follows ``wb_expire``, ``overdue_reset`` follows
+``sweep_index[0]`` and ``overdue_done[0]`` follows ``sweep_done[0]``. They join chains 2 and 5, whose lengths change,
+and the other chains keep those of ``rseq``, as listed below.
+
+========================  ===========  ==========================
+Chains                    Length       Output at ``scan_out``
+========================  ===========  ==========================
+0 1 4 6 8 9 10 12 14      972          ``scan_in`` true
+3 7 11 13 15              973          ``scan_in`` inverted
+2                         985          ``scan_in`` inverted
+5                         974          ``scan_in`` true
+========================  ===========  ==========================
+
+A chain of odd length inverts the data that it shifts (section 9), so the
+polarity at ``scan_out`` follows the new lengths. The order of every chain,
+as traced through the final netlist, is in
+``handoff/rseq_eco1/rseq_scan_chains.txt``. The test program must be made
+again for the new chains and logic, and a full load takes as many scan_clk
+cycles as the longest chain.
+
+17.6 Which level to take
+------------------------
+
+The three levels have the same ports, protocols and port budgets at 800 ps,
+and differ in the outline or the timeout bound. A chip takes the one that
+fits its floorplan and its traffic, as listed below.
+
+=================  ==========================================  ==========================================
+Level              Take it for                                 Timeout bound
+=================  ==========================================  ==========================================
+``rseq`` (1.2)     Blocks 1.3 times as tall as wide, fabric    With the condition of section 13
+                   west and egress east
+``rseq_wide``      Blocks side by side in one row, fabric      With the condition of section 13
+(1.3)              north and egress south
+``rseq_eco1``      The outline of ``rseq``, where the bound    Without condition (section 17.1)
+                   must hold under any traffic, for example
+                   with a plane that can fail in mid-traffic
+=================  ==========================================  ==========================================
+
+``rseq`` and ``rseq_wide`` are signed off, and the sign-off of
+``rseq_eco1`` passed in run S16. ``rseq_eco1`` replaces ``rseq`` in place, with
+the same pins and outline, but its own timing models, power and scan
+chains. No level combines the wide outline with the 12-bit age
+stamp.

@@ -165,7 +165,15 @@ sequence order from E.
 A tick counter advances once every 16 counted core cycles. A cycle counts
 unless ``eg_valid`` is high and ``eg_ready`` is low, so an egress stall freezes
 every age. A context's age restarts whenever its E changes and whenever its
-first number is held after none was.
+first number is held after none was. The age is counted in the width listed
+below for each level, and wraps at the end of its range.
+
+=========================  =======  ====================================
+Level                      Age      Age range
+=========================  =======  ====================================
+``rseq``, ``rseq_wide``    10 bits  1,024 ticks (16,384 counted cycles)
+``rseq_eco1``              12 bits  4,096 ticks (65,536 counted cycles)
+=========================  =======  ====================================
 
 A context that holds numbers waits for E. Once its age has reached ``TIMEOUT``
 ticks, the next visit of the timeout sweep gives up the numbers from E to the
@@ -174,17 +182,32 @@ count is added to ``TIMEOUT_COUNT``. The sweep visits every context in turn
 and takes only cycles that no header can use. A context is never timed out
 before it has waited (``TIMEOUT`` − 1) x 16 counted cycles. With no header
 traffic it is timed out within ``TIMEOUT`` x 16 counted cycles plus 512
-cycles, and 3 cycles more for every other context timed out meanwhile. Under
-any traffic its release comes at most 3,357 + 42 x E cycles after its age has
-reached ``TIMEOUT``, where E is the number of other contexts timed out
-meanwhile, which is at most 514. This holds while 3,357 + 42 x E stays below
-(1024 − ``TIMEOUT``) x 16 cycles, that is while E is at most the integer part
-of ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42 (294 at a ``TIMEOUT`` of 40, 115
-at 511). It is so whenever no more than that many contexts time out within
-any (1024 − ``TIMEOUT``) x 16 cycles. Otherwise a context can be visited after
+cycles, and 3 cycles more for every other context timed out meanwhile.
+
+In ``rseq`` and ``rseq_wide``, under any traffic the release comes at most
+3,357 + 42 x E cycles after the age has reached ``TIMEOUT``, where E is the
+number of other contexts timed out meanwhile, which is at most 514. This
+holds while 3,357 + 42 x E stays below (1024 − ``TIMEOUT``) x 16 cycles, that
+is while E is at most the integer part of
+((1024 − ``TIMEOUT``) x 16 − 3,358) / 42 (294 at a ``TIMEOUT`` of 40, 115 at
+511). It is so whenever no more than that many contexts time out within any
+(1024 − ``TIMEOUT``) x 16 cycles. Otherwise a context can be visited after
 its age has wrapped from 1023 to below ``TIMEOUT``, and it is then not timed
 out at that visit. Its age reaches ``TIMEOUT`` again 16,384 counted cycles
 after it first did, and the bound applies from then.
+
+In ``rseq_eco1`` no visit passes over a context whose age is ``TIMEOUT`` or
+more, however far the age has gone past it. The context is timed out at that
+visit, or, where the age has passed 1,023 ticks while its low ten bits are
+below ``TIMEOUT``, at a second visit at most 122 cycles later, unless a header
+has released numbers of it meanwhile. Under any traffic the release comes at
+most 3,479 + 42 x E cycles after the age has reached ``TIMEOUT``, where E is
+the number of other contexts timed out meanwhile plus the number of second
+visits of other contexts, at most 1,028 in all. That is at most 46,655 cycles,
+inside the age range of (4096 − ``TIMEOUT``) x 16 counted cycles (57,360 at a
+``TIMEOUT`` of 511), so the bound holds at every ``TIMEOUT`` and with no
+condition on the traffic. The derivation is in the specification, section
+4.4.2.
 
 A released cell is passed to its egress queue within 512 cycles, because the
 release FIFO holds 256 cells and passes one every second cycle.

@@ -109,7 +109,9 @@ synced              38      A first cell has set E since the last core reset
 
 The bitmap field spans bits 27:12 at ``WINDOW`` = 16 and ``[11+WINDOW:12]`` in
 general. Bit 0 of the bitmap is clear after every decision, because a run that
-starts at E is always released in the decision that completes it.
+starts at E is always released in the decision that completes it. In
+``rseq_eco1`` bits 40:39 hold bits 11:10 of the age stamp (section 4.4), and
+bits 63:41 are unused.
 
 A slot word holds eight 8-bit cell pointers. The slot of a sequence number is
 its value mod 16. Slot bank 2L holds slots 0 to 7 of every context in lane L,
@@ -189,9 +191,11 @@ context arriving on four planes in one cycle decide in cycles c3 to c6.
 4.4 Age and timeout sweep
 -------------------------
 
-A 10-bit tick counter counts as the interface specification (section 4.3)
-states, frozen during an egress stall. The age of a context is
-(tick − stamp) mod 1024.
+The tick counter counts as the interface specification (section 4.3) states,
+frozen during an egress stall. The counter and every copy of the age stamp
+are 10 bits wide in ``rseq`` and ``rseq_wide``, and 12 bits wide in
+``rseq_eco1``, the functional ECO of release 1.2's routed layout. The age of a
+context is (tick − stamp) mod 1024 with 10 bits and mod 4096 with 12.
 
 The sweep runs while at least one context holds a present number. It visits
 the contexts in groups of four, one in each lane at the same bank index, and
@@ -218,6 +222,48 @@ same context replaces the parked entry, because it was computed from it. One
 timeout is parked at a time. The sweep issues nothing while a timeout is in
 write-back or parked, and the visit issued in the cycle after a timeout is
 cancelled in its compare cycle and made again.
+
+In ``rseq_eco1`` the compare keeps the ten-bit test of ``rseq``. A sweep visit
+of a waiting context that is not cancelled expires when (tick − stamp) mod
+1024 is ``TIMEOUT`` or more, so the worst path of release 1.2, from the stamp
+through the age compare and the expiry into ``wb_stamp``, gains no logic. A
+second test marks the visit as overdue when the 12-bit age is 1,024 ticks or
+more while the ten-bit age is below ``TIMEOUT``. It needs the borrow of the
+low bits, so it drives only two registers, ``wb_overdue`` and ``wb_expire``,
+the latter set by either test. An overdue visit is then handled like a
+timeout. The sweep pauses, the visit issued after it is cancelled, and the
+entry is parked unchanged except for its stamp, which is set to tick − 512 in
+12 bits.
+
+In the first parked cycle (``overdue_reset``) the sweep is set back to the
+overdue context's group with that context's lane open, and with the lane of
+the cancelled visit as well if that visit was in the same group. The lanes
+left closed are computed in write-back (``overdue_done``). No visit can issue
+in that cycle, and the new sweep position comes from registers, so the
+header arbitration's path into the sweep registers gains no logic. The sweep
+then visits the context again. Its ten-bit age reads 512 ticks plus the ticks
+since the park, which is above any ``TIMEOUT`` (at most 511) for 511 ticks,
+so the visit made again times the context out, unless a release by a header
+has restamped it meanwhile. On every sweep compare of a waiting context,
+expire or overdue is therefore set exactly when the 12-bit age is
+``TIMEOUT`` or more.
+
+The registers that ``rseq_eco1`` adds to the context engine are listed below,
+14 in all.
+
+========================  ====  ==================================================
+Register                  Bits  Content
+========================  ====  ==================================================
+``tick[11:10]``           2     Upper bits of the tick counter
+``wb_stamp[11:10]``       2     Upper stamp bits in write-back
+``hold_stamp[11:10]``     2     Upper stamp bits of the bypass hold registers
+``parked_stamp[11:10]``   2     Upper stamp bits of the parked entry
+``wb_overdue``            1     The visit in write-back is overdue
+``overdue_reset``         1     First parked cycle of an overdue entry, which sets
+                                the sweep back
+``overdue_done[3:0]``     4     Lanes of the overdue context's group that stay
+                                closed after the set-back
+========================  ====  ==================================================
 
 4.4.1 Timeout bound
 ^^^^^^^^^^^^^^^^^^^
@@ -320,14 +366,98 @@ another 16,384 counted cycles. No cell is lost or reordered, but the
 context's cells stay in the buffer for that time, and the credits for them
 are not returned.
 
-No RTL change is made in this release. A wider age stamp is the remedy for a
-later base-layer revision. Bits 63:39 of the context entry are unused and
+``rseq`` and ``rseq_wide`` keep this bound and its condition, since their RTL
+is that of release 1.2. Bits 63:39 of the context entry are unused and
 written as zero (section 3), so the stamp and the tick counter can grow to
-12 bits within the entry. The age range is then (4096 − ``TIMEOUT``) x 16
-cycles, at least 57,360 cycles, which is above the worst N of 24,945 cycles
-for every ``TIMEOUT`` up to 511, so the bound then holds under any traffic. An 11-bit stamp
-gives only (2048 − 511) x 16 = 24,592 cycles at a ``TIMEOUT`` of 511 and
-covers the worst E only up to a ``TIMEOUT`` of 488.
+12 bits within the entry, which ``rseq_eco1`` does. Its bound holds under any
+traffic and is derived in section 4.4.2.
+
+4.4.2 Timeout bound of rseq_eco1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In ``rseq_eco1`` a waiting context is timed out at the first sweep visit at
+which its 12-bit age is ``TIMEOUT`` or more. Where that visit finds the
+ten-bit age below ``TIMEOUT`` (a 12-bit age of 1,024 ticks or more), the
+context is timed out at the visit made again, whose compare comes at most
+122 cycles after that of the overdue visit. The bound of section 4.4.1 is
+extended by the costs listed below, with T, X and E as defined there and V
+the number of overdue visits of other contexts between T and the visit that
+times out X.
+
+==============================================  ===========
+Part of N                                       Cycles
+==============================================  ===========
+Sweep round and release of X (section 4.4.1)    3,357
+Overdue visit of X, to the visit made again     122 at most
+Each other context timed out                    42 at most
+Each overdue visit of another context           42 at most
+==============================================  ===========
+
+The 122 cycles are those that the RTL assertion ``a_overdue_revisit`` holds.
+The compare of the visit made again comes within 120 cycles of the cycle
+after the overdue write-back, which follows the overdue compare by one cycle.
+An overdue visit of another context Y parks its entry and pauses the sweep
+like a timeout, for at most 16 cycles, and the set-back to Y's group costs at
+most one group of 26 cycles, 42 cycles in all. Y's own timeout then follows
+at the visit made again and is counted in E, unless a release by a header has
+restamped Y in between.
+
+Every other context is visited once in the span, and the three other
+contexts of X's group at most twice (section 4.4.1), so there are at most 514
+such visits. Each of them is at most one overdue visit and one timeout,
+either at that visit or at the visit made again after it, so E + V is at
+most 2 x 514 = 1,028. The timeout release of X therefore comes at most
+
+  N = 3,357 + 122 + 42 x (E + V) = 3,479 + 42 x (E + V)
+
+cycles after T, and at most 3,479 + 42 x 1,028 = 46,655 cycles. X is overdue
+only when its first visit after T comes at least (1024 − ``TIMEOUT``) x 16
+counted cycles after T, 8,208 cycles at a ``TIMEOUT`` of 511, so with no other
+context timed out or overdue the bound of 3,357 cycles of section 4.4.1
+stands.
+
+The bound holds while N stays below the rest of the 12-bit age range,
+(4096 − ``TIMEOUT``) x 16 counted cycles, because the first visit after T
+then finds a 12-bit age between ``TIMEOUT`` and 4095. The range and its
+margin over the worst N of 46,655 cycles are listed below for some values
+of ``TIMEOUT``.
+
+===========  ==============  ==============
+``TIMEOUT``  Age range       Margin
+===========  ==============  ==============
+40           64,896 cycles   18,241 cycles
+64           64,512 cycles   17,857 cycles
+128          63,488 cycles   16,833 cycles
+256          61,440 cycles   14,785 cycles
+384          59,392 cycles   12,737 cycles
+511          57,360 cycles   10,705 cycles
+===========  ==============  ==============
+
+The range is smallest at the largest ``TIMEOUT``, 57,360 cycles at 511, and
+the worst N stays 10,705 cycles inside it, so the bound holds for every
+``TIMEOUT`` and under any traffic, without the condition of section 4.4.1. At
+511 the range would hold E + V up to the integer part of
+(57,360 − 3,480) / 42, which is 1,282. The visit made again finds the ten-bit
+age at 512 ticks or more for 511 ticks after the park, far longer than its
+122 cycles. A context is still never timed out before its age has reached
+``TIMEOUT``, since the visit made again follows a visit that found the 12-bit
+age at 1,024 ticks or more. An 11-bit stamp would give at most
+(2048 − 40) x 16 = 32,128 cycles, below the worst N.
+
+``make VARIANT=eco1 eco-proof`` proves on ``rseq_ctx_compare`` that expire or
+overdue equals a 12-bit age of ``TIMEOUT`` or more, and that a stamp of
+tick − 512 expires and is not overdue up to 511 ticks later, for every
+stamp, tick and ``TIMEOUT`` from 40 to 511. ``make VARIANT=eco1
+eco-proof-test`` shows the proof failing on a compare that takes the upper
+stamp bits without the borrow of the lower ones. In the engine, the
+assertions ``a_age_rule``, ``a_overdue_parked`` and ``a_overdue_revisit``
+check the same rules in every bench run. The forced-wrap bench
+(``make VARIANT=eco1 eco-wrap``) holds the sweep off, or writes a stamp back,
+until the 12-bit age has passed one age range, and compares the release with
+3,357 + 122 cycles plus the egress time of the context's own cell. With the
+sweep held, release 1.2 released the context 16,628 counted cycles after its
+12-bit age reached ``TIMEOUT`` (8,387 cycles after the hold), and
+``rseq_eco1`` 199 cycles after the hold.
 
 4.5 Initialization
 ------------------
@@ -794,17 +924,18 @@ the bypass, and the sweep never delays a header (section 4.4).
 
 The storage of the design is summarized below.
 
-===================  =============  ========================================
+===================  =============  ================================================
 Store                Size           Note
-===================  =============  ========================================
-Context entry        128 x 64 x 4   39 bits used at ``WINDOW`` = 16
+===================  =============  ================================================
+Context entry        128 x 64 x 4   39 bits used at ``WINDOW`` = 16, 41 in
+                                    ``rseq_eco1``
 Slot words           128 x 64 x 8   8 pointers of 8 bits per word
 Payload              256 x 128 x 8  One 128-byte cell per address
 Attribute store      256 x 22       Flip-flops, 5,632 bits
 Descriptor           256 x 32       27 bits used (next 8, attributes 19)
 Release FIFO         256 x 8        Flip-flops, 2,048 bits
 Free and written     2 x 256        Flip-flops
-===================  =============  ========================================
+===================  =============  ================================================
 
 12.5 Minimum timeout
 --------------------

@@ -202,3 +202,28 @@ in one, and W16 and W17 in ``build/wide``. W17 is the layout of
 ``rseq_wide``, judged by the whole sign-off run SW2. Their global routes left 2 to 74
 edges over their adjusted capacity (67 in W17), each with free tracks, and
 every run that reached the final layout routed without a violation.
+
+4 Runs of rseq_eco1
+===================
+
+The functional ECO ``rseq_eco1`` is built by ``make VARIANT=eco1`` in
+``build/eco1`` on rseq's final layout of run 40. Its patch runs are P1, P2
+and E1 to E4, each from rseq's final database, judged by partial sign-off
+runs and, for E1 and E4, by whole runs (``runs/eco1_patch.rst``).
+
+====  ===========  ===========  =======  ==============  ===========  ============================
+Run   Sign-off     Cells added  Removed  Setup SS        Hold FF      Result
+====  ===========  ===========  =======  ==============  ===========  ============================
+P1    Q1           173          48       -86.9 ps        +10.4 ps     sweep path 4 gates longer
+P2    Q2           146          19       -106.8 ps       -11.7 ps     multiplexers far from their
+                                                                      registers
+E1    Q3, SE1      146          19       +14.0 ps        +3.6 ps      two false cut points
+                                                                      (equivalence), bare names
+E2    Q5           161          19       -7.4 ps         +10.9 ps     far loads on the stamp
+                                                                      select net
+E3    Q6           225          19       -21.3 ps        +11.4 ps     reset into the parked stamp
+E4    Q7, SE2      276          19       +28.9 ps        +10.6 ps     layout of ``rseq_eco1``
+====  ===========  ===========  =======  ==============  ===========  ============================
+
+Every patch run routed its touched nets without a violation. The cells added
+count the added registers, gates, inverters and buffers.

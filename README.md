@@ -20,6 +20,23 @@ cyan rings mark the 74 spare cell groups.
 
 ## Status
 
+Release 1.4 adds the functional ECO `rseq_eco1`: release 1.2's routed layout
+with a 12-bit age stamp, whose timeout bound holds under any traffic. It is
+**signed off** at commit f092d9c (layout run E4). From a clean checkout of
+5c721d6 with an empty build folder, `make signoff` as committed (S15) signed
+off `rseq`, but `rseq_wide` missed its manifest and `rseq_eco1` stopped at
+synthesis, on two faults of the make variables that only a build from
+nothing shows. With both fixed at f092d9c, in the same build folder, `make
+VARIANT=eco1 signoff` against the release bars (S16) ended in **SIGNOFF
+PASS** with 32 checks, the record among them, and rebuilt run E4's DEF and
+GDS exactly. `make VARIANT=wide signoff` at f092d9c in the same folder (S17)
+ended in SIGNOFF PASS with 31 checks and rebuilt run W17's DEF and GDS
+exactly. So every level is signed off at f092d9c, `rseq` by S15's run of
+`make signoff` at 5c721d6, whose changes up to f092d9c leave rseq's layout
+unchanged, but one clean run of `make signoff` through all three levels at
+one commit was not completed. `rseq` stays release 1.2 and `rseq_wide`
+release 1.3, unchanged. The figures are in the section Release 1.4 below.
+
 Release 1.3 adds the derivative `rseq_wide`, the same netlist in an outline
 1.3 times as wide as tall with the fabric on the north edge and the egress
 stream on the south edge. It is **signed off** at commit dd5305c (layout run
@@ -169,9 +186,10 @@ its own timing is the flat timing.
   since cells given up early in a sweep pass are taken again by contexts
   visited later in it. Beyond that a context is timed out one age range
   (16,384 counted cycles) late, with no cell lost or reordered. The earlier
-  figure (at most 255, 14,067 cycles) was wrong. No RTL change is made: a
-  12-bit age stamp in the unused bits 63:39 of the context entry removes the
-  limit in a later base-layer revision.
+  figure (at most 255, 14,067 cycles) was wrong. This holds for `rseq` and
+  `rseq_wide`; `rseq_eco1` (release 1.4) has the 12-bit age stamp, whose
+  bound holds under any traffic, and no level combines the wide outline with
+  it.
 - `rseq_wide` meets its targets with settings of its own (the context banks'
   clock branches in the channels, BUFx6f leaves, no logic rebuilt by the
   setup repairs, a fourth ECO round aiming at 25 ps), and its layout moved by
@@ -182,6 +200,29 @@ its own timing is the flat timing.
   west edge with the APB pins, since the tree from the west edge missed the
   350 ps insertion target. pclk is routed there by the chip, and the register
   file stands about 165 um from the APB pins, which the 5 ns budgets absorb.
+
+- `rseq_eco1`: an overdue context's second visit within 122 cycles rests on
+  the RTL assertion `a_overdue_revisit` in the bench runs, not on a proof,
+  and a second overdue write-back while one is open restarts the
+  assertion's count. The formal proof covers the compare alone; the park and
+  the sweep's set-back rest on the assertions.
+- `rseq_eco1`: the forced wrap is emulated, by holding the sweep or by
+  writing a stored stamp, for one context without other traffic. A real wrap
+  needs about 115 or more timeouts within 8,208 cycles, which was not
+  simulated, and at a `TIMEOUT` of 40 release 1.2 stays within the bound in
+  that bench. The locked bench never reaches an overdue visit, so the sweep
+  set-back and the overdue park are the lines and branches that its coverage
+  misses (99.0% and 98.8%).
+- `rseq_eco1` adds 276 cells against the 120 to 140 gates first estimated:
+  14 registers, the patch's gates and inverters, buffers beside 56 routed
+  drivers for far added loads, and the setup repair's buffers. The patch
+  finder's cut points come from random simulation and are each proved by
+  Yosys's SAT before use; the whole rests on the sign-off's equivalence
+  checks and the equivalence tool's job. The stage's repair on extraction
+  had nothing to do in E4 and has not been seen to change a layout.
+- `rseq_eco1`'s scan chains 2 and 5 are longer (985 and 974 flops) and their
+  outputs change polarity, so a test program of `rseq` does not apply.
+  `rseq_wide` does not have the 12-bit stamp.
 
 ### RTL changes after the freeze
 
@@ -218,6 +259,107 @@ to those of release 1.1, cycle for cycle from reset (`make equiv-ports` with
 the equivalence tool, and `make equiv-gated` with the receivers' unit gates
 modelled), and the bench passes unchanged. The runs that decided it are in
 runs/speed_grade.rst.
+
+## Release 1.4: the functional ECO rseq_eco1
+
+`rseq_eco1` is release 1.2's routed layout (run 40) with a 12-bit age stamp,
+made as a functional ECO and signed off as a level of its own. Release 1.2's
+age stamp has 10 bits and wraps after 16,384 counted cycles, so its timeout
+bound holds only while few other contexts time out in the span (doc/plan.rst,
+section 4.4.1). With 12 bits the bound holds under any traffic: at most 46,655
+cycles from the moment a context's age reaches `TIMEOUT` to its timeout
+release, inside the 12-bit age range of at least 57,360 counted cycles
+(section 4.4.2). The ports, pins, outline, LEF and port budgets are those of
+`rseq`. rtl/ stays release 1.2's RTL and is locked with the bench; the change
+is eco/rtl.patch (with eco/model.patch for the reference model), which `make
+VARIANT=eco1 eco-tree` applies to a copy of the tree in build/eco1/tree.
+`make VARIANT=eco1` synthesizes the copy with the same script and builds the
+layout from rseq's final database, rebuilt by make from the committed files.
+Its sign-off configuration is `signoff/rseq_eco1.toml`, which includes the
+locked limits unchanged and holds the layout to run 40 by a `[frozen]` table,
+and its hand-off set is in `handoff/rseq_eco1/`. What changes for the chip is
+in doc/integration.rst, section 17.
+
+![Routed layout of rseq_eco1](doc/layout_eco1.png)
+
+The picture shows the final layout of run E4 (drawn from its final DEF by
+`make VARIANT=eco1 final`): the layout of run 40 with the 276 cells that the
+patch added marked in red. Most stand in two clusters beside the context
+compare, between the two columns of lane banks and east of them, and single
+buffers stand across the die beside the drivers of routed nets that the
+patch loads from afar. The cyan rings mark the spare cell groups, which the
+patch leaves as they are.
+
+The patch is found, placed and routed by a scripted stage (`make VARIANT=eco1
+eco-patch`, flow/eco_netlist.py and flow/eco_patch.tcl). The patched RTL is
+synthesized with the same script, and both netlists are simulated on the same
+random register values. Every net of the new netlist that the routed one
+already has is taken from the layout, each such cut point proved by SAT, and
+the gates behind the rest are added. An endpoint that changes only while a
+shallow select is high keeps its routed logic behind one multiplexer, so the
+sweep registers' arbitration paths gain one gate. The added cells go into
+free sites beside their loads with every routed cell held, the added
+registers into the scan chain of their sibling register right after it, on
+its clock leaf, and only the touched nets are routed again; M8 and M9 are not
+touched. A routed net that the patch loads far from its driver gets a buffer
+beside the driver for the added loads. The stage repairs setup on the added
+cells alone and times the routed result on its extraction (+17.8 ps at SS,
+above its 5 ps aim). The runs that decided this are in `runs/eco1_patch.rst`.
+
+The figures below are those of the whole sign-off run SE2 (`make
+VARIANT=eco1 signoff SIGNOFF_FLAGS=--record`) on layout run E4 in the working
+folder, with the level's own checks in the same make run, unless a row names
+another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Timeout bound | under any traffic | at most 46,655 cycles after the age reaches `TIMEOUT`, inside the 12-bit age range of at least 57,360 counted cycles (doc/plan.rst, section 4.4.2); an overdue context is timed out at most 122 cycles after its overdue visit (assertion `a_overdue_revisit`) | derivation, bench |
+| Forced wrap (`make VARIANT=eco1 eco-wrap`) | release 1.2 fails, `rseq_eco1` passes | release 1.2 releases 16,548 to 33,013 counted cycles after the 12-bit age reached `TIMEOUT` at a `TIMEOUT` of 511 (8,301 to 8,387 after the sweep could first see it, bound 3,479 + 13), and within the bound in the one case at 40; `rseq_eco1` 113 to 199 cycles after in every case | SE2 make run |
+| Age rule of the compare (`eco-proof`) | proved | expire or overdue exactly when the 12-bit age reaches `TIMEOUT`, for every stamp, tick and `TIMEOUT` 40 to 511; fails without the borrow (`eco-proof-test`) | SE2 make run |
+| Setup slack, func, SS / TT / FF | >= 0 | +28.9 / +122.9 / +165.8 ps | SE2 |
+| Hold slack, func, SS / TT / FF | >= 0 | +14.5 / +16.3 / +10.6 ps | SE2 |
+| Setup and hold slack, shift and capture, SS / TT / FF | >= 0 | setup +6,084 / +6,364 / +6,506 ps, hold as in func | SE2 |
+| Context read side at SS | >= +10 ps | +28.9 ps (bank 0 into `wb_release_mask[4]`), bank 3 into `wb_stamp[2]` +31.8 ps (release 1.2: +31.7 ps in S12) | SE2 |
+| Context group's clock offset | within 10 ps of its intent (-50 ps) | -45.7 ps | SE2 check_offsets.py |
+| Frozen against run 40 | ports, pins, pin order, outline, placement, clock tree, M8/V8/M9 unchanged | unchanged; `cells_added` 276, `cells_removed` 19, `cells_resized` 0, `cells_moved` 0, `nets_rerouted` 702 | SE2 frozen |
+| Equivalence of the final netlist | equal to the patched RTL | sign-off `equiv` and `rtl` pass (15,591 registers, 569 outputs, 2,043 macro inputs); `make VARIANT=eco1 equiv` exit 0 | SE2 |
+| Slew, capacitance, fanout; DRC, LVS, routing | within limits, clean | 0 violations in all three modes at SS, TT and FF; DRC, LVS and routing pass | SE2 |
+| Static IR drop per rail | <= 2% | 1.50% VDD, 1.53% VSS | SE2 ir |
+| Standard-cell power at the workload, typical corner | <= 24.0 mW | 22.22 mW (`rseq` 22.12 mW); `power_mw` 100.56 mW with each SRAM counted twice | SE2 goals |
+| Period of core_clk (goal `period_ns`) | <= 0.800 ns | 0.800 ns | SE2 goals |
+| Insertion delay at SS | <= 350 ps | 341.5 ps | SE2 check_clock_tree.py |
+| Skew among unscheduled flops | <= 80 ps | 36.4 ps | SE2 check_clock_tree.py |
+| Port registers from the mean arrival | <= 40.0 ps | 10.4 ps | SE2 check_clock_tree.py |
+| Hold-buffer area of cell area | <= 10% | 3.04% | SE2 check_hold_buffers.py |
+| SLVT share of cells | <= 35% | 5.9% | SE2 check_vt_share.py |
+| Synchronizer flops adjacent | one row | 8 of 8 pairs in one row | SE2 check_sync_adjacent.py |
+| Scan shift through all 16 chains | 0 mismatches | 0, 15,572 flops, chains of 972 to 985 | SE2 scan_shift_sim.py |
+| Four-state run of the netlist | 0 unknown | 0 | SE2 checks |
+| Hand-off views against the layout | equal | pass; the LEF equals `rseq`'s | SE2 view-checks |
+| Timing models against flat timing, func / shift / capture | within 5 ps | 1.1 / 1.6 / 1.6 ps | E4 model-check |
+| Throughput, coverage, mutants | 2.0, 90%, 26 of 30 and 14 of 20 | 2.00; 99.0% of lines and 98.8% of branches; 27 of 30 and 18 of 20 with the survivors of `rseq` | SE2 |
+| Faults planted in the patched copy | each caught | 3 of 3 (partial run after SE2, whose copies ran out of disk) | SF |
+
+The runs of release 1.4 are listed below.
+
+| Run | Command | Result |
+|---|---|---|
+| Q1 to Q7 | `signoff run signoff/rseq_eco1.toml --only slack,electrical` with frozen, parasitics, equiv and rtl on some, on patch runs P1 to E4 | the record of `runs/eco1_patch.rst` |
+| SE1 | `make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record` on E1 | failed equivalence on `wb_stamp[11:10]` (two false cut points) and parasitics on the added registers' nets; stopped |
+| SE2 | `make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record` on E4 | 30 checks passed, figures recorded; failed only faults, whose copies of the working folder ran out of disk; own checks, view checks, manifest comparison, forced wrap, proof and equivalence job pass |
+| SF | `signoff run signoff/rseq_eco1.toml --only faults` on E4, after freeing disk | 3 of 3 faults caught |
+| S15 | `make signoff` as committed, clean checkout of 5c721d6, empty build folder, beside CI | `rseq`: SIGNOFF PASS, 31 checks (record 17 of 17), own checks and view checks pass, final DEF and GDS equal to run 40's manifest. `rseq_wide`: 30 checks passed and `rebuilt` failed, because the level took rseq's last layout stage from the calling make's environment and missed its fourth ECO round (DEF e88c9dc0... against W17's 63078933...). `rseq_eco1`: stopped at synthesis, whose stamp ran before the patched copy existed. make ended with status 2 after 80 minutes |
+| S16 | S15's build folder at f092d9c, which fixes both: `make VARIANT=eco1 signoff`, and `make VARIANT=wide final check-release` beside it | `rseq_eco1`: SIGNOFF PASS with 32 checks against the release bars (record 17 of 17, faults 3 of 3, mutants 27 of 30 and 18 of 20, frozen, equivalence and RTL checks); final DEF and GDS equal to E4's manifest; forced wrap, proof and its failing test, equivalence job, four-state (patched RTL and netlist), scan shift, clock and view checks pass; make ended with status 0 after 43 minutes. `rseq_wide`: final DEF and GDS equal to W17's manifest |
+| S17 | `make VARIANT=wide signoff` in the same folder at f092d9c, after S16 | SIGNOFF PASS, 31 checks (record 17 of 17), own checks, view checks and manifest comparison pass (W17 rebuilt exactly); make ended with status 0 after 37 minutes |
+| CI | `.ci/run` with an empty HOME, clean checkouts of 5c721d6 (beside S15) and of f092d9c (beside S17) | pass in 19 minutes 42 seconds and 21 minutes 17 seconds, with `rseq_wide`'s early run and `rseq_eco1`'s lock, design and bench checks, forced wrap, proof and failing proof |
+
+The worst 20 endpoints of every level in its three modes, from S15, S17 and
+S16, are in `runs/worst20.rst`.
+
+`rseq` stays release 1.2 and `rseq_wide` release 1.3: after each change to a
+shared script their final DEF and GDS were rebuilt equal to the checksums of
+their hand-off manifests (`make check-release`, `make VARIANT=wide
+check-release`).
 
 ## Release 1.3: the derivative rseq_wide
 
@@ -419,10 +561,14 @@ inputs changes.
 | `make view-checks` | the hand-off set against the final layout: abstract, models, GDS, netlists, outline |
 | `make checks` | the project's checks of the final layout: threshold voltages, hold buffers, clock tree, offsets, synchronizers, four-state, scan shift, port cones |
 | `make equiv-ports`, `make equiv-gated` | the receiver and egress units against release 1.1, by the equivalence tool and with the unit gates modelled; each has a `-test` target that must fail on a broken copy |
-| `make signoff` | every level from a clean checkout to GDS, the views, the `signoff` command, the own checks and the view checks |
+| `make signoff` | every level, `rseq`, `rseq_wide` and `rseq_eco1`, one after another from a clean checkout to GDS, with the views, the `signoff` command, the own checks, the view checks and the manifest comparison; `rseq_eco1` against the release bars (`--release`); `make VARIANT=... signoff` takes one level |
 | `make model` | the Murphi models (outside CI) |
 | `make VARIANT=wide <target>` | the same targets for the derivative `rseq_wide` (settings `flow/config_wide.mk`, build folder `build/wide`, sign-off `signoff/rseq_wide.toml`, hand-off set `handoff/rseq_wide/`) |
 | `make check-wide`, `make check-wide-test` | `rseq_wide`'s placed layout against its own floorplan targets, and against `rseq`'s, which it must miss |
+| `make VARIANT=eco1 <target>` | the same targets for the functional ECO `rseq_eco1` (settings `flow/config_eco1.mk`, build folder `build/eco1`, sign-off `signoff/rseq_eco1.toml`, hand-off set `handoff/rseq_eco1/`); its layout starts from rseq's final database |
+| `make VARIANT=eco1 eco-tree`, `eco-patch` | the patched copy of the tree in `build/eco1/tree`; the patch found between the routed and resynthesized netlists, placed and routed into rseq's final layout |
+| `make VARIANT=eco1 eco-wrap` | the forced-wrap bench on release 1.2's RTL and on `rseq_eco1`'s, which fails unless release 1.2 releases late and `rseq_eco1` within the bound |
+| `make VARIANT=eco1 eco-proof`, `eco-proof-test` | the age rule of the patched compare proved for every stamp, tick and `TIMEOUT`, and the proof failing on the compare without the borrow |
 | `make check-release`, `make check-release-test` | the final DEF and GDS against the checksums of the committed hand-off manifest, and a DEF with one cell moved, which must fail; `make signoff` runs the first |
 | `make ci` | the test command of continuous integration |
 
@@ -430,19 +576,23 @@ The test command is `make ci`. It runs the reference-model and check-script
 tests, `signoff run --only lock,design,bench,coverage,mutants` on the 8 jobs
 of `make signoff`, the flow through placement with its checks, the same for
 `rseq_wide` with its floorplan check and the check that must fail on it with
-`rseq`'s targets, `signoff run --early` on the placed DEF and the
-equivalence proof of the placed netlist.
+`rseq`'s targets, `signoff run --early` on the placed DEFs of `rseq` and
+`rseq_wide`, the equivalence proof of the placed netlist, and for
+`rseq_eco1` the patched copy through `signoff run --only lock,design,bench`,
+the forced-wrap runs and the age-rule proof with its failing test.
 `.ci/run` installs what it needs and calls it. From a clean checkout of commit
-4bd8730 with an empty HOME it passed in 20 minutes 12 seconds on this
-machine's 15 cores, beside a whole sign-off run, the mutants taking about 13
-minutes of it. At commit eee6f1c it took 15 minutes 22 seconds.
+f092d9c (release 1.4) with an empty HOME it passed in 21 minutes 17 seconds
+on this machine's 15 cores, beside a whole sign-off run, and at 5c721d6 in
+19 minutes 42 seconds. At
+commit 4bd8730 it took 20 minutes 12 seconds and at eee6f1c 15 minutes 22
+seconds.
 
 ## Tools
 
 The `signoff` command installed on the machine is a required tool: it is the
-project's sign-off, configured in `signoff/rseq.toml` and, for the derivative,
-`signoff/rseq_wide.toml`, both with the specification's limits in
-`signoff/rseq.limits.toml`. Only SIGNOFF PASS counts as signed off.
+project's sign-off, configured in `signoff/rseq.toml` and, for the other
+levels, `signoff/rseq_wide.toml` and `signoff/rseq_eco1.toml`, all with the
+specification's limits in `signoff/rseq.limits.toml`. Only SIGNOFF PASS counts as signed off.
 The tools that run each flow step, with their versions, are listed in
 `tools/README.rst`.
 
@@ -456,3 +606,4 @@ The tools that run each flow step, with their versions, are listed in
 | doc/design_review.rst | review findings and the tests that cover them |
 | doc/model_checking.rst | the Murphi models, their sizes and results |
 | runs/README.rst | the table of runs and a record of each run that decided something |
+| runs/worst20.rst | the worst 20 endpoints of every level in func, shift and capture mode |
