@@ -469,7 +469,10 @@ in ``tests/cases/`` and run by pytest on the reference model.
        final DEF and GDS of ``rseq`` and ``rseq_wide`` rebuilt equal to the
        checksums of their hand-off manifests, each check failing on a DEF
        with one cell moved (``check-release-test``): equal after every change of
-       a shared script in this release (DEF 38dc8756... and 63078933...).
+       a shared script in this release (DEF 38dc8756... and 63078933...),
+       and in the whole run S18 of ``make signoff`` from a clean checkout of
+       the release commit f0e20cc, which rebuilt all three levels' DEF and
+       GDS equal to their manifests.
 
 3 Budgets
 =========

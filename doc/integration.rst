@@ -1022,9 +1022,9 @@ budgets are those of ``rseq`` at 800 ps, and only the timeout bound differs.
 ``build/eco1/flow/final``, and ``handoff/rseq_eco1/`` keeps its text views
 and manifest. The files keep the cell name ``rseq``. Its sign-off
 configuration is ``signoff/rseq_eco1.toml``, with the limits of ``rseq`` and
-a ``[frozen]`` table that holds the layout to run 40. The result of its
-whole sign-off run S16, against the release bars, ended in SIGNOFF PASS
-with 32 checks.
+a ``[frozen]`` table that holds the layout to run 40. Its whole sign-off
+run S18, against the release bars, from a clean checkout of the release
+commit f0e20cc, ended in SIGNOFF PASS with 32 checks.
 
 17.1 Timeout bound
 ------------------
@@ -1189,7 +1189,7 @@ Level              Take it for                                 Timeout bound
 =================  ==========================================  ==========================================
 
 ``rseq`` and ``rseq_wide`` are signed off, and the sign-off of
-``rseq_eco1`` passed in run S16. ``rseq_eco1`` replaces ``rseq`` in place, with
+``rseq_eco1`` passed in run S18. ``rseq_eco1`` replaces ``rseq`` in place, with
 the same pins and outline, but its own timing models, power and scan
 chains. No level combines the wide outline with the 12-bit age
 stamp.

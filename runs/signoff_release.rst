@@ -2,9 +2,67 @@
 .. signoff_release.rst  verdict lines of the release sign-off runs
 .. ------------------------------------------------------------------------------
 
-==================================================
-Release sign-off runs, 1.0, 1.0.1, 1.1 and 1.2
-==================================================
+========================================================
+Release sign-off runs, 1.0, 1.0.1, 1.1, 1.2 and 1.4
+========================================================
+
+0 Release 1.4: make signoff through every level
+================================================
+
+S18 is ``make signoff`` as committed, from a clean checkout of the release
+commit f0e20cc with an empty build folder and the lock in place, on 8 jobs.
+It built and signed off ``rseq``, ``rseq_wide`` and ``rseq_eco1`` one after
+another, ``rseq_eco1`` against the release bars (``--release``), and ended
+with status 0 after 129 minutes. The lines below are copied from its output:
+the verdict and manifest lines of ``rseq`` and ``rseq_wide``, each of whose
+record items passed 17 of 17, and the check lines of ``rseq_eco1``, without
+the notes.
+
+S18, rseq and rseq_wide::
+
+    SIGNOFF PASS rseq: 31 passed; not applicable: frozen, antenna, levels
+    final layout equals layout run 40 of handoff/manifest.txt
+    SIGNOFF PASS rseq_wide: 31 passed; not applicable: frozen, antenna, levels
+    final layout equals layout run W17 of handoff/rseq_wide/manifest.txt
+
+S18, rseq_eco1::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  grid         7 of 7 items passed, 66 s
+    PASS  frozen       10 of 10 items passed, 160 s
+    PASS  design       14 of 14 items passed, 162 s
+    PASS  equiv        6 of 6 items passed, 259 s
+    PASS  crossings    8 of 8 items passed, 274 s
+    PASS  lvs          7 of 7 items passed, 320 s
+    PASS  coverage     3 of 3 items passed, 524 s
+    PASS  bench        17 of 17 items passed, 566 s
+    PASS  routing      5 of 5 items passed, 612 s
+    PASS  rtl          6 of 6 items passed, 693 s
+    PASS  parasitics   3 of 3 items passed, 727 s
+    PASS  electrical   19 of 19 items passed, 727 s
+    PASS  slack        69 of 69 items passed, 732 s
+    PASS  corners      14 of 14 items passed, 732 s
+    PASS  power        5 of 5 items passed, 828 s
+    PASS  macros       15 of 15 items passed, 846 s
+    PASS  gatesim      24 of 24 items passed, 1001 s
+    PASS  ir           2 of 2 items passed, 1162 s
+    PASS  drc          3 of 3 items passed, 1294 s
+    PASS  exceptions   3 of 3 items passed, 1718 s
+    PASS  constrained  26 of 26 items passed, 1719 s
+    PASS  clocks       18 of 18 items passed, 1719 s
+    PASS  sdc          34 of 34 items passed, 1721 s
+    PASS  mutants      2 of 2 items passed, 2016 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 156 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rseq_eco1: 32 passed; not applicable: antenna, levels
+    final layout equals layout run E4 of handoff/rseq_eco1/manifest.txt
 
 1 Release 1.2 on run 40
 =======================

@@ -22,20 +22,16 @@ cyan rings mark the 74 spare cell groups.
 
 Release 1.4 adds the functional ECO `rseq_eco1`: release 1.2's routed layout
 with a 12-bit age stamp, whose timeout bound holds under any traffic. It is
-**signed off** at commit f092d9c (layout run E4). From a clean checkout of
-5c721d6 with an empty build folder, `make signoff` as committed (S15) signed
-off `rseq`, but `rseq_wide` missed its manifest and `rseq_eco1` stopped at
-synthesis, on two faults of the make variables that only a build from
-nothing shows. With both fixed at f092d9c, in the same build folder, `make
-VARIANT=eco1 signoff` against the release bars (S16) ended in **SIGNOFF
-PASS** with 32 checks, the record among them, and rebuilt run E4's DEF and
-GDS exactly. `make VARIANT=wide signoff` at f092d9c in the same folder (S17)
-ended in SIGNOFF PASS with 31 checks and rebuilt run W17's DEF and GDS
-exactly. So every level is signed off at f092d9c, `rseq` by S15's run of
-`make signoff` at 5c721d6, whose changes up to f092d9c leave rseq's layout
-unchanged, but one clean run of `make signoff` through all three levels at
-one commit was not completed. `rseq` stays release 1.2 and `rseq_wide`
-release 1.3, unchanged. The figures are in the section Release 1.4 below.
+**signed off** at commit f0e20cc (layout run E4). From a clean checkout of
+f0e20cc with an empty build folder and the lock in place, `make signoff` as
+committed (S18) built and signed off the three levels one after another in
+129 minutes and ended with status 0: `rseq` in **SIGNOFF PASS** with 31
+checks and run 40's final DEF and GDS, `rseq_wide` in **SIGNOFF PASS** with
+31 checks and run W17's, and `rseq_eco1` against the release bars
+(`--release`) in **SIGNOFF PASS** with 32 checks and run E4's, each level
+with its own checks, view checks and manifest comparison. CI passed at the
+same commit. `rseq` stays release 1.2 and `rseq_wide` release 1.3,
+unchanged. The figures are in the section Release 1.4 below.
 
 Release 1.3 adds the derivative `rseq_wide`, the same netlist in an outline
 1.3 times as wide as tall with the fabric on the north edge and the egress
@@ -309,7 +305,9 @@ above its 5 ps aim). The runs that decided this are in `runs/eco1_patch.rst`.
 The figures below are those of the whole sign-off run SE2 (`make
 VARIANT=eco1 signoff SIGNOFF_FLAGS=--record`) on layout run E4 in the working
 folder, with the level's own checks in the same make run, unless a row names
-another run.
+another run. The release run S18, from a clean checkout of f0e20cc, rebuilt
+E4 and gave the same figures (its record item 17 of 17, and setup, hold,
+power, IR drop, insertion, skew, offsets, hold buffers and SLVT read equal).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -338,7 +336,7 @@ another run.
 | Hand-off views against the layout | equal | pass; the LEF equals `rseq`'s | SE2 view-checks |
 | Timing models against flat timing, func / shift / capture | within 5 ps | 1.1 / 1.6 / 1.6 ps | E4 model-check |
 | Throughput, coverage, mutants | 2.0, 90%, 26 of 30 and 14 of 20 | 2.00; 99.0% of lines and 98.8% of branches; 27 of 30 and 18 of 20 with the survivors of `rseq` | SE2 |
-| Faults planted in the patched copy | each caught | 3 of 3 (partial run after SE2, whose copies ran out of disk) | SF |
+| Faults planted in the patched copy | each caught | 3 of 3 (partial run after SE2, whose copies ran out of disk), and 3 of 3 in S18 | SF, S18 |
 
 The runs of release 1.4 are listed below.
 
@@ -348,13 +346,14 @@ The runs of release 1.4 are listed below.
 | SE1 | `make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record` on E1 | failed equivalence on `wb_stamp[11:10]` (two false cut points) and parasitics on the added registers' nets; stopped |
 | SE2 | `make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record` on E4 | 30 checks passed, figures recorded; failed only faults, whose copies of the working folder ran out of disk; own checks, view checks, manifest comparison, forced wrap, proof and equivalence job pass |
 | SF | `signoff run signoff/rseq_eco1.toml --only faults` on E4, after freeing disk | 3 of 3 faults caught |
-| S15 | `make signoff` as committed, clean checkout of 5c721d6, empty build folder, beside CI | `rseq`: SIGNOFF PASS, 31 checks (record 17 of 17), own checks and view checks pass, final DEF and GDS equal to run 40's manifest. `rseq_wide`: 30 checks passed and `rebuilt` failed, because the level took rseq's last layout stage from the calling make's environment and missed its fourth ECO round (DEF e88c9dc0... against W17's 63078933...). `rseq_eco1`: stopped at synthesis, whose stamp ran before the patched copy existed. make ended with status 2 after 80 minutes |
-| S16 | S15's build folder at f092d9c, which fixes both: `make VARIANT=eco1 signoff`, and `make VARIANT=wide final check-release` beside it | `rseq_eco1`: SIGNOFF PASS with 32 checks against the release bars (record 17 of 17, faults 3 of 3, mutants 27 of 30 and 18 of 20, frozen, equivalence and RTL checks); final DEF and GDS equal to E4's manifest; forced wrap, proof and its failing test, equivalence job, four-state (patched RTL and netlist), scan shift, clock and view checks pass; make ended with status 0 after 43 minutes. `rseq_wide`: final DEF and GDS equal to W17's manifest |
-| S17 | `make VARIANT=wide signoff` in the same folder at f092d9c, after S16 | SIGNOFF PASS, 31 checks (record 17 of 17), own checks, view checks and manifest comparison pass (W17 rebuilt exactly); make ended with status 0 after 37 minutes |
-| CI | `.ci/run` with an empty HOME, clean checkouts of 5c721d6 (beside S15) and of f092d9c (beside S17) | pass in 19 minutes 42 seconds and 21 minutes 17 seconds, with `rseq_wide`'s early run and `rseq_eco1`'s lock, design and bench checks, forced wrap, proof and failing proof |
+| S15 | `make signoff` as committed, clean checkout of an earlier commit of these files (not kept in the history), empty build folder, beside CI | `rseq`: SIGNOFF PASS, 31 checks (record 17 of 17), own checks and view checks pass, final DEF and GDS equal to run 40's manifest. `rseq_wide`: 30 checks passed and `rebuilt` failed, because the level took rseq's last layout stage from the calling make's environment and missed its fourth ECO round (DEF e88c9dc0... against W17's 63078933...). `rseq_eco1`: stopped at synthesis, whose stamp ran before the patched copy existed. make ended with status 2 after 80 minutes |
+| S16 | S15's build folder with both faults fixed, as in f0e20cc: `make VARIANT=eco1 signoff`, and `make VARIANT=wide final check-release` beside it | `rseq_eco1`: SIGNOFF PASS with 32 checks against the release bars (record 17 of 17, faults 3 of 3, mutants 27 of 30 and 18 of 20, frozen, equivalence and RTL checks); final DEF and GDS equal to E4's manifest; forced wrap, proof and its failing test, equivalence job, four-state (patched RTL and netlist), scan shift, clock and view checks pass; make ended with status 0 after 43 minutes. `rseq_wide`: final DEF and GDS equal to W17's manifest |
+| S17 | `make VARIANT=wide signoff` in the same folder, after S16 | SIGNOFF PASS, 31 checks (record 17 of 17), own checks, view checks and manifest comparison pass (W17 rebuilt exactly); make ended with status 0 after 37 minutes |
+| S18 | `make signoff` as committed, clean checkout of f0e20cc, empty build folder, lock in place | `rseq`: SIGNOFF PASS, 31 checks (record 17 of 17, faults 3 of 3, mutants 27 of 30 and 18 of 20), own checks, view checks and manifest comparison pass (run 40 rebuilt exactly). `rseq_wide`: SIGNOFF PASS, 31 checks (record 17 of 17), own checks, view checks and manifest comparison pass (W17 rebuilt exactly). `rseq_eco1` against the release bars: SIGNOFF PASS, 32 checks (frozen, equivalence, record 17 of 17 with every figure equal to SE2's, faults 3 of 3, mutants 27 of 30 and 18 of 20), E4 rebuilt exactly, forced wrap, proof and its failing test, equivalence job, four-state, scan shift, clock and view checks pass. make ended with status 0 after 129 minutes |
+| CI | `.ci/run` with an empty HOME and the distribution's PATH, clean checkout of f0e20cc, beside S18 | pass in 19 minutes 55 seconds, with `rseq_wide`'s early run and `rseq_eco1`'s lock, design and bench checks, forced wrap, proof and failing proof |
 
-The worst 20 endpoints of every level in its three modes, from S15, S17 and
-S16, are in `runs/worst20.rst`.
+The worst 20 endpoints of every level in its three modes, from S18, are in
+`runs/worst20.rst`.
 
 `rseq` stays release 1.2 and `rseq_wide` release 1.3: after each change to a
 shared script their final DEF and GDS were rebuilt equal to the checksums of
@@ -580,10 +579,10 @@ of `make signoff`, the flow through placement with its checks, the same for
 `rseq_wide`, the equivalence proof of the placed netlist, and for
 `rseq_eco1` the patched copy through `signoff run --only lock,design,bench`,
 the forced-wrap runs and the age-rule proof with its failing test.
-`.ci/run` installs what it needs and calls it. From a clean checkout of commit
-f092d9c (release 1.4) with an empty HOME it passed in 21 minutes 17 seconds
-on this machine's 15 cores, beside a whole sign-off run, and at 5c721d6 in
-19 minutes 42 seconds. At
+`.ci/run` installs what it needs and calls it, pytest by apt where the
+system Python refuses pip. From a clean checkout of commit f0e20cc (release
+1.4) with an empty HOME it passed in 19 minutes 55 seconds on this machine's
+15 cores, beside the whole sign-off run S18. At
 commit 4bd8730 it took 20 minutes 12 seconds and at eee6f1c 15 minutes 22
 seconds.
 
