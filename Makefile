@@ -19,6 +19,7 @@ include tests/tests.mk
 include model/model.mk
 include eco/eco.mk
 include tools/eco_wrap.mk
+include tools/eco_fixes.mk
 
 export FLOW_DIR   = flow
 export FLOW_BUILD = $(BUILD_ROOT)/flow
@@ -427,7 +428,8 @@ check-release-test: $(FINAL)/$(DESIGN).gds
 	else echo "check_release.py did not find the changed DEF (exit $$status)"; exit 1; fi
 
 # rseq_wide's early run reads its placed DEF, and rseq_eco1's patched copy
-# goes through the lock, design and bench checks and the forced wrap.
+# goes through the lock, design and bench checks, the forced wrap and the new
+# bench runs with and without the repair.
 ci: test-scripts bench-signoff place check check-test check-wide check-wide-test early equiv early-wide \
     bench-eco1 eco-wrap-ci
 
@@ -439,7 +441,7 @@ bench-eco1:
 	signoff run signoff/rseq_eco1.toml --only lock,design,bench --out build/signoff/bench_eco1 -j $(BENCH_JOBS)
 
 eco-wrap-ci:
-	$(MAKE) VARIANT=eco1 eco-wrap eco-proof eco-proof-test
+	$(MAKE) VARIANT=eco1 eco-wrap eco-proof eco-proof-test eco-fixes-test
 
 FORCE:
 

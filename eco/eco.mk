@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------------------
 
 ECO_TREE     ?= build/eco1/tree
-ECO_PATCHES  ?= eco/rtl.patch eco/model.patch
+# A planted fault of the sign-off goes on top of the ECO's own patches.
+ECO_FAULT    ?=
+ECO_PATCHES  ?= eco/rtl.patch eco/model.patch eco/fixes.patch eco/fixes_model.patch eco/fixes_tb.patch $(ECO_FAULT)
 ECO_COPIED    = rtl tb macros model constraints
 
 .PHONY: eco-tree
@@ -25,3 +27,20 @@ $(ECO_TREE)/design.json: $(ECO_TREE)/inputs.stamp
 ifneq ($(RTL_ROOT),)
 $(BUILD_ROOT)/flow/synth/inputs.stamp: $(ECO_TREE)/design.json
 endif
+
+# ------------------------------------------------------------------------------
+# Copy without the repair
+# ------------------------------------------------------------------------------
+
+# The same tree with the bench's new runs but without eco/fixes.patch, on
+# which each of those runs must fail.
+ECO_BEFORE_TREE    = build/eco1/before
+ECO_BEFORE_PATCHES = eco/rtl.patch eco/model.patch eco/fixes_tb.patch
+
+$(ECO_BEFORE_TREE)/inputs.stamp: FORCE
+	@mkdir -p $(ECO_BEFORE_TREE)
+	@$(STAMP) $@ $(ECO_BEFORE_PATCHES) design.json eco/tree.py $(shell find $(ECO_COPIED) -type f | sort)
+
+$(ECO_BEFORE_TREE)/design.json: $(ECO_BEFORE_TREE)/inputs.stamp
+	python3 eco/tree.py --tree $(ECO_BEFORE_TREE) $(foreach item,$(ECO_COPIED),--copy $(item)) \
+	    $(foreach patch,$(ECO_BEFORE_PATCHES),--patch $(patch)) --design design.json
