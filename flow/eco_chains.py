@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 """Each added register follows its sibling in the sibling's chain: the
 register of its bus with the next lower index, or the one that --sibling
-names. Writes the insertion plan and the new chain description."""
+names, where a named bus maps each bit to the same bit of the sibling bus. Writes the insertion plan and the new chain description."""
 
 import argparse
 import json
@@ -42,10 +42,16 @@ def main():
             candidates = [flop for flop in place if flop == named[base] or flop.startswith(named[base] + "$")]
         else:
             match = re.match(r"^(.*)\[(\d+)\]$", base)
-            if not match:
+            bus = next((key for key in named if base.startswith(key + "[")), None)
+            if not match and bus is None:
                 sys.exit(f"eco_chains: no sibling rule for {register}")
-            for other in range(int(match.group(2)) - 1, -1, -1):
-                candidates.append(f"{match.group(1)}[{other}]${suffix}")
+            if match:
+                for other in range(int(match.group(2)) - 1, -1, -1):
+                    candidates.append(f"{match.group(1)}[{other}]${suffix}")
+            # A bus named whole maps each bit to the same bit of its sibling bus
+            if bus is not None:
+                mapped = named[bus] + base[len(bus):]
+                candidates += [flop for flop in place if flop.startswith(mapped + "$")]
         sibling = next((name for name in candidates if name in place), None)
         if sibling is None:
             sys.exit(f"eco_chains: no sibling in a chain for {register}")

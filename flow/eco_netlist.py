@@ -130,8 +130,10 @@ def direction_of(cell, pin):
 
 
 class Design:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, aliases_of=None):
         self.ports, self.instances = read_netlist(path)
+        self.aliases = aliases_of(self.instances) if aliases_of else {}
+        self.instances = {self.aliases.get(name, name): item for name, item in self.instances.items()}
         self.cells = cells
         self.driver = {}
         self.loads = defaultdict(list)
@@ -417,7 +419,33 @@ def main():
     cells = read_liberty(args.liberty)
     compiled = compile_all(cells)
     routed = Design(args.routed, cells)
-    patched = Design(args.patched, cells)
+
+    # A register whose reset or enable the patch changes gets another cell
+    # suffix from synthesis, though the flop is the same. It keeps its routed
+    # name, so it stays a register of the layout and only its D cone changes.
+    def base_of(name):
+        return name.split("$", 1)[0]
+
+    routed_by_base = defaultdict(list)
+    for name, (master, _) in routed.instances.items():
+        if "$" in name and cells.get(master, {}).get("sequential"):
+            routed_by_base[base_of(name)].append(name)
+
+    def aliases_of(instances):
+        patched_by_base = defaultdict(list)
+        for name, (master, _) in instances.items():
+            if "$" in name and cells.get(master, {}).get("sequential"):
+                patched_by_base[base_of(name)].append(name)
+        aliases = {}
+        for base, names in patched_by_base.items():
+            matches = routed_by_base.get(base, [])
+            if len(names) == 1 and len(matches) == 1 and names[0] not in routed.instances:
+                aliases[names[0]] = matches[0]
+        return aliases
+
+    patched = Design(args.patched, cells, aliases_of)
+    for name, routed_name in sorted(patched.aliases.items()):
+        print(f"eco_netlist: register {name} keeps its routed name {routed_name}")
     unknown = {master for master, _ in patched.instances.values() if master not in cells}
     if unknown:
         sys.exit(f"eco_netlist: no Liberty for {sorted(unknown)[:5]}")

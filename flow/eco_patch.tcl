@@ -134,10 +134,15 @@ foreach inverter [dict get $patch inverters] {
     lappend added $inst
     dict set added_names [$inst getName] 1
 }
+# A synchronizer flop is kept from the optimizers, which must not touch it,
+# but its data input may change with the patch.
 foreach item [dict get $patch reconnect] {
     set inst [$block findInst [dict get $item instance]]
     if {$inst eq "NULL"} { error "eco: no endpoint [dict get $item instance]" }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     connect_pin $inst [dict get $item pin] [patch_net [dict get $item net]]
+    $inst setDoNotTouch $kept
 }
 
 # Added registers take the clock and scan enable of their sibling and the
