@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # rseq_eco1 is release 1.2's routed layout with the 12-bit age stamp of
-# eco/rtl.patch. Synthesis reads the patched copy of the tree, and the layout
-# starts from rseq's final database instead of a floorplan.
+# eco/rtl.patch and the repair of eco/fixes.patch. Synthesis reads the patched
+# copy of the tree, and the layout starts from rseq's final database instead
+# of a floorplan.
 
 export BUILD_ROOT      = build/eco1
 export SIGNOFF_NAME    = rseq_eco1
@@ -31,10 +32,11 @@ ECO_START_CHAINS         = build/flow/place/scan_chains.txt
 export ECO_PREFIX        = eco1
 # Scan outputs are driven by the chains, which synthesis does not see.
 export ECO_IGNORE_PORTS  = scan_out*
-# Registers without a bus take the clock, scan enable and chain place of
-# these.
+# Added registers without a routed bus of their own take the clock, scan
+# enable and chain place of these.
 export ECO_SIBLINGS      = u_ctx.wb_overdue=u_ctx.wb_expire u_ctx.overdue_reset=u_ctx.sweep_index[0] \
-                           u_ctx.overdue_done[0]=u_ctx.sweep_done[0]
+                           u_ctx.overdue_done[0]=u_ctx.sweep_done[0] u_csr.count_armed=u_csr.count_ack \
+                           u_alloc.queued=u_alloc.outstanding
 # The timing rounds start from the patched layout.
 export ECO_ROUTE_STAGE   = eco_patch
 # The patch stage repairs the added nets itself, and the layout's own timing
@@ -44,8 +46,9 @@ CHECK_CHAINS             = $(FLOW_BUILD)/eco_patch/scan_chains.txt
 HANDOFF_CHAINS           = $(FLOW_BUILD)/eco_patch/scan_chains.txt
 # The final picture marks the patch's cells.
 PICTURE_CELLS            = $(FLOW_BUILD)/eco_patch/added_cells.txt
-# The forced wrap on both RTLs and the age-rule proof sign off with the level.
-LEVEL_CHECKS             = eco-wrap eco-proof eco-proof-test equiv
+# The forced wrap on both RTLs, the age-rule proof and the new bench runs
+# before and after the repair sign off with the level.
+LEVEL_CHECKS             = eco-wrap eco-proof eco-proof-test eco-fixes-test equiv
 # The final netlist is proved against the patched RTL by the equivalence job.
 EQUIV_STAGE              = final
 # A routed net that the patch loads farther than this from its driver (um)
