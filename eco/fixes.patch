@@ -187,25 +187,34 @@
  );
  
    // --------------------------------------------------------------------------
-@@ -109,7 +110,8 @@
+@@ -109,20 +110,24 @@
    // Age ticks
    // --------------------------------------------------------------------------
  
 -  // The stall is taken one cycle late to keep the egress ready pin off the
+-  // counter. The count of frozen cycles is unchanged.
 +  // Ages hold while the egress stalls or a sender waits for buffer space.
-+  // Both are taken one cycle late to keep the egress ready pin off the
-   // counter. The count of frozen cycles is unchanged.
++  // Both are taken one cycle late, each in a flop of its own, to keep the
++  // egress ready pin off the counter. The count of frozen cycles is unchanged.
    logic       stall_seen;
++  logic       wait_seen;
    logic [3:0]  tick_prescale;
-@@ -121,7 +123,7 @@
+   logic [11:0] tick;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       stall_seen    <= 1'b0;
++      wait_seen     <= 1'b0;
        tick_prescale <= '0;
        tick          <= '0;
      end else begin
--      stall_seen <= egress_stall;
-+      stall_seen <= egress_stall | buffer_wait;
-       if (!stall_seen) begin
+       stall_seen <= egress_stall;
+-      if (!stall_seen) begin
++      wait_seen  <= buffer_wait;
++      if (!stall_seen && !wait_seen) begin
          tick_prescale <= tick_prescale + 4'd1;
          if (tick_prescale == 4'hf) begin
+           tick <= tick + 12'd1;
 --- a/rtl/rseq_queue_mgr.sv
 +++ b/rtl/rseq_queue_mgr.sv
 @@ -258,8 +258,10 @@

@@ -36,7 +36,7 @@ export ECO_IGNORE_PORTS  = scan_out*
 # enable and chain place of these.
 export ECO_SIBLINGS      = u_ctx.wb_overdue=u_ctx.wb_expire u_ctx.overdue_reset=u_ctx.sweep_index[0] \
                            u_ctx.overdue_done[0]=u_ctx.sweep_done[0] u_csr.count_armed=u_csr.count_ack \
-                           u_alloc.queued=u_alloc.outstanding
+                           u_alloc.queued=u_alloc.outstanding u_ctx.wait_seen=u_ctx.stall_seen
 # The timing rounds start from the patched layout.
 export ECO_ROUTE_STAGE   = eco_patch
 # The patch stage repairs the added nets itself, and the layout's own timing

@@ -65,31 +65,32 @@ except = ["_052161_", "_052169_", "_052170_", "_052172_", "_052173_", "_052174_"
           "_057972_", "_057977_", "_057978_", "_057988_", "_057989_", "_057996_", "_058003_",
           "_058010_", "_058015_", "_058016_", "_058023_", "_058030_", "_058037_", "_058044_",
           "_058045_", "_060904_", "_060905_", "_063370_", "_063371_", "_063372_", "_063373_",
-          "_063374_", "_063375_", "_063376_", "_063377_", "_063378_", "_063379_", "_065948_",
-          "_065953_", "_065954_", "_065956_", "_065957_", "_065958_", "_065961_", "_065962_",
-          "_065963_", "_065964_", "_065965_", "_065966_", "_065967_", "_065968_", "_065969_",
-          "_065970_", "_065971_", "_065972_", "_065973_", "_065974_", "_065975_", "_065976_",
-          "_065977_", "_065978_", "_065980_", "_065981_", "_065982_", "_065983_", "_065984_",
-          "_065985_", "_065986_", "_065987_", "_065988_", "_065989_", "_065990_", "_065991_",
-          "_065993_", "_065994_", "_065998_", "_065999_", "_066001_", "_066002_", "_066006_",
-          "_066007_", "_066011_", "_066012_", "_066013_", "_066016_", "_066017_", "_066021_",
-          "_066022_", "_066026_", "_066027_", "_066029_", "_066031_", "_066032_", "_066036_",
-          "_066037_", "_066041_", "_066042_", "_066046_", "_066047_", "_066051_", "_066052_",
-          "_066056_", "_066057_", "_066061_", "_066062_", "_066066_", "_066067_", "_066071_",
-          "_066072_", "_066076_", "_066077_", "_066081_", "_066082_", "_066409_", "_066410_",
-          "_066411_", "_066412_", "_066413_", "_072268_", "_072271_", "_072273_", "_072276_",
-          "_072277_", "_072278_", "_072279_", "_072280_", "_072281_", "_072282_", "_072283_",
-          "_072284_", "_072285_", "_072286_", "_072287_", "_072288_", "_072289_", "_072290_",
-          "_072291_", "_072292_", "_072295_", "_072298_", "_072301_", "_072303_", "_072304_",
-          "_072305_", "_072306_", "_072307_", "_072308_", "_072309_", "_072310_", "_072311_",
-          "_072312_", "_072313_", "_072314_", "_072315_", "_074025_", "_074027_", "_074030_",
-          "_074032_", "_074038_", "_074040_", "_074042_", "_074044_", "_074057_", "_074059_",
-          "_074061_", "_074063_", "_074065_", "_074067_", "_074068_", "_074070_", "_074072_",
-          "_074100_", "_074101_", "_074119_", "_074120_", "_074124_", "_074127_", "_074128_",
-          "_074129_", "_074130_", "_074131_", "_074132_", "_074133_", "_075657_", "_075697_",
-          "_075699_", "_075701_", "_075703_", "_075704_", "_075705_", "_075706_", "_075707_",
-          "_075708_", "_075709_", "_077255_", "_077256_", "_077257_", "_077258_", "_077259_",
-          "_077260_", "_077261_", "_077262_", "_077263_", "_077290_", "_077324_", "_077426_",
+          "_063374_", "_063375_", "_063376_", "_063377_", "_063378_", "_063379_", "_063582_",
+          "_063585_", "_063588_", "_063591_", "_063594_", "_063595_", "_063597_", "_063598_",
+          "_063599_", "_063600_", "_065948_", "_065953_", "_065954_", "_065956_", "_065957_",
+          "_065958_", "_065961_", "_065962_", "_065963_", "_065964_", "_065965_", "_065966_",
+          "_065967_", "_065968_", "_065969_", "_065970_", "_065971_", "_065972_", "_065973_",
+          "_065974_", "_065975_", "_065976_", "_065977_", "_065978_", "_065980_", "_065981_",
+          "_065982_", "_065983_", "_065984_", "_065985_", "_065986_", "_065987_", "_065988_",
+          "_065989_", "_065990_", "_065991_", "_065993_", "_065994_", "_065998_", "_065999_",
+          "_066001_", "_066002_", "_066006_", "_066007_", "_066011_", "_066012_", "_066016_",
+          "_066017_", "_066021_", "_066022_", "_066026_", "_066027_", "_066031_", "_066032_",
+          "_066036_", "_066037_", "_066041_", "_066042_", "_066046_", "_066047_", "_066051_",
+          "_066052_", "_066056_", "_066057_", "_066061_", "_066062_", "_066066_", "_066067_",
+          "_066071_", "_066072_", "_066076_", "_066077_", "_066081_", "_066082_", "_066409_",
+          "_066410_", "_066411_", "_066412_", "_066413_", "_072268_", "_072271_", "_072273_",
+          "_072276_", "_072277_", "_072278_", "_072279_", "_072280_", "_072281_", "_072282_",
+          "_072283_", "_072284_", "_072285_", "_072286_", "_072287_", "_072288_", "_072289_",
+          "_072290_", "_072291_", "_072292_", "_072295_", "_072298_", "_072301_", "_072303_",
+          "_072304_", "_072305_", "_072306_", "_072307_", "_072308_", "_072309_", "_072310_",
+          "_072311_", "_072312_", "_072313_", "_072314_", "_072315_", "_074025_", "_074027_",
+          "_074030_", "_074032_", "_074038_", "_074040_", "_074042_", "_074044_", "_074057_",
+          "_074059_", "_074061_", "_074063_", "_074065_", "_074067_", "_074068_", "_074070_",
+          "_074072_", "_074100_", "_074101_", "_074119_", "_074120_", "_074124_", "_074127_",
+          "_074128_", "_074129_", "_074130_", "_074131_", "_074132_", "_074133_", "_075657_",
+          "_075697_", "_075699_", "_075701_", "_075703_", "_075704_", "_075705_", "_075706_",
+          "_075707_", "_075708_", "_075709_", "_077255_", "_077256_", "_077257_", "_077258_",
+          "_077259_", "_077260_", "_077261_", "_077262_", "_077263_", "_077290_", "_077426_",
           "hold12819", "hold12821", "hold9808", "hold9809", "hold9822", "hold9823", "rebuffer4392",
           "rebuffer4393", "rebuffer4424", "rebuffer4495", "rebuffer4496", "rebuffer9255",
           "rebuffer9256", "u_alloc.queued[0][0]$_SDFF_PP0_", "u_alloc.queued[0][1]$_SDFF_PP0_",
@@ -115,8 +116,9 @@ except = ["_052161_", "_052169_", "_052170_", "_052172_", "_052173_", "_052174_"
           "u_ctx.u_ctx_bank0.u_ram_1136", "u_ctx.u_ctx_bank1.u_ram_1208",
           "u_ctx.u_ctx_bank1.u_ram_1209", "u_ctx.u_ctx_bank2.u_ram_1160",
           "u_ctx.u_ctx_bank2.u_ram_1161", "u_ctx.u_ctx_bank3.u_ram_1233",
-          "u_ctx.u_ctx_bank3.u_ram_1234", "u_ctx.wb_overdue$_SDFFE_PP0P_",
-          "u_ctx.wb_stamp[10]$_SDFFE_PP0P_", "u_ctx.wb_stamp[11]$_SDFFE_PP0P_"]
+          "u_ctx.u_ctx_bank3.u_ram_1234", "u_ctx.wait_seen$_SDFF_PP0_",
+          "u_ctx.wb_overdue$_SDFFE_PP0P_", "u_ctx.wb_stamp[10]$_SDFFE_PP0P_",
+          "u_ctx.wb_stamp[11]$_SDFFE_PP0P_"]
 reason = "the added registers join the context unit's clock leaves beside their siblings, and the gates whose only loads the patch replaces are removed"
 
 # ------------------------------------------------------------------------------
