@@ -481,6 +481,50 @@ def main():
         old_net = routed_points.get(point)
         if old_net is None or routed_values.get(old_net) != patched_values[net]:
             changed.append(point)
+
+    # An endpoint whose new value differs only on rare inputs, such as a
+    # clock gate enable with one more term, looks unchanged on random values.
+    # An endpoint that looks unchanged but whose cone reads other registers or
+    # ports than its routed cone is proved equal to it by SAT, and one that
+    # fails counts as changed.
+    index_of = {}
+
+    def support(design):
+        memo = {}
+
+        def of(net):
+            if net in memo:
+                return memo[net]
+            driver = design.driver.get(net)
+            if driver is None or net in ("1'b0", "1'b1"):
+                mask = 0
+            elif driver[0] == "<port>" or design.is_source(driver[0]):
+                key = f"{driver[0]}/{driver[1]}" if driver[0] != "<port>" else f"<port>/{net}"
+                mask = 1 << index_of.setdefault(key, len(index_of))
+            else:
+                memo[net] = 0
+                master, pins = design.instances[driver[0]]
+                mask = 0
+                for pin, other in pins.items():
+                    if other is not None and direction_of(design.cells[master], pin) != "output":
+                        mask |= of(other)
+            memo[net] = mask
+            return mask
+        return of
+
+    sys.setrecursionlimit(100000)
+    routed_support, patched_support = support(routed), support(patched)
+    suspects = [point for point in sorted(patched_points) if point not in changed and point in routed_points
+                and point[0] != "<port>"
+                and routed_support(routed_points[point]) != patched_support(patched_points[point])]
+    disproved = prove_claims(routed, patched, cells,
+                             [("match", patched_points[point], routed_points[point], True) for point in suspects],
+                             Path(args.out).parent / "unchanged")
+    found = {(claim[1], claim[2]) for claim in disproved}
+    rare = [point for point in suspects if (patched_points[point], routed_points[point]) in found]
+    print(f"eco_netlist: {len(suspects)} endpoints left unchanged by random values read other sources, "
+          f"proved by SAT: {len(rare)} of them changed")
+    changed = sorted(changed + rare)
     added_registers = sorted({name for name, pin in changed if name not in routed.instances and name != "<port>"})
 
     # Cut points and multiplexers are found by simulation and then proved one
