@@ -53,11 +53,13 @@ equiv-inputs: $(EQUIV_STAGE)
 	    --top $(DESIGN) $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS))
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_INPUTS)/stages
 
-# Job file from the template: netlist, report name, log name
+# Job file from the template of the level: netlist, report name, log name
+EQUIV_TEMPLATE ?= tools/equiv/rseq.yaml
+
 define equiv_job
 	sed -e "s|@NETLIST@|$(2)|" -e "s|@REPORT@|$(3).json|" -e "s|@LOG@|$(3).log|" \
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" \
-	    tools/equiv/rseq.yaml > $(EQUIV_BUILD)/$(1)
+	    $(EQUIV_TEMPLATE) > $(EQUIV_BUILD)/$(1)
 endef
 
 # ==============================================================================
