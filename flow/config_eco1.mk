@@ -51,6 +51,7 @@ PICTURE_CELLS            = $(FLOW_BUILD)/eco_patch/added_cells.txt
 LEVEL_CHECKS             = eco-wrap eco-proof eco-proof-test eco-fixes-test equiv
 # The final netlist is proved against the patched RTL by the equivalence job.
 EQUIV_STAGE              = final
+EQUIV_TEMPLATE           = tools/equiv/rseq_eco1.yaml
 # A routed net that the patch loads farther than this from its driver (um)
 # gets a buffer beside the driver for the added loads.
 export ECO_ISOLATE_DISTANCE = 5
