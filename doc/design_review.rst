@@ -24,7 +24,7 @@ cases of release 1.3 are numbered W1 to W4 for the derivative ``rseq_wide``,
 whose layout runs showed them (``runs/wide_floorplan.rst`` and
 ``runs/wide_ir.rst``, where the runs are also named W1 to W17 and are called
 runs below), and T1 for the timeout bound. The cases of the functional ECO
-``rseq_eco1`` are numbered E1 to E5.
+``rseq_eco1`` are numbered E1 to E5, and those of its repair F1 to F6.
 
 2 Findings
 ==========
@@ -473,6 +473,98 @@ in ``tests/cases/`` and run by pytest on the reference model.
        and in the whole run S18 of ``make signoff`` from a clean checkout of
        the release commit f0e20cc, which rebuilt all three levels' DEF and
        GDS equal to their manifests.
+
+   * - F1
+     - Context X of class 3 waits for number s, which sits at plane 0's
+       sender behind 8 cells, while plane 0's 64 cells are queued in queue 0
+       and class-3 traffic on planes 1 to 3 keeps strict priority off queue 0
+       with ``eg_ready`` high every second cycle. The ages count whenever the
+       egress does not stall, so after ``TIMEOUT`` x 16 counted cycles the
+       sweep gives s up, and s is later dropped as a duplicate.
+     - High
+     - The ages also hold while a plane without credit has released cells
+       not yet read, or any pointer waits in the release FIFO (specification,
+       section 4.4). A plane whose cells are all held in windows holds
+       nothing, so the timeout still frees planes that hold each other's
+       numbers (interface specification, section 3.3).
+     - Bench part ``buffer_wait`` after ``backpressure``, failing without
+       the repair (``eco-fixes-test``); model tests in
+       ``tests/test_eco_fixes_model.py``.
+   * - F2
+     - 20 cells of queue 0 wait behind a closed egress, then ``eg_ready``
+       rises in an odd cycle: beat 0 leaves at spacings 2 2 3 2. The output
+       FIFO returns a slot one cycle after beat 1 is loaded, and after a
+       stall of odd length that is one cycle too late for the pick of the
+       odd cycle, so three cells do not cover the refill.
+     - Medium
+     - A slot returned in the pick's own cycle counts as room (specification,
+       section 6).
+     - Bench part ``egress_refill`` after ``backpressure``: a backlog after a
+       closed egress rising in either phase, stalls of 1 to 6 cycles, and
+       ``eg_ready`` 2 to 16 cycles high and 1 low, failing without the
+       repair.
+   * - F3
+     - A counter read whose acknowledge the register file has synchronized
+       meets a core reset before its sampling pclk edge. The reset clears the
+       copy and its acknowledge at the next core_clk edge, while the register
+       file still samples, and the read returns 0 or a mix of the old copy
+       and 0 with ``PSLVERR`` = 0. The exception's reason, held from the copy
+       until the request drops, is false across the reset.
+     - High
+     - The copy has no reset and changes only at a copy, taken only for a
+       request seen low since the core reset and acknowledged only with a
+       copy (specification, section 8.2). The assertions behind the
+       exception are not disabled by a reset, and ``a_count_copy_stable``
+       checks the copy on the sampling side.
+     - Bench part ``count_reset`` after ``core_reset``, a core reset at every
+       nanosecond of a read and ahead of each pclk edge, failing without the
+       repair; fault ``eco1_count_copy_cleared``.
+   * - F4
+     - The same cause on the other side: ``presetn`` loads the reset values
+       into the held configuration bus and the counter select while the core
+       may still take them under a request that it synchronized before that
+       reset.
+     - Medium
+     - Neither bus has a reset, and each loads only when a send or a read
+       starts (specification, section 8.1).
+     - Bench part ``count_reset``: ``presetn`` at points of configuration
+       writes and counter reads, which passes with and without the repair,
+       since the core takes the bus within a few core cycles; assertions
+       ``a_cfg_bus_held`` and ``a_count_select_held`` through the reset,
+       faults ``eco1_cfg_bus_loaded_on_write`` and
+       ``eco1_count_select_cleared``.
+   * - F5
+     - The first repair of F3 armed the copy whenever the synchronized
+       request was low. That synchronizer resets to a low request, so after
+       a core reset with the request still high the copy was armed at once
+       and a copy taken after the reset was returned. Only the unit clock
+       gate, closed in the first cycles after the reset, hid it; with the
+       gates forced open, 14 to 17 of 46 reset points returned 0.
+     - High
+     - The request synchronizer of the core resets to a high request.
+     - A simulation of reads across core resets of 1, 2 and 4 cycles with the
+       gates forced open (``scan_en`` high): with the fix, 108 of 138 points
+       ended with ``PSLVERR`` = 1 and 30 with the count from before the
+       reset, and none with 0; bench part ``count_reset``.
+   * - F6
+     - The repair reaches the layout of run 40 as a functional ECO through
+       shared scripts: register names that change with a changed reset
+       (``flow/eco_netlist.py``), bus siblings in the scan chains
+       (``flow/eco_chains.py``) and a synchronizer flop kept from the
+       optimizers (``flow/eco_patch.tcl``). A change there that reached
+       ``rseq`` or ``rseq_wide`` would alter their released layouts. The
+       patch finder also judged endpoints unchanged on random values alone,
+       and missed the allocator's clock gate enable, which gained one more
+       term of an OR, and nine ``served`` bits (layout run E6).
+     - High
+     - The scripts run only in the patch stage, which only
+       ``flow/config_eco1.mk`` enables. An endpoint that random values leave
+       unchanged but whose cone reads other sources than its routed cone is
+       proved equal by SAT, or rebuilt.
+     - ``make check-release`` and ``make VARIANT=wide check-release`` after
+       the change (run 40 and W17 rebuilt equal to their manifests); the
+       sign-off's ``rtl``, ``equiv`` and ``gatesim`` checks, which failed on
+       E6 and pass on E7 (runs/eco1_fixes.rst).
 
 3 Budgets
 =========

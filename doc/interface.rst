@@ -58,6 +58,10 @@ Port                        Dir   Width  Clock        Function
 ``apb_pslverr``             out   1      pclk         APB error
 ==========================  ====  =====  ===========  ================================================
 
+core_clk and pclk may each stop between two of their edges and start again,
+without a shorter pulse. A transfer or handshake that needs the stopped domain
+waits until it runs again.
+
 3 Fabric planes
 ===============
 
@@ -112,11 +116,26 @@ Credits that fall due in one cycle beyond the first are returned in later
 cycles, and none is lost. The sender's credit counter must be reset with
 ``core_rst_n``.
 
+When no other credit of the plane is due, the pulses come as listed below.
+
+==============  ==============================================================
+Freed cell      Credit pulse
+==============  ==============================================================
+Duplicate       5 or 6 cycles after its last payload beat is on the pins
+Kept cell       4 cycles after its read from the buffer, which with an idle
+                egress is the cycle after its beat 0 is first valid
+==============  ==============================================================
+
 The block counts the credits outstanding per plane (returned minus headers
-taken). A header that arrives with no credit outstanding is discarded with its
+taken), and it counts a credit as returned two cycles before its pulse is on
+the pin. A header that arrives with no credit outstanding is discarded with its
 eight payload beats and counts once in ``DROP_COUNT``. No plane ever holds more
-than 64 credits. When every kept cell has been delivered and no context waits,
-each plane holds all 64.
+than 64 credits. Cells held in a window occupy their plane's 64 cells. When a
+plane's cells are all held and the numbers they wait for sit at a sender
+behind such a plane, only the timeout frees them, and it gives those numbers
+up. The fabric must therefore keep the skew between planes within what 64
+cells per plane hold. When every kept cell has been delivered and no context
+waits, each plane holds all 64 credits.
 
 4 Sequence rules
 ================
@@ -162,11 +181,21 @@ sequence order from E.
 4.3 Timeout
 -----------
 
-A tick counter advances once every 16 counted core cycles. A cycle counts
-unless ``eg_valid`` is high and ``eg_ready`` is low, so an egress stall freezes
-every age. A context's age restarts whenever its E changes and whenever its
-first number is held after none was. The age is counted in the width listed
-below for each level, and wraps at the end of its range.
+A tick counter advances once every 16 counted core cycles. Every core cycle
+counts except those listed below, which freeze every age.
+
+* An egress stall, with ``eg_valid`` high and ``eg_ready`` low.
+* A cycle in which a plane has no credit outstanding (section 3.3) while a
+  cell of that plane has been released and not yet read from the buffer, or
+  while any released cell waits in the release FIFO. The plane's sender then
+  waits only for cells on their way to the egress. Cells held in a window
+  are neither, so they freeze no cycle.
+
+Each is taken one cycle late, which moves the frozen cycles by one and does
+not change their number. In ``rseq`` and ``rseq_wide`` only egress stalls
+freeze the ages. A context's age restarts whenever its E changes and whenever
+its first number is held after none was. The age is counted in the width
+listed below for each level, and wraps at the end of its range.
 
 =========================  =======  ====================================
 Level                      Age      Age range
@@ -240,8 +269,19 @@ A beat transfers in a cycle with ``eg_valid`` and ``eg_ready`` both high. Once
 is valid in the cycle after beat 0 transfers, and no beat of another cell comes
 between them. ``eg_valid`` is low while the core is in reset or not ready. A
 core reset is the only event that lowers ``eg_valid`` before a transfer
-(section 8.1). With ``eg_ready`` high and cells backlogged, one cell leaves
-every two cycles.
+(section 8.1).
+
+While cells are backlogged, a beat transfers in every cycle in which
+``eg_ready`` is high, so one cell leaves every two such cycles. ``rseq`` and
+``rseq_wide`` can lose one of these cycles after an ``eg_ready`` stall of odd
+length, and carried 88% (``eg_ready`` 8 cycles high, 1 low) to 94% (16 high,
+1 low) of the beats that ``eg_ready`` allowed in such patterns.
+
+With ``eg_ready`` high and no other cell queued, beat 0 of a released cell
+that is already written is valid 14 or 15 cycles after the header that
+releases it was on the pins. A cell released by its own header takes 16 or 17
+cycles, because its payload must be written first. Each further cell of one
+release follows 2 cycles after the one before.
 
 5.3 Order
 ---------
@@ -266,6 +306,11 @@ up to ``MC_WEIGHT`` multicast cells, and so on. An empty or unwritten queue
 passes its turn. The state of a level is kept while higher levels send. The
 order between queues depends on when each head became eligible, and it is
 exact only while the queues involved are backlogged.
+
+The scheduler picks up to three cells ahead of the egress port, cells whose
+beat 0 has not yet transferred. A cell of a higher level that becomes eligible
+after they were picked leaves behind them, and behind beat 1 of a cell that
+has begun to leave.
 
 6 Registers
 ===========
@@ -328,9 +373,16 @@ for the core.
   acknowledge has returned. It first waits for the previous counter handshake
   to return to idle.
 * A write to ``TIMEOUT`` or ``WEIGHTS`` while the core is ready completes once
-  the core has taken the whole configuration. A write while the core is not
-  ready completes at once, and the core receives the value before it becomes
-  ready.
+  the core has taken the whole configuration.
+
+A write while the core is not ready completes at once. Its value is sent
+after any earlier value that is still being sent, and the core takes it
+within 6 pclk cycles after the write completes, or within 7 pclk cycles after
+``core_rst_n`` rises if the write completed while ``core_rst_n`` was low. A
+write that completes while ``core_rst_n`` is low, or 6 or more pclk cycles
+before the core becomes ready (section 8.1), is therefore in use when the core
+becomes ready. After a later write the core can become ready with the previous
+value and take the written one afterwards.
 
 While both clocks run, an access waits fewer than 16 pclk cycles. A testbench
 must accept any number of wait states up to that bound.
@@ -347,15 +399,19 @@ meet on one context, queue, address or register. The cases are listed below.
 
    * - Requests
      - Outcome
-   * - Headers of one context on two or more planes in one cycle
-     - They are classified one after the other, in round-robin order among the
-       planes, which the ports do not show. Each outcome of section 4.2 for
-       either order is correct. Two copies of one number give one kept cell
-       and ``DUP_COUNT`` + 1, and which plane's copy is kept is free. Numbers s
-       and t with s behind t by more than the window can give either a slide
-       by t that then drops s as behind E, or s kept and then released by the
-       slide. For an unsynced context the first header classified sets E, so
-       a lower number classified second is dropped as a duplicate.
+   * - Headers of one context on two or more planes in one cycle, or on the
+       pins up to four cycles apart
+     - They are classified one after the other, in an order that the ports do
+       not show. Waiting headers issue in round-robin order among the planes,
+       and a header can wait five cycles for its issue, so it can be
+       classified after one that reached the pins up to four cycles later.
+       Each outcome of section 4.2 for either order is correct. Two copies of
+       one number give one kept cell and ``DUP_COUNT`` + 1, and which plane's
+       copy is kept is free. Numbers s and t with s behind t by more than the
+       window can give either a slide by t that then drops s as behind E, or
+       s kept and then released by the slide. For an unsynced context the
+       first header classified sets E, so a lower number classified second is
+       dropped as a duplicate.
    * - A header and a sweep visit on one context
      - No visit of a lane issues while a header of that lane waits in its
        receiver, so such a header is classified before the visit. A header
@@ -382,16 +438,19 @@ meet on one context, queue, address or register. The cases are listed below.
        flight, and against sweep visits during the access, is free.
    * - Two credits due to one plane in one cycle
      - Both are returned, one per cycle.
-   * - A header on the pins in the cycle of the pulse that returns its
-       plane's only credit
-     - The header is kept or discarded as a header without credit, and the
-       outcome is free. A sender that keeps the protocol never sends it.
+   * - A header without credit on the pins in the cycle of the pulse that
+       returns its plane's only credit, or in either of the two cycles before
+       it
+     - Either that header or the plane's next header is discarded as a header
+       without credit and counted, and which one is free. A sender that keeps
+       the protocol never sends it.
 
 8 Resets
 ========
 
 Each reset is asserted asynchronously and released synchronously within its
-own domain, two or three clock edges after the pin rises. No port accepts a
+own domain, two or three clock edges after the pin rises. Each reset must be
+held low across at least one rising edge of its clock. No port accepts a
 transfer while the logic behind it is in reset.
 
 8.1 Core reset alone
@@ -405,15 +464,29 @@ not received whole. ``fabP_credit`` stays low and the fabric inputs are
 ignored, so a header neither takes a cell nor counts as a drop. The register
 file keeps its configuration, and its reads and writes continue.
 
-After the release the core writes every context (128 cycles), then receives
-the configuration from the register file, and then becomes ready. The 64
-credits per plane follow. Until then the fabric inputs stay ignored, and every
-counter read answers with ``PSLVERR`` = 1.
+After the release the core writes every context (128 cycles) and becomes
+ready at the 131st or 132nd core_clk edge after ``core_rst_n`` rises, provided
+that it holds a configuration by then. The register file sends one within 4
+pclk cycles after ``core_rst_n`` falls, and the core takes it 3 core_clk edges
+after that or after leaving reset, whichever is later. While pclk runs at
+100 MHz and ``presetn`` is high, the configuration is therefore in place before
+the initialization ends. Until the core is ready the fabric inputs stay
+ignored. The first of the 64 credits per plane is on the pins 2 cycles after
+the core becomes ready, and the others follow in consecutive cycles. The
+register file sees the core ready two or three pclk edges after it becomes
+ready. Until then ``STATUS`` reads 0 and every counter read answers with
+``PSLVERR`` = 1.
 
-A counter read that is in progress when the core reset is asserted completes
-with ``PSLVERR`` = 1, or with the value of a copy taken after the reset. A
-write to ``TIMEOUT`` or ``WEIGHTS`` in progress then completes, and the core
-receives the value before it is ready.
+A counter read that has not yet returned ``PREADY`` when ``core_rst_n`` is
+asserted completes with ``PSLVERR`` = 0 and the whole copy taken before the
+reset if the register file had already seen the core's acknowledge, and
+otherwise with ``PSLVERR`` = 1 once the core's readiness falls through the
+register file's synchronizer. It never returns a value taken after the reset.
+In ``rseq`` and ``rseq_wide`` such a read can instead return a mix of the old
+copy and zero. A read whose ``PREADY`` is already high completes at the next
+pclk edge with the ``PRDATA`` loaded before the reset. A write to ``TIMEOUT``
+or ``WEIGHTS`` in progress completes, and the core receives the value before
+it is ready (section 6.3).
 
 8.2 APB reset alone
 -------------------
@@ -444,17 +517,21 @@ The first accesses after a reset ends see the outcomes listed below.
      - ``PSLVERR`` = 1, ``PRDATA`` = 0
    * - ``core_rst_n``
      - Read of ``STATUS``
-     - 0 until the core is ready
+     - 0 until the register file sees the core ready (section 8.1)
    * - ``core_rst_n``
      - Write to ``TIMEOUT`` or ``WEIGHTS``
      - Completes at once, and the core becomes ready with the new value
+       (section 6.3)
    * - ``core_rst_n``
      - ``eg_ready`` high
      - No effect, ``eg_valid`` stays low
    * - ``presetn``
      - Any APB access
-     - Waits until the register file leaves reset, then completes normally.
-       A read of ``TIMEOUT`` returns 64.
+     - Waits until the register file leaves reset, then completes as in
+       section 6. A read of ``TIMEOUT`` returns 64. Until the core's readiness
+       has passed the register file's synchronizer, two pclk edges after the
+       register file leaves reset, ``STATUS`` reads 0 and a counter read
+       answers ``PSLVERR`` = 1.
    * - ``presetn``
      - Write to ``TIMEOUT`` or ``WEIGHTS``
      - The core ends with the written value, not the reset value

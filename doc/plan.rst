@@ -191,11 +191,22 @@ context arriving on four planes in one cycle decide in cycles c3 to c6.
 4.4 Age and timeout sweep
 -------------------------
 
-The tick counter counts as the interface specification (section 4.3) states,
-frozen during an egress stall. The counter and every copy of the age stamp
-are 10 bits wide in ``rseq`` and ``rseq_wide``, and 12 bits wide in
-``rseq_eco1``, the functional ECO of release 1.2's routed layout. The age of a
-context is (tick − stamp) mod 1024 with 10 bits and mod 4096 with 12.
+The tick counter counts the cycles that the interface specification (section
+4.3) counts. One flop (``stall_seen``) takes the egress stall, in
+``rseq_eco1`` a second flop (``wait_seen``) takes ``buffer_wait`` from the
+allocator, and either holds the prescaler in the next cycle. The allocator
+keeps, for each plane, the number of its cells popped from the release FIFO
+and not yet read (``queued``, 7 bits). It raises
+``buffer_wait`` while a plane without credit has such a cell or the release
+FIFO holds any pointer, since the FIFO does not keep its pointers by plane. A
+cell held in a window is in neither, so a plane whose cells are all held
+freezes no cycle, and the timeout still frees them (section 12.5). In
+``rseq`` and ``rseq_wide`` only the stall freezes the ages.
+
+The counter and every copy of the age stamp are 10 bits wide in ``rseq`` and
+``rseq_wide``, and 12 bits wide in ``rseq_eco1``, the functional ECO of
+release 1.2's routed layout. The age of a context is (tick − stamp) mod 1024
+with 10 bits and mod 4096 with 12.
 
 The sweep runs while at least one context holds a present number. It visits
 the contexts in groups of four, one in each lane at the same bank index, and
@@ -303,8 +314,8 @@ X therefore comes at most
   N = 129 x 26 + 3 + 42 x E = 3,357 + 42 x E
 
 cycles after T, which is 3,357 cycles when no other context times out in that
-span. The cycles count whether or not the egress stalls, because only the age
-is frozen. The age reaches ``TIMEOUT`` at most 16 x ``TIMEOUT`` counted cycles
+span. The cycles count whether or not the ages are frozen, because only the
+ages stop. The age reaches ``TIMEOUT`` at most 16 x ``TIMEOUT`` counted cycles
 after the stamp is loaded, and a released cell reaches its egress queue
 within 512 cycles (interface specification, section 4.3).
 
@@ -466,8 +477,9 @@ After a core reset the engine writes zero to every index of every lane's three
 banks, all lanes in parallel, which takes 128 cycles. Every context then starts
 unsynced. The first cell of a context sets its expected number, because the
 sources' sequence numbers do not restart with this block. ``init_done`` rises
-at the end, and the core becomes ready once it also holds a configuration
-(section 8).
+at the end, and the core becomes ready in the next cycle once it also holds a
+configuration (section 8), which the register file sends during the
+initialization.
 
 4.6 Release FIFO
 ----------------
@@ -522,8 +534,11 @@ outstanding per plane (returned minus headers taken) and returns one credit,
 as a one-cycle pulse on ``fabP_credit``, for every freed cell that arrived on
 plane P. After the core becomes ready it returns 64 credits to each plane. At
 most one pulse leaves per plane per cycle, and credits due beyond that are
-returned in later cycles. A header that arrives with no credit outstanding is
-discarded with its eight payload beats and counted once in ``DROP_COUNT``.
+returned in later cycles. A credit counts as outstanding from the cycle in
+which it is granted, two cycles before its pulse leaves through the credit
+register and the receiver's output flop. A header that arrives with no credit
+outstanding is discarded with its eight payload beats and counted once in
+``DROP_COUNT``.
 
 A plane's 64 credits match its quarter of the buffer, so a free cell exists
 in that quarter whenever the plane holds a credit. A credit leaves only while
@@ -568,14 +583,22 @@ In each odd cycle the scheduler picks the highest-priority eligible queue,
 with weighted round robin between the unicast and the multicast queue of a
 level as the interface specification (section 5.3) states. The read follows in
 the even cycle after. A queue is eligible when its head cell is written, and a
-pick is made only while the output FIFO has room for every cell in flight.
+pick is made only while the egress output FIFO (three cells) has room for
+every cell in flight (``room``), so the scheduler picks at most three cells
+ahead of the egress port. In ``rseq_eco1`` a slot that the egress returns in
+the pick's own cycle (``room_return``) counts as room, so that a beat leaves
+in every cycle with ``eg_ready`` high while cells are backlogged. In ``rseq``
+and ``rseq_wide`` the slot counts from the next cycle, which after an
+``eg_ready`` stall of odd length is one cycle too late for the pick that
+refills it.
 
 7 Egress
 ========
 
 The read data of a cell enter the cell register one cycle after the read,
 together with the head attributes. The egress unit rotates the four bank pairs
-back into beat order and places the cell in a small output FIFO of whole cells.
+back into beat order and places the cell in an output FIFO of three whole
+cells.
 The gearbox sends each cell as two 512-bit beats, payload beats 0 to 3 and then
 4 to 7. All stream outputs are driven from flops.
 
@@ -606,7 +629,8 @@ Register           Flops  Next value while held
 
 The age tick of the context engine (section 4.4) also follows the stall. It
 takes ``eg_valid`` and the inverted ``eg_ready`` into its flop through one
-gate.
+gate. In ``rseq_eco1`` ``buffer_wait`` has a flop of its own (section 4.4),
+so that ``eg_ready`` still reaches the tick's flop through that one gate.
 
 8 Control, crossings and resets
 ===============================
@@ -621,7 +645,11 @@ a four-phase request and acknowledge, each through a two-flop synchronizer
 The bus is held stable from before the request until the acknowledge returns,
 so only the single-bit qualifier is synchronized (Asynchronous Clock Domain
 Crossings Aware Physical Implementation of ASICs, section on data bus crossings
-with a synchronized qualifier). The configuration is sent after every write,
+with a synchronized qualifier). In ``rseq_eco1`` the bus has no reset and loads
+only when a send starts, so it stays held through an APB reset as well, while
+the core may still take it under a request that it synchronized before that
+reset. In ``rseq`` and ``rseq_wide`` ``presetn`` loads the reset values into
+it. The configuration is sent after every write,
 after presetn is released, and whenever the core reports that it holds no
 configuration, which it does after a core reset. Sending the whole
 configuration after either reset makes the core's copy independent of the
@@ -634,6 +662,19 @@ The drop, duplicate and timeout counters are 32 bits in core_clk. A counter
 read sends a request to the core by the same four-phase scheme. The core copies
 the counter into a held register and acknowledges, and the register file
 samples the held register once the acknowledge is synchronized.
+
+In ``rseq_eco1`` neither the copy (``count_value``) nor the counter select has
+a reset. The copy changes only when the core takes one, and the select only
+when a read starts. The core takes a copy only for a request that it has seen
+low since its own reset (``count_armed``), and raises the acknowledge only
+together with a copy. Its request synchronizer is reset to a high request, so
+only a low request that has passed the synchronizer after the reset arms the
+next copy. A copy that the register file may still sample, under
+an acknowledge that it caught before a core reset, therefore stays whole, and
+a read whose acknowledge it had not caught ends with ``PSLVERR`` = 1 (interface
+specification, section 8.1). In ``rseq`` and ``rseq_wide`` both registers are
+reset with their domain, and a core reset during a read can return a mix of
+the old copy and zero.
 
 8.3 Physical rules of the crossings
 -----------------------------------
@@ -651,8 +692,9 @@ The synchronizers are ``rseq_sync`` instances and stay out of the scan chains.
 Each reset is asserted asynchronously and released synchronously by an
 ``rseq_reset_sync`` in its own domain, which is bypassed in scan mode. Every
 other flop has a synchronous active-low reset, because no ASAP7 scan flop has
-an asynchronous one. The reset of each domain alone is specified in the
-interface specification (section 8).
+an asynchronous one, except the held buses and the counter copy of
+``rseq_eco1``, which have none (sections 8.1 and 8.2). The reset of each
+domain alone is specified in the interface specification (section 8).
 
 9 Clocks and modes
 ==================
@@ -940,13 +982,23 @@ Free and written     2 x 256        Flip-flops
 12.5 Minimum timeout
 --------------------
 
-The timeout must never give up a cell that is only waiting for buffer space.
-With the egress stalled the buffer fills, the credits run out and the senders
-stop, so a missing number may sit in a sender behind a full buffer. Once the
-stall ends, the buffer drains 256 cells at one cell per two cycles in 512
-cycles, and every credit is back. The age is frozen during the stall, and the
-smallest timeout is 40 ticks of 16 cycles, 640 counted cycles, which is above
-the 512 cycles of the drain. A write below 40 stores 40.
+The timeout must never give up a number whose cell waits at a sender only
+for buffer space that cells on their way to the egress hold. With the egress
+stalled the buffer fills, the credits run out and the senders stop, so a
+missing number may sit in a sender behind a full buffer. In ``rseq_eco1`` the
+ages are frozen during the stall and during every cycle in which a plane
+without credit has cells released and not yet read (section 4.4), so no part
+of that wait counts, whatever the egress does. In ``rseq`` and ``rseq_wide``
+only the stall is frozen. Once it ends, the buffer drains 256 cells at one
+cell per two cycles in 512 cycles with ``eg_ready`` high, and every credit is
+back. The smallest timeout is 40 ticks of 16 cycles, 640 counted cycles, which
+is above the 512 cycles of the drain. A write below 40 stores 40.
+
+Cells held in windows are not on their way to the egress, and a plane whose
+64 cells are all held waits for nothing that drains. Only the timeout frees
+them, by giving the missing numbers up, which is why the fabric must keep its
+skew within what 64 cells per plane hold (interface specification, section
+3.3).
 
 12.6 Outline
 ------------
@@ -1058,11 +1110,19 @@ The RTL carries assertions that every bench run checks, listed below.
    * - No plane holds more than 64 cells
      - Allocator
    * - The held configuration bus and the counter select keep their values
-       while their request is high, the load edge aside
+       while their request is high, the load edge aside, in ``rseq_eco1``
+       through either reset
      - Register file
-   * - The counter copy keeps its value from its load until the counter
-       request falls
+   * - The counter copy changes only when the core takes a copy, through a
+       core reset as well (in ``rseq`` and ``rseq_wide``, it keeps its value
+       from its load until the counter request falls)
      - Core registers
+   * - The counter copy is stable while the request and the synchronized
+       acknowledge are high (``rseq_eco1``)
+     - Register file
+   * - A plane's count of released cells not yet read is above zero at each
+       read of its cells and never above 64 (``rseq_eco1``)
+     - Allocator
 
 The findings of the design review and the runs that cover them are listed in
 ``doc/design_review.rst``.
