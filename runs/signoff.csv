@@ -15,20 +15,20 @@ rseq,synth_cells,46710
 rseq,timed_endpoints,102562
 rseq,wire_length_um,730795
 rseq_eco1,bench_cycles_per_cell,2
-rseq_eco1,cell_area_um2,10246.2
-rseq_eco1,cell_power_mw,22.215
+rseq_eco1,cell_area_um2,10367.4
+rseq_eco1,cell_power_mw,22.5655
 rseq_eco1,core_area_um2,45891.9
 rseq_eco1,die_area_um2,47777.5
 rseq_eco1,excepted_endpoints,194
 rseq_eco1,exceptions,33
-rseq_eco1,hold_slack_ns,0.010647
+rseq_eco1,hold_slack_ns,0.006139
 rseq_eco1,max_delays_ns,0.7
 rseq_eco1,period_ns,0.8
-rseq_eco1,power_mw,100.557
-rseq_eco1,setup_slack_ns,0.028911
-rseq_eco1,synth_cells,46980
-rseq_eco1,timed_endpoints,102670
-rseq_eco1,wire_length_um,733915
+rseq_eco1,power_mw,101.067
+rseq_eco1,setup_slack_ns,0.032485
+rseq_eco1,synth_cells,46654
+rseq_eco1,timed_endpoints,102850
+rseq_eco1,wire_length_um,754224
 rseq_wide,bench_cycles_per_cell,2
 rseq_wide,cell_area_um2,10194.3
 rseq_wide,cell_power_mw,22.8359
