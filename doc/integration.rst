@@ -31,9 +31,10 @@ wide as tall with the fabric on the north edge and the egress stream on the
 south edge, has a hand-off set of its own in ``handoff/rseq_wide/``, and
 section 16 gives what differs for the chip. The functional ECO
 ``rseq_eco1`` is the routed layout of release 1.2 with a 12-bit age stamp,
-which removes the condition on the timeout bound. It keeps the ports, pins
-and outline of ``rseq``, has a hand-off set of its own in
-``handoff/rseq_eco1/``, and section 17 gives what differs for the chip.
+which removes the condition on the timeout bound, and three further changes
+of behaviour. It keeps the ports, pins and outline of
+``rseq``, has a hand-off set of its own in ``handoff/rseq_eco1/``, and
+section 17 gives what differs for the chip.
 
 2 Hand-off set
 ==============
@@ -182,16 +183,18 @@ section 9.1), and their mean arrival is within 1.3 ps of the others' at SS and
 from that mean arrival, and the timing models carry it in every arc, so the
 chip balances the fabric plane senders and the packet editor against the
 model. The scheduled offsets of the SRAM clocks stay inside the block and do
-not show at the ports. No port runs on a divided clock.
+not show at the ports. No port runs on a divided clock. core_clk and pclk may
+each be stopped as the interface specification (section 2) allows.
 
 5 Resets and configuration
 ==========================
 
 Each reset pin is asserted asynchronously and released synchronously inside
 the block by a reset synchronizer, so the chip may drive it from any source.
-The flops take the reset at a clock edge, so each clock must run while its
-reset is low. The two resets are independent and may be released in either
-order. The start-up sequence is given below.
+The flops take the reset at a clock edge, so each reset must be held low
+across at least one rising edge of its own clock. The two resets are
+independent and may be released in either order. The start-up sequence is
+given below.
 
 ====  ======================================================  ==========================================
 Step  Action at the chip                                      Block
@@ -203,17 +206,23 @@ Step  Action at the chip                                      Block
                                                               ``WEIGHTS`` at their reset values
 3     Release ``core_rst_n``, with the fabric senders'        Core writes every context (128 cycles),
       credit counters at 0                                    takes the configuration from the register
-                                                              file over one handshake, and is ready
-4     Read ``STATUS`` until bit 0 is 1                        Core ready as seen on pclk
+                                                              file meanwhile, and is ready at the 131st
+                                                              or 132nd core_clk edge
+4     Read ``STATUS`` until bit 0 is 1                        Core ready as seen on pclk, two or three
+                                                              pclk edges after it is ready
 5     Write ``TIMEOUT`` and ``WEIGHTS`` if the reset values   Each write completes once the core holds
       do not serve                                            the value, in fewer than 16 pclk cycles
-6     Send headers as credits arrive                          64 credits to each plane, at most one
-                                                              pulse per plane per cycle
+6     Send headers as credits arrive                          64 credits to each plane in consecutive
+                                                              cycles, the first 2 cycles after the core
+                                                              is ready
 ====  ======================================================  ==========================================
 
-A write in step 5 may also be made before the core is ready, and it then
-completes at once and reaches the core before it becomes ready. The rules at
-the block's neighbours are listed below.
+A write in step 5 may also be made before the core is ready. It then
+completes at once, and the core becomes ready with it if it completes while
+``core_rst_n`` is low or at least 6 pclk cycles before the ready. A later
+write reaches the core within 6 pclk cycles after it completes (interface
+specification, section 6.3). The rules at the block's neighbours are listed
+below.
 
 * The fabric sender's credit counter for each plane must be reset to 0 with
   ``core_rst_n``. A sender that keeps its credits across a core reset can send
@@ -531,9 +540,9 @@ that each of the two covers on the layout of run 12.
      - func
      - From the configuration bus (``u_regfile.cfg_timeout``,
        ``cfg_uc_weight``, ``cfg_mc_weight``) to the core's copy
-     - Held from the request until its acknowledge returns, and taken only in
-       the first cycle of the synchronized request. The bound keeps the bus
-       settled before that cycle.
+     - Held from the request until its acknowledge returns, through either
+       reset, and taken only in the first cycle of the synchronized request.
+       The bound keeps the bus settled before that cycle.
      - Assertion ``a_cfg_bus_held``; crossing check, scheme qualified; bench
        run ``registers`` and the configuration writes of ``core_reset`` and
        ``apb_reset``
@@ -541,8 +550,8 @@ that each of the two covers on the layout of run 12.
    * - 12
      - func
      - From ``u_regfile.count_select`` to ``u_csr.count_value``
-     - Held with the counter read request, and read only under the
-       synchronized request
+     - Held with the counter read request, through either reset, and read
+       only under the synchronized request
      - Assertion ``a_count_select_held``; crossing check, scheme qualified;
        counter reads of every bench run against the reference model
      - 32
@@ -577,10 +586,10 @@ that each of the two covers on the layout of run 12.
    * - 17
      - func
      - From ``u_csr.count_value`` to ``u_regfile.apb_prdata``
-     - Held from the copy until the request drops, and read only under the
-       synchronized acknowledge
-     - Assertion ``a_count_copy_held``; crossing check, scheme qualified;
-       counter reads against the reference model
+     - Held from the copy until the request drops, through either reset, and
+       read only under the synchronized acknowledge
+     - Assertions ``a_count_copy_held`` and ``a_count_copy_stable``; crossing
+       check, scheme qualified; counter reads against the reference model
      - 32
    * - 18
      - func
@@ -642,12 +651,21 @@ Setting                                         Mode   Reason
 In every bench run, the RTL assertions ``a_cfg_bus_held`` and
 ``a_count_select_held`` check on pclk that the configuration bus and the
 counter select keep their values while their request is high, the loading
-edge aside, and ``a_count_copy_held`` checks on core_clk that the counter copy
-keeps its value from its load until ``count_req`` falls. Each fails the bench
-under its fault patch in ``tests/faults/``. The sign-off crossing check does
-not judge data stability, and the 700 ps bound against a synchronizer latency
-of at least two core cycles (1,778 ps) keeps each bus settled before it is
-taken.
+edge aside. In ``rseq_eco1`` ``a_count_copy_held`` checks on core_clk that
+the counter copy changes only when the core takes a copy, and
+``a_count_copy_stable`` checks on pclk that the copy is stable while the
+request and the synchronized acknowledge are high. There the buses and the
+copy have no reset and the first three assertions are not disabled by one, so
+the reasons of rows 11, 12 and 17 hold through a reset of either domain. In
+``rseq`` and ``rseq_wide`` the buses and the copy are reset with their
+domain, every assertion is disabled in reset, and ``a_count_copy_held``
+checks that the copy keeps its value from its load until ``count_req`` falls,
+so the reasons hold outside a reset only (interface specification, section
+8.1). Each assertion of ``rseq`` fails the bench under its fault patch in
+``tests/faults/``, and those of ``rseq_eco1`` have fault patches of their own
+there (``eco1_*``). The sign-off crossing check does not judge data
+stability, and the 700 ps bound against a synchronizer latency of at least two
+core cycles (1,778 ps) keeps each bus settled before it is taken.
 
 12 Spare cells
 ==============
@@ -805,190 +823,25 @@ load (``scripts/model_arc_diff.py`` on the models of release 1.1 and of run
 40). A positive change is a later clock-to-output or a larger setup or hold
 requirement.
 
-=====================  ================  ===================  ===================
-Interface              Arc               Change at SS (ps)    Change at FF (ps)
-=====================  ================  ===================  ===================
-``fabP_data``          setup             -67.8 to -38.7       -45.1 to -21.3
-``fabP_data``          hold              -25.0 to +22.4       -10.9 to +9.4
-``fabP_valid``         setup / hold      -152.1 to -109.6 /   -104.2 to -78.0 /
-                                         -55.7 to +13.2       -12.1 to +27.4
-``fabP_head``          setup / hold      -29.1 to +12.2 /     -10.1 to -0.2 /
-                                         -27.6 to +14.7       -6.5 to +9.9
-``fabP_credit``        clock-to-output   -19.5 to +42.7       -5.7 to +28.1
-``eg_ready``           setup / hold      -94.0 to -84.1 /     -58.8 to -54.7 /
-                                         +3.8 to +23.0        +14.3 to +16.9
-``eg_*`` outputs       clock-to-output   -25.6 to +65.5       +3.8 to +37.7
-``apb_*`` inputs       setup / hold      -37.3 to +76.7 /     -13.0 to +34.5 /
-                                         -16.9 to +23.0       -7.3 to +9.8
-``apb_*`` outputs      clock-to-output   +15.1 to +25.4       +7.3 to +11.0
-core_clk tree          earliest, latest  +4.6 to +18.6        +8.0 to +19.7
-pclk tree              earliest, latest  -2.6 to -2.2         -1.4 to -1.1
-=====================  ================  ===================  ===================
+=========================  ================  ===================  ===================
+Interface                  Arc               Change at SS (ps)    Change at FF (ps)
+=========================  ================  ===================  ===================
+``fabP_data``              setup / hold      -10.8 to +1.4        -0.5 to +13.2
+``fabP_valid``             setup / hold      -10.3 to +13.5       -0.6 to +2.6
+``fabP_head``              setup / hold      -2.1 to +2.0         -1.0 to +1.0
+``fabP_credit``            clock-to-output   +0.3 to +1.0         +0.1 to +0.5
+``eg_ready``               setup / hold      -0.4 to +6.8         -1.2 to +0.4
+``eg_*`` outputs           clock-to-output   +0.5                 +0.4
+``apb_*`` inputs           setup / hold      -1.0 to +21.8        -0.5 to +10.0
+``apb_*`` outputs          clock-to-output   +0.1 to +0.5         +0.1
+``scan_in``                setup / hold      +1.7 to +9.2         +0.5 to +1.1
+core_clk tree              earliest, latest  +0.3 to +8.6         -0.2 to +0.7
+pclk tree                  earliest, latest  +0.1 to +0.2         +0.1
+=========================  ================  ===================  ===================
 
-The setup requirements of ``fabP_valid`` and ``eg_ready`` fall by 55 to
-152 ps, since neither reaches a load enable any longer. The shift and
-capture models change in the same way, and every model was checked again
-against flat timing (section 10).
-
-15 Changes from release 1.0.1 to 1.1
-====================================
-
-Release 1.1 adds register clock gates to the storage that loads rarely
-(specification, section 9.1) and gives the chip a smaller block of the same
-function, pins and protocols. The chip must place and time it again. The
-changes are listed below.
-
-==========================  ======================================  ======================================
-Item                        Release 1.0.1 (run 25)                  Release 1.1 (run 33)
-==========================  ======================================  ======================================
-Die                         197.856 x 255.960 um (50,643 um2)       191.106 x 247.320 um (47,264 um2)
-West pins (524, M4)         y 38.796 to 253.932                     y 83.532 to 244.428
-East pins (532, M4)         y 94.572 to 145.548                     y 88.236 to 139.212
-South pins (88, M5)         x 4.236 to 94.284                       x 4.236 to 87.660
-North pins (32, M5)         x 4.236 to 94.284                       x 4.236 to 87.660
-Clock pins (M5)             core_clk, pclk, scan_clk at x 78.732,   at x 74.124, 74.028, 73.932
-                            78.636, 78.540
-Supply straps               M8: 16 of each net                      M8: 15 of each net, M9 shorter
-Mean core_clk arrival       300.4 / 232.0 / 196.0 ps                309.0 / 234.3 / 194.6 ps
-at SS / TT / FF
-Scan                        15,510 flops, chains of 969 and 970     15,558 flops, chains of 972 and 973
-Spare groups                102                                     90
-==========================  ======================================  ======================================
-
-Each edge keeps its pins and their order, so only the places along the edges
-move. The models' arcs move with the new placement and clock arrival. The
-changes of the functional models at SS and FF are listed below, as the range
-over each interface's pins of the arc at the smallest transition and load
-(``scripts/model_arc_diff.py`` on the models of release 1.0.1 and of run 33).
-A positive change is a later clock-to-output or a larger setup or hold
-requirement.
-
-=====================  ================  ===================  ===================
-Interface              Arc               Change at SS (ps)    Change at FF (ps)
-=====================  ================  ===================  ===================
-``fabP_data``          setup             -60.2 to +5.6        -38.1 to -3.4
-``fabP_data``          hold              -16.1 to +31.6       -14.0 to +5.1
-``fabP_valid``         setup / hold      -31.6 to +14.9 /     -10.5 to +13.0 /
-                                         -55.0 to +24.2       -34.7 to +7.2
-``fabP_head``          setup / hold      -63.0 to +28.4 /     -28.2 to +10.3 /
-                                         -16.8 to +56.5       -5.3 to +29.6
-``fabP_credit``        clock-to-output   -82.9 to +26.2       -58.4 to +16.0
-``eg_ready``           setup / hold      +11.2 to +16.3 /     +2.9 to +9.7 /
-                                         -22.1 to -17.7       -17.4 to -15.6
-``eg_*`` outputs       clock-to-output   -81.0 to -14.7       -41.1 to -17.8
-``apb_*`` inputs       setup / hold      -51.9 to +102.2 /    -21.5 to +47.0 /
-                                         -20.2 to +21.8       -13.8 to +11.8
-``apb_*`` outputs      clock-to-output   -10.3 to +6.3        -2.8 to +3.7
-core_clk tree          earliest, latest  +9.5 to +19.4        -9.8 to +5.0
-pclk tree              earliest, latest  +6.6 to +19.3        +4.0 to +12.2
-=====================  ================  ===================  ===================
-
-The shift and capture models change in the same way, and every model was
-checked again against flat timing (section 10).
-
-16 Derivative rseq_wide
-=======================
-
-``rseq_wide`` is the same netlist as release 1.2 in an outline 1.3 times as
-wide as tall, for a chip that places its blocks side by side in one row,
-with the fabric interface above the row and the packet editors below it. Its
-function, ports, protocols, constraints and port budgets are those of
-``rseq`` at 800 ps, and only the outline, the pins and the layout differ
-(specification, section 11.1). ``make VARIANT=wide handoff`` builds its
-hand-off set from ``build/wide/flow/final``, and ``handoff/rseq_wide/`` keeps
-its text views and manifest, from layout run W17. The files keep the cell name
-``rseq``. The figures of this section are those of W17 and of its whole
-sign-off run SW2 (``signoff/rseq_wide.toml``), unless a line names another.
-
-16.1 Outline and pins
----------------------
-
-The die is 248.454 um wide and 192.240 um tall (47,763 um2), and the core is
-244.134 x 187.920 um. Every pin sits on a track of its layer as listed below,
-0.024 um wide and 0.084 um deep as in ``rseq``.
-
-=====  ===========================================================  =====  =====  ==========================
-Edge   Ports                                                        Pins   Layer  Span (um from the corner
-                                                                                  at the origin)
-=====  ===========================================================  =====  =====  ==========================
-North  ``fab0_*``                                                   131    M5     x 23.292 to 42.012
-North  ``fab1_*``                                                   131    M5     x 84.348 to 103.068
-North  ``scan_mode``, ``core_clk``, ``pclk``, ``scan_clk``           4      M5     x 123.996 to 124.428
-North  ``fab2_*``                                                   131    M5     x 145.356 to 164.076
-North  ``fab3_*``                                                   131    M5     x 206.412 to 225.132
-South  ``eg_*``, ``eg_ready`` at x 124.236 (267th of 532)           532    M5     x 98.700 to 149.676
-West   ``apb_*``, ``presetn``, ``core_rst_n``, ``scan_en``          84     M4     y 90.108 to 102.060
-East   ``scan_in``, ``scan_out``                                    32     M4     y 93.852 to 98.316
-=====  ===========================================================  =====  =====  ==========================
-
-Within a plane the order is ``data[0]`` to ``data[63]``, ``valid``,
-``head``, ``credit`` and ``data[64]`` to ``data[127]``, 0.144 um apart. The
-egress pins are 0.096 um apart in the order ``eg_data[0]`` to
-``eg_data[255]``, ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_len``,
-``eg_ready``, ``eg_ctx`` and ``eg_data[256]`` to ``eg_data[511]``. The clock
-pins stand in the middle of the north edge, not on the west edge with the
-APB pins, because the tree from the west edge missed the 350 ps insertion
-target (``runs/wide_floorplan.rst``). pclk therefore enters at the middle of
-the north edge, away from the APB pins on the west edge. The register file
-stands at about (165, 136) um, where the core's counters are, so the APB
-paths cross the block, which their 5 ns budgets absorb.
-
-16.2 Clocks and port timing
----------------------------
-
-The core tree's insertion is 337.5 ps at SS, with 41.7 ps of skew among the
-unscheduled flops and the port registers within 19.4 ps of the mean
-arrival. The mean core_clk arrival is 319.8, 237.6 and 193.8 ps at SS, TT
-and FF, 5.4, 10.1 and 12.6 ps earlier than that of ``rseq``, which the
-chip's tree balances as it does for ``rseq``. The context banks stand at
--49.3 ps and the payload banks at -3.7 ps (skew schedule report). The worst
-slacks of each interface in SW2 are listed below.
-
-====================  ======  ======  ============  ============
-Ports                 Input   Output  Setup at SS   Hold at FF
-                      delay   delay
-====================  ======  ======  ============  ============
-``fabP_valid``,       400 ps  \-      +80.4 ps      +15.8 ps
-``fabP_head``,
-``fabP_data``
-``fabP_credit``       \-      400 ps  +78.7 ps      +77.4 ps
-``eg_ready``          445 ps  \-      +32.6 ps      +25.2 ps
-``eg_*`` outputs      \-      355 ps  +47.4 ps      +69.5 ps
-``apb_*`` inputs      5 ns    \-      +3,874 ps     \-
-``apb_*`` outputs     \-      5 ns    +4,437 ps     +126.8 ps
-====================  ======  ======  ============  ============
-
-The hold entry of the APB inputs is not listed, because the worst hold path
-of every register that they reach starts at its scan input. As in ``rseq``,
-a packet editor that launches ``eg_ready`` later than 445 ps after the
-block's mean clock arrival eats into its margin.
-
-The functional models' arcs differ from those of ``rseq`` as listed below,
-as the range over each interface's pins of the arc at the smallest
-transition and load (``scripts/model_arc_diff.py`` on the models of run 40
-and of W17). A positive change is a later clock-to-output or a larger setup
-or hold requirement. The APB arcs grow with the distance from the west edge
-to the register file.
-
-=====================  ================  ===================  ===================
-Interface              Arc               Change at SS (ps)    Change at FF (ps)
-=====================  ================  ===================  ===================
-``fabP_data``          setup / hold      -18.9 to +0.5 /      +7.0 to +62.2 /
-                                         -9.3 to +53.0        -21.2 to +14.1
-``fabP_valid``         setup / hold      -44.0 to +18.7 /     +0.3 to +9.8 /
-                                         -15.0 to +39.1       -14.7 to -5.8
-``fabP_head``          setup / hold      -39.7 to -14.6 /     -5.9 to +9.3 /
-                                         +14.3 to +34.4       -17.7 to -0.7
-``fabP_credit``        clock-to-output   -41.9 to +53.2       -31.1 to +7.8
-``eg_ready``           setup / hold      +6.3 to +9.0 /       +34.0 to +38.5 /
-                                         +1.4 to +5.2         -18.1 to -14.5
-``eg_*`` outputs       clock-to-output   -21.1 to +66.8       -1.9 to +38.1
-``apb_*`` inputs       setup / hold      +182.5 to +280.6 /   +88.1 to +132.2 /
-                                         -240.9 to -58.8      -110.1 to -35.8
-``apb_*`` outputs      clock-to-output   +120.1 to +301.7     +63.4 to +138.8
-core_clk tree          earliest, latest  -25.2 to -0.9        -25.9 to -10.5
-pclk tree              earliest, latest  -15.5 to +0.1        +0.6 to +5.0
-=====================  ================  ===================  ===================
+The largest changes are in the hold of ``fab1_valid`` (+13.5 ps at SS), the
+setup of ``fab1_data`` at FF (+13.2 ps) and the hold of ``apb_paddr``
+(+21.8 ps at SS, against the 5 ns APB budget). The chip must time the block again with the models of its own set.
 
 Every model of the set was checked against flat timing, within 1.11 ps in
 func, 1.06 ps in shift and 2.04 ps in capture (limit 5 ps).
@@ -1012,19 +865,25 @@ order, which the placement decides. There are 98 spare cell groups
 
 ``rseq_eco1`` is the routed layout of release 1.2 (run 40) with the 12-bit
 age stamp of the specification, section 4.4, added as a placed ECO. The RTL
-change is ``eco/rtl.patch``, which ``make VARIANT=eco1`` applies to a copy of
-the tree. The patch stage (``flow/eco_patch.tcl``) places the added cells in
-free sites of run 40, removes the gates that the change replaces and routes
-only the nets that it touches, and the ECO rounds of the flow then run on
-the patched layout. Its function, ports, protocols, constraints and port
-budgets are those of ``rseq`` at 800 ps, and only the timeout bound differs.
+change is ``eco/rtl.patch`` with ``eco/fixes.patch`` on top, which ``make
+VARIANT=eco1`` applies to a copy of the tree. The patch stage
+(``flow/eco_patch.tcl``) places the added cells in free sites of run 40,
+removes the gates that the change replaces and routes only the nets that it
+touches, and the ECO rounds of the flow then run on the patched layout. Its
+ports, protocols, constraints and port budgets are those of ``rseq`` at
+800 ps. Its function differs in the timeout bound and in the three behaviours
+that the interface specification gives for ``rseq_eco1`` alone: the age
+freeze while a sender waits for buffer space (section 4.3), a beat in every
+cycle that ``eg_ready`` allows (section 5.2), and the counter read at a core
+reset (section 8.1).
 ``make VARIANT=eco1 handoff`` builds its hand-off set from
 ``build/eco1/flow/final``, and ``handoff/rseq_eco1/`` keeps its text views
 and manifest. The files keep the cell name ``rseq``. Its sign-off
 configuration is ``signoff/rseq_eco1.toml``, with the limits of ``rseq`` and
-a ``[frozen]`` table that holds the layout to run 40. Its whole sign-off
-run S18, against the release bars, from a clean checkout of the release
-commit f0e20cc, ended in SIGNOFF PASS with 32 checks.
+a ``[frozen]`` table that holds the layout to run 40. Its layout is run E7,
+and the figures of sections 17.2 to 17.5 are those of E7 and its sign-off
+run SE4. Release 1.4's layout E4, made from ``eco/rtl.patch`` alone, is
+built by commit f0e20cc.
 
 17.1 Timeout bound
 ------------------
@@ -1063,11 +922,14 @@ after it.
 17.2 What changes for the chip
 ------------------------------
 
-Nothing changes at the pins. The change is internal to the context engine,
+Nothing changes at the pins. The age stamp is internal to the context engine,
 which gains 14 registers (specification, section 4.4) and the logic of the
-second age test, placed next to the cells that they connect to. What the chip
-sees is listed below against run 40, with the part of the sign-off's frozen
-check that holds it to run 40's final DEF.
+second age test. ``eco/fixes.patch`` adds 30 registers, the allocator's
+per-plane counts, ``count_armed`` and ``wait_seen``, and changes the
+allocator, the context engine's tick, the queue manager, the register file
+and the core registers (specification, sections 4.4, 6, 8.1 and 8.2). The
+added cells are placed next to the cells that they connect to. What the chip sees is listed below against run 40, with the part of the
+sign-off's frozen check that holds it to run 40's final DEF.
 
 ==============================  ========================================  ==========================
 Item                            ``rseq_eco1``                             Held by
@@ -1086,8 +948,8 @@ Spare cells                     Those of run 40, none used                ``plac
 ==============================  ========================================  ==========================
 
 The added registers and the removed gates are the exceptions that the
-frozen check allows, each by name. The sign-off run SE2 counted 276 cells
-added, 19 removed, none resized or moved and 702 nets routed again, and the
+frozen check allows, each by name. The sign-off run SE4 counted 1,660 cells
+added, 393 removed, none resized or moved and 4,007 nets routed again, and the
 abstract ``handoff/rseq_eco1/rseq.lef`` equals ``handoff/rseq.lef`` byte for
 byte. The chip places the block as it placed ``rseq``, and must time
 it again with the models of its own set and load its scan chains
@@ -1096,9 +958,9 @@ it again with the models of its own set and load its scan chains
 17.3 Timing models
 ------------------
 
-The added logic sits between registers of the context engine, and no port
-path passes through it, so the models' arcs move only with the changes that
-the patch and the ECO rounds make around it. The changes of the functional
+The added logic sits between registers, and no port path passes through
+it, but the patch reroutes 2,902 nets and buffers 751 routed nets for far
+loads, so arcs move where those nets pass. The changes of the functional
 models at SS and FF are listed below, as the range over each interface's
 pins of the arc at the smallest transition and load
 (``scripts/model_arc_diff.py`` on the models of run 40 and of
@@ -1120,47 +982,53 @@ core_clk tree          earliest, latest  +0.1 to +3.5         -0.4 to +1.0
 pclk tree              earliest, latest  0.0                  0.0
 =====================  ================  ===================  ===================
 
-Every model of the set was checked against flat timing, within 1.1, 1.6 and
-1.6 ps in func, shift and capture (limit 5 ps, ``make VARIANT=eco1
-model-check`` on run E4).
+Every model of the set was checked against flat timing, within
+1.1, 1.6 and 1.6 ps in func, shift and capture (limit 5 ps, ``make VARIANT=eco1
+model-check`` on run E7).
 
 17.4 Power
 ----------
 
-The power grid and the supply pins are those of run 40. The 14 added
-registers and the logic of the second test add to the standard cells'
+The power grid and the supply pins are those of run 40. The 44 added
+registers, the patch's logic and its buffers add to the standard cells'
 power. The figures at the workload of the testbench and the typical corner
 are listed below.
 
-=====================================================  =================  =================
-Figure                                                 ``rseq`` (S12)     ``rseq_eco1``
-=====================================================  =================  =================
-``power_mw`` (sign-off, SRAMs counted twice)           100.5 mW           100.6 mW
-Standard cells (``power_mw`` less ``macro_power_mw``)  22.1 mW            22.2 mW
-Block with the specification's SRAM figures            41.8 mW            41.9 mW
+=====================================================  =================  =====================
+Figure                                                 ``rseq`` (S12)     ``rseq_eco1`` (SE4)
+=====================================================  =================  =====================
+``power_mw`` (sign-off, SRAMs counted twice)           100.5 mW           101.1 mW
+Standard cells (``power_mw`` less ``macro_power_mw``)  22.1 mW            22.6 mW
+Block with the specification's SRAM figures            41.8 mW            42.3 mW
 Static drop, VDD / VSS                                 1.50 / 1.53%       1.50 / 1.53%
-=====================================================  =================  =================
+=====================================================  =================  =====================
 
 17.5 Scan
 ---------
 
-Every added register is a scan flop, so the block has 15,572 scan flops,
-14 more than ``rseq``, in the same 16 chains. Each added register takes the
+Every added register is a scan flop, so the block has 15,602 scan flops,
+44 more than ``rseq``, in the same 16 chains. Each added register takes the
 clock and scan enable of its sibling and stands after it in its chain. The
 sibling is the register of the same bus with the next lower index, and for
 the registers without one it is named in the flow's settings, so that
 ``wb_overdue`` follows ``wb_expire``, ``overdue_reset`` follows
-``sweep_index[0]`` and ``overdue_done[0]`` follows ``sweep_done[0]``. They join chains 2 and 5, whose lengths change,
-and the other chains keep those of ``rseq``, as listed below.
+``sweep_index[0]``, ``overdue_done[0]`` follows ``sweep_done[0]``,
+``count_armed`` follows ``count_ack``, ``wait_seen`` follows
+``stall_seen``, and bit i of each plane's count ``queued`` follows bit i of
+that plane's ``outstanding``. They join chains 2, 4, 5, 9 and 14, whose
+lengths change, and the other chains keep those of ``rseq``, as listed
+below.
 
-========================  ===========  ==========================
-Chains                    Length       Output at ``scan_out``
-========================  ===========  ==========================
-0 1 4 6 8 9 10 12 14      972          ``scan_in`` true
-3 7 11 13 15              973          ``scan_in`` inverted
-2                         985          ``scan_in`` inverted
-5                         974          ``scan_in`` true
-========================  ===========  ==========================
+==============================  ===========  ==========================
+Chains                          Length       Output at ``scan_out``
+==============================  ===========  ==========================
+0 1 6 8 10 12                   972          ``scan_in`` true
+3 7 11 13 15                    973          ``scan_in`` inverted
+4 5                             974          ``scan_in`` true
+14                              979          ``scan_in`` inverted
+2                               985          ``scan_in`` inverted
+9                               993          ``scan_in`` inverted
+==============================  ===========  ==========================
 
 A chain of odd length inverts the data that it shifts (section 9), so the
 polarity at ``scan_out`` follows the new lengths. The order of every chain,
@@ -1173,8 +1041,9 @@ cycles as the longest chain.
 ------------------------
 
 The three levels have the same ports, protocols and port budgets at 800 ps,
-and differ in the outline or the timeout bound. A chip takes the one that
-fits its floorplan and its traffic, as listed below.
+and differ in the outline, or in the timeout bound and the behaviours of the
+interface specification's sections 4.3, 5.2 and 8.1. A chip takes the one
+that fits its floorplan and its traffic, as listed below.
 
 =================  ==========================================  ==========================================
 Level              Take it for                                 Timeout bound
@@ -1189,7 +1058,7 @@ Level              Take it for                                 Timeout bound
 =================  ==========================================  ==========================================
 
 ``rseq`` and ``rseq_wide`` are signed off, and the sign-off of
-``rseq_eco1`` passed in run S18. ``rseq_eco1`` replaces ``rseq`` in place, with
+``rseq_eco1`` passed in run SE4 on layout run E7. ``rseq_eco1`` replaces ``rseq`` in place, with
 the same pins and outline, but its own timing models, power and scan
 chains. No level combines the wide outline with the 12-bit age
 stamp.

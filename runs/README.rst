@@ -208,8 +208,11 @@ every run that reached the final layout routed without a violation.
 
 The functional ECO ``rseq_eco1`` is built by ``make VARIANT=eco1`` in
 ``build/eco1`` on rseq's final layout of run 40. Its patch runs are P1, P2
-and E1 to E4, each from rseq's final database, judged by partial sign-off
-runs and, for E1 and E4, by whole runs (``runs/eco1_patch.rst``).
+and E1 to E4 of the age stamp, each from rseq's final database, judged by
+partial sign-off runs and, for E1 and E4, by whole runs
+(``runs/eco1_patch.rst``), and E5 to E7 of the repair with the age stamp,
+after the trial T1 of the whole flow on the repaired RTL
+(``runs/eco1_fixes.rst``).
 
 ====  ===========  ===========  =======  ==============  ===========  ============================
 Run   Sign-off     Cells added  Removed  Setup SS        Hold FF      Result
@@ -222,7 +225,16 @@ E1    Q3, SE1      146          19       +14.0 ps        +3.6 ps      two false 
 E2    Q5           161          19       -7.4 ps         +10.9 ps     far loads on the stamp
                                                                       select net
 E3    Q6           225          19       -21.3 ps        +11.4 ps     reset into the parked stamp
-E4    Q7, SE2      276          19       +28.9 ps        +10.6 ps     layout of ``rseq_eco1``
+E4    Q7, SE2      276          19       +28.9 ps        +10.6 ps     layout of release 1.4
+T1    checks       \-           \-       +20.2 ps        +4.7 ps      whole flow on the repaired
+                                         (flow)          (flow)       RTL: new outline and pins,
+                                                                      context offset -7.1 ps
+E5    port cones   1,554        363      +10.1 ps        \-           ``eg_ready`` 3 cells deep
+                                         (extraction)                 into the tick's flop
+E6    SE3          1,541        370      +25.6 ps        \-           rare endpoints missed:
+                                         (extraction)                 rtl, equiv, gatesim fail
+E7    SE4          1,660        393      +32.5 ps        +9.7 ps      layout of ``rseq_eco1``
+                                                                      (release 1.5)
 ====  ===========  ===========  =======  ==============  ===========  ============================
 
 Every patch run routed its touched nets without a violation. The cells added
