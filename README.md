@@ -23,20 +23,20 @@ cyan rings mark the 74 spare cell groups.
 Release 1.5 repairs three faults of release 1.2's RTL in the level
 `rseq_eco1`: the timeout could give up a number that waited only for buffer
 space, the egress lost a cycle after an `eg_ready` stall of odd length, and a
-counter read across a core reset could sample the counter copy while the
-reset cleared it. The repair goes on top of the 12-bit age stamp of release
-1.4, in one functional ECO of run 40 (layout run E7), and `rseq_eco1` is
-**signed off** on it by the whole sign-off run SE4 in the working folder at
-commit 14f2cc6 (`make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record`, with the
-equivalence job's budget of commit 29035e8), which
-ended in **SIGNOFF PASS** with 31 checks, with the level's own checks,
-view checks and manifest comparison passing. The equivalence tool's job of
-the level ended without an answer, while the sign-off's own equivalence
-checks passed (see open items), and no `make signoff` of release 1.5 from a
-clean checkout was run; CI passed on a clean checkout of 14f2cc6. `rseq` stays release 1.2 and `rseq_wide` release 1.3; both keep
-the three faults, and their final DEF and GDS were rebuilt equal to their
-hand-off manifests after the change. The figures are in the section on
-`rseq_eco1` below.
+counter read across a core reset could sample the counter copy while the reset
+cleared it. The repair goes on top of the 12-bit age stamp of release 1.4, in
+one functional ECO of run 40 (layout run E7), and `rseq_eco1` is **signed
+off** on it by the whole sign-off run SE4 in the working folder at commit
+14f2cc6 (`make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record`, with the
+equivalence job's budget of commit 29035e8), which ended in **SIGNOFF PASS**
+with 31 checks. The level's own checks, view checks and manifest comparison
+passed in the same make run except the equivalence tool's job, which ended
+without an answer while the sign-off's own equivalence checks passed (see open
+items), so make ended with status 2. No `make signoff` of release 1.5 from a
+clean checkout was run, and CI passed on a clean checkout of 14f2cc6. `rseq`
+stays release 1.2 and `rseq_wide` release 1.3; both keep the three faults, and
+their final DEF and GDS were rebuilt equal to their hand-off manifests after
+the change. The figures are in the section on `rseq_eco1` below.
 
 Release 1.4 added `rseq_eco1` with the age stamp alone (layout run E4),
 signed off at commit f0e20cc by the release run S18 of `make signoff`
