@@ -665,11 +665,11 @@ of `make signoff`, the flow through placement with its checks, the same for
 the forced-wrap runs, the age-rule proof with its failing test, and the
 repair's bench parts with and without the repair.
 `.ci/run` installs what it needs and calls it, pytest by apt where the
-system Python refuses pip. From a clean checkout of commit f0e20cc (release
-1.4) with an empty HOME it passed in 19 minutes 55 seconds on this machine's
-15 cores, beside the whole sign-off run S18. At
-commit 4bd8730 it took 20 minutes 12 seconds and at eee6f1c 15 minutes 22
-seconds.
+system Python refuses pip. From a clean checkout of commit 14f2cc6 (release
+1.5) with an empty HOME it passed in 23 minutes 30 seconds on this machine's
+15 cores, beside the whole sign-off run SE4, over the 20 minutes aimed at.
+At f0e20cc (release 1.4) it took 19 minutes 55 seconds, at 4bd8730 20
+minutes 12 seconds and at eee6f1c 15 minutes 22 seconds.
 
 ## Tools
 
