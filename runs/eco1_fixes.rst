@@ -223,6 +223,6 @@ as in release 1.2, and the worst hold in shift and capture at FF is the
 counter select into the core's copy (+6.1 ps). The level's own checks,
 view checks, manifest comparison, forced wrap, proof and ``eco-fixes-test``
 passed in the same make run. The equivalence tool's job ended without an
-answer after 1,050 s of its 1,500 s budget (no relation between the
+answer after 974 s of its 1,500 s budget (no relation between the
 registers found), and make ended with status 2. No run of ``make signoff``
 from a clean checkout was made for E7.

@@ -254,7 +254,7 @@ its own timing is the flat timing.
   core_clk; this was found by reasoning and not simulated.
 - `rseq_eco1`: the equivalence tool's job of the level (`make VARIANT=eco1
   equiv`) ended without an answer on E7, after 539 s of a 600 s budget
-  with no reset named, and after 1,050 s of a 1,500 s budget with both
+  with no reset named, and after 1,050 s and 974 s (in SE4) of a 1,500 s budget with both
   resets named: it found no relation between the registers, now that the
   held buses and the counter copy have no reset. The sign-off's `equiv`
   (against the synthesized netlist) and `rtl` (against the RTL) checks and
@@ -422,7 +422,7 @@ release 1.5 from a clean checkout was run.
 | E5 | `make VARIANT=eco1 final` with both patches | port cone check failed: `eg_ready` three cells deep into the tick's flop |
 | SE3 | `make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record` on E6 | SIGNOFF FAIL, 28 checks passed; `rtl`, `equiv` and `gatesim` failed on endpoints that the patch had missed; faults 4 of 4, mutants 27 of 30 and 18 of 20 |
 | Q | `signoff run signoff/rseq_eco1.toml --only rtl,equiv,frozen` on E7 | pass |
-| SE4 | `make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record` on E7 in the working folder | **SIGNOFF PASS**, 31 checks, figures recorded; own checks, view checks, manifest comparison, forced wrap, proof and its failing test, and `eco-fixes-test` pass; the equivalence tool's job of the level ended without an answer after 1,050 s of its 1,500 s budget, so make ended with status 2 |
+| SE4 | `make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record` on E7 in the working folder | **SIGNOFF PASS**, 31 checks, figures recorded; own checks, view checks, manifest comparison, forced wrap, proof and its failing test, and `eco-fixes-test` pass; the equivalence tool's job of the level ended without an answer after 974 s of its 1,500 s budget, so make ended with status 2 |
 | CI | `.ci/run` with an empty HOME and the distribution's PATH, clean checkout of 14f2cc6 (the layout and hand-off of E7) | pass in 23 minutes 30 seconds |
 | Q1 to Q7 | `signoff run signoff/rseq_eco1.toml --only slack,electrical` with frozen, parasitics, equiv and rtl on some, on patch runs P1 to E4 | the record of `runs/eco1_patch.rst` |
 | SE1 | `make VARIANT=eco1 signoff SIGNOFF_FLAGS=--record` on E1 | failed equivalence on `wb_stamp[11:10]` (two false cut points) and parasitics on the added registers' nets; stopped |
