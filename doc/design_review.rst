@@ -484,9 +484,10 @@ in ``tests/cases/`` and run by pytest on the reference model.
      - High
      - The ages also hold while a plane without credit has released cells
        not yet read, or any pointer waits in the release FIFO (specification,
-       section 4.4). A plane whose cells are all held in windows holds
-       nothing, so the timeout still frees planes that hold each other's
-       numbers (interface specification, section 3.3).
+       section 4.4). A plane whose cells are all held in windows freezes
+       the ages only while the release FIFO holds a cell, so the timeout is
+       slowed and still frees planes that hold each other's numbers
+       (interface specification, section 3.3).
      - Bench part ``buffer_wait`` after ``backpressure``, failing without
        the repair (``eco-fixes-test``); model tests in
        ``tests/test_eco_fixes_model.py``.

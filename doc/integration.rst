@@ -823,25 +823,190 @@ load (``scripts/model_arc_diff.py`` on the models of release 1.1 and of run
 40). A positive change is a later clock-to-output or a larger setup or hold
 requirement.
 
-=========================  ================  ===================  ===================
-Interface                  Arc               Change at SS (ps)    Change at FF (ps)
-=========================  ================  ===================  ===================
-``fabP_data``              setup / hold      -10.8 to +1.4        -0.5 to +13.2
-``fabP_valid``             setup / hold      -10.3 to +13.5       -0.6 to +2.6
-``fabP_head``              setup / hold      -2.1 to +2.0         -1.0 to +1.0
-``fabP_credit``            clock-to-output   +0.3 to +1.0         +0.1 to +0.5
-``eg_ready``               setup / hold      -0.4 to +6.8         -1.2 to +0.4
-``eg_*`` outputs           clock-to-output   +0.5                 +0.4
-``apb_*`` inputs           setup / hold      -1.0 to +21.8        -0.5 to +10.0
-``apb_*`` outputs          clock-to-output   +0.1 to +0.5         +0.1
-``scan_in``                setup / hold      +1.7 to +9.2         +0.5 to +1.1
-core_clk tree              earliest, latest  +0.3 to +8.6         -0.2 to +0.7
-pclk tree                  earliest, latest  +0.1 to +0.2         +0.1
-=========================  ================  ===================  ===================
+=====================  ================  ===================  ===================
+Interface              Arc               Change at SS (ps)    Change at FF (ps)
+=====================  ================  ===================  ===================
+``fabP_data``          setup             -67.8 to -38.7       -45.1 to -21.3
+``fabP_data``          hold              -25.0 to +22.4       -10.9 to +9.4
+``fabP_valid``         setup / hold      -152.1 to -109.6 /   -104.2 to -78.0 /
+                                         -55.7 to +13.2       -12.1 to +27.4
+``fabP_head``          setup / hold      -29.1 to +12.2 /     -10.1 to -0.2 /
+                                         -27.6 to +14.7       -6.5 to +9.9
+``fabP_credit``        clock-to-output   -19.5 to +42.7       -5.7 to +28.1
+``eg_ready``           setup / hold      -94.0 to -84.1 /     -58.8 to -54.7 /
+                                         +3.8 to +23.0        +14.3 to +16.9
+``eg_*`` outputs       clock-to-output   -25.6 to +65.5       +3.8 to +37.7
+``apb_*`` inputs       setup / hold      -37.3 to +76.7 /     -13.0 to +34.5 /
+                                         -16.9 to +23.0       -7.3 to +9.8
+``apb_*`` outputs      clock-to-output   +15.1 to +25.4       +7.3 to +11.0
+core_clk tree          earliest, latest  +4.6 to +18.6        +8.0 to +19.7
+pclk tree              earliest, latest  -2.6 to -2.2         -1.4 to -1.1
+=====================  ================  ===================  ===================
 
-The largest changes are in the hold of ``fab1_valid`` (+13.5 ps at SS), the
-setup of ``fab1_data`` at FF (+13.2 ps) and the hold of ``apb_paddr``
-(+21.8 ps at SS, against the 5 ns APB budget). The chip must time the block again with the models of its own set.
+The setup requirements of ``fabP_valid`` and ``eg_ready`` fall by 55 to
+152 ps, since neither reaches a load enable any longer. The shift and
+capture models change in the same way, and every model was checked again
+against flat timing (section 10).
+
+15 Changes from release 1.0.1 to 1.1
+====================================
+
+Release 1.1 adds register clock gates to the storage that loads rarely
+(specification, section 9.1) and gives the chip a smaller block of the same
+function, pins and protocols. The chip must place and time it again. The
+changes are listed below.
+
+==========================  ======================================  ======================================
+Item                        Release 1.0.1 (run 25)                  Release 1.1 (run 33)
+==========================  ======================================  ======================================
+Die                         197.856 x 255.960 um (50,643 um2)       191.106 x 247.320 um (47,264 um2)
+West pins (524, M4)         y 38.796 to 253.932                     y 83.532 to 244.428
+East pins (532, M4)         y 94.572 to 145.548                     y 88.236 to 139.212
+South pins (88, M5)         x 4.236 to 94.284                       x 4.236 to 87.660
+North pins (32, M5)         x 4.236 to 94.284                       x 4.236 to 87.660
+Clock pins (M5)             core_clk, pclk, scan_clk at x 78.732,   at x 74.124, 74.028, 73.932
+                            78.636, 78.540
+Supply straps               M8: 16 of each net                      M8: 15 of each net, M9 shorter
+Mean core_clk arrival       300.4 / 232.0 / 196.0 ps                309.0 / 234.3 / 194.6 ps
+at SS / TT / FF
+Scan                        15,510 flops, chains of 969 and 970     15,558 flops, chains of 972 and 973
+Spare groups                102                                     90
+==========================  ======================================  ======================================
+
+Each edge keeps its pins and their order, so only the places along the edges
+move. The models' arcs move with the new placement and clock arrival. The
+changes of the functional models at SS and FF are listed below, as the range
+over each interface's pins of the arc at the smallest transition and load
+(``scripts/model_arc_diff.py`` on the models of release 1.0.1 and of run 33).
+A positive change is a later clock-to-output or a larger setup or hold
+requirement.
+
+=====================  ================  ===================  ===================
+Interface              Arc               Change at SS (ps)    Change at FF (ps)
+=====================  ================  ===================  ===================
+``fabP_data``          setup             -60.2 to +5.6        -38.1 to -3.4
+``fabP_data``          hold              -16.1 to +31.6       -14.0 to +5.1
+``fabP_valid``         setup / hold      -31.6 to +14.9 /     -10.5 to +13.0 /
+                                         -55.0 to +24.2       -34.7 to +7.2
+``fabP_head``          setup / hold      -63.0 to +28.4 /     -28.2 to +10.3 /
+                                         -16.8 to +56.5       -5.3 to +29.6
+``fabP_credit``        clock-to-output   -82.9 to +26.2       -58.4 to +16.0
+``eg_ready``           setup / hold      +11.2 to +16.3 /     +2.9 to +9.7 /
+                                         -22.1 to -17.7       -17.4 to -15.6
+``eg_*`` outputs       clock-to-output   -81.0 to -14.7       -41.1 to -17.8
+``apb_*`` inputs       setup / hold      -51.9 to +102.2 /    -21.5 to +47.0 /
+                                         -20.2 to +21.8       -13.8 to +11.8
+``apb_*`` outputs      clock-to-output   -10.3 to +6.3        -2.8 to +3.7
+core_clk tree          earliest, latest  +9.5 to +19.4        -9.8 to +5.0
+pclk tree              earliest, latest  +6.6 to +19.3        +4.0 to +12.2
+=====================  ================  ===================  ===================
+
+The shift and capture models change in the same way, and every model was
+checked again against flat timing (section 10).
+
+16 Derivative rseq_wide
+=======================
+
+``rseq_wide`` is the same netlist as release 1.2 in an outline 1.3 times as
+wide as tall, for a chip that places its blocks side by side in one row,
+with the fabric interface above the row and the packet editors below it. Its
+function, ports, protocols, constraints and port budgets are those of
+``rseq`` at 800 ps, and only the outline, the pins and the layout differ
+(specification, section 11.1). ``make VARIANT=wide handoff`` builds its
+hand-off set from ``build/wide/flow/final``, and ``handoff/rseq_wide/`` keeps
+its text views and manifest, from layout run W17. The files keep the cell name
+``rseq``. The figures of this section are those of W17 and of its whole
+sign-off run SW2 (``signoff/rseq_wide.toml``), unless a line names another.
+
+16.1 Outline and pins
+---------------------
+
+The die is 248.454 um wide and 192.240 um tall (47,763 um2), and the core is
+244.134 x 187.920 um. Every pin sits on a track of its layer as listed below,
+0.024 um wide and 0.084 um deep as in ``rseq``.
+
+=====  ===========================================================  =====  =====  ==========================
+Edge   Ports                                                        Pins   Layer  Span (um from the corner
+                                                                                  at the origin)
+=====  ===========================================================  =====  =====  ==========================
+North  ``fab0_*``                                                   131    M5     x 23.292 to 42.012
+North  ``fab1_*``                                                   131    M5     x 84.348 to 103.068
+North  ``scan_mode``, ``core_clk``, ``pclk``, ``scan_clk``           4      M5     x 123.996 to 124.428
+North  ``fab2_*``                                                   131    M5     x 145.356 to 164.076
+North  ``fab3_*``                                                   131    M5     x 206.412 to 225.132
+South  ``eg_*``, ``eg_ready`` at x 124.236 (267th of 532)           532    M5     x 98.700 to 149.676
+West   ``apb_*``, ``presetn``, ``core_rst_n``, ``scan_en``          84     M4     y 90.108 to 102.060
+East   ``scan_in``, ``scan_out``                                    32     M4     y 93.852 to 98.316
+=====  ===========================================================  =====  =====  ==========================
+
+Within a plane the order is ``data[0]`` to ``data[63]``, ``valid``,
+``head``, ``credit`` and ``data[64]`` to ``data[127]``, 0.144 um apart. The
+egress pins are 0.096 um apart in the order ``eg_data[0]`` to
+``eg_data[255]``, ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_len``,
+``eg_ready``, ``eg_ctx`` and ``eg_data[256]`` to ``eg_data[511]``. The clock
+pins stand in the middle of the north edge, not on the west edge with the
+APB pins, because the tree from the west edge missed the 350 ps insertion
+target (``runs/wide_floorplan.rst``). pclk therefore enters at the middle of
+the north edge, away from the APB pins on the west edge. The register file
+stands at about (165, 136) um, where the core's counters are, so the APB
+paths cross the block, which their 5 ns budgets absorb.
+
+16.2 Clocks and port timing
+---------------------------
+
+The core tree's insertion is 337.5 ps at SS, with 41.7 ps of skew among the
+unscheduled flops and the port registers within 19.4 ps of the mean
+arrival. The mean core_clk arrival is 319.8, 237.6 and 193.8 ps at SS, TT
+and FF, 5.4, 10.1 and 12.6 ps earlier than that of ``rseq``, which the
+chip's tree balances as it does for ``rseq``. The context banks stand at
+-49.3 ps and the payload banks at -3.7 ps (skew schedule report). The worst
+slacks of each interface in SW2 are listed below.
+
+====================  ======  ======  ============  ============
+Ports                 Input   Output  Setup at SS   Hold at FF
+                      delay   delay
+====================  ======  ======  ============  ============
+``fabP_valid``,       400 ps  \-      +80.4 ps      +15.8 ps
+``fabP_head``,
+``fabP_data``
+``fabP_credit``       \-      400 ps  +78.7 ps      +77.4 ps
+``eg_ready``          445 ps  \-      +32.6 ps      +25.2 ps
+``eg_*`` outputs      \-      355 ps  +47.4 ps      +69.5 ps
+``apb_*`` inputs      5 ns    \-      +3,874 ps     \-
+``apb_*`` outputs     \-      5 ns    +4,437 ps     +126.8 ps
+====================  ======  ======  ============  ============
+
+The hold entry of the APB inputs is not listed, because the worst hold path
+of every register that they reach starts at its scan input. As in ``rseq``,
+a packet editor that launches ``eg_ready`` later than 445 ps after the
+block's mean clock arrival eats into its margin.
+
+The functional models' arcs differ from those of ``rseq`` as listed below,
+as the range over each interface's pins of the arc at the smallest
+transition and load (``scripts/model_arc_diff.py`` on the models of run 40
+and of W17). A positive change is a later clock-to-output or a larger setup
+or hold requirement. The APB arcs grow with the distance from the west edge
+to the register file.
+
+=====================  ================  ===================  ===================
+Interface              Arc               Change at SS (ps)    Change at FF (ps)
+=====================  ================  ===================  ===================
+``fabP_data``          setup / hold      -18.9 to +0.5 /      +7.0 to +62.2 /
+                                         -9.3 to +53.0        -21.2 to +14.1
+``fabP_valid``         setup / hold      -44.0 to +18.7 /     +0.3 to +9.8 /
+                                         -15.0 to +39.1       -14.7 to -5.8
+``fabP_head``          setup / hold      -39.7 to -14.6 /     -5.9 to +9.3 /
+                                         +14.3 to +34.4       -17.7 to -0.7
+``fabP_credit``        clock-to-output   -41.9 to +53.2       -31.1 to +7.8
+``eg_ready``           setup / hold      +6.3 to +9.0 /       +34.0 to +38.5 /
+                                         +1.4 to +5.2         -18.1 to -14.5
+``eg_*`` outputs       clock-to-output   -21.1 to +66.8       -1.9 to +38.1
+``apb_*`` inputs       setup / hold      +182.5 to +280.6 /   +88.1 to +132.2 /
+                                         -240.9 to -58.8      -110.1 to -35.8
+``apb_*`` outputs      clock-to-output   +120.1 to +301.7     +63.4 to +138.8
+core_clk tree          earliest, latest  -25.2 to -0.9        -25.9 to -10.5
+pclk tree              earliest, latest  -15.5 to +0.1        +0.6 to +5.0
+=====================  ================  ===================  ===================
 
 Every model of the set was checked against flat timing, within 1.11 ps in
 func, 1.06 ps in shift and 2.04 ps in capture (limit 5 ps).
@@ -964,23 +1129,27 @@ loads, so arcs move where those nets pass. The changes of the functional
 models at SS and FF are listed below, as the range over each interface's
 pins of the arc at the smallest transition and load
 (``scripts/model_arc_diff.py`` on the models of run 40 and of
-``rseq_eco1``). A positive change is a later clock-to-output or a larger
+run E7). A positive change is a later clock-to-output or a larger
 setup or hold requirement.
 
 =====================  ================  ===================  ===================
 Interface              Arc               Change at SS (ps)    Change at FF (ps)
 =====================  ================  ===================  ===================
-``fabP_data``          setup / hold      -0.6 to +1.1         -0.2 to +0.4
-``fabP_valid``         setup / hold      -0.6 to +0.7         -0.3 to +0.3
-``fabP_head``          setup / hold      -0.5 to +0.5         -0.3 to +0.3
-``fabP_credit``        clock-to-output   -0.1 to +2.6         -0.1 to +1.8
-``eg_ready``           setup / hold      -0.1 to +0.1         -0.4 to +0.1
-``eg_*`` outputs       clock-to-output   +0.1                 0.0 to +0.1
-``apb_*`` inputs       setup / hold      0.0                  0.0
-``apb_*`` outputs      clock-to-output   0.0                  0.0
-core_clk tree          earliest, latest  +0.1 to +3.5         -0.4 to +1.0
-pclk tree              earliest, latest  0.0                  0.0
+``fabP_data``          setup / hold      -10.8 to +1.4        -0.5 to +13.2
+``fabP_valid``         setup / hold      -10.3 to +13.5       -0.6 to +2.6
+``fabP_head``          setup / hold      -2.1 to +2.0         -1.0 to +1.0
+``fabP_credit``        clock-to-output   +0.3 to +1.0         +0.1 to +0.5
+``eg_ready``           setup / hold      -0.4 to +6.8         -1.2 to +0.4
+``eg_*`` outputs       clock-to-output   +0.5                 +0.4
+``apb_*`` inputs       setup / hold      -1.0 to +21.8        -0.5 to +10.0
+``apb_*`` outputs      clock-to-output   +0.1 to +0.5         +0.1
+core_clk tree          earliest, latest  +0.3 to +8.6         -0.2 to +0.7
+pclk tree              earliest, latest  +0.1 to +0.2         +0.1
 =====================  ================  ===================  ===================
+
+The largest changes are in the hold of ``fab1_valid`` (+13.5 ps at SS), the
+setup of ``fab1_data`` at FF (+13.2 ps) and the hold of ``apb_paddr``
+(+21.8 ps at SS, against the 5 ns APB budget).
 
 Every model of the set was checked against flat timing, within
 1.1, 1.6 and 1.6 ps in func, shift and capture (limit 5 ps, ``make VARIANT=eco1

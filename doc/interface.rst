@@ -116,7 +116,9 @@ Credits that fall due in one cycle beyond the first are returned in later
 cycles, and none is lost. The sender's credit counter must be reset with
 ``core_rst_n``.
 
-When no other credit of the plane is due, the pulses come as listed below.
+Every latency in this document is counted from the rising clock edge that
+samples the input to the first rising edge at which the output is valid. When
+no other credit of the plane is due, the pulses come as listed below.
 
 ==============  ==============================================================
 Freed cell      Credit pulse
@@ -188,8 +190,9 @@ counts except those listed below, which freeze every age.
 * A cycle in which a plane has no credit outstanding (section 3.3) while a
   cell of that plane has been released and not yet read from the buffer, or
   while any released cell waits in the release FIFO. The plane's sender then
-  waits only for cells on their way to the egress. Cells held in a window
-  are neither, so they freeze no cycle.
+  waits only for cells on their way to the egress. A plane whose cells are
+  all held in windows freezes the ages only while the release FIFO holds a
+  cell, so the timeout is slowed and still frees them.
 
 Each is taken one cycle late, which moves the frozen cycles by one and does
 not change their number. In ``rseq`` and ``rseq_wide`` only egress stalls
@@ -471,11 +474,11 @@ pclk cycles after ``core_rst_n`` falls, and the core takes it 3 core_clk edges
 after that or after leaving reset, whichever is later. While pclk runs at
 100 MHz and ``presetn`` is high, the configuration is therefore in place before
 the initialization ends. Until the core is ready the fabric inputs stay
-ignored. The first of the 64 credits per plane is on the pins 2 cycles after
-the core becomes ready, and the others follow in consecutive cycles. The
-register file sees the core ready two or three pclk edges after it becomes
-ready. Until then ``STATUS`` reads 0 and every counter read answers with
-``PSLVERR`` = 1.
+ignored. The first of the 64 credits per plane is valid at the 134th or
+135th core_clk edge after ``core_rst_n`` rises, and the others follow in
+consecutive cycles. The register file sees the core ready two or three pclk
+edges after it becomes ready. Until then ``STATUS`` reads 0 and every counter
+read answers with ``PSLVERR`` = 1.
 
 A counter read that has not yet returned ``PREADY`` when ``core_rst_n`` is
 asserted completes with ``PSLVERR`` = 0 and the whole copy taken before the
@@ -491,11 +494,12 @@ it is ready (section 6.3).
 8.2 APB reset alone
 -------------------
 
-``presetn`` low resets the register file. ``PREADY`` is low from the next pclk
-edge, and a transfer in progress is abandoned. ``TIMEOUT`` and ``WEIGHTS``
-return to their reset values. After the release the register file sends them
-to the core, which uses its previous values until then. Traffic, credits and
-the counters are not affected.
+``presetn`` low resets the register file. ``PREADY`` is low from the second
+pclk edge after ``presetn`` falls. A transfer whose ``PREADY`` is already high
+completes at the first, and any other transfer in progress is abandoned.
+``TIMEOUT`` and ``WEIGHTS`` return to their reset values. After the release
+the register file sends them to the core, which uses its previous values until
+then. Traffic, credits and the counters are not affected.
 
 8.3 First access after each reset
 ---------------------------------

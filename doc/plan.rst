@@ -199,9 +199,10 @@ keeps, for each plane, the number of its cells popped from the release FIFO
 and not yet read (``queued``, 7 bits). It raises
 ``buffer_wait`` while a plane without credit has such a cell or the release
 FIFO holds any pointer, since the FIFO does not keep its pointers by plane. A
-cell held in a window is in neither, so a plane whose cells are all held
-freezes no cycle, and the timeout still frees them (section 12.5). In
-``rseq`` and ``rseq_wide`` only the stall freezes the ages.
+plane whose cells are all held has no credit, so it freezes the ages only
+while the release FIFO holds a pointer, and the timeout is slowed but still
+frees them (section 12.5). In ``rseq`` and ``rseq_wide`` only the stall
+freezes the ages.
 
 The counter and every copy of the age stamp are 10 bits wide in ``rseq`` and
 ``rseq_wide``, and 12 bits wide in ``rseq_eco1``, the functional ECO of

@@ -321,8 +321,9 @@ reference model and eco/fixes_tb.patch for the bench):
 - The ages also hold while a plane's sender has no credit and a cell of that
   plane is released and not yet read, so the timeout no longer gives up a
   number that waits only for buffer space (interface specification, section
-  4.3). A plane whose cells are all held in windows holds no age, and the
-  timeout still frees it (section 3.3).
+  4.3). A plane whose cells are all held in windows freezes the ages only
+  while the release FIFO holds a cell, so the timeout is slowed and still
+  frees it (section 3.3).
 - The queue manager counts an output slot in the cycle that the egress
   returns it, so a beat leaves in every cycle with `eg_ready` high while
   cells are backlogged, after a stall of any length (section 5.2).
