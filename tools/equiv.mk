@@ -52,6 +52,23 @@ equiv-inputs: $(EQUIV_STAGE)
 	python3 tools/equiv/remove_ports.py $(EQUIV_BUILD)/placed.v $(EQUIV_INPUTS)/netlist.v \
 	    --top $(DESIGN) $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS))
 	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_INPUTS)/stages
+# A functional ECO keeps the routed name of a register whose reset changed
+# (count_value[0]$_SDFFE_PP0P_ for the $_DFFE_PP_ of synthesis), so a ladder
+# entry that names a missing instance takes the netlist's instance of the same
+# register. Without this, eqcheck found no relation between the registers.
+ifeq ($(EQUIV_STAGE),final)
+	@rm -f $(EQUIV_BUILD)/ladder_names.txt
+	awk -F'\t' -v OFS='\t' -v names=$(EQUIV_BUILD)/ladder_names.txt \
+	    'FNR == NR { split($$0, word, " "); name = word[2]; \
+	                 if (name !~ /\$$_/ || word[3] !~ /^\(/) next; \
+	                 sub(/^\\/, "", name); stem = name; sub(/\$$.*/, "", stem); \
+	                 count[stem]++; instance[stem] = name; present[name] = 1; next } \
+	     $$2 == "kept" && !($$3 in present) { stem = $$3; sub(/\$$.*/, "", stem); \
+	                 if (count[stem] == 1) { print $$3, instance[stem] > names; $$3 = instance[stem] } } \
+	     { print }' \
+	    $(EQUIV_INPUTS)/netlist.v $(EQUIV_INPUTS)/stages/ladder.txt > $(EQUIV_BUILD)/ladder.txt
+	mv $(EQUIV_BUILD)/ladder.txt $(EQUIV_INPUTS)/stages/ladder.txt
+endif
 
 # Job file from the template of the level: netlist, report name, log name
 EQUIV_TEMPLATE ?= tools/equiv/rseq.yaml
