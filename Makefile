@@ -174,6 +174,7 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.stamp
 ifneq ($(ECO_START_DB),)
 ECO_PATCH_VARS = ECO_PREFIX ECO_SIBLINGS ECO_IGNORE_PORTS FILL_CELLS DROUTE_END_ITER MIN_ROUTING_LAYER LAYOUT_DONT_USE \
                  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_ISOLATE_DISTANCE ECO_ISOLATE_BUFFER ECO_PATCH_SETUP_MARGIN ECO_SETUP_MARGIN \
+                 ECO_PATCH_HELD_PORTS \
                  MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS VT_LIST MACRO_NAMES
 ECO_PATCH      = $(FLOW_BUILD)/eco_patch
 ECO_LIBERTY    = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -184,18 +185,28 @@ ECO_LIBERTY    = $(foreach vt,$(VT_LIST),$(foreach group,INVBUF_$(vt)_SS_nldm_22
 eco-patch: $(ECO_PATCH)/$(DESIGN).odb
 
 $(ECO_START_DB):
-	$(MAKE) VARIANT= final
+	$(MAKE) VARIANT=$(ECO_START_VARIANT) final
 
-$(ECO_PATCH)/inputs.stamp: $(ECO_START_DB) $(SYNTH_NETLIST) FORCE
+# The patch is found once for a start layout and a netlist; the frozen list
+# of the level's configuration is checked against it afterwards, so that
+# renewing the list does not search the patch again.
+ECO_NETLIST_VARS = ECO_PREFIX ECO_IGNORE_PORTS VT_LIST MACRO_NAMES
+
+$(ECO_PATCH)/netlist.stamp: $(ECO_START_DB) $(SYNTH_NETLIST) FORCE
 	@mkdir -p $(ECO_PATCH)
-	@$(STAMP) $@ $(ECO_START_DEF) $(ECO_START_NETLIST) $(ECO_START_CHAINS) $(SYNTH_NETLIST) flow/common.tcl \
-	    flow/eco_netlist.py flow/eco_chains.py flow/eco_frozen.py flow/tcl_data.py flow/eco_patch.tcl \
-	    signoff/$(SIGNOFF_NAME).toml --vars $(ECO_PATCH_VARS)
+	@$(STAMP) $@ $(ECO_START_NETLIST) $(SYNTH_NETLIST) flow/eco_netlist.py --vars $(ECO_NETLIST_VARS)
 
-$(ECO_PATCH)/$(DESIGN).odb: $(ECO_PATCH)/inputs.stamp
+$(ECO_PATCH)/patch.json: $(ECO_PATCH)/netlist.stamp
 	python3 flow/eco_netlist.py --routed $(ECO_START_NETLIST) --patched $(SYNTH_NETLIST) \
 	    $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --ignore ,$(ECO_IGNORE_PORTS)) --prefix $(ECO_PREFIX) \
-	    --out $(ECO_PATCH)/patch.json > $(ECO_PATCH)/patch.log
+	    --out $(ECO_PATCH)/patch.json > $(ECO_PATCH)/netlist.log
+
+$(ECO_PATCH)/inputs.stamp: $(ECO_PATCH)/patch.json FORCE
+	@$(STAMP) $@ $(ECO_PATCH)/patch.json $(ECO_START_DEF) $(ECO_START_CHAINS) flow/common.tcl flow/eco_chains.py \
+	    flow/eco_frozen.py flow/tcl_data.py flow/eco_patch.tcl signoff/$(SIGNOFF_NAME).toml --vars $(ECO_PATCH_VARS)
+
+$(ECO_PATCH)/$(DESIGN).odb: $(ECO_PATCH)/inputs.stamp
+	cp $(ECO_PATCH)/netlist.log $(ECO_PATCH)/patch.log
 	python3 flow/eco_frozen.py --patch $(ECO_PATCH)/patch.json --config signoff/$(SIGNOFF_NAME).toml >> $(ECO_PATCH)/patch.log
 	python3 flow/eco_chains.py --patch $(ECO_PATCH)/patch.json --chains $(ECO_START_CHAINS) \
 	    $(addprefix --sibling ,$(ECO_SIBLINGS)) --plan $(ECO_PATCH)/chain_plan.json --out $(ECO_PATCH)/scan_chains.txt \
@@ -345,7 +356,7 @@ SIGNOFF_JOBS   = 8
 # make signoff builds and signs off every level, one whole run at a time:
 # rseq, then each variant of SIGNOFF_VARIANTS. With VARIANT set, it takes that
 # level alone. A level's failure does not stop the next one.
-SIGNOFF_VARIANTS = wide eco1
+SIGNOFF_VARIANTS = wide eco1 wide_eco1
 
 signoff:
 	@status=0; \

@@ -224,6 +224,8 @@ export ECO_SETUP_ROUND            =
 # this, in um, gets a buffer beside it, when set
 export ECO_LONG_WIRE              =
 export ECO_LONG_WIRE_BUFFER       = BUFx12f_ASAP7_75t_SL
+# Input ports whose routed buffer trees a functional patch's repair holds
+export ECO_PATCH_HELD_PORTS       =
 # Decaps take the wide gaps, which keeps the filler count near the cell count.
 # SRAM powers for the drop estimate, in mW
 export SRAM_POWER_MW      = fakeram_256x128 1.5 fakeram7_128x64 0.6 fakeram7_256x32 0.5

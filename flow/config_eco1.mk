@@ -25,6 +25,7 @@ export RTL_ROOT        = $(ECO_TREE)/
 # ==============================================================================
 
 # rseq's final layout, built from the committed files by make
+ECO_START_VARIANT        =
 export ECO_START_DB      = build/flow/final/rseq.odb
 ECO_START_DEF            = build/flow/final/rseq.def
 ECO_START_NETLIST        = build/flow/final/rseq.v
@@ -47,8 +48,9 @@ HANDOFF_CHAINS           = $(FLOW_BUILD)/eco_patch/scan_chains.txt
 # The final picture marks the patch's cells.
 PICTURE_CELLS            = $(FLOW_BUILD)/eco_patch/added_cells.txt
 # The forced wrap on both RTLs, the age-rule proof and the new bench runs
-# before and after the repair sign off with the level.
-LEVEL_CHECKS             = eco-wrap eco-proof eco-proof-test eco-fixes-test equiv
+# before and after the repair, on the copies and on the start and final
+# netlists, sign off with the level.
+LEVEL_CHECKS             = eco-wrap eco-proof eco-proof-test eco-fixes-test eco-fixes-gates equiv
 # The final netlist is proved against the patched RTL by the equivalence job.
 EQUIV_STAGE              = final
 EQUIV_TEMPLATE           = tools/equiv/rseq_eco1.yaml

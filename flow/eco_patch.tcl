@@ -275,6 +275,26 @@ foreach inst $added {
     if {[string first "\\" [$inst getName]] >= 0} continue
     unset_dont_touch [get_cells [$inst getName]]
 }
+
+# The routed buffer trees of the named input ports are held as well, so
+# that the repair cannot buffer their trunks for the patch's paths.
+set held_nets {}
+foreach port $::env(ECO_PATCH_HELD_PORTS) {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $added_names [$inst getName]] || ![$iterm isInputSignal]} continue
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+puts "ECO: [llength $held_nets] routed nets of [llength $::env(ECO_PATCH_HELD_PORTS)] port trees held through the repair"
 set present {}
 foreach inst [$block getInsts] {
     dict set present [$inst getName] 1
@@ -282,6 +302,9 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_PATCH_SETUP_MARGIN) -skip_pin_swap
 unset_dont_touch [get_cells *]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # The repair may remove added cells as well as add its own, so the added
 # cells are collected again by name.
