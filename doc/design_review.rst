@@ -26,6 +26,11 @@ whose layout runs showed them (``runs/wide_floorplan.rst`` and
 runs below), and T1 for the timeout bound. The cases of the functional ECO
 ``rseq_eco1`` are numbered E1 to E5, and those of its repair F1 to F6.
 
+The levels offered to chips are ``rseq_eco1`` and ``rseq_wide_eco1``, which
+carry the same patched RTL, so every fix of the RTL below holds for both.
+``rseq`` and ``rseq_wide`` are the start layouts of these two ECOs and are
+not offered.
+
 2 Findings
 ==========
 
@@ -144,8 +149,8 @@ in ``tests/cases/`` and run by pytest on the reference model.
        numbers that were only waiting for credits.
      - High
      - The age is frozen while ``eg_valid`` is high and ``eg_ready`` low, and
-       ``TIMEOUT`` is at least 40 ticks (640 cycles), above the 512 cycles
-       that drain a full buffer.
+       while a sender waits for buffer space (F1). ``TIMEOUT`` is at least
+       40 ticks (640 cycles), above the 512 cycles that drain a full buffer.
      - ``test=backpressure`` with ``eg_ready`` low until the buffer is full.
        ``test=registers`` for the floor. Model cases ``backpressure`` and
        ``minimum_timeout``.
@@ -380,15 +385,14 @@ in ``tests/cases/`` and run by pytest on the reference model.
        has wrapped is timed out one age range (16,384 counted cycles) late,
        with its cells and credits held for that time.
      - Medium
-     - The specification (section 4.4.1) counts E by the visits of one pass
-       and states the condition under which the bound holds, at most
-       ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42 timeouts within any
-       (1024 − ``TIMEOUT``) x 16 cycles (115 at 511). ``rseq`` and
-       ``rseq_wide`` keep that bound, and ``rseq_eco1`` removes the
-       condition (E1 to E4).
+     - The specification (section 4.4.1) counts E by the visits of one pass,
+       at most 514. The tick and every stamp copy are 12 bits, with the
+       visit made again of E1, so the bound of 3,479 + 42 x E cycles, at
+       most 46,655, stays inside the age range under any traffic
+       (section 4.4.2).
      - ``test=sweep_starve`` (3,357 cycles plus 42 for each other timeout),
        and the forced-wrap bench ``make VARIANT=eco1 eco-wrap``, which
-       fails on the RTL of release 1.2 (E2).
+       fails on the RTL without the 12-bit stamp (E2).
    * - E1
      - A 12-bit age compare on the expiry lengthens the worst path of
        release 1.2, from the stamp through the age compare and the expiry
@@ -417,13 +421,14 @@ in ``tests/cases/`` and run by pytest on the reference model.
        egress time of its own cell. Stamps written back by one and two age
        ranges give 8,301 and 8,385 cycles.
      - Medium
-     - In ``rseq_eco1`` the tick and every stamp copy are 12 bits, with the
-       visit made again of E1. Its bound of 3,479 + 42 x E cycles, at most
-       46,655, holds under any traffic (specification, section 4.4.2).
-     - ``make VARIANT=eco1 eco-wrap``, in which release 1.2 is late in the
-       hold run and in two of the three stamp cases, and ``rseq_eco1``
-       releases 199 cycles after the hold and 113, 197 and 197 cycles after
-       the stamp writes. Assertions ``a_overdue_revisit`` and ``a_overdue_parked``.
+     - The tick and every stamp copy are 12 bits, with the visit made again
+       of E1. The bound of 3,479 + 42 x E cycles, at most 46,655, holds
+       under any traffic (specification, section 4.4.2).
+     - ``make VARIANT=eco1 eco-wrap``, in which the patched RTL releases
+       199 cycles after the hold and 113, 197 and 197 cycles after the
+       stamp writes, and the RTL without the 12-bit stamp is late in the
+       hold run and in two of the three stamp cases. Assertions
+       ``a_overdue_revisit`` and ``a_overdue_parked``.
    * - E3
      - A metal-only change on the spare groups. Each group holds one flop, a
        DFFASRHQNx1 that is not a scan flop, with its clock pin tied and its
@@ -453,18 +458,22 @@ in ``tests/cases/`` and run by pytest on the reference model.
      - Low
      - The ``[frozen]`` table of ``signoff/rseq_eco1.toml`` names the added
        flops and the removed gates under ``except``, with its reason, so any
-       other change still fails.
+       other change still fails. ``signoff/rseq_wide_eco1.toml`` holds
+       ``rseq_wide_eco1`` to the final DEF of W17 in the same way.
      - Sign-off ``frozen`` of ``rseq_eco1`` in SE2: 276 cells added, 19
        removed, none resized or moved, 702 nets routed again.
    * - E5
      - The ECO changes shared flow files. The Makefile gains the patch stage
        and the wrap targets, and ``flow/eco.tcl`` takes the start of its
        first round from a setting. A change that reached ``rseq`` or
-       ``rseq_wide`` would alter their released layouts.
+       ``rseq_wide`` would alter the start layouts to which the ECOs are
+       frozen.
      - Medium
      - The settings keep the earlier behaviour in ``flow/config.mk``
        (``ECO_ROUTE_STAGE`` is ``route``, and the patch stage runs only with
-       a start database), and only ``flow/config_eco1.mk`` changes them.
+       a start database), and only the settings of the ECO levels change
+       them (``flow/config_eco1.mk``, which ``flow/config_wide_eco1.mk``
+       includes).
      - ``make check-release`` and ``make VARIANT=wide check-release``: the
        final DEF and GDS of ``rseq`` and ``rseq_wide`` rebuilt equal to the
        checksums of their hand-off manifests, each check failing on a DEF
@@ -553,13 +562,15 @@ in ``tests/cases/`` and run by pytest on the reference model.
        (``flow/eco_netlist.py``), bus siblings in the scan chains
        (``flow/eco_chains.py``) and a synchronizer flop kept from the
        optimizers (``flow/eco_patch.tcl``). A change there that reached
-       ``rseq`` or ``rseq_wide`` would alter their released layouts. The
-       patch finder also judged endpoints unchanged on random values alone,
-       and missed the allocator's clock gate enable, which gained one more
-       term of an OR, and nine ``served`` bits (layout run E6).
+       ``rseq`` or ``rseq_wide`` would alter the start layouts to which the
+       ECOs are frozen. The patch finder also judged endpoints unchanged on
+       random values alone, and missed the allocator's clock gate enable,
+       which gained one more term of an OR, and nine ``served`` bits (layout
+       run E6).
      - High
      - The scripts run only in the patch stage, which only
-       ``flow/config_eco1.mk`` enables. An endpoint that random values leave
+       ``flow/config_eco1.mk`` enables (included by
+       ``flow/config_wide_eco1.mk``). An endpoint that random values leave
        unchanged but whose cone reads other sources than its routed cone is
        proved equal by SAT, or rebuilt.
      - ``make check-release`` and ``make VARIANT=wide check-release`` after

@@ -10,31 +10,32 @@ rseq Egress Cell Resequencer: Integration Notes
 ========
 
 ``rseq`` is a hard block, one per 400GbE egress port, twelve to a chip. It
-takes cells from the four fabric planes at its west edge and sends resequenced
-cells to the packet editor at its east edge. Its configuration and counters
-are on an APB port at its south edge, with a clock of its own. The ports and
-protocols are specified in ``doc/interface.rst`` and the floorplan in
-``doc/plan.rst``.
+takes cells from the four fabric planes and sends resequenced cells to the
+packet editor. Its configuration and counters are on an APB port with a
+clock of its own. The ports and protocols are specified in
+``doc/interface.rst`` and the floorplan in ``doc/plan.rst``.
+
+Two levels are offered to chips, and they behave alike. ``rseq_eco1`` has an
+outline 1.3 times as tall as wide, with the fabric planes on its west edge,
+the egress stream on its east edge and the APB port on its south edge.
+``rseq_wide_eco1`` has an outline 1.3 times as wide as tall, with the fabric
+planes on its north edge, the egress stream on its south edge and the APB
+port on its west edge. Each is a functional ECO on a frozen start layout,
+``rseq_eco1`` on run 40 of ``rseq`` and ``rseq_wide_eco1`` on run W17 of
+``rseq_wide`` (section 17.6). Sections 2 to 12 describe the block in the
+outline of ``rseq_eco1`` with the figures of run 40, and section 17 gives
+what ``rseq_eco1`` changes. Section 16 describes the wide outline with the
+figures of W17, and section 18 gives what ``rseq_wide_eco1`` changes.
 
 The hand-off set in ``handoff/`` was made from the final layout of run 40
-(release 1.2, core_clk at 1.25 GHz), as its manifest states. The whole
-sign-off run S12 on run 40 ended in SIGNOFF PASS and recorded the figures in
+(release 1.2, core_clk at 1.25 GHz), as its manifest states. The whole sign-off
+run S12 on run 40 ended in SIGNOFF PASS and recorded the figures in
 ``runs/signoff.csv``, and run 40 was built again from a clean checkout of the
 release commit eee6f1c with the same final DEF and GDS, whose sign-off (S13)
-and release run (R4) passed as well. The figures in these notes are those of run 40 and S12
-unless a section names another run. What changed for the chip since release
-1.1 is listed in section 14, and what changed from release 1.0.1 to 1.1 in
-section 15.
-
-The derivative ``rseq_wide``, the same netlist in an outline 1.3 times as
-wide as tall with the fabric on the north edge and the egress stream on the
-south edge, has a hand-off set of its own in ``handoff/rseq_wide/``, and
-section 16 gives what differs for the chip. The functional ECO
-``rseq_eco1`` is the routed layout of release 1.2 with a 12-bit age stamp,
-which removes the condition on the timeout bound, and three further changes
-of behaviour. It keeps the ports, pins and outline of
-``rseq``, has a hand-off set of its own in ``handoff/rseq_eco1/``, and
-section 17 gives what differs for the chip.
+and release run (R4) passed as well. The figures in these notes are those of
+run 40 and S12 unless a section names another run. What changed for the chip
+since release 1.1 is listed in section 14, and what changed from release 1.0.1
+to 1.1 in section 15.
 
 2 Hand-off set
 ==============
@@ -651,19 +652,14 @@ Setting                                         Mode   Reason
 In every bench run, the RTL assertions ``a_cfg_bus_held`` and
 ``a_count_select_held`` check on pclk that the configuration bus and the
 counter select keep their values while their request is high, the loading
-edge aside. In ``rseq_eco1`` ``a_count_copy_held`` checks on core_clk that
-the counter copy changes only when the core takes a copy, and
-``a_count_copy_stable`` checks on pclk that the copy is stable while the
-request and the synchronized acknowledge are high. There the buses and the
-copy have no reset and the first three assertions are not disabled by one, so
-the reasons of rows 11, 12 and 17 hold through a reset of either domain. In
-``rseq`` and ``rseq_wide`` the buses and the copy are reset with their
-domain, every assertion is disabled in reset, and ``a_count_copy_held``
-checks that the copy keeps its value from its load until ``count_req`` falls,
-so the reasons hold outside a reset only (interface specification, section
-8.1). Each assertion of ``rseq`` fails the bench under its fault patch in
-``tests/faults/``, and those of ``rseq_eco1`` have fault patches of their own
-there (``eco1_*``). The sign-off crossing check does not judge data
+edge aside. ``a_count_copy_held`` checks on core_clk that the counter copy
+changes only when the core takes a copy, and ``a_count_copy_stable`` checks
+on pclk that the copy is stable while the request and the synchronized
+acknowledge are high. The buses and the copy have no reset, and the first
+three assertions are not disabled by one, so the reasons of rows 11, 12 and
+17 hold through a reset of either domain. Four fault patches in
+``tests/faults/`` (``eco1_*``) each break one held bus, and each fails the
+bench. The sign-off crossing check does not judge data
 stability, and the 700 ps bound against a synchronizer latency of at least two
 core cycles (1,778 ps) keeps each bus settled before it is taken.
 
@@ -756,32 +752,27 @@ and corner like the block.
 The items below stand open for the chip. The block's own open items are kept
 in ``signoff/pending``.
 
-* Hold at FF is +10.4 ps in S12, from the write-back registers into the
-  slot banks' write pins, with the receivers' input registers at +21.7 ps,
-  which leaves about 10 ps for a chip-level derate on the block's own paths.
-  The payload write pins keep +31.7 ps.
-* Setup at SS is +31.7 ps at 800 ps, on the context read into the
-  write-back registers, with ``eg_ready`` into the egress output registers
-  at +33.7 ps. The ``eg_ready`` budget counts from the reference register's
-  late arrival, so a packet editor that launches ``eg_ready`` later than
-  445 ps after the block's mean clock arrival eats into that margin.
-* The die is 1.294 times as tall as wide, within 0.01 of the specification's
-  1.3, because the 2.16 um core margin is the same on every side.
-* In ``rseq`` and ``rseq_wide`` a context's timeout release comes at most
-  3,357 + 42 x E cycles after its age reaches ``TIMEOUT``, where E is the
-  number of other contexts timed out meanwhile (specification, section
-  4.4.1). The bound holds only while E is
-  at most the integer part of ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42, which
-  is 294 at a ``TIMEOUT`` of 40 and 115 at 511, and that is met whenever no
-  more contexts than that time out within any (1024 − ``TIMEOUT``) x 16
-  cycles. At most 115 timeouts within any 8,208 cycles meets it for every
-  ``TIMEOUT``. E can reach 514 within one pass of the sweep, because cells
-  given up early in the pass are taken again by contexts visited later in it,
-  so no ``TIMEOUT`` removes the limit, and a plane that fails in mid-traffic
-  can exceed it. Beyond it a context whose age has wrapped is timed out one
-  age range (16,384 counted cycles) late. No cell is lost or reordered, but
-  its cells and their credits are held for that time. ``rseq_eco1`` keeps
-  the age in 12 bits, and its bound holds without the limit (section 17.1).
+* Hold at FF in ``rseq_eco1`` is +9.7 ps in functional mode, on a scan input
+  (``u_rx2.pair_data[22]`` into ``u_alloc.group_first[0][2][2]``), with the
+  write-back registers into the slot banks' write pins at +12.8 ps, and +6.1
+  ps in shift and capture, from the counter select into the counter copy,
+  which the scan modes time as paths of one clock (section 9). These are the
+  figures of SE4 on run E7, and that margin is what is left for a chip-level
+  derate on the block's own paths. In ``rseq_wide_eco1`` hold at FF is +9.7 ps
+  in every mode in SWE1 on run WE3, on a scan input (``u_rx3.drop_free_valid``
+  into ``u_alloc.outstanding[1][0]``).
+* Setup at SS in ``rseq_eco1`` is +32.5 ps at 800 ps in SE4, on ``eg_ready``
+  into the egress output register ``eg_data[497]``, with the context read into
+  the write-back registers at +39.3 ps. In ``rseq_wide_eco1`` it is +30.3 ps
+  in SWE1, on the egress read select into ``eg_data[499]``, with ``eg_ready``
+  into ``eg_data[323]`` at +31.2 ps. The ``eg_ready`` budget counts from the
+  reference register's late arrival, so a packet editor that launches
+  ``eg_ready`` later than 445 ps after the block's mean clock arrival eats
+  into that margin.
+* The die of ``rseq_eco1`` is 1.294 times as tall as wide and that of
+  ``rseq_wide_eco1`` 1.292 times as wide as tall, within 0.01 of the
+  specification's 1.3, because the 2.16 um core margin is the same on every
+  side.
 
 14 Changes from release 1.1
 ===========================
@@ -904,26 +895,28 @@ pclk tree              earliest, latest  +6.6 to +19.3        +4.0 to +12.2
 The shift and capture models change in the same way, and every model was
 checked again against flat timing (section 10).
 
-16 Derivative rseq_wide
-=======================
+16 Wide outline
+===============
 
-``rseq_wide`` is the same netlist as release 1.2 in an outline 1.3 times as
-wide as tall, for a chip that places its blocks side by side in one row,
-with the fabric interface above the row and the packet editors below it. Its
-function, ports, protocols, constraints and port budgets are those of
-``rseq`` at 800 ps, and only the outline, the pins and the layout differ
-(specification, section 11.1). ``make VARIANT=wide handoff`` builds its
-hand-off set from ``build/wide/flow/final``, and ``handoff/rseq_wide/`` keeps
-its text views and manifest, from layout run W17. The files keep the cell name
-``rseq``. The figures of this section are those of W17 and of its whole
-sign-off run SW2 (``signoff/rseq_wide.toml``), unless a line names another.
+The wide outline is 1.3 times as wide as tall, for a chip that places its
+blocks side by side in one row, with the fabric interface above the row and
+the packet editors below it. It is the outline of ``rseq_wide``, the start
+layout of ``rseq_wide_eco1``, which keeps its pins and clock tree
+(section 18). The function, ports, protocols, constraints and port budgets
+are those of the tall outline at 800 ps, and only the outline, the pins and
+the layout differ (specification, section 11.1). The figures of this section
+are those of layout run W17 and of its whole sign-off run SW2
+(``signoff/rseq_wide.toml``), unless a line names another. ``make
+VARIANT=wide handoff`` builds the hand-off set of W17 from
+``build/wide/flow/final``, and ``handoff/rseq_wide/`` keeps its text views
+and manifest. The files keep the cell name ``rseq``.
 
 16.1 Outline and pins
 ---------------------
 
 The die is 248.454 um wide and 192.240 um tall (47,763 um2), and the core is
 244.134 x 187.920 um. Every pin sits on a track of its layer as listed below,
-0.024 um wide and 0.084 um deep as in ``rseq``.
+0.024 um wide and 0.084 um deep as in section 3.
 
 =====  ===========================================================  =====  =====  ==========================
 Edge   Ports                                                        Pins   Layer  Span (um from the corner
@@ -957,8 +950,8 @@ paths cross the block, which their 5 ns budgets absorb.
 The core tree's insertion is 337.5 ps at SS, with 41.7 ps of skew among the
 unscheduled flops and the port registers within 19.4 ps of the mean
 arrival. The mean core_clk arrival is 319.8, 237.6 and 193.8 ps at SS, TT
-and FF, 5.4, 10.1 and 12.6 ps earlier than that of ``rseq``, which the
-chip's tree balances as it does for ``rseq``. The context banks stand at
+and FF, 5.4, 10.1 and 12.6 ps earlier than that of run 40 (section 4),
+which the chip's tree balances in the same way. The context banks stand at
 -49.3 ps and the payload banks at -3.7 ps (skew schedule report). The worst
 slacks of each interface in SW2 are listed below.
 
@@ -977,11 +970,11 @@ Ports                 Input   Output  Setup at SS   Hold at FF
 ====================  ======  ======  ============  ============
 
 The hold entry of the APB inputs is not listed, because the worst hold path
-of every register that they reach starts at its scan input. As in ``rseq``,
-a packet editor that launches ``eg_ready`` later than 445 ps after the
+of every register that they reach starts at its scan input. As in the tall
+outline, a packet editor that launches ``eg_ready`` later than 445 ps after the
 block's mean clock arrival eats into its margin.
 
-The functional models' arcs differ from those of ``rseq`` as listed below,
+The functional models' arcs differ from those of run 40 as listed below,
 as the range over each interface's pins of the arc at the smallest
 transition and load (``scripts/model_arc_diff.py`` on the models of run 40
 and of W17). A positive change is a later clock-to-output or a larger setup
@@ -1014,75 +1007,66 @@ func, 1.06 ps in shift and 2.04 ps in capture (limit 5 ps).
 16.3 Power and scan
 -------------------
 
-The power grid is that of ``rseq``, with the supply pins on the M9 straps
-(positions in ``rseq.lef``). The standard cells draw 22.84 mW at the
-workload and the typical corner at 1.25 GHz, against 22.12 mW in ``rseq``,
-and the block 42.54 mW with the specification's SRAM figures (19.7 mW). The
-static drop is 1.76% on VDD and 1.74% on VSS, with the supplies on the M9
-pins. The scan chains are those of ``rseq``, 16 chains of 972 and 973 flops,
+The power grid is that of section 7, with the supply pins on the M9 straps
+(positions in ``rseq.lef``). The standard cells draw 22.84 mW at the workload
+and the typical corner at 1.25 GHz, against 22.12 mW in run 40, and the block
+42.54 mW with the specification's SRAM figures (19.7 mW). The static drop is
+1.76% on VDD and 1.74% on VSS, with the supplies on the M9 pins. The scan
+chains have the count and lengths of run 40, 16 chains of 972 and 973 flops,
 with their ports on the east edge, ``scan_en`` on the west edge and
-``scan_mode`` beside the clock pins, and ``rseq_scan_chains.txt`` of the set lists their
-order, which the placement decides. There are 98 spare cell groups
+``scan_mode`` beside the clock pins, and ``rseq_scan_chains.txt`` of the set
+lists their order, which the placement decides. There are 98 spare cell groups
 (``rseq_spare_cells.txt``), 1.22% of the final cell area.
 
 17 Functional ECO rseq_eco1
 ===========================
 
-``rseq_eco1`` is the routed layout of release 1.2 (run 40) with the 12-bit
-age stamp of the specification, section 4.4, added as a placed ECO. The RTL
-change is ``eco/rtl.patch`` with ``eco/fixes.patch`` on top, which ``make
-VARIANT=eco1`` applies to a copy of the tree. The patch stage
-(``flow/eco_patch.tcl``) places the added cells in free sites of run 40,
-removes the gates that the change replaces and routes only the nets that it
-touches, and the ECO rounds of the flow then run on the patched layout. Its
-ports, protocols, constraints and port budgets are those of ``rseq`` at
-800 ps. Its function differs in the timeout bound and in the three behaviours
-that the interface specification gives for ``rseq_eco1`` alone: the age
-freeze while a sender waits for buffer space (section 4.3), a beat in every
-cycle that ``eg_ready`` allows (section 5.2), and the counter read at a core
-reset (section 8.1).
-``make VARIANT=eco1 handoff`` builds its hand-off set from
+``rseq_eco1`` is the routed layout of run 40 with a functional change
+placed into it as an ECO. The RTL change is ``eco/rtl.patch``
+(the 12-bit age stamp of the specification, section 4.4) with
+``eco/fixes.patch`` on top, which ``make VARIANT=eco1`` applies to a copy of
+the tree. The patch stage (``flow/eco_patch.tcl``) places the added cells in
+free sites of run 40, removes the gates that the change replaces and routes
+only the nets that it touches, and the ECO rounds of the flow then run on
+the patched layout. Its behaviour is that of the interface specification,
+and its ports, protocols, constraints and port budgets are those of run 40
+at 800 ps. ``make VARIANT=eco1 handoff`` builds its hand-off set from
 ``build/eco1/flow/final``, and ``handoff/rseq_eco1/`` keeps its text views
 and manifest. The files keep the cell name ``rseq``. Its sign-off
 configuration is ``signoff/rseq_eco1.toml``, with the limits of ``rseq`` and
 a ``[frozen]`` table that holds the layout to run 40. Its layout is run E7,
 and the figures of sections 17.2 to 17.5 are those of E7 and its sign-off
-run SE4. Release 1.4's layout E4, made from ``eco/rtl.patch`` alone, is
-built by commit f0e20cc.
+run SE4.
 
 17.1 Timeout bound
 ------------------
 
-The timeout bound of each level is listed below (specification, sections
-4.4.1 and 4.4.2, and interface specification, section 4.3). E counts the
-other contexts timed out meanwhile, and in ``rseq_eco1`` also the second
-visits of other contexts whose age had passed 1,023 ticks.
+The timeout bound is listed below (specification, sections 4.4.1 and
+4.4.2, and interface specification, section 4.3). E counts the other
+contexts timed out meanwhile and the second visits of other contexts whose
+age had passed 1,023 ticks.
 
-================================  ===================================  ===================================
-Figure                            ``rseq``, ``rseq_wide``              ``rseq_eco1``
-================================  ===================================  ===================================
-Age stamp                         10 bits                              12 bits
-Release after the age reaches     3,357 + 42 x E cycles,               3,479 + 42 x E cycles,
-``TIMEOUT``                       E at most 514                        E at most 1,028
-Condition                         E within the limit of section 13,    None
-                                  met at every ``TIMEOUT`` by at most
-                                  115 timeouts within any 8,208
-                                  cycles
-Worst release                     One age range (16,384 counted        46,655 cycles, inside the 57,360
-                                  cycles) late for each span that      cycles of the age range at
-                                  breaks the condition                 ``TIMEOUT`` 511
-No other context timed out        3,357 cycles                         3,357 cycles
-================================  ===================================  ===================================
+=============================================  ===================================
+Figure                                         Value
+=============================================  ===================================
+Age stamp                                      12 bits, 4,096 ticks (65,536
+                                               counted cycles)
+Release after the age reaches ``TIMEOUT``      3,479 + 42 x E cycles, E at most
+                                               1,028
+Worst release                                  46,655 cycles, inside the 57,360
+                                               cycles of the age range at
+                                               ``TIMEOUT`` 511
+Release with no other context timed out        3,357 cycles
+Condition on the traffic                       None
+=============================================  ===================================
 
-In ``rseq_eco1`` the bound holds under any traffic and at every ``TIMEOUT``,
-also when a plane fails in mid-traffic and many contexts time out at about the
-same time. A context whose age has passed 1,023 ticks when the sweep reaches
-it is timed out at that visit or at a second visit at most 122 cycles later,
-where ``rseq``, reading its low ten bits below ``TIMEOUT``, times it out one
-age range late. The forced-wrap bench (``make VARIANT=eco1 eco-wrap``) holds
-the sweep off until the age has passed one range. Release 1.2 then released
-the context 8,387 cycles after the hold ended, and ``rseq_eco1`` 199 cycles
-after it.
+The bound holds under any traffic and at every ``TIMEOUT``, also when a
+plane fails in mid-traffic and many contexts time out at about the same
+time. A context whose age has passed 1,023 ticks when the sweep reaches it
+is timed out at that visit or at a second visit at most 122 cycles later.
+The forced-wrap bench (``make VARIANT=eco1 eco-wrap``) holds the sweep off
+until the age has passed one range, and the context is released 199 cycles
+after the hold ends.
 
 17.2 What changes for the chip
 ------------------------------
@@ -1093,13 +1077,14 @@ second age test. ``eco/fixes.patch`` adds 30 registers, the allocator's
 per-plane counts, ``count_armed`` and ``wait_seen``, and changes the
 allocator, the context engine's tick, the queue manager, the register file
 and the core registers (specification, sections 4.4, 6, 8.1 and 8.2). The
-added cells are placed next to the cells that they connect to. What the chip sees is listed below against run 40, with the part of the
-sign-off's frozen check that holds it to run 40's final DEF.
+added cells are placed next to the cells that they connect to. What the chip
+sees is listed below against run 40, with the part of the sign-off's frozen
+check that holds it to run 40's final DEF.
 
 ==============================  ========================================  ==========================
 Item                            ``rseq_eco1``                             Held by
 ==============================  ========================================  ==========================
-Ports                           Those of ``rseq``, 1,176 signal pins      ``ports``
+Ports                           Those of run 40, 1,176 signal pins        ``ports``
 Pin shapes, layers and order    Those of run 40 (section 3), in the       ``pins``, ``pin_order``
                                 abstract as in ``rseq.lef``
 Die and core                    192.132 x 248.670 um, core                ``outline``
@@ -1107,8 +1092,9 @@ Die and core                    192.132 x 248.670 um, core                ``outl
 Supply straps, M8 and M9        Those of run 40 (section 7)               ``layers``
 Cells of run 40                 In their places, except the removed       ``placement``
                                 gates
-Clock tree                      That of run 40, with the added            ``clock_tree``
-                                registers on the context unit's leaves
+Clock tree                      That of run 40, with each added           ``clock_tree``
+                                register on its sibling's leaf
+                                (section 17.5)
 Spare cells                     Those of run 40, none used                ``placement``
 ==============================  ========================================  ==========================
 
@@ -1116,9 +1102,8 @@ The added registers and the removed gates are the exceptions that the
 frozen check allows, each by name. The sign-off run SE4 counted 1,660 cells
 added, 393 removed, none resized or moved and 4,007 nets routed again, and the
 abstract ``handoff/rseq_eco1/rseq.lef`` equals ``handoff/rseq.lef`` byte for
-byte. The chip places the block as it placed ``rseq``, and must time
-it again with the models of its own set and load its scan chains
-(section 17.5).
+byte. The chip places the block by that abstract, times it with the
+models of its own set and loads its scan chains (section 17.5).
 
 17.3 Timing models
 ------------------
@@ -1164,7 +1149,7 @@ power. The figures at the workload of the testbench and the typical corner
 are listed below.
 
 =====================================================  =================  =====================
-Figure                                                 ``rseq`` (S12)     ``rseq_eco1`` (SE4)
+Figure                                                 Run 40 (S12)       ``rseq_eco1`` (SE4)
 =====================================================  =================  =====================
 ``power_mw`` (sign-off, SRAMs counted twice)           100.5 mW           101.1 mW
 Standard cells (``power_mw`` less ``macro_power_mw``)  22.1 mW            22.6 mW
@@ -1176,7 +1161,7 @@ Static drop, VDD / VSS                                 1.50 / 1.53%       1.50 /
 ---------
 
 Every added register is a scan flop, so the block has 15,602 scan flops,
-44 more than ``rseq``, in the same 16 chains. Each added register takes the
+44 more than run 40, in the same 16 chains. Each added register takes the
 clock and scan enable of its sibling and stands after it in its chain. The
 sibling is the register of the same bus with the next lower index, and for
 the registers without one it is named in the flow's settings, so that
@@ -1185,7 +1170,7 @@ the registers without one it is named in the flow's settings, so that
 ``count_armed`` follows ``count_ack``, ``wait_seen`` follows
 ``stall_seen``, and bit i of each plane's count ``queued`` follows bit i of
 that plane's ``outstanding``. They join chains 2, 4, 5, 9 and 14, whose
-lengths change, and the other chains keep those of ``rseq``, as listed
+lengths change, and the other chains keep those of run 40, as listed
 below.
 
 ==============================  ===========  ==========================
@@ -1209,25 +1194,154 @@ cycles as the longest chain.
 17.6 Which level to take
 ------------------------
 
-The three levels have the same ports, protocols and port budgets at 800 ps,
-and differ in the outline, or in the timeout bound and the behaviours of the
-interface specification's sections 4.3, 5.2 and 8.1. A chip takes the one
-that fits its floorplan and its traffic, as listed below.
+The two levels offered have the same behaviour, ports, protocols and port
+budgets at 800 ps, and differ in the outline and the pins. A chip takes the
+one that fits its floorplan, as listed below.
 
-=================  ==========================================  ==========================================
-Level              Take it for                                 Timeout bound
-=================  ==========================================  ==========================================
-``rseq`` (1.2)     Blocks 1.3 times as tall as wide, fabric    With the condition of section 13
-                   west and egress east
-``rseq_wide``      Blocks side by side in one row, fabric      With the condition of section 13
-(1.3)              north and egress south
-``rseq_eco1``      The outline of ``rseq``, where the bound    Without condition (section 17.1)
-                   must hold under any traffic, for example
-                   with a plane that can fail in mid-traffic
-=================  ==========================================  ==========================================
+====================  ==========================================  ================  ===========================  =======
+Level                 Take it for                                 Start layout      Hand-off set                 Section
+====================  ==========================================  ================  ===========================  =======
+``rseq_eco1``         Blocks 1.3 times as tall as wide, fabric    ``rseq``,         ``handoff/rseq_eco1/``       17
+                      west and egress east                        run 40
+``rseq_wide_eco1``    Blocks side by side in one row, fabric      ``rseq_wide``,    ``handoff/rseq_wide_eco1/``  18
+                      north and egress south                      run W17
+====================  ==========================================  ================  ===========================  =======
 
-``rseq`` and ``rseq_wide`` are signed off, and the sign-off of
-``rseq_eco1`` passed in run SE4 on layout run E7. ``rseq_eco1`` replaces ``rseq`` in place, with
-the same pins and outline, but its own timing models, power and scan
-chains. No level combines the wide outline with the 12-bit age
-stamp.
+``rseq`` and ``rseq_wide`` are not offered. They stay buildable as the
+start layouts of the two ECOs, and their hand-off sets in ``handoff/`` and
+``handoff/rseq_wide/`` are the views of those start layouts. The sign-off
+of ``rseq_eco1`` passed in run SE4 on layout run E7, and that of
+``rseq_wide_eco1`` passed in run SWE1 on layout run WE3. Each level
+takes the place of its start layout with the same pins and outline, but
+with its own timing models, power and scan chains.
+
+18 rseq_wide_eco1
+=================
+
+``rseq_wide_eco1`` is the routed layout of W17 with the ECO of section 17,
+made from the same patched copy of the RTL. ``make VARIANT=wide_eco1``
+builds it with the settings ``flow/config_wide_eco1.mk``, whose patch stage
+places the added cells in free sites of W17 and routes only the nets that
+they touch. Its behaviour is that of ``rseq_eco1`` (sections 17.1 and
+17.2), and its ports, pins, outline and clock tree are those of W17
+(section 16). ``make VARIANT=wide_eco1 handoff`` builds its hand-off set
+from ``build/wide_eco1/flow/final``, and ``handoff/rseq_wide_eco1/`` keeps
+its text views and manifest. The files keep the cell name ``rseq``. Its
+sign-off configuration is ``signoff/rseq_wide_eco1.toml``, with the limits
+of ``rseq`` and a ``[frozen]`` table that holds the layout to W17. Its
+layout is run WE3, and the figures of this section are those of WE3 and its
+sign-off run SWE1.
+
+18.1 What changes for the chip
+------------------------------
+
+Nothing changes at the pins. The context engine, the allocator, the queue
+manager, the register file and the core registers change as in section
+17.2, with the same 44 registers. What the chip sees is listed below against
+W17, with the part of the sign-off's frozen check that holds it to W17's
+final DEF.
+
+==============================  ========================================  ==========================
+Item                            ``rseq_wide_eco1``                        Held by
+==============================  ========================================  ==========================
+Ports                           Those of W17, 1,176 signal pins           ``ports``
+Pin shapes, layers and order    Those of W17 (section 16.1), in the       ``pins``, ``pin_order``
+                                abstract as in the ``rseq.lef`` of
+                                ``handoff/rseq_wide/``
+Die and core                    248.454 x 192.240 um, core                ``outline``
+                                244.134 x 187.920 um
+Supply straps, M8 and M9        Those of W17 (section 16.3)               ``layers``
+Cells of W17                    In their places, except the removed       ``placement``
+                                gates
+Clock tree                      That of W17, with each added register     ``clock_tree``
+                                on its sibling's leaf
+Spare cells                     Those of W17, none used                   ``placement``
+==============================  ========================================  ==========================
+
+The added registers and the removed gates are the exceptions that the
+frozen check allows, each by name. The sign-off run counted
+1,423 cells added, 381 removed,
+0 resized, 0 moved and
+3,756 nets routed again. The abstract
+``handoff/rseq_wide_eco1/rseq.lef`` equals, byte for byte,
+``handoff/rseq_wide/rseq.lef``. The chip places the block by that abstract,
+times it with the models of its own set and loads its scan chains
+(section 18.4).
+
+18.2 Timing models
+------------------
+
+The changes of the functional models at SS and FF against those of W17 are
+listed below, as the range over each interface's pins of the arc at the
+smallest transition and load (``scripts/model_arc_diff.py`` on the models
+of W17 and of WE3). A positive change is a later clock-to-output or a
+larger setup or hold requirement.
+
+=====================  ================  ===================  ===================
+Interface              Arc               Change at SS (ps)    Change at FF (ps)
+=====================  ================  ===================  ===================
+``fabP_data``          setup / hold      -3.9 to +33.5        -5.1 to +0.2
+``fabP_valid``         setup / hold      -17.4 to +19.7       -10.3 to +11.6
+``fabP_head``          setup / hold      -6.5 to +7.1         -3.3 to +3.8
+``fabP_credit``        clock-to-output   -31.4 to +2.3        -14.6 to +1.3
+``eg_ready``           setup / hold      -0.2 to +0.2         -0.2 to +0.2
+``eg_*`` outputs       clock-to-output   +0.2 to +0.5         +0.2
+``apb_*`` inputs       setup / hold      -6.0 to +8.3         -2.6 to +4.7
+``apb_*`` outputs      clock-to-output   +0.7 to +0.9         +0.3
+core_clk tree          earliest, latest  +0.2 to +2.0         +0.2 to +1.4
+pclk tree              earliest, latest  +0.1 to +0.3         0.0
+=====================  ================  ===================  ===================
+
+The largest changes come from buffers that the patch stage's setup repair
+put on 19 data nets and the valid of plane 3 and on the output of
+``fab0_credit``: the setup of ``fab3_data[12]`` grows from -18.5 to
++15.0 ps and that of ``fab3_valid`` by 19.7 ps at SS, and ``fab0_credit``
+comes 31.4 ps earlier. The tree of ``eg_ready`` is held through that repair,
+so its arcs stay within 0.2 ps.
+
+Every model of the set was checked against flat timing, within
+1.1, 1.1 and 1.2 ps in func, shift and capture (limit 5 ps, ``make
+VARIANT=wide_eco1 model-check`` on run WE3).
+
+18.3 Power
+----------
+
+The power grid and the supply pins are those of W17. The figures at the
+workload of the testbench and the typical corner are listed below.
+
+=====================================================  =================  ==========================
+Figure                                                 W17 (SW2)          ``rseq_wide_eco1``
+                                                                          (SWE1)
+=====================================================  =================  ==========================
+``power_mw`` (sign-off, SRAMs counted twice)           101.3 mW           101.9 mW
+Standard cells (``power_mw`` less ``macro_power_mw``)  22.8 mW            23.2 mW
+Block with the specification's SRAM figures            42.5 mW            42.9 mW
+Static drop, VDD / VSS                                 1.76 / 1.74%       1.76 / 1.74%
+=====================================================  =================  ==========================
+
+18.4 Scan
+---------
+
+The 44 added registers are scan flops, so the block has 15,602 scan flops,
+44 more than W17, in the same 16 chains. Each takes the clock, scan enable
+and chain place of its sibling, as in section 17.5. The chain lengths and
+the polarity at ``scan_out`` are listed below.
+
+==============================  ===========  ==========================
+Chains                          Length       Output at ``scan_out``
+==============================  ===========  ==========================
+0 1 2 4 6 8 9 12                972          ``scan_in`` true
+3 5 13 14 15                    973          ``scan_in`` inverted
+7 10                            979          ``scan_in`` inverted
+11                              1,003        ``scan_in`` inverted
+==============================  ===========  ==========================
+
+The added registers join chains 7, 10, 11 and 14, and chains 10 and 14
+change their polarity.
+
+The chains of W17 are stitched by its own placement, so their order, and
+the chain that each added register joins, are not those of ``rseq_eco1``,
+and a test program of ``rseq_eco1`` does not apply. The order of every
+chain, as traced through the final netlist, is in
+``handoff/rseq_wide_eco1/rseq_scan_chains.txt``. A full load takes as many
+scan_clk cycles as the longest chain.

@@ -16,6 +16,11 @@ counters are on an APB port with its own clock. This document states what is
 seen at the ports and registers, fully enough to verify the block from them.
 The implementation is described in the specification (``doc/plan.rst``).
 
+This document describes the two levels offered to chips, ``rseq_eco1`` and
+``rseq_wide_eco1``. They behave alike and differ only in their outline and
+the edges of their pins (section 9). ``rseq`` and ``rseq_wide`` are the start
+layouts of these two functional ECOs and are not offered.
+
 The parameter ``WINDOW`` (8 to 16, default 16) is the reorder window of a
 context. Every rule below holds for any value in that range.
 
@@ -195,17 +200,10 @@ counts except those listed below, which freeze every age.
   cell, so the timeout is slowed and still frees them.
 
 Each is taken one cycle late, which moves the frozen cycles by one and does
-not change their number. In ``rseq`` and ``rseq_wide`` only egress stalls
-freeze the ages. A context's age restarts whenever its E changes and whenever
-its first number is held after none was. The age is counted in the width
-listed below for each level, and wraps at the end of its range.
-
-=========================  =======  ====================================
-Level                      Age      Age range
-=========================  =======  ====================================
-``rseq``, ``rseq_wide``    10 bits  1,024 ticks (16,384 counted cycles)
-``rseq_eco1``              12 bits  4,096 ticks (65,536 counted cycles)
-=========================  =======  ====================================
+not change their number. A context's age restarts whenever its E changes and
+whenever its first number is held after none was. The age is counted in
+12 bits, a range of 4,096 ticks (65,536 counted cycles), and wraps at the end
+of that range.
 
 A context that holds numbers waits for E. Once its age has reached ``TIMEOUT``
 ticks, the next visit of the timeout sweep gives up the numbers from E to the
@@ -216,30 +214,18 @@ before it has waited (``TIMEOUT`` − 1) x 16 counted cycles. With no header
 traffic it is timed out within ``TIMEOUT`` x 16 counted cycles plus 512
 cycles, and 3 cycles more for every other context timed out meanwhile.
 
-In ``rseq`` and ``rseq_wide``, under any traffic the release comes at most
-3,357 + 42 x E cycles after the age has reached ``TIMEOUT``, where E is the
-number of other contexts timed out meanwhile, which is at most 514. This
-holds while 3,357 + 42 x E stays below (1024 − ``TIMEOUT``) x 16 cycles, that
-is while E is at most the integer part of
-((1024 − ``TIMEOUT``) x 16 − 3,358) / 42 (294 at a ``TIMEOUT`` of 40, 115 at
-511). It is so whenever no more than that many contexts time out within any
-(1024 − ``TIMEOUT``) x 16 cycles. Otherwise a context can be visited after
-its age has wrapped from 1023 to below ``TIMEOUT``, and it is then not timed
-out at that visit. Its age reaches ``TIMEOUT`` again 16,384 counted cycles
-after it first did, and the bound applies from then.
-
-In ``rseq_eco1`` no visit passes over a context whose age is ``TIMEOUT`` or
-more, however far the age has gone past it. The context is timed out at that
-visit, or, where the age has passed 1,023 ticks while its low ten bits are
-below ``TIMEOUT``, at a second visit at most 122 cycles later, unless a header
-has released numbers of it meanwhile. Under any traffic the release comes at
-most 3,479 + 42 x E cycles after the age has reached ``TIMEOUT``, where E is
-the number of other contexts timed out meanwhile plus the number of second
-visits of other contexts, at most 1,028 in all. That is at most 46,655 cycles,
-inside the age range of (4096 − ``TIMEOUT``) x 16 counted cycles (57,360 at a
-``TIMEOUT`` of 511), so the bound holds at every ``TIMEOUT`` and with no
-condition on the traffic. The derivation is in the specification, section
-4.4.2.
+No visit passes over a context whose age is ``TIMEOUT`` or more, however far
+the age has gone past it. The context is timed out at that visit, or, where
+the age has passed 1,023 ticks while its low ten bits are below ``TIMEOUT``,
+at a second visit at most 122 cycles later, unless a header has released
+numbers of it meanwhile. Under any traffic the release comes at most
+3,479 + 42 x E cycles after the age has reached ``TIMEOUT``, where E is the
+number of other contexts timed out meanwhile plus the number of second
+visits of other contexts, at most 1,028 in all. That is at most 46,655
+cycles, inside the age range of (4096 − ``TIMEOUT``) x 16 counted cycles
+(57,360 at a ``TIMEOUT`` of 511), so the bound holds at every ``TIMEOUT``
+and with no condition on the traffic. The derivation is in the
+specification, sections 4.4.1 and 4.4.2.
 
 A released cell is passed to its egress queue within 512 cycles, because the
 release FIFO holds 256 cells and passes one every second cycle.
@@ -275,10 +261,8 @@ core reset is the only event that lowers ``eg_valid`` before a transfer
 (section 8.1).
 
 While cells are backlogged, a beat transfers in every cycle in which
-``eg_ready`` is high, so one cell leaves every two such cycles. ``rseq`` and
-``rseq_wide`` can lose one of these cycles after an ``eg_ready`` stall of odd
-length, and carried 88% (``eg_ready`` 8 cycles high, 1 low) to 94% (16 high,
-1 low) of the beats that ``eg_ready`` allowed in such patterns.
+``eg_ready`` is high, so one cell leaves every two such cycles. This holds
+for any pattern of ``eg_ready``.
 
 With ``eg_ready`` high and no other cell queued, beat 0 of a released cell
 that is already written is valid 14 or 15 cycles after the header that
@@ -485,11 +469,10 @@ asserted completes with ``PSLVERR`` = 0 and the whole copy taken before the
 reset if the register file had already seen the core's acknowledge, and
 otherwise with ``PSLVERR`` = 1 once the core's readiness falls through the
 register file's synchronizer. It never returns a value taken after the reset.
-In ``rseq`` and ``rseq_wide`` such a read can instead return a mix of the old
-copy and zero. A read whose ``PREADY`` is already high completes at the next
-pclk edge with the ``PRDATA`` loaded before the reset. A write to ``TIMEOUT``
-or ``WEIGHTS`` in progress completes, and the core receives the value before
-it is ready (section 6.3).
+A read whose ``PREADY`` is already high completes at the next pclk edge with
+the ``PRDATA`` loaded before the reset. A write to ``TIMEOUT`` or ``WEIGHTS``
+in progress completes, and the core receives the value before it is ready
+(section 6.3).
 
 8.2 APB reset alone
 -------------------
@@ -546,16 +529,18 @@ The first accesses after a reset ends see the outcomes listed below.
 9 Port timing
 =============
 
-The ports are constrained against their clocks as listed below. Every input is
-driven by a BUFx2_ASAP7_75t_R, and every output carries 5 fF.
+The ports are constrained against their clocks as listed below, with the edge
+that holds them in each outline. Every input is driven by a
+BUFx2_ASAP7_75t_R, and every output carries 5 fF.
 
-===================  ==========  =====  ===============  ===============
-Ports                Clock       Edge   Input delay      Output delay
-===================  ==========  =====  ===============  ===============
-``fabP_*``           core_clk    West   400 ps           400 ps
-``eg_ready``         core_clk    East   445 ps
-``eg_*`` outputs     core_clk    East                    355 ps
-``apb_*``            pclk        South  5 ns             5 ns
-``scan_in``          scan_clk    North  30% of period
-``scan_out``         scan_clk    North                   30% of period
-===================  ==========  =====  ===============  ===============
+===================  ==========  =============  ==================  ===============  ===============
+Ports                Clock       Edge in        Edge in             Input delay      Output delay
+                                 ``rseq_eco1``  ``rseq_wide_eco1``
+===================  ==========  =============  ==================  ===============  ===============
+``fabP_*``           core_clk    West           North               400 ps           400 ps
+``eg_ready``         core_clk    East           South               445 ps
+``eg_*`` outputs     core_clk    East           South                                355 ps
+``apb_*``            pclk        South          West                5 ns             5 ns
+``scan_in``          scan_clk    North          East                30% of period
+``scan_out``         scan_clk    North          East                                 30% of period
+===================  ==========  =============  ==================  ===============  ===============

@@ -19,24 +19,28 @@ several planes), restores sequence within each of 512 source contexts, and hands
 whole cells to the packet editor on a 512-bit valid/ready stream. Unicast and
 multicast cells are merged without head-of-line blocking.
 
-The block is built in ASAP7 for core_clk at 1.25 GHz (800 ps), which also serves
-chips that run it at 1.125 GHz (889 ps), and is hardened flat as one level
-with the top module ``rseq``. It holds 21 SRAM macros and about 46,700
-synthesized cells. The first estimate of 50,000 cells left out storage that
-the window does not size (the attribute store, the egress cell slots and the
-256-entry release FIFO), which holds about 10,000 flops, and with it the
-design reached about 64,000 cells. The register clock gates of release 1.1
-(section 9.1) took the storage's hold multiplexers out. Synthesis at
-800 ps adds about 700 cells, and the egress output select of release 1.2
-(section 7) about 600 more.
-A parameter ``WINDOW`` (8 to 16, default 16) sets the reorder window of a
-context. It sets how much skew between the planes a context absorbs, not the
-throughput.
+The block is built in ASAP7 for core_clk at 1.25 GHz (800 ps), which also
+serves chips that run it at 1.125 GHz (889 ps), and is hardened flat with the
+top module ``rseq``. It holds 21 SRAM macros and about 46,700 synthesized
+cells. The first estimate of 50,000 cells left out storage that the window does
+not size (the attribute store, the egress cell slots and the 256-entry release
+FIFO), which holds about 10,000 flops, and with it the design reached about
+64,000 cells. The register clock gates of release 1.1 (section 9.1) took the
+storage's hold multiplexers out. Synthesis at 800 ps adds about 700 cells, and
+the egress output select of release 1.2 (section 7) about 600 more. A parameter
+``WINDOW`` (8 to 16, default 16) sets the reorder window of a context. It sets
+how much skew between the planes a context absorbs, not the throughput.
 
 What is seen at the ports and registers, including the sequence rules, the
 credit protocol and the outcome of colliding requests, is specified in the
 interface specification (``doc/interface.rst``). This document describes how the
 block meets it.
+
+This specification describes the two levels offered to chips. ``rseq_eco1``
+has the outline of section 11 and ``rseq_wide_eco1`` the wide outline of
+section 11.1. Both are functional ECOs made from one patched copy of the RTL,
+so they behave alike. ``rseq`` and ``rseq_wide`` are the start layouts of
+these ECOs and are not offered.
 
 1.2 Data flow
 -------------
@@ -102,16 +106,15 @@ Field               Bits    Meaning
 expected            11:0    Expected sequence number E
 bitmap              27:12   Bit i set when number E+i is present (bits at and above
                             ``WINDOW`` stay zero)
-age stamp           37:28   Tick count when E last changed or the bitmap last filled
+age stamp [9:0]     37:28   Tick count when E last changed or the bitmap last filled
 synced              38      A first cell has set E since the last core reset
-(unused)            63:39   Written as zero
+age stamp [11:10]   40:39   Upper bits of the same tick count
+(unused)            63:41   Written as zero
 ==================  ======  ==========================================================
 
 The bitmap field spans bits 27:12 at ``WINDOW`` = 16 and ``[11+WINDOW:12]`` in
 general. Bit 0 of the bitmap is clear after every decision, because a run that
-starts at E is always released in the decision that completes it. In
-``rseq_eco1`` bits 40:39 hold bits 11:10 of the age stamp (section 4.4), and
-bits 63:41 are unused.
+starts at E is always released in the decision that completes it.
 
 A slot word holds eight 8-bit cell pointers. The slot of a sequence number is
 its value mod 16. Slot bank 2L holds slots 0 to 7 of every context in lane L,
@@ -192,22 +195,18 @@ context arriving on four planes in one cycle decide in cycles c3 to c6.
 -------------------------
 
 The tick counter counts the cycles that the interface specification (section
-4.3) counts. One flop (``stall_seen``) takes the egress stall, in
-``rseq_eco1`` a second flop (``wait_seen``) takes ``buffer_wait`` from the
-allocator, and either holds the prescaler in the next cycle. The allocator
-keeps, for each plane, the number of its cells popped from the release FIFO
-and not yet read (``queued``, 7 bits). It raises
-``buffer_wait`` while a plane without credit has such a cell or the release
-FIFO holds any pointer, since the FIFO does not keep its pointers by plane. A
-plane whose cells are all held has no credit, so it freezes the ages only
-while the release FIFO holds a pointer, and the timeout is slowed but still
-frees them (section 12.5). In ``rseq`` and ``rseq_wide`` only the stall
-freezes the ages.
+4.3) counts. One flop (``stall_seen``) takes the egress stall, a second flop
+(``wait_seen``) takes ``buffer_wait`` from the allocator, and either holds the
+prescaler in the next cycle. The allocator keeps, for each plane, the number of
+its cells popped from the release FIFO and not yet read (``queued``, 7 bits).
+It raises ``buffer_wait`` while a plane without credit has such a cell or the
+release FIFO holds any pointer, since the FIFO does not keep its pointers by
+plane. A plane whose cells are all held has no credit, so it freezes the ages
+only while the release FIFO holds a pointer, and the timeout is slowed but
+still frees them (section 12.5).
 
-The counter and every copy of the age stamp are 10 bits wide in ``rseq`` and
-``rseq_wide``, and 12 bits wide in ``rseq_eco1``, the functional ECO of
-release 1.2's routed layout. The age of a context is (tick − stamp) mod 1024
-with 10 bits and mod 4096 with 12.
+The tick counter and every copy of the age stamp are 12 bits wide, and the
+age of a context is (tick − stamp) mod 4096.
 
 The sweep runs while at least one context holds a present number. It visits
 the contexts in groups of four, one in each lane at the same bank index, and
@@ -235,11 +234,11 @@ timeout is parked at a time. The sweep issues nothing while a timeout is in
 write-back or parked, and the visit issued in the cycle after a timeout is
 cancelled in its compare cycle and made again.
 
-In ``rseq_eco1`` the compare keeps the ten-bit test of ``rseq``. A sweep visit
-of a waiting context that is not cancelled expires when (tick − stamp) mod
-1024 is ``TIMEOUT`` or more, so the worst path of release 1.2, from the stamp
-through the age compare and the expiry into ``wb_stamp``, gains no logic. A
-second test marks the visit as overdue when the 12-bit age is 1,024 ticks or
+The expiry compare takes the low ten bits of the age. A sweep visit of a
+waiting context that is not cancelled expires when (tick − stamp) mod 1024 is
+``TIMEOUT`` or more, so the context read side, from the stamp through the age
+compare and the expiry into ``wb_stamp``, carries a ten-bit subtraction only.
+A second test marks the visit as overdue when the 12-bit age is 1,024 ticks or
 more while the ten-bit age is below ``TIMEOUT``. It needs the borrow of the
 low bits, so it drives only two registers, ``wb_overdue`` and ``wb_expire``,
 the latter set by either test. An overdue visit is then handled like a
@@ -260,8 +259,8 @@ has restamped it meanwhile. On every sweep compare of a waiting context,
 expire or overdue is therefore set exactly when the 12-bit age is
 ``TIMEOUT`` or more.
 
-The registers that ``rseq_eco1`` adds to the context engine are listed below,
-14 in all.
+The upper age bits and the overdue handling take the registers of the
+context engine listed below, 14 in all.
 
 ========================  ====  ==================================================
 Register                  Bits  Content
@@ -326,75 +325,27 @@ other contexts of X's group can be visited both after X in the group in
 progress and before X in X's next visit. E is therefore at most
 511 + 3 = 514, and N at most 3,357 + 42 x 514 = 24,945 cycles. Only those
 three contexts can be timed out twice in one span, and only when it lasts
-longer than (``TIMEOUT`` − 1) x 16 counted cycles, which it does whenever N
-comes near the age range.
+longer than (``TIMEOUT`` − 1) x 16 counted cycles.
 
-The figure given here before, E at most 255 and N at most 14,067 cycles, was
-wrong, because the cells that the early visits of a pass give up drain
-within 512 cycles and are taken again by contexts that are visited later in
-the same pass. The buffer bounds only the contexts that wait at one time.
-The contexts timed out within any 16 x (``TIMEOUT`` − 1) counted cycles were
-all waiting when that interval began, so at most 255 of them besides X. A
-span that leaves the age range is longer than one such interval for every
-``TIMEOUT`` up to 511, so the buffer allows at least 2 x 255 = 510 timeouts
-in it and gives no useful bound.
+The buffer bounds only the contexts that wait at one time. The cells that
+the early visits of a pass give up drain within 512 cycles and are taken
+again by contexts that are visited later in the same pass, so up to 514
+timeouts can fall in one span.
 
-The bound holds while N stays below the rest of the age range,
-(1024 − ``TIMEOUT``) x 16 cycles, which is 15,744 cycles at the minimum
-``TIMEOUT`` of 40 and 8,208 cycles at 511. The largest E that keeps N below it
-is the integer part of ((1024 − ``TIMEOUT``) x 16 − 3,358) / 42. No
-``TIMEOUT`` covers the worst E of 514, since 24,945 cycles exceed even 15,744.
-The table below gives the largest E for some values of ``TIMEOUT``.
+This bound assumes that the first visit after T times X out. Section 4.4.2
+adds the visits at which the ten-bit expiry compare cannot, and shows that
+the whole bound stays within the 12-bit age range.
 
-===========  ==============  =========
-``TIMEOUT``  Age range       Largest E
-===========  ==============  =========
-40           15,744 cycles   294
-64           15,360 cycles   285
-128          14,336 cycles   261
-256          12,288 cycles   212
-384          10,240 cycles   163
-511          8,208 cycles    115
-===========  ==============  =========
+4.4.2 Overdue visits and the age range
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The condition is met when at most that many contexts time out within any
-(1024 − ``TIMEOUT``) x 16 cycles, because the sweep has then reached X
-before that time is up. At most 115 timeouts within any 8,208 cycles meets
-it for every ``TIMEOUT``. A timeout gives up at least one number, so a
-``TIMEOUT_COUNT`` that rises by no more than the largest E in that time is
-sufficient. The four planes carry at most 3,648 cells in 8,208 cycles, so
-115 timeouts in that time need about one cell in 32 to be lost. Scattered cell
-loss stays far below this. A plane that fails in mid-traffic can exceed it,
-because every context that lost a cell on that plane times out at about the
-same time.
-
-Beyond the condition a context can be visited after its age has wrapped from
-1023 to below ``TIMEOUT``. That visit writes nothing, and the age reaches
-``TIMEOUT`` again one age range (1,024 ticks, 16,384 counted cycles) after
-T. The bound of this section then applies from that cycle, so the release
-comes at most 16,384 counted cycles plus 3,357 + 42 x E cycles after T, with
-E counted in the new span. Every further span that breaks the condition adds
-another 16,384 counted cycles. No cell is lost or reordered, but the
-context's cells stay in the buffer for that time, and the credits for them
-are not returned.
-
-``rseq`` and ``rseq_wide`` keep this bound and its condition, since their RTL
-is that of release 1.2. Bits 63:39 of the context entry are unused and
-written as zero (section 3), so the stamp and the tick counter can grow to
-12 bits within the entry, which ``rseq_eco1`` does. Its bound holds under any
-traffic and is derived in section 4.4.2.
-
-4.4.2 Timeout bound of rseq_eco1
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-In ``rseq_eco1`` a waiting context is timed out at the first sweep visit at
-which its 12-bit age is ``TIMEOUT`` or more. Where that visit finds the
-ten-bit age below ``TIMEOUT`` (a 12-bit age of 1,024 ticks or more), the
-context is timed out at the visit made again, whose compare comes at most
-122 cycles after that of the overdue visit. The bound of section 4.4.1 is
-extended by the costs listed below, with T, X and E as defined there and V
-the number of overdue visits of other contexts between T and the visit that
-times out X.
+A waiting context is timed out at the first sweep visit at which its 12-bit
+age is ``TIMEOUT`` or more. Where that visit finds the ten-bit age below
+``TIMEOUT`` (a 12-bit age of 1,024 ticks or more), the context is timed out
+at the visit made again, whose compare comes at most 122 cycles after that
+of the overdue visit. The bound of section 4.4.1 is extended by the costs
+listed below, with T, X and E as defined there and V the number of overdue
+visits of other contexts between T and the visit that times out X.
 
 ==============================================  ===========
 Part of N                                       Cycles
@@ -445,16 +396,15 @@ of ``TIMEOUT``.
 511          57,360 cycles   10,705 cycles
 ===========  ==============  ==============
 
-The range is smallest at the largest ``TIMEOUT``, 57,360 cycles at 511, and
-the worst N stays 10,705 cycles inside it, so the bound holds for every
-``TIMEOUT`` and under any traffic, without the condition of section 4.4.1. At
-511 the range would hold E + V up to the integer part of
-(57,360 − 3,480) / 42, which is 1,282. The visit made again finds the ten-bit
-age at 512 ticks or more for 511 ticks after the park, far longer than its
-122 cycles. A context is still never timed out before its age has reached
+The range is smallest at the largest ``TIMEOUT``, 57,360 cycles at 511, and the
+worst N stays 10,705 cycles inside it, so the bound holds for every ``TIMEOUT``
+and under any traffic. At 511 the range would hold E + V up to the integer part
+of (57,360 − 3,480) / 42, which is 1,282. The visit made again finds the
+ten-bit age at 512 ticks or more for 511 ticks after the park, far longer than
+its 122 cycles. A context is still never timed out before its age has reached
 ``TIMEOUT``, since the visit made again follows a visit that found the 12-bit
-age at 1,024 ticks or more. An 11-bit stamp would give at most
-(2048 − 40) x 16 = 32,128 cycles, below the worst N.
+age at 1,024 ticks or more. An 11-bit stamp would give at most (2048 − 40) x 16
+= 32,128 cycles, below the worst N.
 
 ``make VARIANT=eco1 eco-proof`` proves on ``rseq_ctx_compare`` that expire or
 overdue equals a 12-bit age of ``TIMEOUT`` or more, and that a stamp of
@@ -467,9 +417,8 @@ check the same rules in every bench run. The forced-wrap bench
 (``make VARIANT=eco1 eco-wrap``) holds the sweep off, or writes a stamp back,
 until the 12-bit age has passed one age range, and compares the release with
 3,357 + 122 cycles plus the egress time of the context's own cell. With the
-sweep held, release 1.2 released the context 16,628 counted cycles after its
-12-bit age reached ``TIMEOUT`` (8,387 cycles after the hold), and
-``rseq_eco1`` 199 cycles after the hold.
+sweep held, the context is released 199 cycles after the hold. On the RTL
+without the 12-bit stamp the same run misses the bound.
 
 4.5 Initialization
 ------------------
@@ -586,12 +535,11 @@ level as the interface specification (section 5.3) states. The read follows in
 the even cycle after. A queue is eligible when its head cell is written, and a
 pick is made only while the egress output FIFO (three cells) has room for
 every cell in flight (``room``), so the scheduler picks at most three cells
-ahead of the egress port. In ``rseq_eco1`` a slot that the egress returns in
-the pick's own cycle (``room_return``) counts as room, so that a beat leaves
-in every cycle with ``eg_ready`` high while cells are backlogged. In ``rseq``
-and ``rseq_wide`` the slot counts from the next cycle, which after an
-``eg_ready`` stall of odd length is one cycle too late for the pick that
-refills it.
+ahead of the egress port. A slot that the egress returns in the pick's own
+cycle (``room_return``) counts as room, so that a beat leaves in every cycle
+with ``eg_ready`` high while cells are backlogged. Counted from the next
+cycle, the slot would come one cycle too late for the pick that refills it
+after an ``eg_ready`` stall of odd length.
 
 7 Egress
 ========
@@ -630,8 +578,8 @@ Register           Flops  Next value while held
 
 The age tick of the context engine (section 4.4) also follows the stall. It
 takes ``eg_valid`` and the inverted ``eg_ready`` into its flop through one
-gate. In ``rseq_eco1`` ``buffer_wait`` has a flop of its own (section 4.4),
-so that ``eg_ready`` still reaches the tick's flop through that one gate.
+gate. ``buffer_wait`` has a flop of its own (section 4.4), so that it adds
+no gate to that path.
 
 8 Control, crossings and resets
 ===============================
@@ -646,15 +594,13 @@ a four-phase request and acknowledge, each through a two-flop synchronizer
 The bus is held stable from before the request until the acknowledge returns,
 so only the single-bit qualifier is synchronized (Asynchronous Clock Domain
 Crossings Aware Physical Implementation of ASICs, section on data bus crossings
-with a synchronized qualifier). In ``rseq_eco1`` the bus has no reset and loads
-only when a send starts, so it stays held through an APB reset as well, while
-the core may still take it under a request that it synchronized before that
-reset. In ``rseq`` and ``rseq_wide`` ``presetn`` loads the reset values into
-it. The configuration is sent after every write,
-after presetn is released, and whenever the core reports that it holds no
-configuration, which it does after a core reset. Sending the whole
-configuration after either reset makes the core's copy independent of the
-qualifier's state before the reset.
+with a synchronized qualifier). The bus has no reset and loads only when a send
+starts, so it stays held through an APB reset as well, while the core may still
+take it under a request that it synchronized before that reset. The
+configuration is sent after every write, after presetn is released, and
+whenever the core reports that it holds no configuration, which it does after a
+core reset. Sending the whole configuration after either reset makes the core's
+copy independent of the qualifier's state before the reset.
 
 8.2 Counter reads
 -----------------
@@ -664,18 +610,15 @@ read sends a request to the core by the same four-phase scheme. The core copies
 the counter into a held register and acknowledges, and the register file
 samples the held register once the acknowledge is synchronized.
 
-In ``rseq_eco1`` neither the copy (``count_value``) nor the counter select has
-a reset. The copy changes only when the core takes one, and the select only
-when a read starts. The core takes a copy only for a request that it has seen
-low since its own reset (``count_armed``), and raises the acknowledge only
-together with a copy. Its request synchronizer is reset to a high request, so
-only a low request that has passed the synchronizer after the reset arms the
-next copy. A copy that the register file may still sample, under
-an acknowledge that it caught before a core reset, therefore stays whole, and
-a read whose acknowledge it had not caught ends with ``PSLVERR`` = 1 (interface
-specification, section 8.1). In ``rseq`` and ``rseq_wide`` both registers are
-reset with their domain, and a core reset during a read can return a mix of
-the old copy and zero.
+Neither the copy (``count_value``) nor the counter select has a reset. The copy
+changes only when the core takes one, and the select only when a read starts.
+The core takes a copy only for a request that it has seen low since its own
+reset (``count_armed``), and raises the acknowledge only together with a copy.
+Its request synchronizer is reset to a high request, so only a low request that
+has passed the synchronizer after the reset arms the next copy. A copy that the
+register file may still sample, under an acknowledge that it caught before a
+core reset, therefore stays whole, and a read whose acknowledge it had not
+caught ends with ``PSLVERR`` = 1 (interface specification, section 8.1).
 
 8.3 Physical rules of the crossings
 -----------------------------------
@@ -693,9 +636,9 @@ The synchronizers are ``rseq_sync`` instances and stay out of the scan chains.
 Each reset is asserted asynchronously and released synchronously by an
 ``rseq_reset_sync`` in its own domain, which is bypassed in scan mode. Every
 other flop has a synchronous active-low reset, because no ASAP7 scan flop has
-an asynchronous one, except the held buses and the counter copy of
-``rseq_eco1``, which have none (sections 8.1 and 8.2). The reset of each
-domain alone is specified in the interface specification (section 8).
+an asynchronous one, except the held buses and the counter copy, which have
+none (sections 8.1 and 8.2). The reset of each domain alone is specified in the
+interface specification (section 8).
 
 9 Clocks and modes
 ==================
@@ -782,14 +725,13 @@ two columns facing a shared channel, west of centre and close to the receivers.
 Each lane stacks its slot bank 2L, context bank L and slot bank 2L+1. The
 payload banks (16.7 x 84 um) form two rows of four in the east half, flush with
 the east edge. A row of two facing pairs is 99.2 um wide, wider than half of
-the core of release 1.1 (186.8 um), so each bank's centre stands east of the
-centre line and the west pair reaches a few microns past it. The south row is
-flush with the south edge. The north row stands
-4.32 um below the north edge, and that strip holds wires only (no rows, a
-placement blockage). Over a bank only M6 runs east to west, and the write data
-that cross the north row next to the edge need the M2 and M4 tracks of the
-strip. Within a row, bank 2q is mirrored so that its pins face those of bank
-2q+1 across a shared channel.
+the core (187.8 um), so each bank's centre stands east of the centre line and
+the west pair reaches a few microns past it. The south row is flush with the
+south edge. The north row stands 4.32 um below the north edge, and that strip
+holds wires only (no rows, a placement blockage). Over a bank only M6 runs east
+to west, and the write data that cross the north row next to the edge need the
+M2 and M4 tracks of the strip. Within a row, bank 2q is mirrored so that its
+pins face those of bank 2q+1 across a shared channel.
 
 The band between the two payload rows holds the descriptor RAM at its west end,
 next to the queue manager and its attribute store, and the egress unit at its
@@ -822,17 +764,19 @@ Signals route on M1 to M7. M8 and M9 carry power from the top and hold the
 block's supply pins. The grid has M1 and M2 rails, M5 to M7 straps and an M8
 and M9 mesh, with M5 straps over each SRAM's M4 supply rails.
 
-11.1 Derivative rseq_wide
--------------------------
+11.1 Wide outline
+-----------------
 
-``rseq_wide`` is the same netlist in an outline 1.3 times as wide as tall, for
-a chip that places its blocks side by side in one row, with the fabric
-interface above the row and the packet editors below it. Data flows from north
-to south. The macros keep their orientations (N and FN), the rows stay
-horizontal and the SRAM pins stay on M4, so the floorplan is drawn again
-rather than turned. Its settings are ``flow/config_wide.mk`` over those of
-``rseq``, and ``make VARIANT=wide`` builds it. The targets below are the
-derivative's own, beside the locked limits, which it shares with ``rseq``.
+The wide outline places the same design in a rectangle 1.3 times as wide as
+tall, for a chip that places its blocks side by side in one row, with the
+fabric interface above the row and the packet editors below it. It is the
+layout of ``rseq_wide``, which ``rseq_wide_eco1`` keeps with its pins and
+clock tree. Data flows from north to south. The macros keep their
+orientations (N and FN), the rows stay horizontal and the SRAM pins stay on
+M4, so the floorplan is drawn again rather than turned. Its settings are
+``flow/config_wide.mk`` over those of ``flow/config.mk``, and ``make
+VARIANT=wide`` builds it. The targets below are the wide outline's own,
+beside the locked limits, which both outlines share.
 
 =====================  ===========================================================
 Item                   Target
@@ -849,7 +793,7 @@ Clock pins             ``core_clk``, ``pclk`` and ``scan_clk`` together with bot
 Layers                 Signals on M1 to M7, M8 and M9 power from the top
 =====================  ===========================================================
 
-At the core area of ``rseq`` the core is 244.134 um wide and 187.920 um tall,
+At the core area of section 11 the core is 244.134 um wide and 187.920 um tall,
 in a die of 248.454 x 192.240 um (47,763 um2). The strips from north to south
 add up to the core height as listed below.
 
@@ -904,15 +848,15 @@ the clock pins moved to the middle of the north edge, above the lane rows
 pins before placement, since the receivers' input registers on the ungated
 root would pull the core clock mux towards the fabric pins.
 
-The schedule keeps the intents of ``rseq`` (context -50 ps, payload 0 ps),
+The schedule keeps the intents of section 12.7 (context -50 ps, payload 0 ps),
 since the sign-off's timer gives the context banks +34.4 ps on the read side
 and +69.0 ps on the write side with them, and the payload write hold at FF
-+26.3 ps. The context banks take one clock branch in each of the three
-channels between facing banks: with one branch for 70 um of clock pins, as
-in ``rseq``, a branch buffer stood on the first row above the banks and VSS
-dropped 2.27% there. The tree's leaves are BUFx6f and up, which keeps the
-egress slot registers in the payload channels within the 350 ps insertion
-target (``runs/wide_ir.rst``).
++26.3 ps. The context banks take one clock branch in each of the three channels
+between facing banks: with one branch for 70 um of clock pins, as in the tall
+outline, a branch buffer stood on the first row above the banks and VSS dropped
+2.27% there. The tree's leaves are BUFx6f and up, which keeps the egress slot
+registers in the payload channels within the 350 ps insertion target
+(``runs/wide_ir.rst``).
 
 12 Sizes and margins
 ====================
@@ -970,8 +914,7 @@ The storage of the design is summarized below.
 ===================  =============  ================================================
 Store                Size           Note
 ===================  =============  ================================================
-Context entry        128 x 64 x 4   39 bits used at ``WINDOW`` = 16, 41 in
-                                    ``rseq_eco1``
+Context entry        128 x 64 x 4   41 bits used at ``WINDOW`` = 16
 Slot words           128 x 64 x 8   8 pointers of 8 bits per word
 Payload              256 x 128 x 8  One 128-byte cell per address
 Attribute store      256 x 22       Flip-flops, 5,632 bits
@@ -986,14 +929,13 @@ Free and written     2 x 256        Flip-flops
 The timeout must never give up a number whose cell waits at a sender only
 for buffer space that cells on their way to the egress hold. With the egress
 stalled the buffer fills, the credits run out and the senders stop, so a
-missing number may sit in a sender behind a full buffer. In ``rseq_eco1`` the
-ages are frozen during the stall and during every cycle in which a plane
-without credit has cells released and not yet read (section 4.4), so no part
-of that wait counts, whatever the egress does. In ``rseq`` and ``rseq_wide``
-only the stall is frozen. Once it ends, the buffer drains 256 cells at one
-cell per two cycles in 512 cycles with ``eg_ready`` high, and every credit is
-back. The smallest timeout is 40 ticks of 16 cycles, 640 counted cycles, which
-is above the 512 cycles of the drain. A write below 40 stores 40.
+missing number may sit in a sender behind a full buffer. The ages are frozen
+during the stall and during every cycle in which a plane without credit has
+cells released and not yet read (section 4.4), so no part of that wait
+counts, whatever the egress does. The smallest timeout is 40 ticks of 16
+cycles, 640 counted cycles, which is also above the 512 cycles in which the
+buffer drains 256 cells at one cell per two cycles with ``eg_ready`` high. A
+write below 40 stores 40.
 
 Cells held in windows are not on their way to the egress, and a plane whose
 64 cells are all held waits for nothing that drains. Only the timeout frees
@@ -1111,18 +1053,17 @@ The RTL carries assertions that every bench run checks, listed below.
    * - No plane holds more than 64 cells
      - Allocator
    * - The held configuration bus and the counter select keep their values
-       while their request is high, the load edge aside, in ``rseq_eco1``
-       through either reset
+       while their request is high, the load edge aside, through either
+       reset
      - Register file
    * - The counter copy changes only when the core takes a copy, through a
-       core reset as well (in ``rseq`` and ``rseq_wide``, it keeps its value
-       from its load until the counter request falls)
+       core reset as well
      - Core registers
    * - The counter copy is stable while the request and the synchronized
-       acknowledge are high (``rseq_eco1``)
+       acknowledge are high
      - Register file
    * - A plane's count of released cells not yet read is above zero at each
-       read of its cells and never above 64 (``rseq_eco1``)
+       read of its cells and never above 64
      - Allocator
 
 The findings of the design review and the runs that cover them are listed in
