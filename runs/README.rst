@@ -239,3 +239,26 @@ E7    SE4          1,660        393      +32.5 ps        +9.7 ps      layout of 
 
 Every patch run routed its touched nets without a violation. The cells added
 count the added registers, gates, inverters and buffers.
+
+5 Runs of rseq_wide_eco1
+========================
+
+The same ECO on rseq_wide's final layout W17 is built by ``make
+VARIANT=wide_eco1`` in ``build/wide_eco1``, from the same patch in every run
+(``runs/wide_eco1.rst``). Setup and hold are those of the sign-off's slack
+check, or the patch stage's extraction where marked.
+
+====  ===========  ===========  =======  ==============  ===========  ============================
+Run   Sign-off     Cells added  Removed  Setup SS        Hold FF      Result
+====  ===========  ===========  =======  ==============  ===========  ============================
+WE1   QW1          1,448        381      +12.3 ps        +9.7 ps      repair buffered the trunk
+                                                                      of ``eg_ready``'s tree
+WE2   \-           \-           381      -29.6 ps        \-           every routed net held:
+                                         (extraction)                 the patch's paths starve
+WE3   QW3, SWE1    1,423        381      +30.3 ps        +9.7 ps      ``eg_ready``'s tree held;
+                                                                      layout of ``rseq_wide_eco1``
+WE4   \-           1,366        381      -4.7 ps         \-           every functional port's
+                                         (extraction)                 tree held
+WE5   \-           1,382        381      -5.7 ps         \-           fabric inputs' and
+                                         (extraction)                 ``eg_ready``'s trees held
+====  ===========  ===========  =======  ==============  ===========  ============================

@@ -44,3 +44,18 @@ rseq_wide,setup_slack_ns,0.0303
 rseq_wide,synth_cells,46710
 rseq_wide,timed_endpoints,102562
 rseq_wide,wire_length_um,811378
+rseq_wide_eco1,bench_cycles_per_cell,2
+rseq_wide_eco1,cell_area_um2,10313.5
+rseq_wide_eco1,cell_power_mw,23.2411
+rseq_wide_eco1,core_area_um2,45877.7
+rseq_wide_eco1,die_area_um2,47762.8
+rseq_wide_eco1,excepted_endpoints,190
+rseq_wide_eco1,exceptions,33
+rseq_wide_eco1,hold_slack_ns,0.009733
+rseq_wide_eco1,max_delays_ns,0.7
+rseq_wide_eco1,period_ns,0.8
+rseq_wide_eco1,power_mw,101.905
+rseq_wide_eco1,setup_slack_ns,0.030335
+rseq_wide_eco1,synth_cells,46654
+rseq_wide_eco1,timed_endpoints,102850
+rseq_wide_eco1,wire_length_um,836001
