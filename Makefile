@@ -20,6 +20,7 @@ include model/model.mk
 include eco/eco.mk
 include tools/eco_wrap.mk
 include tools/eco_fixes.mk
+include tools/latency.mk
 
 export FLOW_DIR   = flow
 export FLOW_BUILD = $(BUILD_ROOT)/flow
@@ -438,11 +439,11 @@ check-release-test: $(FINAL)/$(DESIGN).gds
 	if [ $$status -eq 1 ]; then echo "check_release.py finds the changed DEF, as it must"; \
 	else echo "check_release.py did not find the changed DEF (exit $$status)"; exit 1; fi
 
-# rseq_wide's early run reads its placed DEF, and rseq_eco1's patched copy
-# goes through the lock, design and bench checks, the forced wrap and the new
-# bench runs with and without the repair.
+# rseq_wide's early run reads its placed DEF, and the patched copy of the ECO
+# levels goes through the lock, design and bench checks, the forced wrap, the
+# new bench runs with and without the repair and the port latencies.
 ci: test-scripts bench-signoff place check check-test check-wide check-wide-test early equiv early-wide \
-    bench-eco1 eco-wrap-ci
+    bench-eco1 eco-wrap-ci latency latency-test
 
 early-wide:
 	$(MAKE) VARIANT=wide early
