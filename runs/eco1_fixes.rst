@@ -226,3 +226,30 @@ passed in the same make run. The equivalence tool's job ended without an
 answer after 974 s of its 1,500 s budget (no relation between the
 registers found), and make ended with status 2. No run of ``make signoff``
 from a clean checkout was made for E7.
+
+7 The equivalence tool's job on E7
+==================================
+
+The job's log had 66,348 of its 67,030 compare points undecided when the
+budget ran out, the first of them in ``apb_prdata``. The missing resets were
+not the cause: after both resets the configuration bus is set in both
+designs, and only the counter copy and the counter select stay unset, the
+same on both sides. The ladder hints of the synthesis stages name 34
+registers as synthesis does (``u_csr.count_value[0]$_DFFE_PP_``, the two
+flops of ``u_count_req_sync`` with ``$_SDFF_PP1_``), while the patch keeps
+their routed names with the old reset suffix, so the search paired none of
+the registers behind the counter read. ``equiv-inputs`` now gives each
+ladder entry that names a missing instance the netlist's single instance of
+the same register, and the job no longer names the resets.
+
+=====================================  ====  =========
+Job on E7                              Exit  Time
+=====================================  ====  =========
+Hints as written, both resets named    2     974 s
+Hint names mapped, both resets named   0     20 s
+Hint names mapped, no reset named      0     15-17 s
+No hints                               2     57 s
+One AND2 turned into an OR2            1     74 s
+=====================================  ====  =========
+
+The same job is equal on WE3 in 16 s (SWE1's make run).
