@@ -53,8 +53,8 @@ new in release 1.6 (layout run WE3): its whole sign-off run SWE1 (`make
 VARIANT=wide_eco1 signoff SIGNOFF_FLAGS=--record`) in the working folder
 ended in **SIGNOFF PASS** with 31 checks and recorded its figures,
 with the level's own checks, view checks and manifest comparison passing in
-the same make run. No `make signoff` of this release from a clean
-checkout has been run yet, and CI has not yet run on it.
+the same make run. CI passed on a clean checkout of 587f2bc in 19 minutes.
+No `make signoff` of this release from a clean checkout has ended yet.
 
 The start layouts keep their releases: `rseq` release 1.2 (run 40, signed off
 by S13 at eee6f1c and again by S18) and `rseq_wide` release 1.3 (run W17,
@@ -282,11 +282,11 @@ the forced-wrap runs, the age-rule proof with its failing test, the
 repair's bench parts with and without the repair, and the port latency
 bench with its failing test.
 `.ci/run` installs what it needs and calls it, pytest by apt where the
-system Python refuses pip. From a clean checkout of commit 14f2cc6 (release
-1.5) with an empty HOME it passed in 23 minutes 30 seconds on this machine's
-15 cores, beside the whole sign-off run SE4, over the 20 minutes aimed at.
-At f0e20cc (release 1.4) it took 19 minutes 55 seconds, at 4bd8730 20
-minutes 12 seconds and at eee6f1c 15 minutes 22 seconds.
+system Python refuses pip. From a clean checkout of commit 587f2bc with an
+empty HOME and the distribution's PATH it passed in 19 minutes 0 seconds on
+this machine's 15 cores, beside the release run of `make signoff`. At
+14f2cc6 (release 1.5) it took 23 minutes 30 seconds, at f0e20cc (release
+1.4) 19 minutes 55 seconds and at eee6f1c 15 minutes 22 seconds.
 
 ## Tools
 
