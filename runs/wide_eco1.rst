@@ -139,3 +139,39 @@ worst hold at FF a scan input (+9.7 ps). The worst endpoints are in
 ``runs/worst20_wide_eco1.rst``. No run of ``make signoff`` from a clean
 checkout was made for WE3 at the time of this record.
 
+
+7 S19: the release run from a clean checkout
+============================================
+
+The release run S19 (``make signoff`` as committed, clean checkout of
+fbd0eda, empty build folder, lock in place, 8 jobs) built and signed off the
+levels one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+     - Layout
+   * - ``rseq``
+     - SIGNOFF PASS, 31 checks; own checks and view checks pass
+     - run 40, equal to its manifest
+   * - ``rseq_wide``
+     - SIGNOFF PASS, 31 checks; own checks and view checks pass
+     - W17, equal to its manifest
+   * - ``rseq_eco1``
+     - SIGNOFF PASS, 32 checks against the release bars (record 17 of 17,
+       frozen, equiv, rtl, gatesim 24 of 24, faults 4 of 4, mutants 27 of 30
+       and 18 of 20); own checks, view checks, forced wrap, proof and its
+       failing test, ``eco-fixes-test``, ``eco-fixes-gates`` and the
+       equivalence tool's job (equal in 50 s) pass
+     - E7, equal to its manifest
+   * - ``rseq_wide_eco1``
+     - layout rebuilt; the sign-off was stopped before it ended
+     - WE3, final DEF and GDS equal to its manifest (b01dd1f4... /
+       0f47b8c7..., ``flow/check_release.py`` on the run's folder)
+
+``rseq_eco1``'s sign-off took about two hours of the run, so the sign-off
+of ``rseq_wide_eco1`` could not end in the time that was left, and was
+stopped. SWE1 (section 6) stays that level's sign-off; WE3 rebuilds
+byte for byte from the committed files.

@@ -53,8 +53,15 @@ new in release 1.6 (layout run WE3): its whole sign-off run SWE1 (`make
 VARIANT=wide_eco1 signoff SIGNOFF_FLAGS=--record`) in the working folder
 ended in **SIGNOFF PASS** with 31 checks and recorded its figures,
 with the level's own checks, view checks and manifest comparison passing in
-the same make run. CI passed on a clean checkout of 587f2bc in 19 minutes.
-No `make signoff` of this release from a clean checkout has ended yet.
+the same make run. CI passed on a clean checkout of 587f2bc in 19 minutes
+and of fbd0eda in 30 minutes. The release run S19 (`make signoff` as
+committed, clean checkout of fbd0eda, empty build folder) signed off
+`rseq`, `rseq_wide` and `rseq_eco1` (SIGNOFF PASS, 31, 31 and 32 checks),
+each with its own checks, view checks and manifest comparison, the last
+against the release bars with the equivalence tool's job equal in 50 s. It
+rebuilt WE3's final layout equal to its manifest, and its sign-off of
+`rseq_wide_eco1` was stopped before it ended, so SWE1 in the working folder
+is that level's sign-off (runs/wide_eco1.rst, section 7).
 
 The start layouts keep their releases: `rseq` release 1.2 (run 40, signed off
 by S13 at eee6f1c and again by S18) and `rseq_wide` release 1.3 (run W17,
@@ -81,7 +88,7 @@ rseq's goals.
 | Slew, capacitance, fanout; DRC, LVS, routing | within limits, clean | pass in all three modes at SS, TT and FF | pass in all three modes at SS, TT and FF |
 | Static IR drop per rail | <= 2% | 1.50% VDD, 1.53% VSS | 1.76% VDD, 1.74% VSS |
 | Frozen against the start layout: ports, pins, pin order, outline, placement, clock tree, M8/V8/M9 | unchanged | unchanged; 1,660 cells added, 393 removed, none resized or moved, 4,007 nets routed again | unchanged; 1,423 cells added, 381 removed, none resized or moved, 3,756 nets routed again |
-| Equivalence of the final netlist | equal | sign-off `equiv` and `rtl` pass; the equivalence tool's job equal in 17 s (`make VARIANT=eco1 equiv`, working folder) | sign-off `equiv` and `rtl` pass; the equivalence tool's job equal in 16 s |
+| Equivalence of the final netlist | equal | sign-off `equiv` and `rtl` pass; the equivalence tool's job equal in 17 s (`make VARIANT=eco1 equiv`, working folder) and in 50 s in S19 | sign-off `equiv` and `rtl` pass; the equivalence tool's job equal in 16 s |
 | Gate-level simulation of the bench | pass | 24 of 24 | 24 of 24 |
 | Repair's bench parts (`buffer_wait`, `egress_refill`, `count_reset`) | fail before the repair, pass after it | fail on the copy without eco/fixes.patch and on run 40's netlist, pass on the repaired copy and on E7's netlist | fail on the copy without eco/fixes.patch and on W17's netlist, pass on the repaired copy and on WE3's netlist |
 | Timeout and buffer space | never give up a number that waits only for buffer space | part `buffer_wait`: the number waited 3,134 cycles behind plane 0's queued cells and left in order, `TIMEOUT_COUNT` 0 | same RTL |
@@ -106,7 +113,9 @@ the runs that made WE3 in `runs/wide_eco1.rst`.
 ### Open items and weaknesses
 
 - Mutant survivors 1, 20 and 26 (all modules) and 92 and 101 (control logic)
-  are answered by argument only (tb/README.rst). Mutant 101 opens one
+  are answered by argument only (tb/README.rst). In the patched copy of the
+  ECO levels the sign-off numbers mutant 101 as 102 (the same change at
+  rseq_plane_rx.sv line 226). Mutant 101 opens one
   receiver's even-beat gates in every cycle, which changes only the power.
   The bench is locked, so no test was added.
 - The receivers' cycles with the unit gate closed are proven equal to
@@ -282,9 +291,11 @@ the forced-wrap runs, the age-rule proof with its failing test, the
 repair's bench parts with and without the repair, and the port latency
 bench with its failing test.
 `.ci/run` installs what it needs and calls it, pytest by apt where the
-system Python refuses pip. From a clean checkout of commit 587f2bc with an
-empty HOME and the distribution's PATH it passed in 19 minutes 0 seconds on
-this machine's 15 cores, beside the release run of `make signoff`. At
+system Python refuses pip. From a clean checkout of commit fbd0eda with an
+empty HOME and the distribution's PATH it passed in 30 minutes 12 seconds on
+a newly set up machine of 15 cores, beside the first layout of the release
+run S19, over the 20-minute aim; at 587f2bc, beside a release run, it took
+19 minutes 0 seconds. At
 14f2cc6 (release 1.5) it took 23 minutes 30 seconds, at f0e20cc (release
 1.4) 19 minutes 55 seconds and at eee6f1c 15 minutes 22 seconds.
 
