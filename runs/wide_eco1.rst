@@ -167,11 +167,12 @@ levels one after another:
        equivalence tool's job (equal in 50 s) pass
      - E7, equal to its manifest
    * - ``rseq_wide_eco1``
-     - layout rebuilt; the sign-off was stopped before it ended
+     - SIGNOFF PASS, 32 checks against the release bars (record 17 of 17,
+       frozen, equiv, rtl, gatesim 24 of 24, faults 4 of 4, mutants 2 of 2
+       groups); the own checks after it were stopped before they ended
      - WE3, final DEF and GDS equal to its manifest (b01dd1f4... /
        0f47b8c7..., ``flow/check_release.py`` on the run's folder)
 
-``rseq_eco1``'s sign-off took about two hours of the run, so the sign-off
-of ``rseq_wide_eco1`` could not end in the time that was left, and was
-stopped. SWE1 (section 6) stays that level's sign-off; WE3 rebuilds
-byte for byte from the committed files.
+The run was stopped during ``rseq_wide_eco1``'s own checks, after its
+sign-off, so ``make signoff`` did not reach its end; SWE1 (section 6) ran
+those checks on the same layout.

@@ -59,9 +59,10 @@ committed, clean checkout of fbd0eda, empty build folder) signed off
 `rseq`, `rseq_wide` and `rseq_eco1` (SIGNOFF PASS, 31, 31 and 32 checks),
 each with its own checks, view checks and manifest comparison, the last
 against the release bars with the equivalence tool's job equal in 50 s. It
-rebuilt WE3's final layout equal to its manifest, and its sign-off of
-`rseq_wide_eco1` was stopped before it ended, so SWE1 in the working folder
-is that level's sign-off (runs/wide_eco1.rst, section 7).
+rebuilt WE3's final layout equal to its manifest and signed off
+`rseq_wide_eco1` against the release bars (**SIGNOFF PASS**, 32 checks,
+record 17 of 17); that level's own checks after the sign-off were stopped
+before they ended, and SWE1 ran them (runs/wide_eco1.rst, section 7).
 
 The start layouts keep their releases: `rseq` release 1.2 (run 40, signed off
 by S13 at eee6f1c and again by S18) and `rseq_wide` release 1.3 (run W17,
